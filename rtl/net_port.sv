@@ -11,8 +11,8 @@ module net_port
   input  logic [TILE_BITS-1:0] tile_id,
   input  logic [SEARCH_TAG_BITS-1:0] search_tag,
   input  logic ingress_enable,
+  input  logic halted,
   input  logic level_start,
-  input  logic level_parity,
   input  logic [NUM_BANKS-1:0] walkers_queued,
 
   // Network pins
@@ -40,4 +40,239 @@ module net_port
   output logic misroute_error,
   output logic stale_flit
 );
+
+  localparam int EGRESS_POINTER_BITS = $clog2(EGRESS_CREDITS);
+  localparam int WALKER_COUNT_BITS = $clog2(NUM_WALKERS + 1);
+
+  // Flit fields
+  localparam int FLIT_MARKER = 63;
+  localparam int FLIT_PARITY = 62;
+  localparam int FLIT_EXPANDED = 61;
+  localparam int FLIT_TAG = 57;
+  localparam int FLIT_VERTEX = 20;
+  localparam int FLIT_PARENT = 0;
+
+  // Two-entry buffer at the pins, so that a registered ready never overruns it
+  logic [1:0][FLIT_BITS-1:0] in_entry;
+  logic in_write_pointer;
+  logic in_read_pointer;
+  logic [1:0] in_count;
+  logic [1:0] in_count_next;
+  logic in_ready;
+  logic in_push;
+  logic in_pop;
+
+  assign net_in_ready = in_ready && port_enable;
+  assign in_push = net_in_valid && net_in_ready;
+  assign in_count_next = in_count + 2'(in_push) - 2'(in_pop);
+
+  always_ff @(posedge clk) begin
+    if (in_push) begin
+      in_entry[in_write_pointer] <= net_in_flit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      in_write_pointer <= 1'b0;
+      in_read_pointer <= 1'b0;
+      in_count <= '0;
+      in_ready <= 1'b0;
+    end else begin
+      in_write_pointer <= in_write_pointer ^ in_push;
+      in_read_pointer <= in_read_pointer ^ in_pop;
+      in_count <= in_count_next;
+      in_ready <= ingress_enable && in_count_next != 2'd2;
+    end
+  end
+
+  // Classify the oldest flit
+  logic [FLIT_BITS-1:0] head_flit;
+  logic head_valid;
+  logic head_marker;
+  logic head_parity;
+  logic [VERTEX_BITS-1:0] head_vertex;
+  logic head_stale;
+  logic head_misroute;
+  logic head_out_of_order;
+  logic head_discard;
+  logic expected_parity;
+  logic slot_free;
+  logic [BANK_BITS-1:0] marker_bank;
+  logic marker_last;
+
+  assign head_flit = in_entry[in_read_pointer];
+  assign head_valid = in_count != '0;
+  assign head_marker = head_flit[FLIT_MARKER];
+  assign head_parity = head_flit[FLIT_PARITY];
+  assign head_vertex = head_flit[FLIT_VERTEX+:VERTEX_BITS];
+
+  assign head_stale = head_flit[FLIT_TAG+:SEARCH_TAG_BITS] != search_tag;
+  assign head_misroute = !head_marker && vertex_tile(head_vertex) != tile_id;
+  assign head_out_of_order = head_parity != expected_parity;
+  assign head_discard = halted || head_stale || head_misroute || head_out_of_order;
+
+  assign slot_free = !ingress_valid || ingress_ready;
+  assign marker_last = marker_bank == BANK_BITS'(NUM_BANKS - 1);
+  assign in_pop = head_valid && (head_discard || (slot_free && (!head_marker || marker_last)));
+
+  // Flag discarded flits, highest reason first
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stale_flit <= 1'b0;
+      misroute_error <= 1'b0;
+      order_error <= 1'b0;
+    end else begin
+      stale_flit <= head_valid && !halted && head_stale;
+      misroute_error <= head_valid && !halted && !head_stale && head_misroute;
+      order_error <= head_valid && !halted && !head_stale && !head_misroute && head_out_of_order;
+    end
+  end
+
+  // Track the network level by the markers taken, from level 0 at each start
+  always_ff @(posedge clk) begin
+    if (reset || !ingress_enable) begin
+      expected_parity <= 1'b0;
+      marker_bank <= '0;
+    end else if (head_valid && !head_discard && head_marker && slot_free) begin
+      marker_bank <= marker_bank + 1'b1;
+      if (marker_last) begin
+        expected_parity <= !expected_parity;
+      end
+    end
+  end
+
+  // Hand visits and marker copies to the crossbar
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ingress_valid <= 1'b0;
+      ingress_destination <= '0;
+      ingress_message <= '0;
+    end else if (slot_free) begin
+      ingress_valid <= head_valid && !head_discard;
+      if (head_valid && !head_discard) begin
+        ingress_message.marker <= head_marker;
+        ingress_message.parity <= head_parity;
+        ingress_message.source <= PORT_BITS'(INGRESS_SOURCE);
+        if (head_marker) begin
+          ingress_destination <= PORT_BITS'(marker_bank);
+          ingress_message.vertex <= VERTEX_BITS'(head_flit[FLIT_EXPANDED]);
+          ingress_message.parent <= '0;
+        end else begin
+          ingress_destination <= PORT_BITS'(vertex_bank(head_vertex));
+          ingress_message.vertex <= head_vertex;
+          ingress_message.parent <= head_flit[FLIT_PARENT+:VERTEX_BITS];
+        end
+      end
+    end
+  end
+
+  // Buffer pushes from the crossbar, one clock gate per entry
+  message_t out_entry [EGRESS_CREDITS];
+  logic [EGRESS_POINTER_BITS-1:0] out_write_pointer;
+  logic [EGRESS_POINTER_BITS-1:0] out_read_pointer;
+  logic [EGRESS_POINTER_BITS:0] out_count;
+  logic out_pop;
+
+  for (genvar i = 0; i < EGRESS_CREDITS; i++) begin : g_entry
+    logic entry_clock;
+    message_t stored;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (egress_push && out_write_pointer == EGRESS_POINTER_BITS'(i)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      stored <= egress_message;
+    end
+
+    assign out_entry[i] = stored;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_write_pointer <= '0;
+      out_read_pointer <= '0;
+      out_count <= '0;
+      egress_credit <= 1'b0;
+    end else begin
+      out_write_pointer <= out_write_pointer + EGRESS_POINTER_BITS'(egress_push);
+      out_read_pointer <= out_read_pointer + EGRESS_POINTER_BITS'(out_pop);
+      out_count <= out_count + (EGRESS_POINTER_BITS + 1)'(egress_push) - (EGRESS_POINTER_BITS + 1)'(out_pop);
+      egress_credit <= out_pop;
+    end
+  end
+
+  // Count the walkers' markers of the level
+  message_t out_head;
+  logic out_head_valid;
+  logic [WALKER_COUNT_BITS-1:0] walker_markers;
+  logic walkers_expanded;
+  logic level_parity_ended;
+  logic marker_pending;
+  logic [NUM_BANKS-1:0] queued_seen;
+  logic flit_free;
+  logic send_marker;
+  logic send_visit;
+
+  assign out_head = out_entry[out_read_pointer];
+  assign out_head_valid = out_count != '0;
+  assign marker_pending = walker_markers == WALKER_COUNT_BITS'(NUM_WALKERS);
+  assign flit_free = !net_out_valid || net_out_ready;
+  assign send_marker = !halted && marker_pending && &queued_seen && flit_free;
+  assign send_visit = !halted && !marker_pending && out_head_valid && !out_head.marker && flit_free;
+
+  // Remember each bank's walkers_queued from the level start.
+  // A bank clears it when it closes, which can be before another bank has all its markers.
+  always_ff @(posedge clk) begin
+    if (reset || halted || level_start) begin
+      queued_seen <= '0;
+    end else begin
+      queued_seen <= queued_seen | walkers_queued;
+    end
+  end
+
+  // Drop what is buffered while halted.
+  // A visit held back until a later search would otherwise leave with that search's tag.
+  assign out_pop = out_head_valid && (halted || send_visit || (!marker_pending && out_head.marker));
+
+  always_ff @(posedge clk) begin
+    if (reset || halted) begin
+      walker_markers <= '0;
+      walkers_expanded <= 1'b0;
+      level_parity_ended <= 1'b0;
+    end else if (send_marker) begin
+      walker_markers <= '0;
+      walkers_expanded <= 1'b0;
+    end else if (out_pop && out_head.marker && out_head.source < PORT_BITS'(NUM_WALKERS)) begin
+      walker_markers <= walker_markers + 1'b1;
+      walkers_expanded <= walkers_expanded || out_head.vertex[0];
+      level_parity_ended <= out_head.parity;
+    end
+  end
+
+  // Drive the flit from a register at the pins
+  logic out_valid;
+
+  assign net_out_valid = out_valid && port_enable;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_valid <= 1'b0;
+      net_out_flit <= '0;
+    end else if (flit_free) begin
+      out_valid <= send_marker || send_visit;
+      if (send_marker) begin
+        net_out_flit <= {1'b1, level_parity_ended, walkers_expanded, search_tag, 57'd0};
+      end else if (send_visit) begin
+        net_out_flit <= {1'b0, out_head.parity, 1'b0, search_tag, 17'd0, out_head.vertex, out_head.parent};
+      end
+    end
+  end
+
+  assign egress_idle = !out_head_valid && !out_valid && walker_markers == '0;
+
 endmodule
