@@ -214,9 +214,12 @@ with no read outstanding is dropped and sets ERRORS.STALE_BEAT.
 A ring reset alone clears only the ring node. The search goes on, and no core
 register changes. A request that was crossing to the core when the ring reset
 came is either completed or dropped as a whole, and it is never executed twice.
-The ring node takes no request until both sides of its crossing have been
-cleared, which can take up to three ring cycles after the ring reset ends, and
-until then it passes packets on with the busy bit set.
+The same holds for a core reset, and a fetch after a dropped request returns
+the error bit. The ring node takes no request until both sides of its crossing
+have been cleared, which can take up to three ring cycles after the ring reset
+ends, and until then it passes packets on with the busy bit set. A core reset
+clears the crossing in the same way, and requests come back busy for up to
+eight ring cycles after the core reset ends.
 
 Graph in memory
 ---------------
@@ -328,6 +331,10 @@ and loses none. An accepted flit is handled as follows:
    * - marker of the current level
      - written into all eight bank queues
 
+The ingress counts the network's levels by the markers it has taken, so the
+marker of the next level is taken even if it arrives before the tile has
+closed the current one.
+
 Because a flit of an aborted search carries that search's tag, you must give
 each search a SEARCH_TAG different from the one before it.
 
@@ -337,7 +344,9 @@ Register ring
 The ring carries packets of three 16-bit words on consecutive ``ring_clk``
 cycles with ``ring_in_valid`` high: a header, an address and a data word. The
 tile passes every word on to ``ring_out`` exactly one ring cycle later, so a
-packet stays contiguous. Packets may follow one another without a gap.
+packet stays contiguous. Packets may follow one another without a gap. A word
+with ``ring_in_valid`` low ends a packet, and the next valid word is taken as a
+header.
 
 .. list-table::
    :header-rows: 1
@@ -377,6 +386,8 @@ node that receives hops equal to 0 acts on the packet:
 - A fetch replaces the data word with the result of the last read and sets
   valid, if no request is in flight. While one is, it sets busy and leaves the
   data word alone. A fetch is not a request, so it never makes the node busy.
+- A fetch that finds no completed read since the ring reset passes on with
+  neither flag set.
 
 A request completes in the core within about eight ring cycles. A read is
 therefore a read request, then a fetch that you repeat while it comes back
@@ -386,7 +397,8 @@ Registers
 ---------
 
 All registers are 16 bits wide and are on the core clock. Unused bits read 0
-and ignore writes.
+and ignore writes. A register address is bits 7:0 of the address word, and
+bits 15:8 are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -521,8 +533,9 @@ that last level, and a vertex that was never reached reads state 0.
 
 HALT while RUNNING clears RUNNING and sets HALTED. Walkers stop issuing reads,
 the beats of reads already issued are still taken and then dropped, and the
-ingress discards every flit. Halt every tile before you reset any of them or
-start a new search, and wait until READS_OUTSTANDING is 0.
+ingress discards every flit. The egress sends the flit already at its pins and
+drops the visits it still holds. Halt every tile before you reset any of them
+or start a new search, and wait until READS_OUTSTANDING is 0.
 
 Readback
 --------
@@ -553,8 +566,10 @@ are valid for every vertex whose state is not 0.
 
 ECC_INJECT flips the named bits of the 39-bit code word in every parent and
 depth write while its enables are set. Bits 31:0 of the code word are
-{depth, parent}, and bits 38:32 are the check bits. With one flip, a readback
-returns the right values and sets CORRECTED. With two, it sets UNCORRECTABLE.
+{depth, parent}, and bits 38:32 are the check bits. A bit number above 38
+flips nothing, and two enables naming the same bit flip it once. With one
+flip, a readback returns the right values and sets CORRECTED. With two, it sets
+UNCORRECTABLE.
 
 Memory BIST
 -----------
@@ -564,8 +579,9 @@ starts when core reset ends and runs March C- on all 24 macros at once, each
 macro size through its own address range. It takes about 21,000 core cycles.
 ``mbist_done`` then rises, and ``mbist_fail`` rises with it if any macro
 failed. Both are sticky until the next core reset, and are driven from ring
-clock flops. MBIST_FAIL_LOW and MBIST_FAIL_HIGH tell which macros failed. The
-memory contents are lost.
+clock flops. STATUS.MBIST_FAIL likewise reads 1 only once MBIST_DONE is set.
+MBIST_FAIL_LOW and MBIST_FAIL_HIGH tell which macros failed. The memory
+contents are lost.
 
 Scan
 ----
