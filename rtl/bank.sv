@@ -101,6 +101,7 @@ module bank
   logic [NUM_WALKERS-1:0] queued_markers;
 
   // Issue
+  logic functional;
   logic queue_ready;
   logic scan_ready;
   logic slot_free;
@@ -115,6 +116,8 @@ module bank
   logic [STATE_ADDRESS_BITS-1:0] sweep_address;
   logic [CREDIT_BITS-1:0] mask_credits;
   logic scan_refund;
+  logic root_pending;
+  logic [INDEX_BITS-1:0] root_target;
   logic access_pending;
   logic [INDEX_BITS-1:0] access_target;
 
@@ -152,14 +155,14 @@ module bank
   logic stage3_access;
   logic stage3_last;
   logic stage3_parity;
-  logic [PORT_BITS-1:0] stage3_source;
+  logic [NUM_SOURCES-1:0] stage3_source_bit;
   logic [INDEX_BITS-1:0] stage3_index;
   logic [VERTEX_BITS-1:0] stage3_parent;
   logic [2:0] stage3_hit;
   logic [WORD_BITS-1:0] stage3_read_word;
   logic stage3_uses_state;
+  logic [VERTICES_PER_WORD-1:0] stage3_position;
   logic [WORD_BITS-1:0] current_word;
-  logic [OFFSET_BITS-1:0] offset;
   logic [1:0] field;
   logic [1:0] frontier_current;
   logic [1:0] frontier_next;
@@ -171,7 +174,6 @@ module bank
   logic [VERTICES_PER_WORD-1:0] frontier_mask;
   logic [WORD_BITS-1:0] merged_word;
   logic state_write;
-  logic [NUM_SOURCES-1:0] source_bit;
   logic [NUM_SOURCES-1:0] markers_taken;
   logic duplicate_marker;
   logic closing;
@@ -187,12 +189,11 @@ module bank
   logic [WORD_BITS-1:0] stage4_word;
   logic [INDEX_BITS-1:0] stage4_index;
   logic [VERTEX_BITS-1:0] stage4_parent;
-  logic stage4_root;
+  logic [DEPTH_BITS-1:0] stage4_depth;
   logic stage4_record_write;
   logic stage4_record_read;
   logic stage4_scan_last;
   logic stage4_clear_last;
-  logic [DEPTH_BITS-1:0] record_depth;
 
   // Bypass copies of the written words
   logic [WORD_BITS-1:0] stage5_word;
@@ -267,13 +268,19 @@ module bank
 
   assign walkers_queued = &queued_markers;
 
+  // Stop issuing while the memory test owns the macros.
+  // The mode is static, so a registered copy keeps its wide fan-out off the issue path.
+  always_ff @(posedge clk) begin
+    functional <= !mbist_active;
+  end
+
   // Pick the slot's operation
   assign queue_ready = write_pointer != read_pointer;
   assign scan_ready = scan_active && mask_credits != '0;
-  assign slot_free = !mbist_active && !root_valid && !clear_active && !access_pending;
-  assign issue_root = !mbist_active && root_valid;
-  assign issue_clear = !mbist_active && !root_valid && clear_active;
-  assign issue_access = !mbist_active && !root_valid && !clear_active && access_pending;
+  assign slot_free = functional && !root_pending && !clear_active && !access_pending;
+  assign issue_root = functional && root_pending;
+  assign issue_clear = functional && !root_pending && clear_active;
+  assign issue_access = functional && !root_pending && !clear_active && access_pending;
   assign issue_pop = slot_free && queue_ready && !(scan_ready && scan_turn);
   assign issue_scan = slot_free && scan_ready && !(queue_ready && !scan_turn);
 
@@ -347,6 +354,21 @@ module bank
     end
   end
 
+  // Register the root, which takes the next slot
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      root_pending <= 1'b0;
+    end else begin
+      root_pending <= root_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (root_valid) begin
+      root_target <= root_index;
+    end
+  end
+
   // Hold a readback until it gets a slot
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -384,7 +406,7 @@ module bank
   always_ff @(posedge clk) begin
     stage1_last <= sweep_address == '1;
     if (issue_root) begin
-      stage1_index <= root_index;
+      stage1_index <= root_target;
     end else if (issue_access) begin
       stage1_index <= access_target;
     end else begin
@@ -470,7 +492,12 @@ module bank
   always_ff @(posedge clk) begin
     stage3_last <= stage2_last;
     stage3_parity <= stage2_parity;
-    stage3_source <= stage2_source;
+    for (int s = 0; s < NUM_SOURCES; s++) begin
+      stage3_source_bit[s] <= stage2_source == PORT_BITS'(s);
+    end
+    for (int v = 0; v < VERTICES_PER_WORD; v++) begin
+      stage3_position[v] <= stage2_index[OFFSET_BITS-1:0] == OFFSET_BITS'(v);
+    end
     stage3_index <= stage2_index;
     stage3_parent <= stage2_parent;
     stage3_hit <= stage2_hit;
@@ -492,9 +519,29 @@ module bank
     end
   end
 
+  function automatic logic [1:0] position_field(input logic [WORD_BITS-1:0] word, input logic [VERTICES_PER_WORD-1:0] position);
+    logic [1:0] picked;
+    picked = '0;
+    for (int v = 0; v < VERTICES_PER_WORD; v++) begin
+      picked = picked | (word[2 * v +: 2] & {2{position[v]}});
+    end
+    return picked;
+  endfunction
+
+  // Pick the field from each copy before selecting, to keep the wide select off the visit path
+  always_comb begin
+    if (stage3_hit[0]) begin
+      field = position_field(stage4_word, stage3_position);
+    end else if (stage3_hit[1]) begin
+      field = position_field(stage5_word, stage3_position);
+    end else if (stage3_hit[2]) begin
+      field = position_field(stage6_word, stage3_position);
+    end else begin
+      field = position_field(stage3_read_word, stage3_position);
+    end
+  end
+
   // Decide the visit
-  assign offset = stage3_index[OFFSET_BITS-1:0];
-  assign field = current_word[2 * offset +: 2];
   assign frontier_current = level_count[0] ? STATE_FRONTIER_ODD : STATE_FRONTIER_EVEN;
   assign frontier_next = level_count[0] ? STATE_FRONTIER_EVEN : STATE_FRONTIER_ODD;
   assign level_full = &level_count[DEPTH_BITS-1:1];
@@ -522,21 +569,19 @@ module bank
         end
       end
     end else if (first_visit || stage3_root) begin
-      merged_word[2 * offset +: 2] = written_state;
+      for (int v = 0; v < VERTICES_PER_WORD; v++) begin
+        if (stage3_position[v]) begin
+          merged_word[2 * v +: 2] = written_state;
+        end
+      end
     end
   end
 
   assign state_write = stage3_clear || (stage3_scan && |frontier_mask) || first_visit || stage3_root;
 
   // Check the marker against those taken this level
-  always_comb begin
-    for (int s = 0; s < NUM_SOURCES; s++) begin
-      source_bit[s] = stage3_marker && stage3_source == PORT_BITS'(s);
-    end
-  end
-
-  assign duplicate_marker = |(source_bit & marker_mask);
-  assign markers_taken = marker_mask | source_bit;
+  assign duplicate_marker = |(stage3_source_bit & marker_mask);
+  assign markers_taken = marker_mask | stage3_source_bit;
   assign closing = stage3_marker && !duplicate_marker && &markers_taken;
 
   // Close the level
@@ -614,16 +659,14 @@ module bank
     stage4_word <= merged_word;
     stage4_index <= stage3_index;
     stage4_parent <= stage3_parent;
-    stage4_root <= stage3_root;
+    stage4_depth <= stage3_root ? '0 : level_count + 1'b1;
     stage5_word <= stage4_word;
     stage6_word <= stage5_word;
   end
 
-  // Encode the record, whose depth still follows the level count seen at the merge
-  assign record_depth = stage4_root ? '0 : level_count + 1'b1;
-
+  // Encode the record
   secded_encode u_encode (
-    .data (RECORD_DATA_BITS'({record_depth, stage4_parent})),
+    .data ({stage4_depth, stage4_parent}),
     .code (record_code)
   );
 
