@@ -29,12 +29,13 @@ type
     word: Word;
     data: StateWord;
     first: boolean;
+    write: boolean;
     mask: Mask;
     expect_first: boolean;
     expect_mask: Mask;
   end;
 
-  Retired: record
+  Copy: record
     valid: boolean;
     word: Word;
     data: StateWord;
@@ -45,10 +46,12 @@ var
   record_parent: array [Vertex] of Parent;
   record_written: array [Vertex] of boolean;
 
-  read_stage: Op;
-  merge_stage: Op;
-  write_stage: Op;
-  retired: Retired;
+  stage1: Op;
+  stage2: Op;
+  stage3: Op;
+  stage4: Op;
+  stage5: Copy;
+  stage6: Copy;
 
   visits: 0..MAX_VISITS;
   next_scan: 0..WORDS;
@@ -78,7 +81,19 @@ end;
 
 function Empty(): boolean;
 begin
-  return read_stage.kind = BUBBLE & merge_stage.kind = BUBBLE & write_stage.kind = BUBBLE;
+  return stage1.kind = BUBBLE & stage2.kind = BUBBLE & stage3.kind = BUBBLE & stage4.kind = BUBBLE;
+end;
+
+function CopyOf(op: Op): Copy;
+var copy: Copy;
+begin
+  undefine copy;
+  copy.valid := op.kind != BUBBLE;
+  if copy.valid then
+    copy.word := op.word;
+    copy.data := op.data;
+  end;
+  return copy;
 end;
 
 -- Start from every mix of unvisited, frontier and expanded vertices
@@ -104,11 +119,12 @@ ruleset initial0: 0..2; initial1: 0..2; initial2: 0..2; initial3: 0..2 do
       record_written[v] := false;
     endfor;
 
-    read_stage := Bubble();
-    merge_stage := Bubble();
-    write_stage := Bubble();
-    undefine retired;
-    retired.valid := false;
+    stage1 := Bubble();
+    stage2 := Bubble();
+    stage3 := Bubble();
+    stage4 := Bubble();
+    stage5 := CopyOf(stage4);
+    stage6 := CopyOf(stage4);
 
     visits := 0;
     next_scan := 0;
@@ -118,9 +134,11 @@ ruleset initial0: 0..2; initial1: 0..2; initial2: 0..2; initial3: 0..2 do
 end;
 
 -- One clock cycle
--- The choice is what enters the pipeline: 0 nothing, 1 a scan of the next
--- word, otherwise a visit from the queue. A scan only takes a cycle in which
--- no visit is read, and only with a mask credit.
+-- The choice is what the bank issues: 0 nothing, 1 a scan of the next word,
+-- otherwise a visit from the queue. A scan takes only a slot that no visit
+-- uses, and only with a mask credit. The state word is read at the end of
+-- stage 1 and merged in stage 3, so the three words ahead of it (stages 4 to
+-- 6) can be newer than the memory.
 
 ruleset choice: Choice; pop: boolean do
   rule "clock"
@@ -134,65 +152,58 @@ ruleset choice: Choice; pop: boolean do
       v: Vertex;
   begin
     -- read the state word, before this edge's write
-    if read_stage.kind != BUBBLE then
-      read_data := state_ram[read_stage.word];
+    if stage1.kind != BUBBLE then
+      read_data := state_ram[stage1.word];
     end;
 
-    -- merge with the in-flight words, youngest last
-    merged := merge_stage;
+    -- take the newest copy of the word
+    merged := stage3;
     if merged.kind != BUBBLE then
-      if retired.valid & retired.word = merged.word then
-        merged.data := retired.data;
-      end;
-      if write_stage.kind != BUBBLE & write_stage.word = merged.word then
-        merged.data := write_stage.data;
+      if stage4.kind != BUBBLE & stage4.word = merged.word then
+        merged.data := stage4.data;
+      elsif stage5.valid & stage5.word = merged.word then
+        merged.data := stage5.data;
+      elsif stage6.valid & stage6.word = merged.word then
+        merged.data := stage6.data;
       end;
 
-      for s: Slot do merged.mask[s] := false; endfor;
+      -- decide the visit or find the frontier
       if merged.kind = VISIT then
         merged.first := merged.data[SlotOf(merged.vertex)] = UNVISITED;
         assert merged.first = merged.expect_first "visit did not see the one before it";
         if merged.first then
           merged.data[SlotOf(merged.vertex)] := FRONTIER_ODD;
-          merged.mask[SlotOf(merged.vertex)] := true;
         end;
+        merged.write := merged.first;
       else
+        merged.write := false;
         for s: Slot do
-          if merged.data[s] = FRONTIER_EVEN then
+          merged.mask[s] := merged.data[s] = FRONTIER_EVEN;
+          if merged.mask[s] then
             merged.data[s] := EXPANDED;
-            merged.mask[s] := true;
+            merged.write := true;
           end;
         endfor;
         assert merged.mask = merged.expect_mask "scan mask differs from the state";
+
+        -- report the mask, or give the credit back for an empty one
+        if merged.write then
+          assert dispatcher < MASK_CREDITS "mask dropped at the dispatcher";
+          dispatcher := dispatcher + 1;
+        else
+          credits := credits + 1;
+        end;
       end;
     end;
 
-    -- write the state word with its mask, and the record on a first visit
-    if write_stage.kind != BUBBLE then
-      for s: Slot do
-        if write_stage.mask[s] then
-          state_ram[write_stage.word][s] := write_stage.data[s];
-        end;
-      endfor;
-
-      if write_stage.kind = VISIT & write_stage.first then
-        assert !record_written[write_stage.vertex] "second writer of a vertex";
-        record_parent[write_stage.vertex] := write_stage.parent;
-        record_written[write_stage.vertex] := true;
+    -- write the whole state word, and the record on a first visit
+    if stage4.kind != BUBBLE & stage4.write then
+      state_ram[stage4.word] := stage4.data;
+      if stage4.kind = VISIT then
+        assert !record_written[stage4.vertex] "second writer of a vertex";
+        record_parent[stage4.vertex] := stage4.parent;
+        record_written[stage4.vertex] := true;
       end;
-
-      -- hand the mask to the dispatcher
-      if write_stage.kind = SCAN then
-        assert dispatcher < MASK_CREDITS "mask dropped at the dispatcher";
-        dispatcher := dispatcher + 1;
-      end;
-
-      retired.valid := true;
-      retired.word := write_stage.word;
-      retired.data := write_stage.data;
-    else
-      undefine retired;
-      retired.valid := false;
     end;
 
     -- return a credit for a mask the dispatcher used up
@@ -201,7 +212,7 @@ ruleset choice: Choice; pop: boolean do
       credits := credits + 1;
     end;
 
-    -- take a visit or a scan, and run it through the reference in order
+    -- issue, and run the operation through the in-order reference
     incoming := Bubble();
     if choice = 1 then
       incoming.kind := SCAN;
@@ -229,12 +240,15 @@ ruleset choice: Choice; pop: boolean do
     end;
 
     -- advance the stages
-    write_stage := merged;
-    merge_stage := read_stage;
-    if read_stage.kind != BUBBLE then
-      merge_stage.data := read_data;
+    stage6 := stage5;
+    stage5 := CopyOf(stage4);
+    stage4 := merged;
+    stage3 := stage2;
+    stage2 := stage1;
+    if stage1.kind != BUBBLE then
+      stage2.data := read_data;
     end;
-    read_stage := incoming;
+    stage1 := incoming;
   end;
 end;
 
@@ -247,13 +261,16 @@ invariant "no write lost once the pipeline drains"
   endforall;
 
 cover "back-to-back visits to one vertex"
-  merge_stage.kind = VISIT & write_stage.kind = VISIT &
-  merge_stage.vertex = write_stage.vertex;
+  stage3.kind = VISIT & stage4.kind = VISIT & stage3.vertex = stage4.vertex;
 
-cover "visits to one word two cycles apart"
-  merge_stage.kind = VISIT & retired.valid & write_stage.kind != BUBBLE &
-  retired.word = merge_stage.word & write_stage.word != merge_stage.word;
+cover "back-to-back visits to two vertices of one word"
+  stage3.kind = VISIT & stage4.kind = VISIT & stage3.word = stage4.word &
+  stage3.vertex != stage4.vertex & stage4.first;
+
+cover "visits to one word three cycles apart"
+  stage3.kind = VISIT & stage6.valid & stage6.word = stage3.word &
+  stage4.kind != BUBBLE & stage4.word != stage3.word &
+  stage5.valid & stage5.word != stage3.word;
 
 cover "scan right behind a visit to its word"
-  merge_stage.kind = SCAN & write_stage.kind = VISIT &
-  write_stage.word = merge_stage.word & write_stage.first;
+  stage3.kind = SCAN & stage4.kind = VISIT & stage4.word = stage3.word & stage4.first;
