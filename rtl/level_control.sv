@@ -32,118 +32,125 @@ module level_control
   output logic ingress_enable
 );
 
-  typedef enum logic [2:0] {
-    PHASE_IDLE,
-    PHASE_SETTLE,
-    PHASE_CLEAR,
-    PHASE_ROOT,
-    PHASE_LEVEL
-  } phase_t;
-
-  phase_t phase;
+  logic settling;
+  logic clearing;
+  logic injecting;
+  logic expanding;
   logic [NUM_BANKS-1:0] banks_cleared;
   logic [NUM_BANKS-1:0] banks_closed;
   logic any_expanded;
-  logic root_local;
   logic [NUM_BANKS-1:0] root_bank;
 
-  // Decode the root's owner
-  assign root_local = vertex_tile(root_vertex) == tile_id;
+  // Decide the search's next step
+  logic start_accept;
+  logic halt_accept;
+  logic all_cleared;
+  logic all_closed;
+  logic advance;
+  logic finish;
 
-  always_comb begin
-    root_bank = '0;
-    root_bank[vertex_bank(root_vertex)] = root_local;
-  end
+  assign start_accept = start && !running && !mbist_enable;
+  assign halt_accept = running && halt;
+  assign all_cleared = clearing && &banks_cleared;
+  assign all_closed = expanding && &banks_closed;
+  assign advance = !halt && all_closed && any_expanded;
+  assign finish = !halt && all_closed && !any_expanded;
 
-  // Sequence the search
+  // Decode the root's bank, or none if another tile owns it
   always_ff @(posedge clk) begin
     if (reset) begin
-      phase <= PHASE_IDLE;
-      running <= 1'b0;
-      done <= 1'b0;
-      halted <= 1'b0;
-      ingress_enable <= 1'b0;
-      clear_start <= 1'b0;
-      root_valid <= '0;
-      root_index <= '0;
-      level_start <= 1'b0;
-      level <= '0;
-      banks_cleared <= '0;
-      banks_closed <= '0;
-      any_expanded <= 1'b0;
+      root_bank <= '0;
     end else begin
-      clear_start <= 1'b0;
-      root_valid <= '0;
-      level_start <= 1'b0;
-
-      if (running && halt) begin
-        phase <= PHASE_IDLE;
-        running <= 1'b0;
-        halted <= 1'b1;
-        ingress_enable <= 1'b1;
-      end else begin
-        case (phase)
-          PHASE_IDLE: begin
-            if (start && !mbist_enable) begin
-              phase <= PHASE_SETTLE;
-              running <= 1'b1;
-              done <= 1'b0;
-              halted <= 1'b0;
-              ingress_enable <= 1'b0;
-              clear_start <= 1'b1;
-              level <= '0;
-            end
-          end
-
-          // Skip one cycle so that a bank's clear_done from the last search has dropped
-          PHASE_SETTLE: begin
-            phase <= PHASE_CLEAR;
-            banks_cleared <= '0;
-          end
-
-          PHASE_CLEAR: begin
-            banks_cleared <= banks_cleared | clear_done;
-            if (&banks_cleared) begin
-              phase <= PHASE_ROOT;
-              root_valid <= root_bank;
-              root_index <= root_vertex[INDEX_BITS-1:0];
-            end
-          end
-
-          PHASE_ROOT: begin
-            phase <= PHASE_LEVEL;
-            level_start <= 1'b1;
-            ingress_enable <= 1'b1;
-            banks_closed <= '0;
-            any_expanded <= 1'b0;
-          end
-
-          PHASE_LEVEL: begin
-            banks_closed <= banks_closed | bank_closed;
-            any_expanded <= any_expanded || |(bank_closed & close_expanded);
-            if (&banks_closed) begin
-              banks_closed <= '0;
-              any_expanded <= 1'b0;
-              if (any_expanded) begin
-                level_start <= 1'b1;
-                level <= level + 1'b1;
-              end else begin
-                phase <= PHASE_IDLE;
-                running <= 1'b0;
-                done <= 1'b1;
-                ingress_enable <= 1'b0;
-              end
-            end
-          end
-
-          default: begin
-            phase <= PHASE_IDLE;
-          end
-        endcase
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        root_bank[b] <= vertex_tile(root_vertex) == tile_id && vertex_bank(root_vertex) == BANK_BITS'(b);
       end
     end
   end
 
+  // Step through settle, clear, root injection and the levels
+  always_ff @(posedge clk) begin
+    if (reset || halt_accept) begin
+      settling <= 1'b0;
+      clearing <= 1'b0;
+      injecting <= 1'b0;
+      expanding <= 1'b0;
+    end else begin
+      settling <= start_accept;
+      clearing <= settling || (clearing && !all_cleared);
+      injecting <= all_cleared;
+      expanding <= injecting || (expanding && !finish);
+    end
+  end
+
+  // Skip the first cycle of the clear, so that a bank's clear_done from the last search has dropped
+  always_ff @(posedge clk) begin
+    if (reset || settling) begin
+      banks_cleared <= '0;
+    end else begin
+      banks_cleared <= banks_cleared | clear_done;
+    end
+  end
+
+  // Collect the banks' closes and expanded bits
+  always_ff @(posedge clk) begin
+    if (reset || injecting || all_closed) begin
+      banks_closed <= '0;
+      any_expanded <= 1'b0;
+    end else begin
+      banks_closed <= banks_closed | bank_closed;
+      any_expanded <= any_expanded || |(bank_closed & close_expanded);
+    end
+  end
+
+  // Drive the pulses to the banks and walkers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clear_start <= 1'b0;
+      root_valid <= '0;
+      root_index <= '0;
+      level_start <= 1'b0;
+    end else begin
+      clear_start <= start_accept;
+      root_valid <= all_cleared && !halt ? root_bank : '0;
+      root_index <= root_vertex[INDEX_BITS-1:0];
+      level_start <= (injecting && !halt) || advance;
+    end
+  end
+
+  // Count the levels
+  always_ff @(posedge clk) begin
+    if (reset || start_accept) begin
+      level <= '0;
+    end else if (advance) begin
+      level <= level + 1'b1;
+    end
+  end
+
   assign level_parity = level[0];
+
+  // Report the search state
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      running <= 1'b0;
+      done <= 1'b0;
+      halted <= 1'b0;
+      ingress_enable <= 1'b0;
+    end else if (start_accept) begin
+      running <= 1'b1;
+      done <= 1'b0;
+      halted <= 1'b0;
+      ingress_enable <= 1'b0;
+    end else if (halt_accept) begin
+      running <= 1'b0;
+      halted <= 1'b1;
+      ingress_enable <= 1'b1;
+    end else if (finish) begin
+      running <= 1'b0;
+      done <= 1'b1;
+      ingress_enable <= 1'b0;
+    end else if (injecting) begin
+      ingress_enable <= 1'b1;
+    end
+  end
 
 endmodule

@@ -16,6 +16,7 @@ module march_sequencer
 
   logic busy;
   logic [2:0] element;
+  logic [ADDRESS_BITS-1:0] count;
   logic [ADDRESS_BITS-1:0] address;
   logic second;
   logic descending;
@@ -28,7 +29,10 @@ module march_sequencer
   // Decode the current element: w0, r0w1 up, r1w0 up, r0w1 down, r1w0 down, r0
   assign descending = element == 3'd3 || element == 3'd4;
   assign paired = element >= 3'd1 && element <= 3'd4;
-  assign last_address = descending ? address == '0 : address == '1;
+  assign last_address = count == '1;
+
+  // Count up in every element and invert the count for the descending ones
+  assign address = descending ? ~count : count;
   assign last_operation = !paired || second;
   assign operation_write = element == 3'd0 || (paired && second);
   assign operation_data = paired && (second ^ (element == 3'd2 || element == 3'd4));
@@ -39,25 +43,21 @@ module march_sequencer
       busy <= 1'b0;
       finished <= 1'b0;
       element <= '0;
-      address <= '0;
+      count <= '0;
       second <= 1'b0;
     end else if (run && !busy && !finished) begin
       busy <= 1'b1;
     end else if (busy) begin
       second <= paired && !second;
       if (last_operation) begin
+        count <= count + 1'b1;
         if (last_address) begin
           if (element == 3'(LAST_ELEMENT)) begin
             busy <= 1'b0;
             finished <= 1'b1;
           end else begin
             element <= element + 1'b1;
-            address <= (element == 3'd2 || element == 3'd3) ? '1 : '0;
           end
-        end else if (descending) begin
-          address <= address - 1'b1;
-        end else begin
-          address <= address + 1'b1;
         end
       end
     end

@@ -52,43 +52,48 @@ module net_port
   localparam int FLIT_VERTEX = 20;
   localparam int FLIT_PARENT = 0;
 
-  // Two-entry buffer at the pins, so that a registered ready never overruns it
-  logic [1:0][FLIT_BITS-1:0] in_entry;
-  logic in_write_pointer;
-  logic in_read_pointer;
-  logic [1:0] in_count;
-  logic [1:0] in_count_next;
+  // Take flits into a skid buffer, so that a registered ready never overruns it.
+  // The skid register is empty whenever ready is high, so it takes the pins on every such cycle.
+  logic [FLIT_BITS-1:0] skid_flit;
+  logic [FLIT_BITS-1:0] head_flit;
+  logic skid_valid;
+  logic skid_valid_next;
+  logic head_valid;
+  logic head_take;
   logic in_ready;
   logic in_push;
   logic in_pop;
 
   assign net_in_ready = in_ready && port_enable;
   assign in_push = net_in_valid && net_in_ready;
-  assign in_count_next = in_count + 2'(in_push) - 2'(in_pop);
+  assign head_take = !head_valid || in_pop;
+  assign skid_valid_next = skid_valid ? !head_take : in_push && !head_take;
 
   always_ff @(posedge clk) begin
-    if (in_push) begin
-      in_entry[in_write_pointer] <= net_in_flit;
+    if (in_ready) begin
+      skid_flit <= net_in_flit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_take) begin
+      head_flit <= skid_valid ? skid_flit : net_in_flit;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      in_write_pointer <= 1'b0;
-      in_read_pointer <= 1'b0;
-      in_count <= '0;
+      head_valid <= 1'b0;
+      skid_valid <= 1'b0;
       in_ready <= 1'b0;
     end else begin
-      in_write_pointer <= in_write_pointer ^ in_push;
-      in_read_pointer <= in_read_pointer ^ in_pop;
-      in_count <= in_count_next;
-      in_ready <= ingress_enable && in_count_next != 2'd2;
+      head_valid <= !head_take || skid_valid || in_push;
+      skid_valid <= skid_valid_next;
+      in_ready <= ingress_enable && !skid_valid_next;
     end
   end
 
   // Classify the oldest flit
-  logic [FLIT_BITS-1:0] head_flit;
-  logic head_valid;
   logic head_marker;
   logic head_parity;
   logic [VERTEX_BITS-1:0] head_vertex;
@@ -101,8 +106,6 @@ module net_port
   logic [BANK_BITS-1:0] marker_bank;
   logic marker_last;
 
-  assign head_flit = in_entry[in_read_pointer];
-  assign head_valid = in_count != '0;
   assign head_marker = head_flit[FLIT_MARKER];
   assign head_parity = head_flit[FLIT_PARITY];
   assign head_vertex = head_flit[FLIT_VERTEX+:VERTEX_BITS];
@@ -142,51 +145,64 @@ module net_port
     end
   end
 
-  // Hand visits and marker copies to the crossbar
+  // Hand visits and marker copies to the crossbar.
+  // The payload loads whenever the slot is free, so that the discard decision drives only the valid flop.
   always_ff @(posedge clk) begin
     if (reset) begin
       ingress_valid <= 1'b0;
-      ingress_destination <= '0;
-      ingress_message <= '0;
     end else if (slot_free) begin
       ingress_valid <= head_valid && !head_discard;
-      if (head_valid && !head_discard) begin
-        ingress_message.marker <= head_marker;
-        ingress_message.parity <= head_parity;
-        ingress_message.source <= PORT_BITS'(INGRESS_SOURCE);
-        if (head_marker) begin
-          ingress_destination <= PORT_BITS'(marker_bank);
-          ingress_message.vertex <= VERTEX_BITS'(head_flit[FLIT_EXPANDED]);
-          ingress_message.parent <= '0;
-        end else begin
-          ingress_destination <= PORT_BITS'(vertex_bank(head_vertex));
-          ingress_message.vertex <= head_vertex;
-          ingress_message.parent <= head_flit[FLIT_PARENT+:VERTEX_BITS];
-        end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_free) begin
+      ingress_message.marker <= head_marker;
+      ingress_message.parity <= head_parity;
+      ingress_message.source <= PORT_BITS'(INGRESS_SOURCE);
+      if (head_marker) begin
+        ingress_destination <= PORT_BITS'(marker_bank);
+        ingress_message.vertex <= VERTEX_BITS'(head_flit[FLIT_EXPANDED]);
+        ingress_message.parent <= '0;
+      end else begin
+        ingress_destination <= PORT_BITS'(vertex_bank(head_vertex));
+        ingress_message.vertex <= head_vertex;
+        ingress_message.parent <= head_flit[FLIT_PARENT+:VERTEX_BITS];
       end
     end
   end
 
-  // Buffer pushes from the crossbar, one clock gate per entry
-  message_t out_entry [EGRESS_CREDITS];
-  logic [EGRESS_POINTER_BITS-1:0] out_write_pointer;
-  logic [EGRESS_POINTER_BITS-1:0] out_read_pointer;
-  logic [EGRESS_POINTER_BITS:0] out_count;
+  // Buffer pushes from the crossbar, one clock gate per entry.
+  // The marker bits are kept apart in plain flops, so that the pop decision skips the wide multiplexer.
+  typedef struct packed {
+    logic parity;
+    logic [PORT_BITS-1:0] source;
+    logic [VERTEX_BITS-1:0] vertex;
+    logic [VERTEX_BITS-1:0] parent;
+  } egress_entry_t;
+
+  egress_entry_t out_entry [EGRESS_CREDITS];
+  logic [EGRESS_POINTER_BITS:0] out_write_pointer;
+  logic [EGRESS_POINTER_BITS:0] out_read_pointer;
+  logic [EGRESS_CREDITS-1:0] entry_marker;
   logic out_pop;
 
   for (genvar i = 0; i < EGRESS_CREDITS; i++) begin : g_entry
     logic entry_clock;
-    message_t stored;
+    egress_entry_t stored;
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (egress_push && out_write_pointer == EGRESS_POINTER_BITS'(i)),
+      .enable      (egress_push && out_write_pointer[EGRESS_POINTER_BITS-1:0] == EGRESS_POINTER_BITS'(i)),
       .test_enable (test_enable),
       .gated_clk   (entry_clock)
     );
 
     always_ff @(posedge entry_clock) begin
-      stored <= egress_message;
+      stored.parity <= egress_message.parity;
+      stored.source <= egress_message.source;
+      stored.vertex <= egress_message.vertex;
+      stored.parent <= egress_message.parent;
     end
 
     assign out_entry[i] = stored;
@@ -196,34 +212,41 @@ module net_port
     if (reset) begin
       out_write_pointer <= '0;
       out_read_pointer <= '0;
-      out_count <= '0;
+      entry_marker <= '0;
       egress_credit <= 1'b0;
     end else begin
-      out_write_pointer <= out_write_pointer + EGRESS_POINTER_BITS'(egress_push);
-      out_read_pointer <= out_read_pointer + EGRESS_POINTER_BITS'(out_pop);
-      out_count <= out_count + (EGRESS_POINTER_BITS + 1)'(egress_push) - (EGRESS_POINTER_BITS + 1)'(out_pop);
+      if (egress_push) begin
+        entry_marker[out_write_pointer[EGRESS_POINTER_BITS-1:0]] <= egress_message.marker;
+      end
+      out_write_pointer <= out_write_pointer + (EGRESS_POINTER_BITS + 1)'(egress_push);
+      out_read_pointer <= out_read_pointer + (EGRESS_POINTER_BITS + 1)'(out_pop);
       egress_credit <= out_pop;
     end
   end
 
   // Count the walkers' markers of the level
-  message_t out_head;
+  egress_entry_t out_head;
   logic out_head_valid;
+  logic out_head_marker;
   logic [WALKER_COUNT_BITS-1:0] walker_markers;
   logic walkers_expanded;
   logic level_parity_ended;
   logic marker_pending;
   logic [NUM_BANKS-1:0] queued_seen;
+  logic out_valid;
   logic flit_free;
-  logic send_marker;
+  logic marker_ready;
+  logic visit_ready;
   logic send_visit;
 
-  assign out_head = out_entry[out_read_pointer];
-  assign out_head_valid = out_count != '0;
+  assign out_head = out_entry[out_read_pointer[EGRESS_POINTER_BITS-1:0]];
+  assign out_head_valid = out_write_pointer != out_read_pointer;
+  assign out_head_marker = entry_marker[out_read_pointer[EGRESS_POINTER_BITS-1:0]];
   assign marker_pending = walker_markers == WALKER_COUNT_BITS'(NUM_WALKERS);
-  assign flit_free = !net_out_valid || net_out_ready;
-  assign send_marker = !halted && marker_pending && &queued_seen && flit_free;
-  assign send_visit = !halted && !marker_pending && out_head_valid && !out_head.marker && flit_free;
+  assign flit_free = !out_valid || net_out_ready;
+  assign marker_ready = !halted && marker_pending && &queued_seen;
+  assign visit_ready = !halted && !marker_pending && out_head_valid && !out_head_marker;
+  assign send_visit = visit_ready && flit_free;
 
   // Remember each bank's walkers_queued from the level start.
   // A bank clears it when it closes, which can be before another bank has all its markers.
@@ -237,37 +260,42 @@ module net_port
 
   // Drop what is buffered while halted.
   // A visit held back until a later search would otherwise leave with that search's tag.
-  assign out_pop = out_head_valid && (halted || send_visit || (!marker_pending && out_head.marker));
+  assign out_pop = out_head_valid && (halted || send_visit || (!marker_pending && out_head_marker));
 
   always_ff @(posedge clk) begin
     if (reset || halted) begin
       walker_markers <= '0;
       walkers_expanded <= 1'b0;
       level_parity_ended <= 1'b0;
-    end else if (send_marker) begin
+    end else if (marker_ready && flit_free) begin
       walker_markers <= '0;
       walkers_expanded <= 1'b0;
-    end else if (out_pop && out_head.marker && out_head.source < PORT_BITS'(NUM_WALKERS)) begin
+    end else if (out_pop && out_head_marker && out_head.source < PORT_BITS'(NUM_WALKERS)) begin
       walker_markers <= walker_markers + 1'b1;
       walkers_expanded <= walkers_expanded || out_head.vertex[0];
       level_parity_ended <= out_head.parity;
     end
   end
 
-  // Drive the flit from a register at the pins
-  logic out_valid;
-
+  // Drive the flit from a register at the pins.
+  // Only the load enable depends on net_out_ready, so that the pin reaches the register through one gate.
   assign net_out_valid = out_valid && port_enable;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       out_valid <= 1'b0;
-      net_out_flit <= '0;
     end else if (flit_free) begin
-      out_valid <= send_marker || send_visit;
-      if (send_marker) begin
+      out_valid <= marker_ready || visit_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      net_out_flit <= '0;
+    end else if (flit_free && (marker_ready || visit_ready)) begin
+      if (marker_ready) begin
         net_out_flit <= {1'b1, level_parity_ended, walkers_expanded, search_tag, 57'd0};
-      end else if (send_visit) begin
+      end else begin
         net_out_flit <= {1'b0, out_head.parity, 1'b0, search_tag, 17'd0, out_head.vertex, out_head.parent};
       end
     end

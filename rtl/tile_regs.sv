@@ -104,11 +104,39 @@ module tile_regs
     end
   end
 
+  // Capture a new request into core registers, and act on it in the next cycle
+  logic arrival;
+  logic captured;
+  logic execute;
+  logic captured_write;
+  logic [7:0] captured_address;
+  logic [RING_BITS-1:0] captured_data;
+
+  assign arrival = !core_handshake_clear && !ring_clear_seen && request_seen != acknowledge_toggle;
+  assign execute = captured && arrival;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      captured <= 1'b0;
+    end else begin
+      captured <= arrival && !captured;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      captured_write <= 1'b0;
+      captured_address <= '0;
+      captured_data <= '0;
+    end else if (arrival && !captured) begin
+      captured_write <= request_write;
+      captured_address <= request_address;
+      captured_data <= request_data;
+    end
+  end
+
   // Keep the acknowledge toggle through a core reset and clear it only when the ring is cleared.
   // A reset that cleared it at once could make a pending toggle on the ring side read as acknowledged.
-  logic execute;
-
-  assign execute = !reset && !core_handshake_clear && !ring_clear_seen && request_seen != acknowledge_toggle;
 
   always_ff @(posedge clk) begin
     if (ring_clear_seen) begin
@@ -123,7 +151,7 @@ module tile_regs
   logic configuration_write;
   logic clear_errors;
 
-  assign write_strobe = execute && request_write;
+  assign write_strobe = execute && captured_write;
   assign configuration_write = write_strobe && !running;
 
   // Configuration registers
@@ -138,20 +166,20 @@ module tile_regs
       neighbors_base <= '0;
       ecc_inject <= '0;
     end else if (configuration_write) begin
-      case (request_address)
+      case (captured_address)
         ADDRESS_TILE: begin
-          tile_id <= request_data[5:0];
-          search_tag <= request_data[11:8];
+          tile_id <= captured_data[5:0];
+          search_tag <= captured_data[11:8];
         end
-        ADDRESS_ROOT_LOW: root_vertex[15:0] <= request_data;
-        ADDRESS_ROOT_HIGH: root_vertex[19:16] <= request_data[3:0];
-        ADDRESS_OFFSETS_LOW: offsets_base[15:0] <= request_data;
-        ADDRESS_OFFSETS_MIDDLE: offsets_base[31:16] <= request_data;
-        ADDRESS_OFFSETS_HIGH: offsets_base[39:32] <= request_data[7:0];
-        ADDRESS_NEIGHBORS_LOW: neighbors_base[15:0] <= request_data;
-        ADDRESS_NEIGHBORS_MIDDLE: neighbors_base[31:16] <= request_data;
-        ADDRESS_NEIGHBORS_HIGH: neighbors_base[39:32] <= request_data[7:0];
-        ADDRESS_ECC_INJECT: ecc_inject <= request_data[14:0];
+        ADDRESS_ROOT_LOW: root_vertex[15:0] <= captured_data;
+        ADDRESS_ROOT_HIGH: root_vertex[19:16] <= captured_data[3:0];
+        ADDRESS_OFFSETS_LOW: offsets_base[15:0] <= captured_data;
+        ADDRESS_OFFSETS_MIDDLE: offsets_base[31:16] <= captured_data;
+        ADDRESS_OFFSETS_HIGH: offsets_base[39:32] <= captured_data[7:0];
+        ADDRESS_NEIGHBORS_LOW: neighbors_base[15:0] <= captured_data;
+        ADDRESS_NEIGHBORS_MIDDLE: neighbors_base[31:16] <= captured_data;
+        ADDRESS_NEIGHBORS_HIGH: neighbors_base[39:32] <= captured_data[7:0];
+        ADDRESS_ECC_INJECT: ecc_inject <= captured_data[14:0];
         default: ;
       endcase
     end
@@ -175,9 +203,9 @@ module tile_regs
       halt <= 1'b0;
       clear_errors <= 1'b0;
     end else begin
-      start <= write_strobe && request_address == ADDRESS_CONTROL && request_data[0];
-      halt <= write_strobe && request_address == ADDRESS_CONTROL && request_data[1];
-      clear_errors <= write_strobe && request_address == ADDRESS_CONTROL && request_data[2];
+      start <= write_strobe && captured_address == ADDRESS_CONTROL && captured_data[0];
+      halt <= write_strobe && captured_address == ADDRESS_CONTROL && captured_data[1];
+      clear_errors <= write_strobe && captured_address == ADDRESS_CONTROL && captured_data[2];
     end
   end
 
@@ -189,7 +217,7 @@ module tile_regs
   logic readback_done;
   logic [BANK_BITS-1:0] readback_bank;
 
-  assign readback_write = write_strobe && request_address == ADDRESS_READ_VERTEX;
+  assign readback_write = write_strobe && captured_address == ADDRESS_READ_VERTEX;
   assign readback_bank = read_vertex[LOCAL_BITS-1:INDEX_BITS];
   assign readback_done = readback_pending && access_done[readback_bank];
 
@@ -202,10 +230,10 @@ module tile_regs
     end else begin
       access_valid <= '0;
       if (readback_write) begin
-        read_vertex <= request_data[LOCAL_BITS-1:0];
+        read_vertex <= captured_data[LOCAL_BITS-1:0];
         readback_pending <= 1'b1;
-        access_valid[request_data[LOCAL_BITS-1:INDEX_BITS]] <= 1'b1;
-        access_index <= request_data[INDEX_BITS-1:0];
+        access_valid[captured_data[LOCAL_BITS-1:INDEX_BITS]] <= 1'b1;
+        access_index <= captured_data[INDEX_BITS-1:0];
       end else if (readback_done) begin
         readback_pending <= 1'b0;
       end
@@ -300,7 +328,7 @@ module tile_regs
   };
 
   always_comb begin
-    case (request_address)
+    case (captured_address)
       ADDRESS_STATUS: read_data = status;
       ADDRESS_LEVEL: read_data = 16'(level);
       ADDRESS_ERRORS: read_data = 16'(errors);
@@ -327,7 +355,7 @@ module tile_regs
   // Hold the response behind the acknowledge toggle.
   // It has no reset, so that a core reset just after a read cannot change a value the ring is about to capture.
   always_ff @(posedge clk) begin
-    if (execute && !request_write) begin
+    if (execute && !captured_write) begin
       response_data <= read_data;
     end
   end
