@@ -218,8 +218,9 @@ The same holds for a core reset, and a fetch after a dropped request returns
 the error bit. The ring node takes no request until both sides of its crossing
 have been cleared, which can take up to three ring cycles after the ring reset
 ends, and until then it passes packets on with the busy bit set. A core reset
-clears the crossing in the same way, and requests come back busy for up to
-eight ring cycles after the core reset ends.
+clears the crossing in the same way. A request that you send within eight ring
+cycles of the start or end of a core reset can come back busy, or can be taken
+and then dropped, which the next fetch shows with the error bit.
 
 Graph in memory
 ---------------
