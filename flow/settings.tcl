@@ -1,0 +1,106 @@
+# Layout settings of bfs_tile
+
+set design bfs_tile
+set flow_dir [file dirname [file normalize [info script]]]
+set project_dir [file dirname $flow_dir]
+
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Inputs and outputs
+set netlist_file [setting_from_env NETLIST $project_dir/build/synth/bfs_tile.v]
+set sdc_file [setting_from_env SDC $project_dir/constraints/func.sdc]
+set result_dir [setting_from_env RESULT_DIR $project_dir/build/pnr]
+file mkdir $result_dir
+
+# Kit
+set platform_dir [setting_from_env PLATFORM_DIR [setting_from_env FLOW_HOME /opt/orfs/flow]/platforms/asap7]
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_tags {R L SL}
+set cell_lefs {}
+foreach vt $vt_tags {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_masters {fakeram7_2048x39 fakeregfile_64x64 fakeregfile_32x46}
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+  lappend macro_libs $platform_dir/lib/NLDM/$master.lib
+}
+
+# Slow corner Liberty, SS at 0.63 V and 100 C
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+  }
+  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+
+# Outline
+# The core takes the cells with scan flops and taps plus the 29,786 um2 of
+# macros at 56%, and both sides are whole multiples of the 50 um bump pitch.
+set die_width 250.0
+set die_height 300.0
+# A margin of 2.16 um is a whole number of rows and of M4 tracks, so macros
+# flush with the core edge keep their pins on track.
+set core_margin 2.16
+set site_name asap7sc7p5t
+set target_utilization 0.56
+set max_aspect_ratio 1.2
+
+# Macro row
+set back_gap 1.08
+set regfile_gap 1.08
+set macro_halo 1.08
+set min_row_width 14.0
+set pin_edge_strip 3.0
+set pin_edge_density 50
+
+# Sensor keep-out
+set keepout_size 25.0
+set keepout_layers {M1 M2 M3 M4}
+set keepout_clearance 5.0
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Routing layers
+set min_signal_layer M2
+set max_signal_layer M7
+set min_clock_layer M4
+set max_clock_layer M7
+set power_only_layers {M8 M9}
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_pitch 2.7
+set m6_width 0.288
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_pitch 10.8
+set top_strap_width 1.6
+set top_strap_spacing 1.0
+set bump_pitch 50.0
+set bump_size 16.0
+
+# Scan
+set scan_chain_count 16
+set scan_excluded_patterns {*u_core_reset_sync* *u_ring_reset_sync*}
+set scan_first_stage_pattern *stage_first*
+
+# Placement
+set place_density 0.62
+set place_seed 1

@@ -1,0 +1,9 @@
+# Timing set-up
+
+# Read the mode's constraints, which carry the derates
+read_sdc $sdc_file
+
+# Set wire values and layers
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF* DHL* DLL* ICG*}
