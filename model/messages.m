@@ -10,6 +10,7 @@ const
   LAST_LEVEL: 3;
   FLITS: 7;
   STALE: FLITS - 1;
+  EGRESS_PATH: 2;
 
 type
   Walker: 0..WALKERS-1;
@@ -49,6 +50,7 @@ type
   BankState: record
     level: Level;
     seen: array [Source] of boolean;
+    queued: array [Walker] of boolean;
     expanded: boolean;
     closed_expanded: boolean;
     scanned: boolean;
@@ -73,9 +75,25 @@ type
     pending: array [Bank] of boolean;
   end;
 
+  -- level is a check field, the hardware carries only its parity
+  EgressEntry: record
+    kind: Kind;
+    level: Level;
+    expanded: boolean;
+  end;
+
+  EgressPath: record
+    count: 0..EGRESS_PATH;
+    entry: array [0..EGRESS_PATH-1] of EgressEntry;
+  end;
+
   EgressState: record
     level: Level;
-    expanded: array [Parity] of boolean;
+    markers: 0..WALKERS;
+    parity: Parity;
+    expanded: boolean;
+    queued_seen: array [Bank] of boolean;
+    path: array [Walker] of EgressPath;
   end;
 
 var
@@ -220,6 +238,21 @@ begin
   banks[b].queue.count := banks[b].queue.count + 1;
 end;
 
+function PathRoom(w: Walker): boolean;
+begin
+  return egress.path[w].count < EGRESS_PATH;
+end;
+
+procedure PathPush(w: Walker; k: Kind);
+var e: EgressEntry;
+begin
+  e.kind := k;
+  e.level := walkers[w].level;
+  e.expanded := walkers[w].expanded;
+  egress.path[w].entry[egress.path[w].count] := e;
+  egress.path[w].count := egress.path[w].count + 1;
+end;
+
 procedure Pop(b: Bank);
 begin
   for i: 0..QUEUE_DEPTH-2 do
@@ -304,8 +337,15 @@ begin
   ingress.full := false;
   for b: Bank do ingress.pending[b] := false; endfor;
 
+  undefine egress;
   egress.level := 0;
-  for p: Parity do egress.expanded[p] := false; endfor;
+  egress.markers := 0;
+  egress.expanded := false;
+  for b: Bank do
+    egress.queued_seen[b] := false;
+    for w: Walker do banks[b].queued[w] := false; endfor;
+  endfor;
+  for w: Walker do egress.path[w].count := 0; endfor;
 
   for f: Flit do delivered[f] := false; endfor;
 end;
@@ -370,6 +410,7 @@ ruleset b: Bank do
       banks[b].expanded := false;
       banks[b].level := banks[b].level + 1;
       for s: Source do banks[b].seen[s] := false; endfor;
+      for w: Walker do banks[b].queued[w] := false; endfor;
     end;
   end;
 end;
@@ -392,7 +433,8 @@ end;
 ruleset w: Walker do
   rule "walker sends a visit"
     walkers[w].phase = EMIT &
-    (Neighbour(walkers[w].vertex, walkers[w].next) = REMOTE |
+    (Neighbour(walkers[w].vertex, walkers[w].next) = REMOTE & PathRoom(w) |
+     Neighbour(walkers[w].vertex, walkers[w].next) != REMOTE &
      Room(BankOf(Neighbour(walkers[w].vertex, walkers[w].next))))
   ==>
   var n: Node;
@@ -400,8 +442,9 @@ ruleset w: Walker do
   begin
     n := Neighbour(walkers[w].vertex, walkers[w].next);
 
-    -- remote visits leave through the egress ahead of the marker
-    if n != REMOTE then
+    if n = REMOTE then
+      PathPush(w, VISIT);
+    else
       undefine m;
       m.kind := VISIT;
       m.parity := walkers[w].level % 2;
@@ -429,12 +472,13 @@ end;
 
 ruleset w: Walker; o: Output do
   rule "walker sends a marker"
-    walkers[w].phase = MARK & !walkers[w].marked[o] & (o = BANKS | Room(o))
+    walkers[w].phase = MARK & !walkers[w].marked[o] &
+    (o = BANKS & PathRoom(w) | o != BANKS & Room(o))
   ==>
   var m: Message;
   begin
     if o = BANKS then
-      egress.expanded[walkers[w].level % 2] := egress.expanded[walkers[w].level % 2] | walkers[w].expanded;
+      PathPush(w, MARKER);
     else
       undefine m;
       m.kind := MARKER;
@@ -442,6 +486,12 @@ ruleset w: Walker; o: Output do
       m.source := w;
       m.expanded := walkers[w].expanded;
       Push(o, m);
+
+      -- the egress keeps walkers_queued from the level start
+      banks[o].queued[w] := true;
+      if forall v: Walker do banks[o].queued[v] endforall then
+        egress.queued_seen[o] := true;
+      end;
     end;
 
     walkers[w].marked[o] := true;
@@ -451,8 +501,7 @@ ruleset w: Walker; o: Output do
   end;
 end;
 
--- A walker may still be writing its egress marker when the banks close, so
--- it starts the next level on its own once it is done.
+-- Start the next level from WAIT
 
 ruleset w: Walker do
   rule "walker starts the next level"
@@ -466,20 +515,46 @@ ruleset w: Walker do
   end;
 end;
 
--- Egress marker
--- It waits until every walker marker of its level is in every bank queue,
--- so the other tile's next level lands behind this tile's traffic.
+-- Egress
+-- Entries from one walker stay in order, entries from different walkers
+-- interleave freely. Once it holds a marker from every walker the egress
+-- passes nothing more until its own marker has gone.
+
+ruleset w: Walker do
+  rule "egress takes a walker entry"
+    egress.path[w].count > 0 & egress.markers < WALKERS
+  ==>
+  var e: EgressEntry;
+  begin
+    e := egress.path[w].entry[0];
+    if e.kind = VISIT then
+      assert e.level >= egress.level "visit sent after the marker of its level";
+    else
+      egress.markers := egress.markers + 1;
+      egress.parity := e.level % 2;
+      egress.expanded := egress.expanded | e.expanded;
+    end;
+
+    for i: 0..EGRESS_PATH-2 do
+      egress.path[w].entry[i] := egress.path[w].entry[i+1];
+    endfor;
+    undefine egress.path[w].entry[EGRESS_PATH-1];
+    egress.path[w].count := egress.path[w].count - 1;
+  end;
+end;
+
+-- Send the marker only once every bank has held all walker markers, so the
+-- other tile's next level lands behind this tile's traffic.
 
 rule "egress sends its marker"
-  egress.level <= LAST_LEVEL &
-  forall w: Walker do
-    walkers[w].level > egress.level |
-    walkers[w].level = egress.level & forall o: Output do walkers[w].marked[o] endforall
-  endforall
+  egress.markers = WALKERS & forall b: Bank do egress.queued_seen[b] endforall
 ==>
 begin
-  assert egress.expanded[egress.level % 2] = LocalExpanded(egress.level) "wrong expanded bit on the egress marker";
-  egress.expanded[egress.level % 2] := false;
+  assert egress.parity = egress.level % 2 "egress marker of the wrong level";
+  assert egress.expanded = LocalExpanded(egress.level) "wrong expanded bit on the egress marker";
+  egress.markers := 0;
+  egress.expanded := false;
+  undefine egress.parity;
   egress.level := egress.level + 1;
 end;
 
@@ -534,8 +609,12 @@ end;
 
 -- Tile barrier and termination
 
+-- Wait for the egress marker too. A walker marker held in the crossbar
+-- would otherwise be counted after a marker of the next level.
+
 rule "all banks closed the level"
-  running & forall b: Bank do banks[b].level > level endforall
+  running & forall b: Bank do banks[b].level > level endforall &
+  egress.level > level
 ==>
 begin
   assert forall w: Walker do forall b: Bank do walkers[w].marked[b] endforall endforall
@@ -545,7 +624,10 @@ begin
     running := false;
   else
     level := level + 1;
-    for b: Bank do banks[b].scanned := false; endfor;
+    for b: Bank do
+      banks[b].scanned := false;
+      egress.queued_seen[b] := false;
+    endfor;
   end;
 end;
 
