@@ -23,4 +23,72 @@ module xbar
   output message_t egress_message,
   input  logic egress_credit
 );
+
+  logic [NUM_SOURCES-1:0][NUM_OUTPUTS-1:0] source_request;
+  logic [NUM_SOURCES-1:0][NUM_OUTPUTS-1:0] source_offer;
+  logic [NUM_SOURCES-1:0][NUM_OUTPUTS-1:0] source_accept;
+  message_t [NUM_SOURCES-1:0] source_read;
+
+  logic [NUM_OUTPUTS-1:0][NUM_SOURCES-1:0] output_request;
+  logic [NUM_OUTPUTS-1:0][NUM_SOURCES-1:0] output_grant;
+  logic [NUM_OUTPUTS-1:0][NUM_SOURCES-1:0] output_accept;
+  logic [NUM_OUTPUTS-1:0] output_available;
+  logic [NUM_OUTPUTS-1:0] output_push;
+  message_t [NUM_OUTPUTS-1:0] output_message;
+  logic [NUM_OUTPUTS-1:0] output_credit;
+
+  // Transpose between inputs and outputs
+  always_comb begin
+    for (int o = 0; o < NUM_OUTPUTS; o++) begin
+      for (int i = 0; i < NUM_SOURCES; i++) begin
+        output_request[o][i] = source_request[i][o];
+        output_accept[o][i] = source_accept[i][o];
+        source_offer[i][o] = output_grant[o][i];
+      end
+    end
+  end
+
+  // Input buffers
+  for (genvar i = 0; i < NUM_SOURCES; i++) begin : g_input
+    xbar_input u_input (
+      .clk              (clk),
+      .reset            (reset),
+      .test_enable      (test_enable),
+      .in_valid         (in_valid[i]),
+      .in_destination   (in_destination[i]),
+      .in_message       (in_message[i]),
+      .in_ready         (in_ready[i]),
+      .output_available (output_available),
+      .request          (source_request[i]),
+      .offer            (source_offer[i]),
+      .accept           (source_accept[i]),
+      .read_message     (source_read[i])
+    );
+  end
+
+  // Output ports
+  for (genvar o = 0; o < NUM_OUTPUTS; o++) begin : g_output
+    xbar_output #(
+      .CREDITS ((o == EGRESS_OUTPUT) ? EGRESS_CREDITS : QUEUE_ENTRIES)
+    ) u_output (
+      .clk            (clk),
+      .reset          (reset),
+      .test_enable    (test_enable),
+      .request        (output_request[o]),
+      .grant          (output_grant[o]),
+      .accept         (output_accept[o]),
+      .available      (output_available[o]),
+      .source_message (source_read),
+      .push           (output_push[o]),
+      .message        (output_message[o]),
+      .credit         (output_credit[o])
+    );
+  end
+
+  assign output_credit = {egress_credit, bank_credit};
+  assign bank_push = output_push[NUM_BANKS-1:0];
+  assign bank_message = output_message[NUM_BANKS-1:0];
+  assign egress_push = output_push[EGRESS_OUTPUT];
+  assign egress_message = output_message[EGRESS_OUTPUT];
+
 endmodule

@@ -1,0 +1,199 @@
+// Crossbar input buffer
+
+module xbar_input
+  import bfs_pkg::*;
+(
+  input  logic clk,
+  input  logic reset,
+  input  logic test_enable,
+
+  // Source handshake
+  input  logic in_valid,
+  input  logic [PORT_BITS-1:0] in_destination,
+  input  message_t in_message,
+  output logic in_ready,
+
+  // Allocation
+  input  logic [NUM_OUTPUTS-1:0] output_available,
+  output logic [NUM_OUTPUTS-1:0] request,
+  input  logic [NUM_OUTPUTS-1:0] offer,
+  output logic [NUM_OUTPUTS-1:0] accept,
+
+  // Switch
+  output message_t read_message
+);
+
+  localparam int ENTRIES = INPUT_BUFFER_ENTRIES;
+  localparam int ENTRY_BITS = $clog2(ENTRIES);
+  localparam int COUNT_BITS = $clog2(ENTRIES + 1);
+
+  logic [ENTRIES-1:0] occupied;
+  message_t [ENTRIES-1:0] entry_message;
+  logic [ENTRIES-1:0][ENTRY_BITS-1:0] entry_next;
+
+  logic [NUM_OUTPUTS-1:0] queued;
+  logic [NUM_OUTPUTS-1:0][COUNT_BITS-1:0] count;
+  logic [NUM_OUTPUTS-1:0][ENTRY_BITS-1:0] head;
+  logic [NUM_OUTPUTS-1:0][ENTRY_BITS-1:0] tail;
+
+  logic write;
+  logic [ENTRY_BITS-1:0] free_slot;
+  logic [ENTRIES-1:0] write_select;
+  logic [NUM_OUTPUTS-1:0] append;
+  logic link_write;
+  logic [ENTRY_BITS-1:0] link_target;
+
+  logic [NUM_OUTPUTS-1:0] sending;
+  logic [ENTRY_BITS-1:0] read_index;
+  logic [ENTRY_BITS-1:0] read_next;
+  logic [ENTRIES-1:0] release_select;
+
+  assign write = in_valid & in_ready;
+
+  // Find the lowest free entry, counting the one being sent
+  always_comb begin
+    free_slot = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (!occupied[e] || release_select[e]) begin
+        free_slot = ENTRY_BITS'(e);
+      end
+    end
+  end
+
+  // Decode the write
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      write_select[e] = write & (free_slot == ENTRY_BITS'(e));
+    end
+    for (int o = 0; o < NUM_OUTPUTS; o++) begin
+      append[o] = write & (in_destination == PORT_BITS'(o));
+    end
+  end
+
+  // Store messages under a gated clock
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic entry_clock;
+    message_t stored;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (write_select[e]),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      stored <= in_message;
+    end
+
+    assign entry_message[e] = stored;
+  end
+
+  // Link the new entry behind the tail of its output
+  always_comb begin
+    link_write = |(append & queued);
+    link_target = '0;
+    for (int o = 0; o < NUM_OUTPUTS; o++) begin
+      if (append[o]) begin
+        link_target = link_target | tail[o];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (link_write && link_target == ENTRY_BITS'(e)) begin
+        entry_next[e] <= free_slot;
+      end
+    end
+  end
+
+  // Request every output with a queued entry and a credit
+  assign request = queued & output_available;
+
+  // Accept one of the offering outputs
+  round_robin_arbiter #(
+    .WIDTH (NUM_OUTPUTS)
+  ) u_arbiter (
+    .clk     (clk),
+    .reset   (reset),
+    .request (offer),
+    .advance (|offer),
+    .grant   (accept)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sending <= '0;
+    end else begin
+      sending <= accept;
+    end
+  end
+
+  // Read the oldest entry of the accepted output
+  always_comb begin
+    read_index = '0;
+    for (int o = 0; o < NUM_OUTPUTS; o++) begin
+      if (sending[o]) begin
+        read_index = read_index | head[o];
+      end
+    end
+    read_next = entry_next[read_index];
+    for (int e = 0; e < ENTRIES; e++) begin
+      release_select[e] = (|sending) & (read_index == ENTRY_BITS'(e));
+    end
+  end
+
+  assign read_message = entry_message[read_index];
+
+  // Update the per-output lists
+  for (genvar o = 0; o < NUM_OUTPUTS; o++) begin : g_list
+
+    // Count at the accept, so the next allocation sees it
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        count[o] <= '0;
+        queued[o] <= 1'b0;
+      end else if (append[o] && !accept[o]) begin
+        count[o] <= count[o] + 1'b1;
+        queued[o] <= 1'b1;
+      end else if (accept[o] && !append[o]) begin
+        count[o] <= count[o] - 1'b1;
+        queued[o] <= count[o] != COUNT_BITS'(1);
+      end
+    end
+
+    // Move the head one edge after the accept, once the sent entry is known.
+    // An append to an empty list takes priority over that late move.
+    always_ff @(posedge clk) begin
+      if (append[o]) begin
+        tail[o] <= free_slot;
+      end
+      if (append[o] && !queued[o]) begin
+        head[o] <= free_slot;
+      end else if (sending[o]) begin
+        head[o] <= read_next;
+      end
+    end
+  end
+
+  // Track occupied entries
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      occupied <= '0;
+    end else begin
+      occupied <= (occupied & ~release_select) | write_select;
+    end
+  end
+
+  // Register ready from the entries free after this edge.
+  // An accept frees its entry for the next write, which may reuse it in the cycle it is sent.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      in_ready <= 1'b0;
+    end else begin
+      in_ready <= (|accept) || !(&((occupied & ~release_select) | write_select));
+    end
+  end
+
+endmodule

@@ -1,0 +1,108 @@
+// Crossbar output port
+
+module xbar_output
+  import bfs_pkg::*;
+#(
+  parameter int CREDITS = QUEUE_ENTRIES
+) (
+  input  logic clk,
+  input  logic reset,
+  input  logic test_enable,
+
+  // Allocation
+  input  logic [NUM_SOURCES-1:0] request,
+  output logic [NUM_SOURCES-1:0] grant,
+  input  logic [NUM_SOURCES-1:0] accept,
+  output logic available,
+
+  // Switch
+  input  message_t [NUM_SOURCES-1:0] source_message,
+
+  // Destination queue
+  output logic push,
+  output message_t message,
+  input  logic credit
+);
+
+  localparam int COUNT_BITS = $clog2(CREDITS + 1);
+
+  logic spend;
+  logic [COUNT_BITS-1:0] count;
+  logic [NUM_SOURCES-1:0] selected;
+  logic message_clock;
+  message_t switched;
+
+  // Offer to one requesting source, moving on only when it accepts
+  round_robin_arbiter #(
+    .WIDTH (NUM_SOURCES)
+  ) u_arbiter (
+    .clk     (clk),
+    .reset   (reset),
+    .request (request),
+    .advance (spend),
+    .grant   (grant)
+  );
+
+  assign spend = |accept;
+
+  // Count credits
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      count <= COUNT_BITS'(CREDITS);
+    end else if (spend && !credit) begin
+      count <= count - 1'b1;
+    end else if (credit && !spend) begin
+      count <= count + 1'b1;
+    end
+  end
+
+  // Keep the nonzero flag in its own register, because it gates every request in the allocation stage.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      available <= 1'b1;
+    end else if (spend && !credit) begin
+      available <= count != COUNT_BITS'(1);
+    end else if (credit) begin
+      available <= 1'b1;
+    end
+  end
+
+  // Register the grant
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      selected <= '0;
+    end else begin
+      selected <= accept;
+    end
+  end
+
+  // Switch the granted entry
+  always_comb begin
+    switched = '0;
+    for (int i = 0; i < NUM_SOURCES; i++) begin
+      if (selected[i]) begin
+        switched = switched | source_message[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      push <= 1'b0;
+    end else begin
+      push <= |selected;
+    end
+  end
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (|selected),
+    .test_enable (test_enable),
+    .gated_clk   (message_clock)
+  );
+
+  always_ff @(posedge message_clock) begin
+    message <= switched;
+  end
+
+endmodule
