@@ -40,11 +40,12 @@ module xbar_input
   logic [ENTRY_BITS-1:0] free_slot;
   logic [ENTRIES-1:0] write_select;
   logic [NUM_OUTPUTS-1:0] append;
-  logic link_write;
-  logic [ENTRY_BITS-1:0] link_target;
+  logic [ENTRIES-1:0] link_select;
 
   logic [NUM_OUTPUTS-1:0] sending;
-  logic [ENTRY_BITS-1:0] read_index;
+  logic [NUM_OUTPUTS-1:0][ENTRY_BITS-1:0] head_current;
+  logic [ENTRY_BITS-1:0] accept_index;
+  logic [ENTRIES-1:0] read_select;
   logic [ENTRY_BITS-1:0] read_next;
   logic [ENTRIES-1:0] release_select;
 
@@ -91,18 +92,17 @@ module xbar_input
 
   // Link the new entry behind the tail of its output
   always_comb begin
-    link_write = |(append & queued);
-    link_target = '0;
+    link_select = '0;
     for (int o = 0; o < NUM_OUTPUTS; o++) begin
-      if (append[o]) begin
-        link_target = link_target | tail[o];
+      for (int e = 0; e < ENTRIES; e++) begin
+        link_select[e] = link_select[e] | (append[o] & queued[o] & (tail[o] == ENTRY_BITS'(e)));
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (link_write && link_target == ENTRY_BITS'(e)) begin
+      if (link_select[e]) begin
         entry_next[e] <= free_slot;
       end
     end
@@ -122,6 +122,18 @@ module xbar_input
     .grant   (accept)
   );
 
+  // Find the oldest entry of the accepted output.
+  // A head moves one edge after its accept, so the entry sent in this cycle supplies the new head.
+  always_comb begin
+    accept_index = '0;
+    for (int o = 0; o < NUM_OUTPUTS; o++) begin
+      head_current[o] = sending[o] ? read_next : head[o];
+      if (accept[o]) begin
+        accept_index = accept_index | head_current[o];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       sending <= '0;
@@ -130,24 +142,37 @@ module xbar_input
     end
   end
 
-  // Read the oldest entry of the accepted output
-  always_comb begin
-    read_index = '0;
-    for (int o = 0; o < NUM_OUTPUTS; o++) begin
-      if (sending[o]) begin
-        read_index = read_index | head[o];
-      end
-    end
-    read_next = entry_next[read_index];
+  // Hold the entry one-hot to keep the switch stage shallow
+  always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      release_select[e] = (|sending) & (read_index == ENTRY_BITS'(e));
+      read_select[e] <= accept_index == ENTRY_BITS'(e);
     end
   end
 
-  assign read_message = entry_message[read_index];
+  // Read the entry being sent
+  always_comb begin
+    read_next = '0;
+    read_message = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (read_select[e]) begin
+        read_next = read_next | entry_next[e];
+        read_message = read_message | entry_message[e];
+      end
+    end
+    release_select = (|sending) ? read_select : '0;
+  end
 
   // Update the per-output lists
   for (genvar o = 0; o < NUM_OUTPUTS; o++) begin : g_list
+
+    logic [COUNT_BITS-1:0] count_up;
+    logic [COUNT_BITS-1:0] count_down;
+    logic last;
+
+    // Form both new counts ahead of the late append and accept
+    assign count_up = count[o] + 1'b1;
+    assign count_down = count[o] - 1'b1;
+    assign last = count[o] == COUNT_BITS'(1);
 
     // Count at the accept, so the next allocation sees it
     always_ff @(posedge clk) begin
@@ -155,16 +180,15 @@ module xbar_input
         count[o] <= '0;
         queued[o] <= 1'b0;
       end else if (append[o] && !accept[o]) begin
-        count[o] <= count[o] + 1'b1;
+        count[o] <= count_up;
         queued[o] <= 1'b1;
       end else if (accept[o] && !append[o]) begin
-        count[o] <= count[o] - 1'b1;
-        queued[o] <= count[o] != COUNT_BITS'(1);
+        count[o] <= count_down;
+        queued[o] <= !last;
       end
     end
 
-    // Move the head one edge after the accept, once the sent entry is known.
-    // An append to an empty list takes priority over that late move.
+    // Take the new head from the sent entry, unless an append refills an empty list
     always_ff @(posedge clk) begin
       if (append[o]) begin
         tail[o] <= free_slot;
