@@ -1,0 +1,508 @@
+Plan of bfs_tile
+================
+
+``bfs_tile`` is one tile of a 64-tile breadth-first-search accelerator, built
+as a hard macro in ASAP7 at 1.5 GHz with about 80,000 placed cells and 24
+SRAM macros. It owns 16,384 vertices. Eight walkers take the vertices of the
+current frontier, read their neighbour lists in CSR form over a 256-bit AXI4
+read port and turn every neighbour into a visit. A 9 x 9 crossbar carries the
+visits from the walkers and the network ingress to the eight bank queues and
+the network egress. Each bank keeps the state, parent and depth of its 2,048
+vertices, takes one visit per cycle and scans its state for the next
+frontier. Level-end markers tell every bank when a level is complete in all
+tiles. A 16-bit register ring on its own clock configures the tile and reads
+back its results.
+
+The tile is implemented flat, as one level named ``bfs_tile``. What you see
+at its pins and registers is specified in the interface specification
+(Interface of bfs_tile). This plan gives the structure behind it and derives
+the sizes and margins.
+
+Vertex numbering
+----------------
+
+A global vertex ID has 20 bits: tile (19:14), bank (13:11) and index (10:0).
+Bank b of a tile owns indices ``b*2048`` to ``b*2048+2047`` of the tile's
+range, so the owner of a vertex is a bit slice and needs no table. Depth has
+12 bits, so levels 0 to 4,094 can be written.
+
+Units
+-----
+
+The walker count W is the sizing parameter. It is planned at 8 and may lie
+between 4 and 10. The crossbar, the dispatcher and the marker counters are
+written for any W in that range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Copies
+     - Job
+     - Cells (estimate)
+   * - ``walker``
+     - W
+     - holds up to two frontier vertices, fetches offsets and neighbour lists
+       into an 8-beat buffer, emits visits
+     - 4,500 each
+   * - ``frontier_dispatch``
+     - 1
+     - collects frontier masks from the bank scans and hands single vertices
+       to idle walkers
+     - 1,500
+   * - ``axi_reader``
+     - 1
+     - arbitrates the walkers' reads onto AR and routes R beats by RID
+     - 3,000
+   * - ``xbar``
+     - 1
+     - (W+1) x 9 crossbar with 16-entry input buffers, iSLIP allocation and
+       32 credits per bank queue
+     - 15,000
+   * - ``bank``
+     - 8
+     - queue control, own level count, read-merge-write pipeline, parent and
+       depth write with SEC-DED, frontier scan, readback
+     - 2,000 each
+   * - ``net_port``
+     - 1
+     - ingress and egress flit adapters, network marker handling
+     - 1,500
+   * - ``level_control``
+     - 1
+     - tile barrier, level counter, start and termination
+     - 500
+   * - ``mbist`` with 8 collars
+     - 1
+     - March C- on all 24 macros at once
+     - 4,000
+   * - ``ring_node``, ``tile_regs``
+     - 1
+     - ring interface on the ring clock, registers on the core clock
+     - 2,000
+
+The table sums to about 80,000 synthesized cells at W = 8. Placement adds
+about 10,000 hold buffers on the macros' 2,000 driven inputs (55 ps of
+derated hold each) and about 1,000 clock buffers. W is the largest value up to
+8 whose synthesized count plus that allowance comes nearest 80,000 placed
+cells, because the AXI port cannot feed more (see Throughput). If W = 8 still
+falls short, the planned size is corrected rather than the design padded.
+
+SRAMs, clock gates, clock multiplexers and synchronizers are instantiated
+only through their wrappers: ``sram_2048x39``, ``regfile_64x64``,
+``regfile_32x46``, ``clock_gate``, ``clock_mux``, ``sync_2ff`` and
+``reset_sync``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Per bank
+     - Contents
+     - Size (um)
+   * - ``fakeregfile_32x46``
+     - 1
+     - input queue of 32 visits or markers
+     - 6.08 x 16.80
+   * - ``fakeregfile_64x64``
+     - 1
+     - state, 2 bits for each of 2,048 vertices, 32 vertices a word
+     - 8.36 x 28.00
+   * - ``fakeram7_2048x39``
+     - 1
+     - parent (20 bits) and depth (12 bits) with a (39,32) SEC-DED code
+     - 20.33 x 166.60
+
+The 24 macros cover 29,786 um2. All three have their pins on one long edge on
+M4 and block M1 to M4. The kit's regfile models have the wrong ports, so the
+project keeps its own behavioural models written from their Liberty pins.
+The SRAM Liberty views are single-corner and are derated by 10% at sign-off,
+so every timing figure that rests on them is an estimate.
+
+The state codes are 0 unvisited, 1 frontier at an even level, 2 frontier at
+an odd level and 3 expanded. A vertex reached at depth d is marked frontier
+with the parity of d.
+
+Visit path
+----------
+
+A visit takes four cycles from a walker's output register to its bank queue
+when nothing contends for the path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 0
+     - the visit leaves the walker's output register
+   * - 1
+     - it is written into the crossbar input buffer
+   * - 2
+     - allocation, which reads the entry in the cycle it arrives, registers
+       its grant
+   * - 3
+     - the entry crosses the switch into the crossbar output register
+   * - 4
+     - the output register writes the queue macro directly (about 93 ps
+       clock to output, 50 ps of wire and 55 ps of derated setup)
+
+Each input buffer picks, for a granted output, its oldest entry for that
+output. Visits to different outputs can therefore pass one another, which
+keeps the crossbar above the head-of-line limit, but nothing passes within one
+input and output pair. Allocation is one pass of iSLIP whose pointers move
+only on an accepted grant. The crossbar cycle model accepts 0.778 visits per
+cycle per walker with 16 entries, 0.706 with 8 and 0.62 with plain FIFO
+inputs (run record Crossbar saturation).
+
+Each bank queue has 32 credits, held at the crossbar output. A credit is
+spent at the grant edge and can be spent again about seven cycles later: the
+output register, the queue write, the pop, the bank's credit flop, the
+crossbar's counter and the next allocation take a cycle each. A bank output
+takes at most one entry per cycle, so seven credits keep it at full rate and
+the other 25 absorb the cycles in which the bank serves a scan or its queue
+backs up.
+
+Bank pipeline
+-------------
+
+The bank issues one operation per cycle: a visit or marker from its queue,
+a scan, a root injection, a clear or a readback. The pipeline has four
+stages:
+
+1. The queue entry is read, and its state word is addressed straight from
+   the queue output.
+2. The state word is read.
+3. The visit is merged and decided: a first visit to an unvisited vertex
+   writes the next level's frontier code into the word.
+4. The whole state word is written and, on a first visit, the parent and
+   depth record.
+
+The state word is read at the end of stage 1 and used in stage 3, so the
+words held in stages 4, 5 and 6 can be newer than the memory. Stage 3 takes
+the youngest of them that matches, so visits to one word or one vertex on
+consecutive cycles never stall and the second always sees the first. Within a
+level the first visit processed sets the parent, and which of several
+same-level parents wins is free.
+
+A scan reads a state word, reports the mask of vertices that are frontier in
+the current level to the dispatcher and writes them back as expanded. A bank
+issues a scan only while it holds a mask credit (two per bank) and only in a
+slot that no queue entry takes, so a scan never waits inside the pipeline and
+a mask is never dropped. A scan whose mask is empty gives its credit back.
+Each bank works through its 64 words this way during the level and reports
+its last word.
+
+Level protocol
+--------------
+
+Sources are the W walkers and the ingress. Outputs are the eight bank queues
+and the egress. The protocol follows level-end markers:
+
+1. A walker sends a marker on all nine outputs after its last visit of the
+   level. The marker carries one bit, set if the walker expanded a vertex in
+   that level.
+2. The ingress passes the network's one marker of a level to the eight bank
+   outputs only. The egress never waits for it, because every other tile's
+   marker waits for this tile's.
+3. A bank closes level L when it has taken markers from all W walkers and
+   the ingress, in queue order, so every visit ahead of them has been
+   written. Each bank keeps its own level count, advanced when it closes,
+   and gives a first visit the depth of that count plus one.
+4. The egress sends the tile's one marker flit, with the OR of the walkers'
+   bits, only once every walker marker of the level has been written into
+   all eight bank queues. It keeps each bank's ``walkers_queued`` from the
+   level start, because a bank clears it when it closes. Any visit of level
+   L+1 from another tile therefore reaches a bank queue behind all of this
+   tile's level-L traffic.
+5. The walkers start level L+1 when all eight banks have closed level L and
+   the egress has sent its marker of level L.
+6. The search ends at the close of a level in which no walker of any tile
+   expanded a vertex.
+
+Every flit carries the search tag, and the host gives each search a tag
+different from the one before. The ingress discards a flit with another tag and sets STALE_FLIT, and a halted
+tile discards every flit. The ingress accepts flits only while a search runs
+and its state clear has finished, or while the tile is halted, so a tile that
+starts later than its neighbours holds their first visits back. The ingress
+follows the network's levels by their markers. It discards a visit of the
+next level that arrives before the current level's marker, and a second
+marker in one level, and sets ORDER. A bank that meets a visit of the next
+level before it has closed the current one, or a second marker from one
+source, drops it and sets PROTOCOL.
+
+A first visit that would give depth 4,095 leaves the vertex unvisited and
+sets DEPTH_OVERFLOW, and the search goes on. The tile still sends all its
+markers, so no other tile waits on it, and the search ends once a level
+expands nothing.
+
+Two Murphi models check this protocol and the bank pipeline (Protocol
+models). The message model, with two walkers, two banks, the ingress, the
+egress and a reordering network over four levels, found that rule 5 must
+wait for the egress. With the barrier on the banks alone, a walker marker
+held in the crossbar (the network holding the egress back) lets another
+walker end the next level first. The egress, which counts markers without
+their source, then sends the next level's parity, and the other tiles never
+close the level. The models also show that each of rules 3 and 4, the search
+tag, all three bypass copies and the scan credit is needed: without any one
+of them a broken copy fails.
+
+Throughput
+----------
+
+Eight walkers at 0.75 visits per cycle make six visits per cycle, 0.75 per
+bank. The AXI port carries eight neighbours a beat, so the sustained workload
+is a high-degree graph. At degree 128 a vertex costs about 16.9 list beats
+and 1.1 offset beats, 0.14 beats a visit, so eight walkers need
+
+   8 x 0.75 x 0.14 = 0.84 beats per cycle
+
+of the port's one. Nine walkers would need 0.95 and ten 1.06, which is why W
+stops at 8.
+
+Each walker needs 0.75 x 0.14 = 0.105 beats per cycle. Its read loop is
+about 42 cycles (32 in memory, the rest in port registers, arbitration and
+queueing). A walker issues a burst of at most two beats only when its buffer
+has room for it, so the buffer must hold the burst plus what is consumed
+over the loop:
+
+   2 + 0.105 x 42 = 6.4 beats
+
+which is rounded up to 8. ``axi_rready`` then stays high.
+
+The testbench's sustained workload is level 2 of a random degree-128 graph
+over the tile's own vertices (about 16,000 visits) with every walker and bank
+busy. It prints ``FIGURE visit_rate``, the visits per cycle per walker that
+the crossbar accepted over that window, whose goal is 0.75, and the window's
+edges as ``FIGURE busy_start_ns`` and ``FIGURE busy_end_ns``, which also bound
+the power analysis.
+
+Logic per stage
+---------------
+
+Every stage is pipelined for the core clock at the slow corner (SS, 0.63 V,
+100 C). The logic a stage can hold is
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - clock period
+     - 666.67
+   * - setup uncertainty
+     - -20
+   * - flop setup (DFFHQNx1, slow Liberty, about)
+     - -26
+   * - data path left, including clock to output
+     - 620.67
+   * - same, less 5% late derate
+     - 591.1
+   * - clock to output (40 ps clock slew, 4 fF load)
+     - -109
+   * - logic
+     - 482
+
+which is about 20 gate levels. A macro output arrives about 240 ps after the
+clock, and a macro input needs about 55 ps of derated setup, so the stage
+after a read and the stage before a write hold correspondingly less.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 666.67 ps
+     - everything but the ring node
+   * - ``ring_clk``
+     - 10 ns
+     - ring node and the BIST status outputs
+   * - ``scan_clk``
+     - 10 ns
+     - both domains in the scan modes
+
+The core and ring clocks are asynchronous. A ring request crosses to the core
+by a request and acknowledge handshake, with toggles through ``sync_2ff`` and
+the data held stable behind them. The handshake flops on each side take both
+domains' resets, each synchronized into the domain that uses it. A side that
+leaves reset takes the other side's toggle as seen, and stays cleared until
+it sees the other side cleared through its synchronizer, so a reset of
+either domain alone, however short, never creates or replays a request. The
+core's reset state and the sticky BIST results also cross through
+``sync_2ff``. A ``clock_mux`` at each domain root selects ``scan_clk`` while
+``scan_mode`` is high.
+
+Each domain's active-low asynchronous reset enters a ``reset_sync``, which
+synchronizes both assertion and release and drives a synchronous reset
+everywhere else, because ASAP7 scan flops have no asynchronous reset. In scan
+mode the synchronizer is bypassed. A port-enable flop gates each domain's
+handshake outputs: it falls a cycle before the logic behind the port is
+reset and rises a cycle after that logic leaves reset, so no transfer
+completes on the edge that resets the port and no reset assertion reaches a
+live neighbour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - ``mbist_en``
+     - Clocks timed
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - ``core_clk``, ``ring_clk``
+   * - ``shift``
+     - 1
+     - 1
+     - 0
+     - ``scan_clk``
+   * - ``mbist``
+     - 0
+     - 0
+     - 1
+     - ``core_clk``, ``ring_clk``
+   * - ``capture``
+     - 1
+     - 0
+     - 0
+     - ``scan_clk``
+
+Each mode's constraints define only its own clocks. In ``capture`` both
+domains run on ``scan_clk`` with every flop taking its functional input, so
+the paths between the core and ring domains are timed for setup and hold at
+both corners. Scan pins are false paths in ``func`` and ``mbist``, with a
+written reason. ``mbist_en`` changes only under core reset. With it high, the
+BIST starts when core reset ends and drives all 24 macros through the
+wrappers' test ports, each macro size through its own March C- address
+sequence.
+
+Scan is full: every flop but those of the reset synchronizers is a scan flop,
+in 16 chains stitched by placement. Every clock gate is an ICG behind
+``clock_gate``, with its test enable tied to ``scan_en``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Prefix
+     - Edge
+     - Budget outside the tile
+   * - AXI4 read master
+     - ``axi_``
+     - north
+     - 330 ps
+   * - network flits
+     - ``net_``
+     - east
+     - 270 ps
+   * - register ring
+     - ``ring_``
+     - south
+     - 4 ns
+   * - scan
+     - ``scan_``
+     - south
+     - 4 ns in shift
+   * - memory BIST
+     - ``mbist_``
+     - south
+     - 4 ns (ring clock)
+   * - core clock and reset
+     - ``core_``
+     - west
+     - (clock)
+
+Every output is driven from a register next to its pin, through at most the
+port-enable gating. Every input meets a register next to its pin after at
+most its handshake's own logic, such as a ready that enables its output
+register, because a registered ready would let the sender repeat a transfer.
+ARSIZE is always 32 bytes and ARBURST always INCR, so they are not ports.
+Ring packets are addressed by hop count, so the tile needs no ID straps.
+
+Floorplan
+---------
+
+The outline follows from the cell area (with scan flops) plus the 29,786 um2
+of macros at 56% utilization, both counted as the placer counts them. The die
+sides are multiples of the 50 um bump pitch, so every tile carries whole
+bumps, and the aspect ratio is at most 1.2:1. The placement margin is
+2.16 um on every side.
+
+The width comes from the macro row. Four facing pairs of parent-and-depth
+macros take 8 x 20.33 = 162.6 um, their backs 3 x 1.08 um, and each pair's
+shared channel about 20 um, so the core is about 246 um wide and the die
+250 um. The height comes from the keep-out, whose centre lies a third of the
+way in from the north edge and whose lower edge must stay at least 5 um above
+the macro row (2.16 + 166.6 = 168.8 um):
+
+   2H/3 - 12.5 >= 173.8, so H >= 279.4 um
+
+which rounds up to 300 um. With the planned 12,000 to 14,000 um2 of cells
+the core needs 75,000 to 78,000 um2, which a 250 x 300 um die (core 72,600
+um2) about meets. The first synthesis gives about 17,500 um2 with scan flops
+and taps, so the core needs about 84,500 um2. A 250 x 350 um die would break
+the aspect limit, so the die is 300 x 300 um, and the channels widen to about
+32 um. The outline is fixed at RTL freeze.
+
+- South: the eight parent-and-depth macros stand upright in four facing
+  pairs, with their pin edges toward the pair's shared channel. The channel
+  holds both banks' queue and state macros at its north end and their update
+  logic along its length. The backs of neighbouring pairs abut, with only a
+  halo and a power gap.
+- North band, above the macro row: the walkers in a row under the AXI pins,
+  the AXI reader at the middle of the north edge, the crossbar between the
+  walkers and the channel mouths beside the keep-out, and the dispatcher and
+  level control beside the crossbar.
+- East: the network adapters at the height of the north band, north of the
+  keep-out.
+- South edge: the ring node and test logic at the south end of a middle
+  channel.
+- Keep-out: 25 x 25 um with its centre a third of the way in from the north
+  and east edges (at 200, 200 um on the 300 um die). It has a hard placement
+  blockage and routing blockages on M1 to M4, and the lower grid layers are
+  cut around it. M5 to M7 may cross it.
+
+Rows beside a macro narrower than 14 um get no taps from the stock tap step,
+so they are given taps by script or blocked. Rows along the macros' pin edges
+are kept clear enough for their hold buffers.
+
+Power grid
+----------
+
+Rails on M1 and M2 follow the rows. Straps run on M5 (vertical), M6, M7, M8
+and M9. M8 and M9 carry power only and are as dense as their spacing rules
+allow. M5 to M7 straps stay under a fifth of their tracks, so that the
+crossbar can route. Macro supply pins (M4 stripes) are joined by M5 straps
+over each macro. Bumps sit on M9 at a 50 um pitch, alternating VDD and VSS
+over the whole outline (36 bumps on the 300 um die), and the sign-off
+sources are points on the M9 straps under each bump. The bump map is a
+hand-off view.
+
+The specification allows a static drop of 3% per rail at 1.25 times the
+workload's power. Static drop scales with power, so at the workload's own
+power the limit is
+
+   3% / 1.25 = 2.4%, or 16.8 mV at 0.7 V
+
+The SRAM power is uncharacterized. The macros are taken at 2.5 mW per
+``fakeram7_2048x39``, 1.0 mW per ``fakeregfile_64x64`` and 0.8 mW per
+``fakeregfile_32x46`` at full activity, 34.4 mW for the tile, so the power
+and every drop figure that rests on it are estimates.
+
+The tile takes its supply straight from the bumps over it and is one level,
+so the drop limit is not shared with another level, and flat timing across a
+hierarchy does not apply.
