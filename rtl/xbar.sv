@@ -27,11 +27,18 @@ module xbar
   logic [NUM_SOURCES-1:0][NUM_OUTPUTS-1:0] source_request;
   logic [NUM_SOURCES-1:0][NUM_OUTPUTS-1:0] source_offer;
   logic [NUM_SOURCES-1:0][NUM_OUTPUTS-1:0] source_accept;
+  logic [NUM_SOURCES-1:0][NUM_OUTPUTS-1:0] source_reserve_request;
+  logic [NUM_SOURCES-1:0][NUM_OUTPUTS-1:0] source_reserve_offer;
+  logic [NUM_SOURCES-1:0][NUM_OUTPUTS-1:0] source_reserve_accept;
   message_t [NUM_SOURCES-1:0] source_read;
 
   logic [NUM_OUTPUTS-1:0][NUM_SOURCES-1:0] output_request;
   logic [NUM_OUTPUTS-1:0][NUM_SOURCES-1:0] output_grant;
   logic [NUM_OUTPUTS-1:0][NUM_SOURCES-1:0] output_accept;
+  logic [NUM_OUTPUTS-1:0][NUM_SOURCES-1:0] output_reserve_request;
+  logic [NUM_OUTPUTS-1:0][NUM_SOURCES-1:0] output_reserve_grant;
+  logic [NUM_OUTPUTS-1:0][NUM_SOURCES-1:0] output_reserve_accept;
+  logic [NUM_OUTPUTS-1:0] output_plenty;
   logic [NUM_OUTPUTS-1:0] output_available;
   logic [NUM_OUTPUTS-1:0] output_push;
   message_t [NUM_OUTPUTS-1:0] output_message;
@@ -44,6 +51,9 @@ module xbar
         output_request[o][i] = source_request[i][o];
         output_accept[o][i] = source_accept[i][o];
         source_offer[i][o] = output_grant[o][i];
+        output_reserve_request[o][i] = source_reserve_request[i][o];
+        output_reserve_accept[o][i] = source_reserve_accept[i][o];
+        source_reserve_offer[i][o] = output_reserve_grant[o][i];
       end
     end
   end
@@ -62,6 +72,10 @@ module xbar
       .request          (source_request[i]),
       .offer            (source_offer[i]),
       .accept           (source_accept[i]),
+      .output_plenty    (output_plenty),
+      .reserve_request  (source_reserve_request[i]),
+      .reserve_offer    (source_reserve_offer[i]),
+      .reserve_accept   (source_reserve_accept[i]),
       .read_message     (source_read[i])
     );
   end
@@ -78,6 +92,10 @@ module xbar
       .grant          (output_grant[o]),
       .accept         (output_accept[o]),
       .available      (output_available[o]),
+      .reserve_request (output_reserve_request[o]),
+      .reserve_grant  (output_reserve_grant[o]),
+      .reserve_accept (output_reserve_accept[o]),
+      .plenty         (output_plenty[o]),
       .source_message (source_read),
       .push           (output_push[o]),
       .message        (output_message[o]),

@@ -13,11 +13,17 @@ module xbar_input
   input  message_t in_message,
   output logic in_ready,
 
-  // Allocation
+  // Allocation for the next slot
   input  logic [NUM_OUTPUTS-1:0] output_available,
   output logic [NUM_OUTPUTS-1:0] request,
   input  logic [NUM_OUTPUTS-1:0] offer,
   output logic [NUM_OUTPUTS-1:0] accept,
+
+  // Reservation for the slot after
+  input  logic [NUM_OUTPUTS-1:0] output_plenty,
+  output logic [NUM_OUTPUTS-1:0] reserve_request,
+  input  logic [NUM_OUTPUTS-1:0] reserve_offer,
+  output logic [NUM_OUTPUTS-1:0] reserve_accept,
 
   // Switch
   output message_t read_message
@@ -42,6 +48,9 @@ module xbar_input
   logic [NUM_OUTPUTS-1:0] append;
   logic [ENTRIES-1:0] link_select;
 
+  logic [NUM_OUTPUTS-1:0] crowded;
+  logic [NUM_OUTPUTS-1:0] reserved;
+  logic [NUM_OUTPUTS-1:0] current_accept;
   logic [NUM_OUTPUTS-1:0] sending;
   logic [NUM_OUTPUTS-1:0][ENTRY_BITS-1:0] head_current;
   logic [ENTRY_BITS-1:0] accept_index;
@@ -108,8 +117,8 @@ module xbar_input
     end
   end
 
-  // Request every output with a queued entry and a credit
-  assign request = queued & output_available;
+  // Request every output with a queued entry and a credit, unless a reservation already fills the slot
+  assign request = (|reserved) ? '0 : (queued & output_available);
 
   // Accept one of the offering outputs
   round_robin_arbiter #(
@@ -119,8 +128,38 @@ module xbar_input
     .reset   (reset),
     .request (offer),
     .advance (|offer),
-    .grant   (accept)
+    .grant   (current_accept)
   );
+
+  assign accept = current_accept | reserved;
+
+  // Reserve only where two entries and two credits remain.
+  // The slot in progress takes at most one of each, so a reservation never needs checking again.
+  always_comb begin
+    for (int o = 0; o < NUM_OUTPUTS; o++) begin
+      crowded[o] = |count[o][COUNT_BITS-1:1];
+    end
+  end
+
+  assign reserve_request = crowded & output_plenty;
+
+  round_robin_arbiter #(
+    .WIDTH (NUM_OUTPUTS)
+  ) u_reserve_arbiter (
+    .clk     (clk),
+    .reset   (reset),
+    .request (reserve_offer),
+    .advance (|reserve_offer),
+    .grant   (reserve_accept)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reserved <= '0;
+    end else begin
+      reserved <= reserve_accept;
+    end
+  end
 
   // Find the oldest entry of the accepted output.
   // A head moves one edge after its accept, so the entry sent in this cycle supplies the new head.

@@ -9,11 +9,17 @@ module xbar_output
   input  logic reset,
   input  logic test_enable,
 
-  // Allocation
+  // Allocation for the next slot
   input  logic [NUM_SOURCES-1:0] request,
   output logic [NUM_SOURCES-1:0] grant,
   input  logic [NUM_SOURCES-1:0] accept,
   output logic available,
+
+  // Reservation for the slot after
+  input  logic [NUM_SOURCES-1:0] reserve_request,
+  output logic [NUM_SOURCES-1:0] reserve_grant,
+  input  logic [NUM_SOURCES-1:0] reserve_accept,
+  output logic plenty,
 
   // Switch
   input  message_t [NUM_SOURCES-1:0] source_message,
@@ -27,6 +33,7 @@ module xbar_output
   localparam int COUNT_BITS = $clog2(CREDITS + 1);
 
   logic spend;
+  logic reserved;
   logic [COUNT_BITS-1:0] count;
   logic [NUM_SOURCES-1:0] selected;
   logic message_clock;
@@ -38,12 +45,31 @@ module xbar_output
   ) u_arbiter (
     .clk     (clk),
     .reset   (reset),
-    .request (request),
-    .advance (spend),
+    .request (reserved ? '0 : request),
+    .advance (spend && !reserved),
     .grant   (grant)
   );
 
   assign spend = |accept;
+
+  // Offer the slot after to one source
+  round_robin_arbiter #(
+    .WIDTH (NUM_SOURCES)
+  ) u_reserve_arbiter (
+    .clk     (clk),
+    .reset   (reset),
+    .request (reserve_request),
+    .advance (|reserve_accept),
+    .grant   (reserve_grant)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reserved <= 1'b0;
+    end else begin
+      reserved <= |reserve_accept;
+    end
+  end
 
   // Count credits
   always_ff @(posedge clk) begin
@@ -56,14 +82,17 @@ module xbar_output
     end
   end
 
-  // Keep the nonzero flag in its own register, because it gates every request in the allocation stage.
+  // Keep the credit flags in registers, because they gate every request in the allocation stage
   always_ff @(posedge clk) begin
     if (reset) begin
       available <= 1'b1;
+      plenty <= 1'b1;
     end else if (spend && !credit) begin
       available <= count != COUNT_BITS'(1);
-    end else if (credit) begin
+      plenty <= count > COUNT_BITS'(2);
+    end else if (credit && !spend) begin
       available <= 1'b1;
+      plenty <= count != '0;
     end
   end
 
