@@ -25,7 +25,6 @@ estimate_parasitics -placement
 report_design_area
 report_worst_slack -max
 report_tns
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $result_dir/place_setup.rpt
 
 # Save the placement
 write_db $result_dir/place.odb

@@ -18,5 +18,5 @@ puts $channel "mode $mode"
 puts $channel [format "wns %.1f ps" $worst]
 puts $channel [format "tns %.1f ps" $total]
 close $channel
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} >> $report
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} >> $report
 puts [format "report: mode %s, wns %.1f ps, tns %.1f ps" $mode $worst $total]

@@ -45,7 +45,10 @@ foreach vt {RVT LVT SLVT} {
 # Outline
 # The core takes the cells with scan flops and taps plus the 29,786 um2 of
 # macros at 56%, and both sides are whole multiples of the 50 um bump pitch.
-set die_width 250.0
+# Synthesis gives 14,970 um2 of cells, scan flops add 2,220 and taps about
+# 320, so the core needs about 84,500 um2. A 300 um square runs at 54.7%,
+# where 250 x 300 um would run at 66%.
+set die_width 300.0
 set die_height 300.0
 # A margin of 2.16 um is a whole number of rows and of M4 tracks, so macros
 # flush with the core edge keep their pins on track.
@@ -58,9 +61,9 @@ set max_aspect_ratio 1.2
 set back_gap 1.08
 set regfile_gap 1.08
 set macro_halo 1.08
-set min_row_width 14.0
 set pin_edge_strip 3.0
 set pin_edge_density 50
+set channel_mouth 10.0
 
 # Sensor keep-out
 set keepout_size 25.0

@@ -302,7 +302,8 @@ foreach inst [$block getInsts] {
 set chains 0
 set traced 0
 set parities {}
-for {set chain 0} {$chain < 64} {incr chain} {
+set chain_limit [expr {$stage eq "floorplan" ? 0 : 64}]
+for {set chain 0} {$chain < $chain_limit} {incr chain} {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   if {$bterm eq "NULL"} {
     break
