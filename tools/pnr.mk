@@ -13,7 +13,7 @@ PNR_RUN = $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit
 
 PNR_COMMON = flow/settings.tcl flow/libraries.tcl
 PNR_FLOORPLAN = $(PNR_COMMON) flow/floorplan.tcl flow/macros.tcl flow/keepout.tcl \
-	flow/narrow_rows.tcl flow/scan.tcl flow/pins.tcl flow/pdn.tcl flow/bumps.tcl
+	flow/narrow_rows.tcl flow/scan.tcl flow/regions.tcl flow/pins.tcl flow/pdn.tcl flow/bumps.tcl
 PNR_PLACE = $(PNR_COMMON) flow/place.tcl flow/scan.tcl flow/timing.tcl
 
 .PHONY: floorplan place place_timing place_image check_floorplan
