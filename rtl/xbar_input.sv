@@ -38,7 +38,9 @@ module xbar_input
   logic [ENTRIES-1:0][ENTRY_BITS-1:0] entry_next;
 
   logic [NUM_OUTPUTS-1:0] queued;
-  logic [NUM_OUTPUTS-1:0][COUNT_BITS-1:0] count;
+  logic [NUM_OUTPUTS-1:0][COUNT_BITS-1:0] late_count;
+  logic [NUM_OUTPUTS-1:0] appended;
+  logic [NUM_OUTPUTS-1:0] last;
   logic [NUM_OUTPUTS-1:0][ENTRY_BITS-1:0] head;
   logic [NUM_OUTPUTS-1:0][ENTRY_BITS-1:0] tail;
 
@@ -135,12 +137,6 @@ module xbar_input
 
   // Reserve only where two entries and two credits remain.
   // The slot in progress takes at most one of each, so a reservation never needs checking again.
-  always_comb begin
-    for (int o = 0; o < NUM_OUTPUTS; o++) begin
-      crowded[o] = |count[o][COUNT_BITS-1:1];
-    end
-  end
-
   assign reserve_request = crowded & output_plenty;
 
   round_robin_arbiter #(
@@ -204,26 +200,47 @@ module xbar_input
   // Update the per-output lists
   for (genvar o = 0; o < NUM_OUTPUTS; o++) begin : g_list
 
-    logic [COUNT_BITS-1:0] count_up;
-    logic [COUNT_BITS-1:0] count_down;
-    logic last;
-
-    // Form both new counts ahead of the late append and accept
-    assign count_up = count[o] + 1'b1;
-    assign count_down = count[o] - 1'b1;
-    assign last = count[o] == COUNT_BITS'(1);
-
-    // Count at the accept, so the next allocation sees it
+    // Count one edge late, from the registered append and send, to keep the adder off the source and allocation paths
     always_ff @(posedge clk) begin
       if (reset) begin
-        count[o] <= '0;
+        appended[o] <= 1'b0;
+        late_count[o] <= '0;
+      end else begin
+        appended[o] <= append[o];
+        if (appended[o] && !sending[o]) begin
+          late_count[o] <= late_count[o] + 1'b1;
+        end else if (sending[o] && !appended[o]) begin
+          late_count[o] <= late_count[o] - 1'b1;
+        end
+      end
+    end
+
+    // Correct the late count for the last edge
+    always_comb begin
+      case ({appended[o], sending[o]})
+        2'b10: begin
+          crowded[o] = late_count[o] != '0;
+          last[o] = late_count[o] == '0;
+        end
+        2'b01: begin
+          crowded[o] = late_count[o] > COUNT_BITS'(2);
+          last[o] = late_count[o] == COUNT_BITS'(2);
+        end
+        default: begin
+          crowded[o] = late_count[o] > COUNT_BITS'(1);
+          last[o] = late_count[o] == COUNT_BITS'(1);
+        end
+      endcase
+    end
+
+    // Mark a list queued at its append and empty at the accept of its last entry
+    always_ff @(posedge clk) begin
+      if (reset) begin
         queued[o] <= 1'b0;
-      end else if (append[o] && !accept[o]) begin
-        count[o] <= count_up;
+      end else if (append[o]) begin
         queued[o] <= 1'b1;
-      end else if (accept[o] && !append[o]) begin
-        count[o] <= count_down;
-        queued[o] <= !last;
+      end else if (accept[o] && last[o]) begin
+        queued[o] <= 1'b0;
       end
     end
 
