@@ -47,7 +47,7 @@ First review
      - high
      - 16-entry input buffers, iSLIP pointers that move only on an accepted
        grant.
-     - ``runs/xbar_saturation.rst`` (0.778), ``test=workload``
+     - the run record Crossbar saturation (0.778), ``test=workload``
        (``FIGURE visit_rate``)
    * - R4
      - Allocation and the switch in one cycle need about 22 gate levels
