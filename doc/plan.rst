@@ -274,9 +274,9 @@ over the loop:
 
 which is rounded up to 8. ``axi_rready`` then stays high.
 
-The testbench's sustained workload is level 2 of a random degree-128 graph
-over the tile's own vertices (about 16,000 visits) with every walker and bank
-busy. It prints ``FIGURE visit_rate``, the visits per cycle per walker that
+The testbench's sustained workload expands level 1 of a random degree-128
+graph over the tile's own vertices (about 16,000 visits, which reach the
+vertices at depth 2) with every walker and bank busy. It prints ``FIGURE visit_rate``, the visits per cycle per walker that
 the crossbar accepted over that window, whose goal is 0.75, and the window's
 edges as ``FIGURE busy_start_ns`` and ``FIGURE busy_end_ns``, which also bound
 the power analysis.
