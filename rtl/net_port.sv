@@ -57,6 +57,7 @@ module net_port
   logic [FLIT_BITS-1:0] skid_flit;
   logic [FLIT_BITS-1:0] head_flit;
   logic skid_valid;
+  logic skid_select;
   logic skid_valid_next;
   logic head_valid;
   logic head_take;
@@ -75,9 +76,10 @@ module net_port
     end
   end
 
+  // Select the head's source with a copy of skid_valid, which keeps the 64 loads off the ready path
   always_ff @(posedge clk) begin
     if (head_take) begin
-      head_flit <= skid_valid ? skid_flit : net_in_flit;
+      head_flit <= skid_select ? skid_flit : net_in_flit;
     end
   end
 
@@ -85,10 +87,12 @@ module net_port
     if (reset) begin
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
+      skid_select <= 1'b0;
       in_ready <= 1'b0;
     end else begin
       head_valid <= !head_take || skid_valid || in_push;
       skid_valid <= skid_valid_next;
+      skid_select <= skid_valid_next;
       in_ready <= ingress_enable && !skid_valid_next;
     end
   end
@@ -230,8 +234,11 @@ module net_port
   logic out_head_marker;
   logic [WALKER_COUNT_BITS-1:0] walker_markers;
   logic walkers_expanded;
-  logic level_parity_ended;
   logic marker_pending;
+  logic marker_expanded;
+  logic marker_parity;
+  logic walker_marker_pop;
+  logic last_walker_marker;
   logic [NUM_BANKS-1:0] queued_seen;
   logic out_valid;
   logic flit_free;
@@ -242,7 +249,6 @@ module net_port
   assign out_head = out_entry[out_read_pointer[EGRESS_POINTER_BITS-1:0]];
   assign out_head_valid = out_write_pointer != out_read_pointer;
   assign out_head_marker = entry_marker[out_read_pointer[EGRESS_POINTER_BITS-1:0]];
-  assign marker_pending = walker_markers == WALKER_COUNT_BITS'(NUM_WALKERS);
   assign flit_free = !out_valid || net_out_ready;
   assign marker_ready = !halted && marker_pending && &queued_seen;
   assign visit_ready = !halted && !marker_pending && out_head_valid && !out_head_marker;
@@ -262,18 +268,31 @@ module net_port
   // A visit held back until a later search would otherwise leave with that search's tag.
   assign out_pop = out_head_valid && (halted || send_visit || (!marker_pending && out_head_marker));
 
+  assign walker_marker_pop = out_pop && out_head_marker && out_head.source < PORT_BITS'(NUM_WALKERS);
+  assign last_walker_marker = walker_markers == WALKER_COUNT_BITS'(NUM_WALKERS - 1);
+
   always_ff @(posedge clk) begin
     if (reset || halted) begin
       walker_markers <= '0;
       walkers_expanded <= 1'b0;
-      level_parity_ended <= 1'b0;
+    end else if (walker_marker_pop) begin
+      walker_markers <= last_walker_marker ? '0 : walker_markers + 1'b1;
+      walkers_expanded <= !last_walker_marker && (walkers_expanded || out_head.vertex[0]);
+    end
+  end
+
+  // Hold the tile's marker from the last walker marker until it leaves
+  always_ff @(posedge clk) begin
+    if (reset || halted) begin
+      marker_pending <= 1'b0;
+      marker_expanded <= 1'b0;
+      marker_parity <= 1'b0;
+    end else if (walker_marker_pop && last_walker_marker) begin
+      marker_pending <= 1'b1;
+      marker_expanded <= walkers_expanded || out_head.vertex[0];
+      marker_parity <= out_head.parity;
     end else if (marker_ready && flit_free) begin
-      walker_markers <= '0;
-      walkers_expanded <= 1'b0;
-    end else if (out_pop && out_head_marker && out_head.source < PORT_BITS'(NUM_WALKERS)) begin
-      walker_markers <= walker_markers + 1'b1;
-      walkers_expanded <= walkers_expanded || out_head.vertex[0];
-      level_parity_ended <= out_head.parity;
+      marker_pending <= 1'b0;
     end
   end
 
@@ -294,13 +313,13 @@ module net_port
       net_out_flit <= '0;
     end else if (flit_free && (marker_ready || visit_ready)) begin
       if (marker_ready) begin
-        net_out_flit <= {1'b1, level_parity_ended, walkers_expanded, search_tag, 57'd0};
+        net_out_flit <= {1'b1, marker_parity, marker_expanded, search_tag, 57'd0};
       end else begin
         net_out_flit <= {1'b0, out_head.parity, 1'b0, search_tag, 17'd0, out_head.vertex, out_head.parent};
       end
     end
   end
 
-  assign egress_idle = !out_head_valid && !out_valid && walker_markers == '0;
+  assign egress_idle = !out_head_valid && !out_valid && !marker_pending && walker_markers == '0;
 
 endmodule
