@@ -290,6 +290,7 @@ module frontier_dispatch
   end
 
   // Frontier empty, held from reset until the first level starts
+  // A mask that arrives with the last scan_done counts as buffered, or the level could end a cycle early.
   logic nothing_buffered;
 
   assign nothing_buffered = entry_valid == '0 && !work_valid && vertex_valid == '0 && mask_valid == '0;
