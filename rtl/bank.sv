@@ -279,8 +279,8 @@ module bank
   assign scan_ready = scan_active && mask_credits != '0;
   assign slot_free = functional && !root_pending && !clear_active && !access_pending;
   assign issue_root = functional && root_pending;
-  assign issue_clear = functional && !root_pending && clear_active;
-  assign issue_access = functional && !root_pending && !clear_active && access_pending;
+  assign issue_access = functional && !root_pending && access_pending;
+  assign issue_clear = functional && !root_pending && !access_pending && clear_active;
   assign issue_pop = slot_free && queue_ready && !(scan_ready && scan_turn);
   assign issue_scan = slot_free && scan_ready && !(queue_ready && !scan_turn);
 
