@@ -453,6 +453,7 @@ module bank
 
   assign stage2_uses_state = stage2_visit || stage2_scan || stage2_clear || stage2_root || stage2_access;
 
+  // State memory
   regfile_64x64 u_state (
     .clk                (clk),
     .read_enable        (state_read_enable),
@@ -519,6 +520,7 @@ module bank
     end
   end
 
+  // Select one vertex field by its decoded position
   function automatic logic [1:0] position_field(input logic [WORD_BITS-1:0] word, input logic [VERTICES_PER_WORD-1:0] position);
     logic [1:0] picked;
     picked = '0;
@@ -672,6 +674,7 @@ module bank
 
   assign record_chip_enable = stage4_record_write || stage4_record_read;
 
+  // Parent and depth memory
   sram_2048x39 u_record (
     .clk               (clk),
     .chip_enable       (record_chip_enable),
