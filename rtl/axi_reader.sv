@@ -48,7 +48,7 @@ module axi_reader
     logic two_beats;
   } request_t;
 
-  // Round-robin over the walkers, starting after the last grant
+  // Pick walkers round-robin, starting after the last grant
   logic [WALKER_BITS-1:0] last_grant;
   logic [NUM_WALKERS-1:0] after_last;
   logic [NUM_WALKERS-1:0] grant;
@@ -85,7 +85,7 @@ module axi_reader
     end
   end
 
-  // Grant only while the skid register is empty, so that arready never reaches the walkers
+  // Grant only while the skid register is empty, so that arready never reaches the walkers.
   assign any_grant = |read_valid && !skid_valid;
   assign read_ready = skid_valid ? '0 : grant;
 
@@ -105,7 +105,7 @@ module axi_reader
   assign granted.address = read_address[grant_walker];
   assign granted.two_beats = read_two_beats[grant_walker];
 
-  // Address register at the pins, with a skid register behind it
+  // Hold the address at the pins, with a skid register behind it
   logic address_valid;
   request_t address_request;
   request_t skid_request;

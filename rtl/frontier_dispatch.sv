@@ -35,7 +35,7 @@ module frontier_dispatch
     logic [VERTICES_PER_WORD-1:0] bits;
   } mask_t;
 
-  // Round-robin pick, starting after the previous winner
+  // Pick round-robin, starting after the previous winner
   function automatic logic [NUM_BANKS-1:0] pick_bank(input logic [NUM_BANKS-1:0] request,
                                                      input logic [BANK_BITS-1:0] previous);
     logic [NUM_BANKS-1:0] upper;
@@ -207,7 +207,7 @@ module frontier_dispatch
     end
   end
 
-  // Working mask register
+  // Load and drain the working mask
   always_ff @(posedge clk) begin
     if (reset || halt) begin
       work_valid <= 1'b0;
@@ -250,7 +250,7 @@ module frontier_dispatch
     end
   end
 
-  // Hand-off registers
+  // Load the hand-off registers
   logic [VERTEX_BITS-1:0] next_vertex;
 
   assign next_vertex = {tile_id, work_bank, work_word, lowest_index};
@@ -289,7 +289,7 @@ module frontier_dispatch
     end
   end
 
-  // Frontier empty, held from reset until the first level starts
+  // Raise frontier_empty once all is drained, holding it from reset to the first level
   // A mask that arrives with the last scan_done counts as buffered, or the level could end a cycle early.
   logic nothing_buffered;
 

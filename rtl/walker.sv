@@ -117,7 +117,7 @@ module walker
     return WORDS'(1) << position;
   endfunction
 
-  // Buffer occupancy
+  // Measure buffer occupancy
   logic [3:0] reserved;
   logic room_one;
   logic room_two;
@@ -154,6 +154,7 @@ module walker
   assign offsets_page_end = &offsets_word[9:3];
 
   // Choose the next read request
+  // A request loads only into an empty register, so read_ready does no more than clear read_valid.
   logic request_free;
   logic load_offsets;
   logic load_second;
@@ -215,7 +216,7 @@ module walker
   assign word_at_last = |(word_select & position_select(head_last));
   assign pop = head_arrived && (head_discard || (emit && word_at_last));
 
-  // Slots popped while draining belong to no held vertex
+  // Slots popped while draining belong to no held vertex, so they are not counted.
   logic counted_pop;
 
   assign counted_pop = pop && !draining;
@@ -242,7 +243,7 @@ module walker
   assign level_end = level_active && !sending_markers && frontier_empty && held == 2'b00 && !draining && !halt;
   assign marker_load = sending_markers && output_free;
 
-  // Level state and markers
+  // Track the level and send markers
   always_ff @(posedge clk) begin
     if (reset) begin
       level_active <= 1'b0;
@@ -293,7 +294,7 @@ module walker
     end
   end
 
-  // Held vertices
+  // Hold vertices and count their slots
   always_ff @(posedge clk) begin
     if (take) begin
       held_vertex[take_index] <= vertex;
@@ -440,7 +441,7 @@ module walker
     end
   end
 
-  // Read request register
+  // Load the read request
   always_ff @(posedge clk) begin
     if (reset) begin
       read_valid <= 1'b0;
@@ -523,7 +524,7 @@ module walker
     assign slot_data[s] = data;
   end
 
-  // Buffer pointers
+  // Move the buffer pointers
   always_ff @(posedge clk) begin
     if (reset) begin
       reserve_pointer <= '0;
@@ -558,7 +559,7 @@ module walker
     end
   end
 
-  // Visit output register
+  // Load the visit register
   logic [VERTEX_BITS-1:0] parent;
   logic local_neighbour;
 
@@ -596,7 +597,7 @@ module walker
     end
   end
 
-  // Status
+  // Report errors and idle
   always_ff @(posedge clk) begin
     if (reset) begin
       response_error <= 1'b0;
