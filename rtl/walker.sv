@@ -144,6 +144,11 @@ module walker
   assign beat_low_word = beat_data[32*fetch_position +: 32];
   assign beat_high_word = beat_data[32*high_position +: 32];
 
+  // Fold the base's word position and the step back to the last word into one addend
+  logic [OFFSET_BITS-1:0] base_word_less_one;
+
+  assign base_word_less_one = {{(OFFSET_BITS-3){neighbors_base[4:2] == 3'd0}}, neighbors_base[4:2] - 3'd1};
+
   // Address the offsets pair
   logic [WORD_ADDRESS_BITS-1:0] offsets_word;
   logic offsets_straddle;
@@ -408,7 +413,7 @@ module walker
     // Rebase both offsets on the neighbour array, low to the first word and high to the last
     if (adjust) begin
       offset_low <= offset_low + OFFSET_BITS'(neighbors_base[4:2]);
-      offset_high <= offset_high + OFFSET_BITS'(neighbors_base[4:2]) - OFFSET_BITS'(1);
+      offset_high <= offset_high + base_word_less_one;
       list_empty <= fetch_error || offset_high <= offset_low;
     end
   end
