@@ -127,6 +127,7 @@ module walker
   assign room_two = reserved < 4'(SLOTS - 1);
 
   // Classify a beat by order of issue
+  // The offsets read follows every list beat reserved before it, so its beats come next once write_pointer reaches fetch_mark.
   logic offsets_beat;
   logic list_beat;
   logic beat_error;
@@ -150,6 +151,7 @@ module walker
   assign base_word_less_one = {{(OFFSET_BITS-3){neighbors_base[4:2] == 3'd0}}, neighbors_base[4:2] - 3'd1};
 
   // Address the offsets pair
+  // A pair that straddles a beat is one two-beat burst, or two one-beat bursts where the beat ends a 4 KB page.
   logic [WORD_ADDRESS_BITS-1:0] offsets_word;
   logic offsets_straddle;
   logic offsets_page_end;
