@@ -253,8 +253,10 @@ Reads follow these rules, which the memory model of a testbench can assert:
 - Every burst is one or two beats of 32 bytes, INCR, with ``axi_araddr`` a
   multiple of 32.
 - No burst crosses a 4 KB boundary.
-- ``axi_arid`` is the number of the walker that issued the read, and each
-  walker has at most one burst outstanding for each list it is reading.
+- ``axi_arid`` is the number of the walker that issued the read. A walker
+  has at most eight beats of neighbour lists and two offset bursts
+  outstanding, because it issues a burst only when its eight-beat buffer has
+  room for all of it.
 - ``axi_rready`` is high whenever the core is out of reset. Beats of different
   IDs may interleave.
 - A response other than OKAY sets ERRORS.AXI_RESPONSE. The walker drops the
