@@ -166,6 +166,7 @@ module bfs_tile
 
   // Network side
   logic egress_idle;
+  logic marker_taken;
   logic order_error;
   logic misroute_error;
   logic stale_flit;
@@ -361,6 +362,7 @@ module bfs_tile
     .egress_message      (egress_message),
     .egress_credit       (egress_credit),
     .egress_idle         (egress_idle),
+    .marker_taken        (marker_taken),
     .order_error         (order_error),
     .misroute_error      (misroute_error),
     .stale_flit          (stale_flit)
@@ -381,6 +383,7 @@ module bfs_tile
     .root_index     (root_index),
     .bank_closed    (bank_closed),
     .close_expanded (close_expanded),
+    .marker_taken   (marker_taken),
     .level_start    (level_start),
     .level_parity   (level_parity),
     .level          (level),

@@ -19,6 +19,7 @@ module level_control
   output logic [INDEX_BITS-1:0] root_index,
   input  logic [NUM_BANKS-1:0] bank_closed,
   input  logic [NUM_BANKS-1:0] close_expanded,
+  input  logic marker_taken,
 
   // Level broadcast
   output logic level_start,
@@ -52,7 +53,7 @@ module level_control
   assign start_accept = start && !running && !mbist_enable;
   assign halt_accept = running && halt;
   assign all_cleared = clearing && &banks_cleared;
-  assign all_closed = expanding && &banks_closed;
+  assign all_closed = expanding && &banks_closed && marker_taken;
   assign advance = !halt && all_closed && any_expanded;
   assign finish = !halt && all_closed && !any_expanded;
 

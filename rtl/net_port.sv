@@ -36,6 +36,7 @@ module net_port
 
   // Status and error pulses
   output logic egress_idle,
+  output logic marker_taken,
   output logic order_error,
   output logic misroute_error,
   output logic stale_flit
@@ -278,6 +279,16 @@ module net_port
     end else if (walker_marker_pop) begin
       walker_markers <= last_walker_marker ? '0 : walker_markers + 1'b1;
       walkers_expanded <= !last_walker_marker && (walkers_expanded || out_head.vertex[0]);
+    end
+  end
+
+  // Tell the barrier that the level's walker markers are all counted.
+  // A walker of the next level could otherwise add its marker to this level's count.
+  always_ff @(posedge clk) begin
+    if (reset || halted || level_start) begin
+      marker_taken <= 1'b0;
+    end else if (walker_marker_pop && last_walker_marker) begin
+      marker_taken <= 1'b1;
     end
   end
 
