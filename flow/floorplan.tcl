@@ -29,10 +29,9 @@ tapcell -distance $tap_distance \
   -halo_width_y $macro_halo
 source $flow_dir/narrow_rows.tcl
 
-# Swap flops for scan flops and keep bank logic in its channel
+# Swap flops for scan flops
 source $flow_dir/scan.tcl
 swap_scan_flops
-source $flow_dir/regions.tcl
 
 # Place pins and build the grid
 source $flow_dir/pins.tcl
