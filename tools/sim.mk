@@ -1,0 +1,108 @@
+# Simulation targets
+#
+# Use from the project root: make -f tools/sim.mk bench
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+BUILD := $(ROOT)/build/tb
+THREADS ?= 4
+SEED ?= 1
+PERIOD_NS ?= 0.66667
+
+VERILATOR ?= verilator
+POPPY ?= poppy
+PYTHON ?= python3
+
+# Own simulations need the kit's clock gate cell, which sign-off brings itself
+CELL_MODELS := $(ROOT)/tb/cells/ICGx2_ASAP7_75t_R.sv
+MACRO_MODELS := $(wildcard $(ROOT)/models/*.sv)
+
+# Files listed in design.json, then any RTL not yet listed there
+LIST_RTL := import json, glob; f = json.load(open('design.json'))['files']; \
+  print('\n'.join(f + [p for p in sorted(glob.glob('rtl/*.sv')) if p not in f]))
+LIST_BENCH := import json; print('\n'.join(json.load(open('design.json'))['bench']['files']))
+LIST_RUNS := import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))
+
+VERILATOR_FLAGS := --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
+POPPY_FLAGS := --timescale 1ns/1ps --threads 1 --build-threads $(THREADS)
+
+.PHONY: bench bench-build bench-run bench-poppy bench-deep xbar-latency reset-x-check filelists
+
+filelists:
+	@mkdir -p $(BUILD)
+	@cd $(ROOT) && $(PYTHON) -c "$(LIST_RTL)" > $(BUILD)/rtl.f
+	@cd $(ROOT) && $(PYTHON) -c "$(LIST_BENCH)" > $(BUILD)/bench.f
+	@cd $(ROOT) && $(PYTHON) -c "$(LIST_RUNS)" > $(BUILD)/runs.txt
+	@cd $(ROOT) && { echo $(CELL_MODELS) $(MACRO_MODELS) | tr ' ' '\n'; cat $(BUILD)/rtl.f $(BUILD)/bench.f; } > $(BUILD)/all.f
+
+# Build the bench as sign-off does
+bench-build: filelists
+	@echo "bench: building in Verilator"
+	cd $(ROOT) && $(VERILATOR) $(VERILATOR_FLAGS) --top-module bfs_tile_tb -Mdir $(BUILD)/verilator \
+	  -o bfs_tile_tb -f $(BUILD)/all.f > $(BUILD)/verilator_build.log 2>&1 \
+	  || { tail -30 $(BUILD)/verilator_build.log; exit 1; }
+
+# Every run of design.json, each passing only on a last line of BENCH PASS
+bench: bench-build
+	@mkdir -p $(BUILD)/runs
+	@cd $(ROOT) && failed=0; total=0; \
+	while read -r run; do \
+	  name=$$(echo "$$run" | tr -d '+' | tr ' ' ','); \
+	  start=$$(date +%s.%N); \
+	  $(BUILD)/verilator/bfs_tile_tb $$run +period_ns=$(PERIOD_NS) > $(BUILD)/runs/$$name.log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  total=$$(echo "$$total + $$seconds" | bc); \
+	  last=$$(grep -v '^- ' $(BUILD)/runs/$$name.log | tail -1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $(BUILD)/runs/$$name.log; then \
+	    printf "PASS %-40s %6.2f s\n" "$$name" "$$seconds"; \
+	  else \
+	    printf "FAIL %-40s %6.2f s  %s\n" "$$name" "$$seconds" "$$(grep -m1 'BENCH FAIL\|%Error' $(BUILD)/runs/$$name.log)"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done < $(BUILD)/runs.txt; \
+	printf "bench: %s s in all runs, %d failed\n" "$$total" "$$failed"; \
+	test $$failed -eq 0
+
+# One run, for example: make -f tools/sim.mk bench-run RUN="+test=errors"
+bench-run: bench-build
+	cd $(ROOT) && $(BUILD)/verilator/bfs_tile_tb $(RUN) +period_ns=$(PERIOD_NS)
+
+# The same runs in the four-state simulator
+bench-poppy: filelists
+	@mkdir -p $(BUILD)/poppy
+	@cd $(ROOT) && failed=0; \
+	while read -r run; do \
+	  name=$$(echo "$$run" | tr -d '+' | tr ' ' ','); \
+	  $(POPPY) sim $(POPPY_FLAGS) -f $(BUILD)/all.f --top bfs_tile_tb --seed $(SEED) \
+	    $$run +period_ns=$(PERIOD_NS) > $(BUILD)/poppy/$$name.log 2>&1; \
+	  code=$$?; \
+	  last=$$(grep -v '^- ' $(BUILD)/poppy/$$name.log | tail -1); \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "PASS $$name"; \
+	  else echo "FAIL $$name (exit $$code): $$(grep -m1 'BENCH FAIL\|rror' $(BUILD)/poppy/$$name.log)"; failed=$$((failed + 1)); fi; \
+	done < $(BUILD)/runs.txt; \
+	test $$failed -eq 0
+
+# Depth overflow: a path of 4,096 levels, too long for the bench's time budget
+bench-deep: bench-build
+	cd $(ROOT) && $(BUILD)/verilator/bfs_tile_tb +test=deep +ring_ns=1.37 +period_ns=$(PERIOD_NS) | tee $(BUILD)/deep.log
+	@grep -v '^- ' $(BUILD)/deep.log | tail -1 | grep -qx 'BENCH PASS'
+
+# Crossbar latency without contention
+XBAR_FILES ?= rtl/bfs_pkg.sv rtl/clock_gate.sv rtl/round_robin_arbiter.sv rtl/xbar_input.sv rtl/xbar_output.sv rtl/xbar.sv
+XBAR_BENCH ?= tests/xbar_latency_tb.sv
+
+xbar-latency:
+	@mkdir -p $(BUILD)/xbar
+	cd $(ROOT) && $(POPPY) sim $(POPPY_FLAGS) $(CELL_MODELS) $(XBAR_FILES) $(XBAR_BENCH) --top xbar_latency_tb --seed $(SEED) > $(BUILD)/xbar/latency.log 2>&1; \
+	  code=$$?; cat $(BUILD)/xbar/latency.log; \
+	  test $$code -eq 0 && grep -q '^xbar latency: PASS' $(BUILD)/xbar/latency.log
+
+# Four-state reset check of the whole RTL from an unknown start
+RESET_X_BENCH ?= tests/reset_x_check/reset_x_check_tb.sv
+RESET_X_RTL ?= $(BUILD)/rtl.f
+
+reset-x-check: filelists
+	@mkdir -p $(BUILD)/reset_x
+	cd $(ROOT) && $(POPPY) sim $(POPPY_FLAGS) $(CELL_MODELS) $(MACRO_MODELS) -f $(RESET_X_RTL) $(RESET_X_BENCH) \
+	  --top reset_x_check_tb --seed $(SEED) > $(BUILD)/reset_x/check.log 2>&1; \
+	  code=$$?; cat $(BUILD)/reset_x/check.log; \
+	  test $$code -eq 0 && grep -q '^reset x check: PASS' $(BUILD)/reset_x/check.log
