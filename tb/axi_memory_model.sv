@@ -1,0 +1,254 @@
+// AXI read memory model
+
+module axi_memory_model
+  import bfs_reference::*;
+  import bench_util::*;
+(
+  input  logic clk,
+  input  logic checks_enabled,
+
+  input  logic axi_arvalid,
+  output logic axi_arready,
+  input  logic [3:0] axi_arid,
+  input  logic [39:0] axi_araddr,
+  input  logic [7:0] axi_arlen,
+
+  output logic axi_rvalid,
+  input  logic axi_rready,
+  output logic [3:0] axi_rid,
+  output logic [255:0] axi_rdata,
+  output logic [1:0] axi_rresp,
+  output logic axi_rlast
+);
+
+  typedef struct {
+    int serial;
+    longint unsigned address;
+    int id;
+    int beats;
+    int sent;
+    longint ready_cycle;
+    bit offsets;
+    bit stale;
+  } burst_t;
+
+  graph_model graph;
+  burst_t bursts[$];
+  longint cycle = 0;
+  int serial_next = 0;
+  int current_serial = -1;
+
+  // Settings a run may change
+  int latency = 32;
+  int ar_stall_percent = 0;
+  int r_gap_percent = 0;
+  longint unsigned error_address = 64'hFFFF_FFFF_FFFF_FFFF;
+  int offset_burst_limit = 2;
+  int list_burst_limit = 2;
+
+  // Counts the runs read
+  longint ar_count = 0;
+  realtime last_ar_time = 0;
+  longint offset_beats = 0;
+  longint list_beats = 0;
+  int error_responses = 0;
+  int stale_beats_sent = 0;
+  int boundary_bursts = 0;
+  int two_beat_bursts = 0;
+
+  initial begin
+    axi_arready = 1'b0;
+    axi_rvalid = 1'b0;
+    axi_rid = '0;
+    axi_rdata = '0;
+    axi_rresp = '0;
+    axi_rlast = 1'b0;
+  end
+
+  function automatic int outstanding(input int id, input bit offsets);
+    int count;
+    count = 0;
+    foreach (bursts[i]) begin
+      if (bursts[i].id == id && bursts[i].offsets == offsets && !bursts[i].stale) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int total_outstanding();
+    int count;
+    count = 0;
+    foreach (bursts[i]) begin
+      if (!bursts[i].stale) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic bit id_outstanding(input int id);
+    foreach (bursts[i]) begin
+      if (bursts[i].id == id) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Queue a beat for a walker that has no read outstanding
+  task automatic inject_stale_beat(input int id);
+    burst_t burst;
+    if (id_outstanding(id)) begin
+      fail($sformatf("stale beat asked for walker %0d, which has a read outstanding", id));
+    end
+    burst.serial = serial_next++;
+    burst.address = graph.offsets_base & ~longint'(31);
+    burst.id = id;
+    burst.beats = 1;
+    burst.sent = 0;
+    burst.ready_cycle = cycle;
+    burst.offsets = 1;
+    burst.stale = 1;
+    bursts.push_back(burst);
+    stale_beats_sent++;
+  endtask
+
+  // Check a read address against the rules of the interface specification
+  task automatic take_address(input int id, input longint unsigned address, input int length);
+    burst_t burst;
+    longint unsigned last_byte;
+    bit offsets;
+    bit list;
+    last_byte = address + 32 * (length + 1) - 1;
+    offsets = graph.in_offsets(address) || graph.in_offsets(last_byte);
+    list = graph.in_neighbors(address) || graph.in_neighbors(last_byte);
+    if (checks_enabled) begin
+      if (id > 7) begin
+        fail($sformatf("AR: arid %0d is not a walker number", id));
+      end
+      if (length > 1) begin
+        fail($sformatf("AR: arlen %0d, bursts are one or two beats", length));
+      end
+      if (address[4:0] != 0) begin
+        fail($sformatf("AR: araddr %h is not a multiple of 32", address));
+      end
+      if ((address >> 12) != (last_byte >> 12)) begin
+        fail($sformatf("AR: burst at %h of %0d beats crosses a 4 KB boundary", address, length + 1));
+      end
+      if (!offsets && !list) begin
+        fail($sformatf("AR: burst at %h reads neither the offsets nor the neighbours", address));
+      end
+      if (offsets && outstanding(id, 1) >= offset_burst_limit) begin
+        fail($sformatf("AR: walker %0d has %0d offset bursts outstanding", id, outstanding(id, 1) + 1));
+      end
+      if (!offsets && outstanding(id, 0) >= list_burst_limit) begin
+        fail($sformatf("AR: walker %0d has %0d list bursts outstanding", id, outstanding(id, 0) + 1));
+      end
+    end
+    if (((last_byte + 1) & 12'hFFF) == 0) begin
+      boundary_bursts++;
+    end
+    if (length == 1) begin
+      two_beat_bursts++;
+    end
+    burst.serial = serial_next++;
+    burst.address = address;
+    burst.id = id;
+    burst.beats = length + 1;
+    burst.sent = 0;
+    burst.ready_cycle = cycle + latency;
+    burst.offsets = offsets;
+    burst.stale = 0;
+    bursts.push_back(burst);
+    ar_count++;
+    last_ar_time = $realtime;
+  endtask
+
+  // Pick a beat among the IDs whose next beat is due, keeping each ID in order
+  function automatic int choose_burst();
+    int candidates[$];
+    bit seen[16];
+    foreach (bursts[i]) begin
+      if (!seen[bursts[i].id]) begin
+        seen[bursts[i].id] = 1;
+        if (bursts[i].ready_cycle + bursts[i].sent <= cycle) begin
+          candidates.push_back(i);
+        end
+      end
+    end
+    if (candidates.size() == 0) begin
+      return -1;
+    end
+    return candidates[random_below(candidates.size())];
+  endfunction
+
+  function automatic int find_serial(input int serial);
+    foreach (bursts[i]) begin
+      if (bursts[i].serial == serial) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  always @(posedge clk) begin
+    bit r_taken;
+    bit ar_taken;
+    int index;
+    r_taken = axi_rvalid && axi_rready;
+    ar_taken = axi_arvalid && axi_arready;
+
+    // Retire the beat just taken
+    if (r_taken) begin
+      index = find_serial(current_serial);
+      if (bursts[index].offsets) begin
+        offset_beats++;
+      end
+      else begin
+        list_beats++;
+      end
+      bursts[index].sent++;
+      if (bursts[index].sent == bursts[index].beats) begin
+        bursts.delete(index);
+      end
+      current_serial = -1;
+    end
+
+    if (ar_taken) begin
+      take_address(int'(axi_arid), axi_araddr, int'(axi_arlen));
+    end
+    cycle++;
+
+    axi_arready <= !random_percent(ar_stall_percent);
+
+    // Hold an offered beat until it is taken
+    if (current_serial < 0) begin
+      index = -1;
+      if (!random_percent(r_gap_percent)) begin
+        index = choose_burst();
+      end
+      if (index >= 0) begin
+        longint unsigned beat_address;
+        current_serial = bursts[index].serial;
+        beat_address = bursts[index].address + 32 * bursts[index].sent;
+        axi_rvalid <= 1'b1;
+        axi_rid <= 4'(bursts[index].id);
+        axi_rdata <= graph.memory_beat(beat_address);
+        axi_rresp <= (beat_address == error_address) ? 2'd2 : 2'd0;
+        axi_rlast <= bursts[index].sent == bursts[index].beats - 1;
+        if (beat_address == error_address) begin
+          error_responses++;
+        end
+      end
+      else begin
+        axi_rvalid <= 1'b0;
+        axi_rid <= 4'(random_below(16));
+        axi_rdata <= {8{random_word()}};
+        axi_rresp <= 2'(random_below(4));
+        axi_rlast <= 1'(random_below(2));
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,243 @@
+// Network model for the other 63 tiles
+
+module network_model
+  import bfs_reference::*;
+  import bench_util::*;
+(
+  input  logic clk,
+  input  logic checks_enabled,
+
+  output logic net_in_valid,
+  input  logic net_in_ready,
+  output logic [63:0] net_in_flit,
+
+  input  logic net_out_valid,
+  output logic net_out_ready,
+  input  logic [63:0] net_out_flit
+);
+
+  bfs_search reference;
+  int tile_id = 0;
+  int tag = 0;
+
+  // Settings a run may change
+  int out_stall_percent = 0;
+  int in_gap_percent = 0;
+  int stop_level = -1;
+  int order_level = -1;
+  int misroute_level = -1;
+  int stale_level = -1;
+  int double_marker_level = -1;
+  logic [63:0] preload_flits[$];
+
+  // Search progress
+  int level = 0;
+  int egress_level = 0;
+  bit egress_checked = 0;
+  bit stop_request = 0;
+  bit search_finished = 0;
+  int expected[longint];
+  realtime egress_marker_time[int];
+  realtime marker_sent_time[int];
+  int probe_vertices[$];
+  int flits_sent = 0;
+  int flits_injected = 0;
+  int egress_visits_seen = 0;
+
+  initial begin
+    net_in_valid = 1'b0;
+    net_in_flit = '0;
+    net_out_ready = 1'b0;
+  end
+
+  function automatic logic [63:0] visit_flit(input int vertex, input int parent, input int parity, input int tag_value);
+    return {1'b0, 1'(parity), 1'b0, 4'(tag_value), 17'd0, 20'(vertex), 20'(parent)};
+  endfunction
+
+  function automatic logic [63:0] marker_flit(input int parity, input bit expanded, input int tag_value);
+    return {1'b1, 1'(parity), expanded, 4'(tag_value), 17'd0, 40'd0};
+  endfunction
+
+  // Offer one flit and hold it until the tile takes it
+  task automatic send_flit(input logic [63:0] flit);
+    while (random_percent(in_gap_percent)) begin
+      @(posedge clk);
+    end
+    net_in_valid <= 1'b1;
+    net_in_flit <= flit;
+    do begin
+      @(posedge clk);
+    end while (net_in_ready !== 1'b1 && !stop_request);
+    net_in_valid <= 1'b0;
+    net_in_flit <= {2{random_word()}};
+    flits_sent++;
+  endtask
+
+  // A local vertex that the search never reaches
+  function automatic int unreached_vertex();
+    int vertex;
+    do begin
+      vertex = tile_id * TILE_VERTICES + random_below(TILE_VERTICES);
+    end while (reference.depth.exists(vertex));
+    return vertex;
+  endfunction
+
+  // Prepare the egress checks for a new search
+  task automatic begin_search(input bfs_search reference_in, input int tile_in, input int tag_in);
+    reference = reference_in;
+    tile_id = tile_in;
+    tag = tag_in;
+    level = 0;
+    egress_level = 0;
+    stop_request = 0;
+    search_finished = 0;
+    egress_marker_time.delete();
+    marker_sent_time.delete();
+    probe_vertices.delete();
+    reference.egress_visits(0, expected);
+    egress_checked = 1;
+  endtask
+
+  typedef struct {
+    int vertex;
+    int parent;
+    int parity;
+    int tag_value;
+  } visit_t;
+
+  // Play the other tiles' side of the search, level by level
+  task automatic run_search();
+    longint remote[$];
+    visit_t visits[$];
+    visit_t injected;
+    while (preload_flits.size() > 0 && !stop_request) begin
+      send_flit(preload_flits.pop_front());
+    end
+    forever begin
+      reference.remote_visits(level, remote);
+      visits.delete();
+      foreach (remote[i]) begin
+        visit_t visit;
+        visit.vertex = int'(remote[i] >> 20);
+        visit.parent = int'(remote[i] & 20'hFFFFF);
+        visit.parity = level & 1;
+        visit.tag_value = tag;
+        visits.insert(random_below(visits.size() + 1), visit);
+      end
+
+      // Slip the injected flits in among the level's visits
+      injected.parent = reference.graph.root;
+      injected.parity = level & 1;
+      injected.tag_value = tag;
+      if (level == misroute_level) begin
+        injected.vertex = ((tile_id + 1 + random_below(62)) % 64) * TILE_VERTICES + random_below(TILE_VERTICES);
+        visits.insert(random_below(visits.size() + 1), injected);
+        flits_injected++;
+      end
+      if (level == stale_level) begin
+        injected.vertex = unreached_vertex();
+        injected.tag_value = (tag + 1) % 16;
+        probe_vertices.push_back(injected.vertex);
+        visits.insert(random_below(visits.size() + 1), injected);
+        injected.tag_value = tag;
+        flits_injected++;
+      end
+      if (level == order_level) begin
+        injected.vertex = unreached_vertex();
+        injected.parity = (level + 1) & 1;
+        probe_vertices.push_back(injected.vertex);
+        visits.insert(random_below(visits.size() + 1), injected);
+        flits_injected++;
+      end
+
+      foreach (visits[i]) begin
+        send_flit(visit_flit(visits[i].vertex, visits[i].parent, visits[i].parity, visits[i].tag_value));
+        if (stop_request) begin
+          return;
+        end
+      end
+
+      // Send the marker once this tile's own egress marker is out
+      wait (egress_level > level || stop_request);
+      if (stop_request || level == stop_level) begin
+        return;
+      end
+      send_flit(marker_flit(level & 1, reference.expanded(level, 0), tag));
+      marker_sent_time[level] = $realtime;
+      if (level == double_marker_level) begin
+        flits_injected++;
+        send_flit(marker_flit(level & 1, 1'b1, tag));
+      end
+      if (level >= reference.last_level) begin
+        search_finished = 1;
+        return;
+      end
+      level++;
+    end
+  endtask
+
+  function automatic int missing_visits();
+    int count;
+    count = 0;
+    foreach (expected[key]) begin
+      count += expected[key];
+    end
+    return count;
+  endfunction
+
+  // Check every egress flit against the reference
+  always @(posedge clk) begin
+    logic [63:0] flit;
+    flit = net_out_flit;
+    if (checks_enabled && net_out_valid && net_out_ready && egress_checked) begin
+      int vertex;
+      int parent;
+      longint key;
+      vertex = int'(flit[39:20]);
+      parent = int'(flit[19:0]);
+      key = {longint'(vertex), 20'(parent)};
+      if (flit[60:57] != 4'(tag)) begin
+        fail($sformatf("egress: flit %h has tag %0d, SEARCH_TAG is %0d", flit, flit[60:57], tag));
+      end
+      if (flit[56:40] != 0) begin
+        fail($sformatf("egress: flit %h has reserved bits set", flit));
+      end
+      if (flit[62] != 1'(egress_level)) begin
+        fail($sformatf("egress: flit %h has parity %0d in level %0d", flit, flit[62], egress_level));
+      end
+      if (!flit[63]) begin
+        egress_visits_seen++;
+        if (flit[61]) begin
+          fail($sformatf("egress: visit %h has the expanded bit set", flit));
+        end
+        if (vertex_tile(vertex) == tile_id) begin
+          fail($sformatf("egress: visit %h names a vertex of this tile", flit));
+        end
+        if (expected.exists(key) && expected[key] > 0) begin
+          expected[key]--;
+        end
+        else begin
+          fail($sformatf("egress: unexpected visit of %h from %h in level %0d", vertex, parent, egress_level));
+        end
+      end
+      else begin
+        bit expanded;
+        expanded = reference.expanded(egress_level, 1);
+        if (flit[39:0] != 0) begin
+          fail($sformatf("egress: marker %h carries a vertex or parent", flit));
+        end
+        if (flit[61] != expanded && !reference.all_local_poisoned(egress_level)) begin
+          fail($sformatf("egress: marker of level %0d has expanded %0d, expected %0d", egress_level, flit[61], expanded));
+        end
+        if (missing_visits() != 0) begin
+          fail($sformatf("egress: marker of level %0d came before %0d of its visits", egress_level, missing_visits()));
+        end
+        egress_marker_time[egress_level] = $realtime;
+        egress_level++;
+        reference.egress_visits(egress_level, expected);
+      end
+    end
+    net_out_ready <= !random_percent(out_stall_percent);
+  end
+
+endmodule
