@@ -3,7 +3,7 @@
 package bfs_pkg;
 
   // Sizing
-  localparam int NUM_WALKERS = 8;
+  localparam int NUM_WALKERS = 4;
   localparam int NUM_BANKS = 8;
   localparam int NUM_SOURCES = NUM_WALKERS + 1;
   localparam int NUM_OUTPUTS = NUM_BANKS + 1;
