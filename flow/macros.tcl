@@ -86,9 +86,10 @@ foreach name [array names bank_macro] {
 }
 
 # Keep room for hold buffers along the SRAM pin edges.
-# Every SRAM input needs about five hold buffers next to its pin, so the
-# placer may fill these strips below the regfiles only to half their area.
-# The strips stop short of the end taps, which may not lie under a blockage.
+# Every SRAM input needs about five hold buffers next to its pin. Soft
+# blockages keep global placement out of these strips below the regfiles and
+# still let the legalizer put buffers there, which a partial blockage does
+# not. The strips stop short of the end taps, which may not lie under one.
 set column_bottom [$core yMax]
 foreach name [array names bank_macro fakeregfile_*] {
   set column_bottom [expr {min($column_bottom, [[[$block findInst $bank_macro($name)] getBBox] yMin])}]
@@ -104,5 +105,5 @@ foreach name [array names bank_macro fakeram7_2048x39,*] {
     set strip_box [list [expr {[$box xMin] - $far}] [$box yMin] [expr {[$box xMin] - $near}] $strip_top]
   }
   set blockage [odb::dbBlockage_create $block {*}$strip_box]
-  $blockage setMaxDensity $pin_edge_density
+  $blockage setSoft
 }

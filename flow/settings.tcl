@@ -62,7 +62,6 @@ set back_gap 1.08
 set regfile_gap 1.08
 set macro_halo 1.08
 set pin_edge_strip 3.0
-set pin_edge_density 50
 
 # Sensor keep-out
 set keepout_size 25.0
