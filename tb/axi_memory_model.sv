@@ -44,7 +44,7 @@ module axi_memory_model
   int r_gap_percent = 0;
   longint unsigned error_address = 64'hFFFF_FFFF_FFFF_FFFF;
   int offset_burst_limit = 2;
-  int list_burst_limit = 2;
+  int list_beat_limit = 8;
 
   // Counts the runs read
   longint ar_count = 0;
@@ -70,7 +70,7 @@ module axi_memory_model
     count = 0;
     foreach (bursts[i]) begin
       if (bursts[i].id == id && bursts[i].offsets == offsets && !bursts[i].stale) begin
-        count++;
+        count += offsets ? 1 : bursts[i].beats - bursts[i].sent;
       end
     end
     return count;
@@ -142,8 +142,8 @@ module axi_memory_model
       if (offsets && outstanding(id, 1) >= offset_burst_limit) begin
         fail($sformatf("AR: walker %0d has %0d offset bursts outstanding", id, outstanding(id, 1) + 1));
       end
-      if (!offsets && outstanding(id, 0) >= list_burst_limit) begin
-        fail($sformatf("AR: walker %0d has %0d list bursts outstanding", id, outstanding(id, 0) + 1));
+      if (!offsets && outstanding(id, 0) + length + 1 > list_beat_limit) begin
+        fail($sformatf("AR: walker %0d has %0d list beats outstanding", id, outstanding(id, 0) + length + 1));
       end
     end
     if (((last_byte + 1) & 12'hFFF) == 0) begin
@@ -192,7 +192,26 @@ module axi_memory_model
     return -1;
   endfunction
 
+  logic next_arready = 1'b0;
+  logic next_rvalid = 1'b0;
+  logic [3:0] next_rid = '0;
+  logic [255:0] next_rdata = '0;
+  logic [1:0] next_rresp = '0;
+  logic next_rlast = 1'b0;
+
   always @(posedge clk) begin
+    #(DRIVE_DELAY);
+    axi_arready = next_arready;
+    axi_rvalid = next_rvalid;
+    axi_rid = next_rid;
+    axi_rdata = next_rdata;
+    axi_rresp = next_rresp;
+    axi_rlast = next_rlast;
+  end
+
+  // Judge the handshakes at the falling edge, where the pins hold what the next rising edge takes,
+  // and prepare what to drive after that edge
+  always @(negedge clk) begin
     bit r_taken;
     bit ar_taken;
     int index;
@@ -220,7 +239,7 @@ module axi_memory_model
     end
     cycle++;
 
-    axi_arready <= !random_percent(ar_stall_percent);
+    next_arready = !random_percent(ar_stall_percent);
 
     // Hold an offered beat until it is taken
     if (current_serial < 0) begin
@@ -232,21 +251,21 @@ module axi_memory_model
         longint unsigned beat_address;
         current_serial = bursts[index].serial;
         beat_address = bursts[index].address + 32 * bursts[index].sent;
-        axi_rvalid <= 1'b1;
-        axi_rid <= 4'(bursts[index].id);
-        axi_rdata <= graph.memory_beat(beat_address);
-        axi_rresp <= (beat_address == error_address) ? 2'd2 : 2'd0;
-        axi_rlast <= bursts[index].sent == bursts[index].beats - 1;
+        next_rvalid = 1'b1;
+        next_rid = 4'(bursts[index].id);
+        next_rdata = graph.memory_beat(beat_address);
+        next_rresp = (beat_address == error_address) ? 2'd2 : 2'd0;
+        next_rlast = bursts[index].sent == bursts[index].beats - 1;
         if (beat_address == error_address) begin
           error_responses++;
         end
       end
       else begin
-        axi_rvalid <= 1'b0;
-        axi_rid <= 4'(random_below(16));
-        axi_rdata <= {8{random_word()}};
-        axi_rresp <= 2'(random_below(4));
-        axi_rlast <= 1'(random_below(2));
+        next_rvalid = 1'b0;
+        next_rid = 4'(random_below(16));
+        next_rdata = {8{random_word()}};
+        next_rresp = 2'(random_below(4));
+        next_rlast = 1'(random_below(2));
       end
     end
   end

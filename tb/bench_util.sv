@@ -2,6 +2,9 @@
 
 package bench_util;
 
+  // Drive the tile's inputs this long after a rising edge, so that no simulator can order them before the edge
+  localparam realtime DRIVE_DELAY = 0.05;
+
   int error_count = 0;
   int error_limit = 20;
   longint unsigned random_state = 64'h2545F4914F6CDD1D;

@@ -279,6 +279,9 @@ package bfs_reference;
     // Visits this tile must send to other tiles while expanding a level
     function void egress_visits(input int level, ref int visits[longint]);
       visits.delete();
+      if (truncated && level >= last_level) begin
+        return;
+      end
       for (int index = 0; index < level_size(level); index++) begin
         int u;
         u = level_vertex(level, index);

@@ -411,22 +411,29 @@ module bfs_tile_tb;
 
   task automatic core_reset(input int cycles);
     @(posedge core_clk);
-    core_rst_n <= 1'b0;
+    #(DRIVE_DELAY);
+    core_rst_n = 1'b0;
     repeat (cycles) @(posedge core_clk);
-    core_rst_n <= 1'b1;
+    #(DRIVE_DELAY);
+    core_rst_n = 1'b1;
     wait (!core_closed);
+
+    // Requests within eight ring cycles of a core reset can be refused or dropped
+    repeat (10) @(posedge ring_clk);
   endtask
 
   // Pulse the ring reset. The host sends again from the fourth ring edge after the release.
   task automatic ring_reset(input int cycles);
     @(posedge ring_clk);
-    ring_settled <= 1'b0;
-    ring_rst_n <= 1'b0;
+    #(DRIVE_DELAY);
+    ring_settled = 1'b0;
+    ring_rst_n = 1'b0;
     repeat (cycles) @(posedge ring_clk);
-    ring_rst_n <= 1'b1;
+    #(DRIVE_DELAY);
+    ring_rst_n = 1'b1;
     repeat (3) @(posedge ring_clk);
     u_ring.flush();
-    ring_settled <= 1'b1;
+    ring_settled = 1'b1;
   endtask
 
   // Read the registers that a reset of the other domain must leave alone
@@ -678,7 +685,7 @@ module bfs_tile_tb;
     expect_register(OFFSETS_BASE + 2, 16'h00FF, "OFFSETS_BASE high after writing ones");
     expect_register(CONTROL, 0, "CONTROL");
     expect_register(LEVEL, 0, "LEVEL before any search");
-    expect_register(STATUS, 0, "STATUS before any search");
+    expect_register(STATUS, WALKERS_IDLE | EGRESS_IDLE, "STATUS before any search");
 
     start_search(g, 4095, 1);
 
@@ -927,6 +934,7 @@ module bfs_tile_tb;
     bfs_search next_reference;
     int old_tag;
     int stale_vertex;
+    int status;
 
     g = small_graph(50, run_seed);
     g.build();
@@ -948,7 +956,12 @@ module bfs_tile_tb;
     end while (reference.depth.exists(stale_vertex));
     probe_vertices.push_back(stale_vertex);
     u_network.preload_flits.push_back(u_network.visit_flit(stale_vertex, g.root, 1, old_tag));
+
+    // Hold the old visit back until the new search runs, because a halted tile discards flits without a flag
+    u_network.hold_preload = 1;
     launch_search(0);
+    wait_status(RUNNING, RUNNING, 2000.0, status);
+    u_network.hold_preload = 0;
     wait_done(60000.0);
     check_results(4, 0);
     expect_errors(STALE_FLIT);
@@ -1105,13 +1118,16 @@ module bfs_tile_tb;
 
     // Leave BIST mode under core reset
     @(posedge core_clk);
-    core_rst_n <= 1'b0;
+    #(DRIVE_DELAY);
+    core_rst_n = 1'b0;
     repeat (8) @(posedge core_clk);
-    mbist_en <= 1'b0;
+    #(DRIVE_DELAY);
+    mbist_en = 1'b0;
     repeat (8) @(posedge core_clk);
-    core_rst_n <= 1'b1;
+    #(DRIVE_DELAY);
+    core_rst_n = 1'b1;
     wait (!core_closed);
-    repeat (6) @(posedge ring_clk);
+    repeat (10) @(posedge ring_clk);
     if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) begin
       fail("mbist: mbist_done or mbist_fail still high after core reset");
     end
@@ -1128,6 +1144,9 @@ module bfs_tile_tb;
     g.build();
     g.root = pick_root(g, 0);
     start_search(g, 4095, 0);
+    if (fault_bit >= 0 && !reference.depth.exists(3 * TILE_VERTICES + fault_local)) begin
+      fail($sformatf("mbist: the search does not reach vertex %h of the faulty macro", fault_local));
+    end
     wait_done(60000.0);
     check_results(4, fault_bit >= 0 ? -1 : 0);
     if (fault_bit >= 0) begin
@@ -1169,12 +1188,14 @@ module bfs_tile_tb;
     // Reset both domains, with the BIST enabled through the reset where the run asks
     mbist_en = test == "mbist";
     repeat (8) @(posedge core_clk);
-    core_rst_n <= 1'b1;
+    #(DRIVE_DELAY);
+    core_rst_n = 1'b1;
     @(posedge ring_clk);
-    ring_rst_n <= 1'b1;
+    #(DRIVE_DELAY);
+    ring_rst_n = 1'b1;
     wait (!core_closed && !ring_closed);
     @(posedge ring_clk);
-    ring_settled <= 1'b1;
+    ring_settled = 1'b1;
 
     case (test)
       "workload": run_workload();

@@ -29,6 +29,7 @@ module network_model
   int stale_level = -1;
   int double_marker_level = -1;
   logic [63:0] preload_flits[$];
+  bit hold_preload = 0;
 
   // Search progress
   int level = 0;
@@ -58,18 +59,27 @@ module network_model
     return {1'b1, 1'(parity), expanded, 4'(tag_value), 17'd0, 40'd0};
   endfunction
 
-  // Offer one flit and hold it until the tile takes it
+  // Offer one flit just after the current rising edge and hold it until the tile takes it.
+  // Ready is judged at the falling edge, where it holds what the next rising edge takes.
   task automatic send_flit(input logic [63:0] flit);
+    #(DRIVE_DELAY);
     while (random_percent(in_gap_percent)) begin
+      net_in_valid = 1'b0;
       @(posedge clk);
+      #(DRIVE_DELAY);
     end
-    net_in_valid <= 1'b1;
-    net_in_flit <= flit;
-    do begin
-      @(posedge clk);
-    end while (net_in_ready !== 1'b1 && !stop_request);
-    net_in_valid <= 1'b0;
-    net_in_flit <= {2{random_word()}};
+    net_in_valid = 1'b1;
+    net_in_flit = flit;
+    forever begin
+      @(negedge clk);
+      if (net_in_ready === 1'b1 || stop_request) begin
+        break;
+      end
+    end
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    net_in_valid = 1'b0;
+    net_in_flit = {2{random_word()}};
     flits_sent++;
   endtask
 
@@ -110,6 +120,8 @@ module network_model
     longint remote[$];
     visit_t visits[$];
     visit_t injected;
+    wait (!hold_preload);
+    @(posedge clk);
     while (preload_flits.size() > 0 && !stop_request) begin
       send_flit(preload_flits.pop_front());
     end
@@ -162,6 +174,7 @@ module network_model
       if (stop_request || level == stop_level) begin
         return;
       end
+      @(posedge clk);
       send_flit(marker_flit(level & 1, reference.expanded(level, 0), tag));
       marker_sent_time[level] = $realtime;
       if (level == double_marker_level) begin
@@ -185,8 +198,13 @@ module network_model
     return count;
   endfunction
 
-  // Check every egress flit against the reference
   always @(posedge clk) begin
+    #(DRIVE_DELAY);
+    net_out_ready = !random_percent(out_stall_percent);
+  end
+
+  // Check every egress flit against the reference, at the falling edge before its transfer
+  always @(negedge clk) begin
     logic [63:0] flit;
     flit = net_out_flit;
     if (checks_enabled && net_out_valid && net_out_ready && egress_checked) begin
@@ -237,7 +255,6 @@ module network_model
         reference.egress_visits(egress_level, expected);
       end
     end
-    net_out_ready <= !random_percent(out_stall_percent);
   end
 
 endmodule

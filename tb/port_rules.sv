@@ -40,7 +40,7 @@ module port_rules
   int core_handshakes = 0;
 
   logic arvalid_held = 1'b0;
-  logic [47:0] ar_payload_held;
+  logic [51:0] ar_payload_held;
   logic net_out_held = 1'b0;
   logic [63:0] net_out_payload_held;
 
@@ -51,8 +51,9 @@ module port_rules
     ring_closed = 1'b1;
   end
 
-  // Track the core reset. A port closes after the third edge that sees the pin low and opens after the fourth that sees it high.
-  always @(posedge core_clk) begin
+  // Sample at the falling edge, where every pin holds the value that the next rising edge takes.
+  // A port closes after the third rising edge that sees the reset pin low, and opens after the fourth that sees it high.
+  always @(negedge core_clk) begin
     bit open_before;
     open_before = core_started && !core_closed;
 
@@ -73,10 +74,12 @@ module port_rules
 
       // Valid held with its payload until the transfer
       if (arvalid_held && (axi_arvalid !== 1'b1 || {axi_arid, axi_araddr, axi_arlen} !== ar_payload_held)) begin
-        fail("pins: axi_arvalid or its payload changed before axi_arready");
+        fail($sformatf("pins: AR changed before axi_arready (arvalid %b, id/addr/len %h, held %h)",
+                       axi_arvalid, {axi_arid, axi_araddr, axi_arlen}, ar_payload_held));
       end
       if (net_out_held && (net_out_valid !== 1'b1 || net_out_flit !== net_out_payload_held)) begin
-        fail("pins: net_out_valid or its flit changed before net_out_ready");
+        fail($sformatf("pins: egress changed before net_out_ready (valid %b, flit %h, held %h)",
+                       net_out_valid, net_out_flit, net_out_payload_held));
       end
     end
 
@@ -113,7 +116,7 @@ module port_rules
   end
 
   // Track the ring reset in the same way
-  always @(posedge ring_clk) begin
+  always @(negedge ring_clk) begin
     if (ring_started && !ring_closed) begin
       if ($isunknown({ring_out_valid, mbist_done, mbist_fail, scan_out})) begin
         fail("pins: a ring or test output is X or Z");

@@ -53,8 +53,9 @@ module ring_host
     input_index = 0;
   endtask
 
-  // Check that every word comes back one cycle later with only the node's own changes
-  always @(posedge clk) begin
+  // Check that every word comes back one cycle later with only the node's own changes.
+  // Sample at the falling edge, where both sides hold what the next rising edge takes.
+  always @(negedge clk) begin
     if (checks_enabled) begin
       if (ring_out_valid !== previous_valid) begin
         fail($sformatf("ring: ring_out_valid is %b one cycle after ring_in_valid %b", ring_out_valid, previous_valid));
@@ -105,15 +106,19 @@ module ring_host
     int waited;
     wait (enable === 1'b1);
     @(posedge clk);
-    ring_in_valid <= 1'b1;
-    ring_in_data <= header;
+    #(DRIVE_DELAY);
+    ring_in_valid = 1'b1;
+    ring_in_data = header;
     @(posedge clk);
-    ring_in_data <= address;
+    #(DRIVE_DELAY);
+    ring_in_data = address;
     @(posedge clk);
-    ring_in_data <= data;
+    #(DRIVE_DELAY);
+    ring_in_data = data;
     @(posedge clk);
-    ring_in_valid <= 1'b0;
-    ring_in_data <= 16'(random_word());
+    #(DRIVE_DELAY);
+    ring_in_valid = 1'b0;
+    ring_in_data = 16'(random_word());
     waited = 0;
     while (returned.size() == 0 && waited < return_timeout) begin
       @(posedge clk);
@@ -137,6 +142,11 @@ module ring_host
     end
   endtask
 
+  // Register address in bits 7:0, with the ignored bits 15:8 random
+  function automatic logic [15:0] address_word(input int address);
+    return {8'(random_below(256)), 8'(address)};
+  endfunction
+
   function automatic logic [15:0] header_word(input int op);
     return {6'd0, 2'(op), 3'd0, 5'(random_below(32))};
   endfunction
@@ -148,7 +158,7 @@ module ring_host
     bit lost;
     error = 0;
     for (int attempt = 0; attempt < retry_limit; attempt++) begin
-      transact(header_word(OP_WRITE), 16'(address), 16'(data), header_back, data_back, lost);
+      transact(header_word(OP_WRITE), address_word(address), 16'(data), header_back, data_back, lost);
       if (lost) begin
         continue;
       end
@@ -176,7 +186,7 @@ module ring_host
     data = 0;
     taken = 0;
     for (int attempt = 0; attempt < retry_limit && !taken; attempt++) begin
-      transact(header_word(OP_READ), 16'(address), 16'(random_word()), header_back, data_back, lost);
+      transact(header_word(OP_READ), address_word(address), 16'(random_word()), header_back, data_back, lost);
       if (lost) begin
         continue;
       end
@@ -201,6 +211,11 @@ module ring_host
       transact(header_word(OP_FETCH), 16'(address), 16'(random_word()), header_back, data_back, lost);
       if (lost) begin
         fail($sformatf("ring: fetch of register %h was lost", address));
+        return;
+      end
+      if (header_back[HEADER_ERROR]) begin
+        error_answers++;
+        error = 1;
         return;
       end
       if (header_back[HEADER_VALID]) begin
