@@ -70,6 +70,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 # Scan chain ends
+set_input_delay {*}$core_outside 0 [get_ports scan_in*]
+set_output_delay {*}$core_outside 0 [get_ports scan_out*]
+
 # The tester drives the scan inputs and reads the scan outputs only in shift mode, so their paths are not timed here.
 set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
