@@ -255,6 +255,7 @@ module bfs_tile_tb;
   int command_data;
   string command_text;
   int command_result;
+  logic [15:0] result_unknown;
   int result_state;
   int result_parent;
   int result_depth;
@@ -303,7 +304,11 @@ module bfs_tile_tb;
     if (error) begin
       fail($sformatf("ring: read of register %h answered with error outside core reset", address));
     end
+    result_unknown = u_ring.last_unknown;
   endtask
+
+  logic [15:0] unknown;
+  logic [15:0] unknown_parent;
 
   task automatic serve_readback(input int local_vertex);
     int value;
@@ -321,8 +326,11 @@ module bfs_tile_tb;
       fail($sformatf("readback: READ_VERTEX reads %h for vertex %h", value, local_vertex));
     end
     serve_read(RESULT_DEPTH, value);
+    unknown = result_unknown;
     serve_read(RESULT_PARENT_LOW, low);
+    unknown_parent = result_unknown;
     serve_read(RESULT_PARENT_HIGH, high);
+    unknown_parent |= result_unknown;
     if (high > 15) begin
       fail($sformatf("readback: RESULT_PARENT_HIGH has unused bits set (%h)", high));
     end
@@ -341,6 +349,12 @@ module bfs_tile_tb;
     state_expected = 0;
     if (reference.depth.exists(vertex)) begin
       state_expected = reference.depth[vertex] <= expanded_through ? 3 : 1 + (reference.depth[vertex] & 1);
+    end
+    if (unknown[13:12] != 0) begin
+      fail($sformatf("vertex %h: state reads X", vertex));
+    end
+    if (result_state != 0 && (unknown != 0 || unknown_parent != 0)) begin
+      fail($sformatf("vertex %h: RESULT_DEPTH or RESULT_PARENT has X bits (%h %h)", vertex, unknown, unknown_parent));
     end
     if (result_state != state_expected) begin
       fail($sformatf("vertex %h: state %0d, expected %0d (depth %0d)", vertex, result_state, state_expected,
@@ -378,7 +392,7 @@ module bfs_tile_tb;
         COMMAND_READ: serve_read(command_address, command_result);
         COMMAND_EXPECT: begin
           serve_read(command_address, command_result);
-          if (command_result != command_data) begin
+          if (result_unknown != 0 || command_result != command_data) begin
             fail($sformatf("register %h (%s) reads %h, expected %h", command_address, command_text, command_result,
                            command_data));
           end
@@ -559,13 +573,25 @@ module bfs_tile_tb;
   // Check every reached vertex of this tile and a sample of the others
   int probe_vertices[$];
 
-  task automatic check_results(input int unreached_samples, input int flags_expected);
+  task automatic check_results(input int unreached_samples, input int flags_expected, input int errors_expected);
     int vertices[$];
     int checked;
     reference.local_reached(vertices);
     foreach (vertices[i]) begin
       check_vertex(vertex_local(vertices[i]), flags_expected);
     end
+    if (errors_expected >= 0) begin
+      expect_errors(errors_expected);
+    end
+    else begin
+      int errors_value;
+      read_register(ERRORS, errors_value);
+      if ((errors_value & ~ECC_CORRECTED) != 0) begin
+        fail($sformatf("ERRORS reads %h, expected at most ECC_CORRECTED", errors_value));
+      end
+    end
+
+    // Records of unvisited vertices were never written, so their check bits can set the ECC flags
     checked = vertices.size();
     foreach (u_network.probe_vertices[i]) begin
       check_vertex(vertex_local(u_network.probe_vertices[i]), 0);
@@ -583,6 +609,7 @@ module bfs_tile_tb;
         checked++;
       end
     end
+    write_register(CONTROL, CLEAR_ERRORS);
     note($sformatf("readback: %0d vertices checked, %0d reached", checked, vertices.size()));
   endtask
 
@@ -652,6 +679,7 @@ module bfs_tile_tb;
       check_vertex(vertex_local(reference.level_vertex(1, random_below(reference.level_size(1)))), 0);
       check_vertex(vertex_local(reference.level_vertex(2, random_below(reference.level_size(2)))), 0);
     end
+    expect_errors(0);
     for (int i = 0; i < 2; i++) begin
       int local_vertex;
       do begin
@@ -659,7 +687,6 @@ module bfs_tile_tb;
       end while (reference.depth.exists(9 * TILE_VERTICES + local_vertex));
       check_vertex(local_vertex, 0);
     end
-    expect_errors(0);
   endtask
 
   // Full searches over a few tiles' IDs
@@ -702,7 +729,7 @@ module bfs_tile_tb;
     end
 
     wait_done(60000.0);
-    check_results(12, 0);
+    check_results(12, 0, 0);
     expect_errors(0);
 
     // A second search from a root in another tile, with heavy egress backpressure and ingress bursts
@@ -713,7 +740,7 @@ module bfs_tile_tb;
     u_network.in_gap_percent = 0;
     start_search(g, 4095, 0);
     wait_done(60000.0);
-    check_results(4, 0);
+    check_results(4, 0, 0);
     expect_errors(0);
   endtask
 
@@ -732,7 +759,7 @@ module bfs_tile_tb;
     u_memory.r_gap_percent = 10;
     start_search(g, 4095, 0);
     wait_done(60000.0);
-    check_results(0, 0);
+    check_results(0, 0, 0);
     expect_errors(0);
   endtask
 
@@ -752,7 +779,7 @@ module bfs_tile_tb;
     u_network.in_gap_percent = 0;
     start_search(g, 4095, 0);
     wait_done(60000.0);
-    check_results(4, 0);
+    check_results(4, 0, 0);
     expect_errors(0);
   endtask
 
@@ -770,7 +797,7 @@ module bfs_tile_tb;
     u_network.in_gap_percent = 0;
     start_search(g, 4095, 0);
     wait_done(60000.0);
-    check_results(4, 0);
+    check_results(4, 0, 0);
     expect_errors(0);
   endtask
 
@@ -876,7 +903,7 @@ module bfs_tile_tb;
     u_network.stop_request = 0;
     start_search(g, 4095, 0);
     wait_done(60000.0);
-    check_results(4, 0);
+    check_results(4, 0, 0);
     expect_errors(0);
   endtask
 
@@ -887,41 +914,49 @@ module bfs_tile_tb;
     int value;
     bit error;
     int vertex_before;
+    int vertex_after;
 
+    // Read back only written vertices, because an unwritten record can set the ECC flags
     g = small_graph(45, run_seed);
     g.build();
     g.root = pick_root(g, 0);
-    vertex_before = 16'h0123;
-    write_register(READ_VERTEX, vertex_before);
     start_search(g, 4095, 0);
-    wait (u_network.egress_level >= 1);
+    vertex_before = vertex_local(g.root);
+    vertex_after = vertex_before;
+    for (int i = 0; i < reference.level_size(1); i++) begin
+      if (vertex_tile(reference.level_vertex(1, i)) == g.tile_id) begin
+        vertex_after = vertex_local(reference.level_vertex(1, i));
+      end
+    end
+    wait (u_network.egress_level >= 2);
+    write_register(READ_VERTEX, vertex_before);
+
+    // The write crossing at the ring reset is either completed or dropped as a whole
     note("reset: ring reset while a write of READ_VERTEX crosses");
     fork
-      u_ring.write_register(READ_VERTEX, 16'h0456, error);
+      u_ring.write_register(READ_VERTEX, vertex_after, error);
       begin
         repeat (2 + random_below(6)) @(posedge ring_clk);
         ring_reset(5);
       end
     join
     read_register(READ_VERTEX, value);
-    if ((value & 16'h3FFF) != 16'h0456) begin
-      fail($sformatf("READ_VERTEX reads %h after the ring reset, expected the retried write 0456", value));
+    if ((value & 16'h3FFF) != vertex_after && (value & 16'h3FFF) != vertex_before) begin
+      fail($sformatf("READ_VERTEX reads %h after the ring reset, expected %h or %h", value, vertex_before,
+                     vertex_after));
     end
     expect_register(TILE, (search_tag << 8) | g.tile_id, "TILE after ring reset");
     wait_done(60000.0);
-    check_results(4, 0);
+    check_results(4, 0, 0);
     expect_errors(0);
 
     // Leave an odd number of requests, the last a write, then reset the ring alone
-    if (u_ring.requests_taken % 2 == 1) begin
-      read_register(STATUS, value);
-    end
-    write_register(READ_VERTEX, 16'h0789);
-    repeat (20) @(posedge ring_clk);
+    write_register(READ_VERTEX, vertex_after);
     snapshot_registers(saved);
-    if (u_ring.requests_taken % 2 == 0) begin
+    if (u_ring.requests_taken % 2 == 1) begin
       read_register(LEVEL, value);
     end
+    write_register(READ_VERTEX, vertex_after);
     note($sformatf("reset: ring reset with the ring idle after %0d requests", u_ring.requests_taken));
     repeat (10) @(posedge ring_clk);
     ring_reset(4);
@@ -963,8 +998,8 @@ module bfs_tile_tb;
     wait_status(RUNNING, RUNNING, 2000.0, status);
     u_network.hold_preload = 0;
     wait_done(60000.0);
-    check_results(4, 0);
-    expect_errors(STALE_FLIT);
+    check_results(4, 0, STALE_FLIT);
+    expect_errors(0);
   endtask
 
   // Error flags from pin-level causes, SEC-DED, 4 KB boundaries and backpressure
@@ -1040,9 +1075,7 @@ module bfs_tile_tb;
     expect_errors(AXI_RESPONSE | ORDER | MISROUTE | STALE_FLIT | STALE_BEAT);
 
     // Every record was written with one bit flipped
-    check_results(4, 1);
-    expect_errors(AXI_RESPONSE | ORDER | MISROUTE | STALE_FLIT | STALE_BEAT | ECC_CORRECTED);
-    write_register(CONTROL, CLEAR_ERRORS);
+    check_results(4, 1, AXI_RESPONSE | ORDER | MISROUTE | STALE_FLIT | STALE_BEAT | ECC_CORRECTED);
     expect_errors(0);
 
     // Two flips, one of them in the check bits
@@ -1148,16 +1181,8 @@ module bfs_tile_tb;
       fail($sformatf("mbist: the search does not reach vertex %h of the faulty macro", fault_local));
     end
     wait_done(60000.0);
-    check_results(4, fault_bit >= 0 ? -1 : 0);
-    if (fault_bit >= 0) begin
-      read_register(ERRORS, status);
-      if ((status & ~ECC_CORRECTED) != 0) begin
-        fail($sformatf("ERRORS reads %h", status));
-      end
-    end
-    else begin
-      expect_errors(0);
-    end
+    check_results(4, fault_bit >= 0 ? -1 : 0, fault_bit >= 0 ? -1 : 0);
+    expect_errors(0);
   endtask
 
   // A path of 4,096 vertices: the visit that would give depth 4,095 is refused

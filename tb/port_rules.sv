@@ -121,9 +121,6 @@ module port_rules
       if ($isunknown({ring_out_valid, mbist_done, mbist_fail, scan_out})) begin
         fail("pins: a ring or test output is X or Z");
       end
-      if (ring_out_valid === 1'b1 && $isunknown(ring_out_data)) begin
-        fail("pins: ring_out_data is X or Z while ring_out_valid is high");
-      end
     end
     if (ring_started && ring_closed && ring_out_valid !== 1'b0) begin
       fail("pins: ring_out_valid high during ring reset");

@@ -36,6 +36,7 @@ module ring_host
   int previous_index = 0;
   logic [15:0] previous_header = '0;
 
+  logic [15:0] last_unknown = '0;
   int requests_taken = 0;
   int busy_answers = 0;
   int error_answers = 0;
@@ -80,6 +81,9 @@ module ring_host
           fail($sformatf("ring: word %0d came back as %h, sent %h", previous_index, ring_out_data, previous_data));
         end
       end
+    end
+    if (checks_enabled && ring_out_valid === 1'b1 && assembly_count < 2 && $isunknown(ring_out_data)) begin
+      fail($sformatf("ring: word %0d of a packet is X or Z (%h)", assembly_count, ring_out_data));
     end
     if (ring_out_valid === 1'b1) begin
       assembly[assembly_count] = ring_out_data;
@@ -223,6 +227,9 @@ module ring_host
           fail($sformatf("ring: fetch came back with both busy and valid (%h)", header_back));
         end
         data = data_back;
+        for (int i = 0; i < 16; i++) begin
+          last_unknown[i] = $isunknown(data_back[i]);
+        end
         return;
       end
       if (!header_back[HEADER_BUSY]) begin
