@@ -716,9 +716,10 @@ module bfs_tile_tb;
 
     start_search(g, 4095, 1);
 
-    // A configuration write while RUNNING is dropped
+    // A configuration write while RUNNING is dropped, and so is START
     read_register(STATUS, status);
     if (status & RUNNING) begin
+      write_register(CONTROL, START);
       write_register(TILE, 16'h0000);
       write_register(ROOT_LOW, (g.root + 1) & 16'hFFFF);
       expect_register(TILE, (search_tag << 8) | tile, "TILE after a write while RUNNING");
@@ -727,6 +728,11 @@ module bfs_tile_tb;
     else begin
       fail($sformatf("STATUS %h right after START", status));
     end
+
+    // Packets for other nodes and the reserved op pass on untouched
+    u_ring.pass_through(5, 0);
+    u_ring.pass_through(63, 1);
+    u_ring.pass_through(0, 3);
 
     wait_done(60000.0);
     check_results(12, 0, 0);
@@ -959,7 +965,19 @@ module bfs_tile_tb;
     write_register(READ_VERTEX, vertex_after);
     note($sformatf("reset: ring reset with the ring idle after %0d requests", u_ring.requests_taken));
     repeat (10) @(posedge ring_clk);
-    ring_reset(4);
+    fork
+      ring_reset(6);
+      begin
+        repeat (3) @(posedge ring_clk);
+        u_ring.send_raw({6'd0, 2'd0, 8'd0}, TILE, 16'h0A3F);
+      end
+    join
+
+    // The first fetch after the reset, from the fourth ring edge, finds no completed read
+    u_ring.fetch_once(value);
+    if (value[6:5] != 0) begin
+      fail($sformatf("ring: the first fetch after a ring reset came back with header flags %b", value[7:5]));
+    end
     compare_registers(saved, "ring reset alone");
   endtask
 
@@ -990,7 +1008,9 @@ module bfs_tile_tb;
       stale_vertex = 50 * TILE_VERTICES + random_below(TILE_VERTICES);
     end while (reference.depth.exists(stale_vertex));
     probe_vertices.push_back(stale_vertex);
-    u_network.preload_flits.push_back(u_network.visit_flit(stale_vertex, g.root, 1, old_tag));
+
+    // Give the old visit level 0's parity, so that only its tag can tell it from a visit of the new search
+    u_network.preload_flits.push_back(u_network.visit_flit(stale_vertex, g.root, 0, old_tag));
 
     // Hold the old visit back until the new search runs, because a halted tile discards flits without a flag
     u_network.hold_preload = 1;
@@ -1056,8 +1076,9 @@ module bfs_tile_tb;
     u_network.order_level = 1;
     u_network.stale_level = reference.last_level > 2 ? 2 : 1;
     u_network.double_marker_level = reference.last_level > 2 ? 2 : 0;
-    write_register(ECC_INJECT, 16'h0047);
-    expect_register(ECC_INJECT, 16'h0047, "ECC_INJECT");
+    // Both enables name bit 7, which flips it once
+    write_register(ECC_INJECT, 16'h4747);
+    expect_register(ECC_INJECT, 16'h4747, "ECC_INJECT");
     launch_search(0);
     wait_done(60000.0);
     if (u_memory.error_responses == 0) begin

@@ -240,6 +240,32 @@ module ring_host
     fail($sformatf("ring: fetch of register %h still busy after %0d tries", address, retry_limit));
   endtask
 
+  // Drive a packet without waiting for the ring, for example while its reset is held
+  task automatic send_raw(input logic [15:0] header, input logic [15:0] address, input logic [15:0] data);
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    ring_in_valid = 1'b1;
+    ring_in_data = header;
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    ring_in_data = address;
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    ring_in_data = data;
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    ring_in_valid = 1'b0;
+  endtask
+
+  // One fetch, returning the header that came back
+  task automatic fetch_once(output int header);
+    logic [15:0] header_back;
+    logic [15:0] data_back;
+    bit lost;
+    transact(header_word(OP_FETCH), 16'd0, 16'(random_word()), header_back, data_back, lost);
+    header = lost ? 16'hFFFF : header_back;
+  endtask
+
   // Pass a packet for another node, or with the reserved op, and check it is left alone
   task automatic do_pass(input int hops, input int op);
     logic [15:0] header;
