@@ -61,7 +61,7 @@
   "model": "tb/bfs_reference.sv",
   "macros": ["fakeram7_2048x39", "fakeregfile_64x64", "fakeregfile_32x46"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_visit_rate", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
