@@ -48,6 +48,7 @@ module axi_memory_model
 
   // Counts the runs read
   longint ar_count = 0;
+  bit [15:0] ids_seen = '0;
   realtime last_ar_time = 0;
   longint offset_beats = 0;
   longint list_beats = 0;
@@ -162,6 +163,7 @@ module axi_memory_model
     burst.stale = 0;
     bursts.push_back(burst);
     ar_count++;
+    ids_seen[id] = 1;
     last_ar_time = $realtime;
   endtask
 

@@ -634,6 +634,7 @@ module bfs_tile_tb;
     real cycles;
     real rate;
     int visits;
+    int walkers;
     g = new();
     g.seed = run_seed;
     g.tile_id = 9;
@@ -653,6 +654,7 @@ module bfs_tile_tb;
 
     // Open the window at the first read after this tile's level-0 marker
     wait (u_network.egress_level >= 1);
+    u_memory.ids_seen = '0;
     ar_before = u_memory.ar_count;
     wait (u_memory.ar_count > ar_before);
     busy_start = u_memory.last_ar_time;
@@ -664,9 +666,13 @@ module bfs_tile_tb;
     for (int i = 0; i < reference.level_size(1); i++) begin
       visits += graph.degree(reference.level_vertex(1, i));
     end
+
+    // Count the walkers by the read IDs of the level, since every walker reads in it
+    walkers = $countones(u_memory.ids_seen);
     cycles = (busy_end - busy_start) / core_period;
-    rate = visits / cycles / 8.0;
-    note($sformatf("workload: %0d visits of level 1 in %0.0f cycles, %0d list beats", visits, cycles, u_memory.list_beats));
+    rate = visits / cycles / walkers;
+    note($sformatf("workload: %0d visits of level 1 in %0.0f cycles by %0d walkers, %0d list beats", visits, cycles,
+                   walkers, u_memory.list_beats));
     $display("FIGURE visit_rate %0.4f", rate);
     $display("FIGURE busy_start_ns %0.3f", busy_start);
     $display("FIGURE busy_end_ns %0.3f", busy_end);
