@@ -54,7 +54,8 @@
       "+test=restart +seed=7 +ring_ns=1.37",
       "+test=errors +seed=8 +ring_ns=1.37",
       "+test=mbist +seed=9 +ring_ns=1.37",
-      "+test=mbist +seed=10 +ring_ns=1.37 +memory_fault=g_bank[2].u_bank.u_record +fault_bit=6"
+      "+test=mbist +seed=10 +ring_ns=1.37 +memory_fault=g_bank[2].u_bank.u_record +fault_bit=6",
+      "+test=search +seed=11 +ring_ns=2.93"
     ]
   },
   "spec": "doc/interface.rst",
