@@ -1,0 +1,86 @@
+# bfs_tile build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+# Content stamps
+# A stamp is rewritten only when the hash of its inputs changes, so a stage reruns on new content and never on a newer date alone.
+define content_stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo "$(2)"; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Stages
+include model/model.mk
+include tools/sim.mk
+include tools/synth.mk
+include tools/equiv.mk
+include tools/pnr.mk
+
+# Sign-off
+SIGNOFF_CONFIG := signoff/bfs_tile.toml
+SIGNOFF_JOBS := 4
+PLACED_DEF := $(PNR_DIR)/place.def
+
+.PHONY: early checks power-sources signoff ci
+
+# Judge the constraints of every mode and the taps on the placed layout
+early: $(PNR_DIR)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early -j $(SIGNOFF_JOBS)
+
+# Own checks of what sign-off does not measure
+checks: check_floorplan reset-x-check xbar-latency
+
+# Bump source points for the static drop
+# The floorplan writes the points under each bump, and sign-off includes a committed copy that it compares with this one.
+SOURCES_BUILT := build/signoff-sources/power_sources.toml
+
+$(SOURCES_BUILT): $(PNR_DIR)/floorplan.odb
+	@mkdir -p $(@D)
+	@{ echo "# Bump source points, written by make power-sources"; echo "[power]"; cat $(PNR_DIR)/power_sources.toml; } > $@
+
+# Refresh the committed copy after the outline or the grid changes
+power-sources: $(SOURCES_BUILT)
+	cp $(SOURCES_BUILT) signoff/power_sources.toml
+
+# Every level from a clean checkout, then the whole sign-off
+signoff: finish equiv checks $(SOURCES_BUILT)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+# Continuous integration
+# Each step runs even after an earlier one failed, and the last line counts them.
+CI_STEPS := ci-lock ci-function synth equiv place ci-early ci-layout check_floorplan
+
+.PHONY: ci-lock ci-function ci-early ci-layout
+
+ci-lock:
+	signoff lock
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-function -j $(SIGNOFF_JOBS)
+
+ci-early: early
+
+# Judge the macros and the supply connections of the placed layout
+ci-layout: $(PNR_DIR)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --only macros,grid -D layout=$(PNR_DIR)/place --out build/signoff-layout -j $(SIGNOFF_JOBS)
+
+ci:
+	@passed=0; failed=0; failed_steps=""; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    failed=$$((failed + 1)); failed_steps="$$failed_steps $$step"; echo "ci: $$step FAILED in $$(( $$(date +%s) - start )) s"; \
+	  fi; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "ci: failed:$$failed_steps"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
