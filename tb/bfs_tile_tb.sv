@@ -240,7 +240,6 @@ module bfs_tile_tb;
   int run_seed = 1;
   int fault_local = -1;
 
-  //--------------------------------------------------------------------------
   // Register access, served by one process so that its code is built once
 
   localparam int COMMAND_WRITE = 0;
@@ -420,7 +419,6 @@ module bfs_tile_tb;
     fail($sformatf("STATUS stayed %h waiting for %h under mask %h", status, value, mask));
   endtask
 
-  //--------------------------------------------------------------------------
   // Resets
 
   task automatic core_reset(input int cycles);
@@ -473,7 +471,6 @@ module bfs_tile_tb;
     end
   endtask
 
-  //--------------------------------------------------------------------------
   // Search set-up and checks
 
   // Graph settings shared by the small searches
@@ -622,7 +619,6 @@ module bfs_tile_tb;
     end
   endtask
 
-  //--------------------------------------------------------------------------
   // Runs
 
   // Level 1 of a degree-128 graph over this tile's own vertices, about 16,000 visits
