@@ -5,6 +5,9 @@ read_sdc $sdc_file
 
 # Set wire values and layers
 source $platform_dir/setRC.tcl
+# The platform gives M8 and M9 no resistance, which the drop analysis needs
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
 # Scan flops stay free to be resized, unlike in synthesis, where plain flops
 # must be mapped first
