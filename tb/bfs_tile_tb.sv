@@ -491,12 +491,12 @@ module bfs_tile_tb;
     return g;
   endfunction
 
-  // Pick a root: a pool vertex of this tile, or of another tile
+  // Pick a root with neighbours: a pool vertex of this tile, or of another tile
   function automatic int pick_root(input graph_model g, input bit remote);
     int vertex;
     do begin
       vertex = g.pool[random_below(g.pool.size())];
-    end while ((vertex_tile(vertex) == g.tile_id) == remote);
+    end while ((vertex_tile(vertex) == g.tile_id) == remote || g.degree(vertex) == 0);
     return vertex;
   endfunction
 
@@ -871,7 +871,7 @@ module bfs_tile_tb;
     g.build();
     g.root = pick_root(g, 0);
     start_search(g, 4095, 0);
-    wait_outstanding(4, 20000);
+    wait_outstanding(2, 20000);
     note($sformatf("reset: core reset with %0d bursts outstanding", u_memory.total_outstanding()));
     u_network.stop_request = 1;
     core_reset(4);
@@ -903,6 +903,30 @@ module bfs_tile_tb;
       fail($sformatf("TILE reads %h (error %0d) after a short core reset, expected 0", data, error));
     end
     expect_reset_registers();
+
+    // A read request crossing when the core reset comes is completed or dropped, and the next fetch tells which
+    fork
+      u_ring.request_once(STATUS, data);
+      begin
+        repeat (2) @(posedge ring_clk);
+        core_reset(6);
+      end
+    join
+    if (data[7:5] == 0) begin
+      u_ring.fetch_once(data);
+      if (data[6] == data[5] || data[7]) begin
+        fail($sformatf("ring: fetch after a request cut by core reset came back with flags %b", data[7:5]));
+      end
+      if (data[6]) begin
+        note("reset: the request cut by core reset was dropped");
+      end
+      else begin
+        note("reset: the request cut by core reset completed");
+      end
+    end
+    else begin
+      note($sformatf("reset: the request sent into the core reset came back with flags %b", data[7:5]));
+    end
 
     // The tile still searches, from a root in another tile so that level-0 visits wait at the closed ingress
     g = small_graph(12, run_seed + 2);

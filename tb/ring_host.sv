@@ -257,6 +257,18 @@ module ring_host
     ring_in_valid = 1'b0;
   endtask
 
+  // One read request without its fetch, returning the header that came back
+  task automatic request_once(input int address, output int header);
+    logic [15:0] header_back;
+    logic [15:0] data_back;
+    bit lost;
+    transact(header_word(OP_READ), address_word(address), 16'(random_word()), header_back, data_back, lost);
+    header = lost ? 16'hFFFF : header_back;
+    if (!lost && !header_back[HEADER_BUSY] && !header_back[HEADER_ERROR]) begin
+      requests_taken++;
+    end
+  endtask
+
   // One fetch, returning the header that came back
   task automatic fetch_once(output int header);
     logic [15:0] header_back;
