@@ -500,6 +500,22 @@ module bfs_tile_tb;
     return vertex;
   endfunction
 
+  // Pick roots until one reaches enough vertices for the run to mean something
+  function automatic int pick_root_reaching(input graph_model g, input bit remote, input int minimum);
+    bfs_search trial;
+    int vertex;
+    trial = new(g);
+    for (int attempt = 0; attempt < 50; attempt++) begin
+      vertex = pick_root(g, remote);
+      g.root = vertex;
+      trial.run(4095);
+      if (trial.order.size() >= minimum) begin
+        break;
+      end
+    end
+    return vertex;
+  endfunction
+
   task automatic configure(input graph_model g, input int tag, input bit verify);
     write_register(TILE, (tag << 8) | g.tile_id);
     write_register(ROOT_LOW, g.root & 16'hFFFF);
@@ -699,7 +715,7 @@ module bfs_tile_tb;
     tile = 1 + random_below(62);
     g = small_graph(tile, run_seed);
     g.build();
-    g.root = pick_root(g, 0);
+    g.root = pick_root_reaching(g, 0, 20);
     u_memory.r_gap_percent = 20;
     u_memory.ar_stall_percent = 20;
     u_network.out_stall_percent = 30;
@@ -743,7 +759,7 @@ module bfs_tile_tb;
     // A second search from a root in another tile, with heavy egress backpressure and ingress bursts
     g = small_graph(tile, run_seed + 100);
     g.build();
-    g.root = pick_root(g, 1);
+    g.root = pick_root_reaching(g, 1, 20);
     u_network.out_stall_percent = 70;
     u_network.in_gap_percent = 0;
     start_search(g, 4095, 0);
@@ -783,7 +799,7 @@ module bfs_tile_tb;
     g.degree_base = 8;
     g.degree_jitter = 8;
     g.build();
-    g.root = pick_root(g, 0);
+    g.root = pick_root_reaching(g, 0, 20);
     u_network.in_gap_percent = 0;
     start_search(g, 4095, 0);
     wait_done(60000.0);
@@ -801,7 +817,7 @@ module bfs_tile_tb;
     g.degree_jitter = 4;
     g.pool_size = 160;
     g.build();
-    g.root = pick_root(g, 0);
+    g.root = pick_root_reaching(g, 0, 20);
     u_network.in_gap_percent = 0;
     start_search(g, 4095, 0);
     wait_done(60000.0);
@@ -847,7 +863,7 @@ module bfs_tile_tb;
     // Halt, drain, then reset while the network still offers flits
     g = small_graph(12, run_seed);
     g.build();
-    g.root = pick_root(g, 0);
+    g.root = pick_root_reaching(g, 0, 20);
     u_network.in_gap_percent = 0;
     start_search(g, 4095, 0);
     wait (u_network.egress_level >= 2);
@@ -869,7 +885,7 @@ module bfs_tile_tb;
     // Reset with reads outstanding: the beats left over are taken from the first open cycle, dropped and flagged
     g = small_graph(12, run_seed + 1);
     g.build();
-    g.root = pick_root(g, 0);
+    g.root = pick_root_reaching(g, 0, 20);
     start_search(g, 4095, 0);
     wait_outstanding(2, 20000);
     note($sformatf("reset: core reset with %0d bursts outstanding", u_memory.total_outstanding()));
@@ -931,7 +947,7 @@ module bfs_tile_tb;
     // The tile still searches, from a root in another tile so that level-0 visits wait at the closed ingress
     g = small_graph(12, run_seed + 2);
     g.build();
-    g.root = pick_root(g, 1);
+    g.root = pick_root_reaching(g, 1, 20);
     u_network.stop_request = 0;
     start_search(g, 4095, 0);
     wait_done(60000.0);
@@ -951,7 +967,7 @@ module bfs_tile_tb;
     // Read back only written vertices, because an unwritten record can set the ECC flags
     g = small_graph(45, run_seed);
     g.build();
-    g.root = pick_root(g, 0);
+    g.root = pick_root_reaching(g, 0, 20);
     start_search(g, 4095, 0);
     vertex_before = vertex_local(g.root);
     vertex_after = vertex_before;
@@ -1017,7 +1033,7 @@ module bfs_tile_tb;
 
     g = small_graph(50, run_seed);
     g.build();
-    g.root = pick_root(g, 0);
+    g.root = pick_root_reaching(g, 0, 20);
     u_network.in_gap_percent = 0;
     start_search(g, 4095, 0);
     wait (u_network.egress_level >= 2);
@@ -1028,7 +1044,7 @@ module bfs_tile_tb;
 
     g = small_graph(50, run_seed + 5);
     g.build();
-    g.root = pick_root(g, 0);
+    g.root = pick_root_reaching(g, 0, 20);
     prepare_search(g, 4095);
     do begin
       stale_vertex = 50 * TILE_VERTICES + random_below(TILE_VERTICES);
@@ -1080,7 +1096,7 @@ module bfs_tile_tb;
       end
     end
     g.build();
-    g.root = pick_root(g, 0);
+    g.root = pick_root_reaching(g, 0, 20);
     prepare_search(g, 4095);
 
     // Answer the offsets beat of one reached vertex with SLVERR. Every vertex whose offset pair touches that beat loses its list.
@@ -1129,7 +1145,7 @@ module bfs_tile_tb;
     g = small_graph(27, run_seed + 3);
     g.pool_size = 24;
     g.build();
-    g.root = pick_root(g, 0);
+    g.root = pick_root_reaching(g, 0, 8);
     u_memory.error_address = 64'hFFFF_FFFF_FFFF_FFFF;
     u_network.misroute_level = -1;
     u_network.order_level = -1;
@@ -1188,7 +1204,7 @@ module bfs_tile_tb;
     ar_before = u_memory.ar_count;
     g = small_graph(3, run_seed);
     g.build();
-    g.root = pick_root(g, 0);
+    g.root = pick_root_reaching(g, 0, 20);
     configure(g, 5, 0);
     write_register(CONTROL, START);
     read_register(STATUS, status);
@@ -1222,7 +1238,7 @@ module bfs_tile_tb;
       g.extra_locals = '{fault_local};
     end
     g.build();
-    g.root = pick_root(g, 0);
+    g.root = pick_root_reaching(g, 0, 20);
     start_search(g, 4095, 0);
     if (fault_bit >= 0 && !reference.depth.exists(3 * TILE_VERTICES + fault_local)) begin
       fail($sformatf("mbist: the search does not reach vertex %h of the faulty macro", fault_local));
