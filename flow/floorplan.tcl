@@ -14,7 +14,8 @@ link_design $design
 # Make the outline and rows
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+  -core_area [list $core_margin_west $core_margin_south \
+    [expr {$die_width - $core_margin_east}] [expr {$die_height - $core_margin_north}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Place macros and the keep-out

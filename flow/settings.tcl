@@ -45,14 +45,19 @@ foreach vt {RVT LVT SLVT} {
 # Outline
 # The core takes the cells with scan flops and taps plus the 29,786 um2 of
 # macros at 56%, and both sides are whole multiples of the 50 um bump pitch.
-# Synthesis gives 14,970 um2 of cells, scan flops add 2,220 and taps about
-# 320, so the core needs about 84,500 um2. A 300 um square runs at 54.7%,
-# where 250 x 300 um would run at 66%.
-set die_width 300.0
+# Synthesis with four walkers gives 10,300 um2 of cells, scan flops add
+# 1,490 and taps about 320, so the core needs about 74,800 um2. A die of
+# 250 x 300 um gives 73,700 um2 with the margins below (57.5%), where
+# 300 x 300 um would run at 48.5%.
+set die_width 250.0
 set die_height 300.0
-# A margin of 2.16 um is a whole number of rows and of M4 tracks, so macros
-# flush with the core edge keep their pins on track.
-set core_margin 2.16
+# The south margin of 2.16 um is a whole number of rows and of M4 tracks, so
+# macros flush with the core edge keep their pins on track. The other
+# margins are kept small to hold the utilization in its band.
+set core_margin_south 2.16
+set core_margin_north 0.54
+set core_margin_west 1.08
+set core_margin_east 1.08
 set site_name asap7sc7p5t
 set target_utilization 0.56
 set max_aspect_ratio 1.2
