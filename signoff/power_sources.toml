@@ -1,4 +1,4 @@
 # Bump source points, written by make power-sources
 [power]
-sources.VDD = [["M9", 31.760, 25.000], ["M9", 26.560, 25.000], ["M9", 21.360, 25.000], ["M9", 130.560, 25.000], ["M9", 125.360, 25.000], ["M9", 120.160, 25.000], ["M9", 229.360, 25.000], ["M9", 224.160, 25.000], ["M9", 218.960, 25.000], ["M9", 78.560, 75.000], ["M9", 73.360, 75.000], ["M9", 68.160, 75.000], ["M9", 182.560, 75.000], ["M9", 177.360, 75.000], ["M9", 172.160, 75.000], ["M9", 281.360, 75.000], ["M9", 276.160, 75.000], ["M9", 270.960, 75.000], ["M9", 31.760, 125.000], ["M9", 26.560, 125.000], ["M9", 21.360, 125.000], ["M9", 130.560, 125.000], ["M9", 125.360, 125.000], ["M9", 120.160, 125.000], ["M9", 229.360, 125.000], ["M9", 224.160, 125.000], ["M9", 218.960, 125.000], ["M9", 78.560, 175.000], ["M9", 73.360, 175.000], ["M9", 68.160, 175.000], ["M9", 182.560, 175.000], ["M9", 177.360, 175.000], ["M9", 172.160, 175.000], ["M9", 281.360, 175.000], ["M9", 276.160, 175.000], ["M9", 270.960, 175.000], ["M9", 31.760, 225.000], ["M9", 26.560, 225.000], ["M9", 21.360, 225.000], ["M9", 130.560, 225.000], ["M9", 125.360, 225.000], ["M9", 120.160, 225.000], ["M9", 229.360, 225.000], ["M9", 224.160, 225.000], ["M9", 218.960, 225.000], ["M9", 78.560, 275.000], ["M9", 73.360, 275.000], ["M9", 68.160, 275.000], ["M9", 182.560, 275.000], ["M9", 177.360, 275.000], ["M9", 172.160, 275.000], ["M9", 281.360, 275.000], ["M9", 276.160, 275.000], ["M9", 270.960, 275.000]]
-sources.VSS = [["M9", 81.160, 25.000], ["M9", 75.960, 25.000], ["M9", 70.760, 25.000], ["M9", 179.960, 25.000], ["M9", 174.760, 25.000], ["M9", 169.560, 25.000], ["M9", 278.760, 25.000], ["M9", 273.560, 25.000], ["M9", 268.360, 25.000], ["M9", 29.160, 75.000], ["M9", 23.960, 75.000], ["M9", 18.760, 75.000], ["M9", 127.960, 75.000], ["M9", 122.760, 75.000], ["M9", 117.560, 75.000], ["M9", 231.960, 75.000], ["M9", 226.760, 75.000], ["M9", 221.560, 75.000], ["M9", 81.160, 125.000], ["M9", 75.960, 125.000], ["M9", 70.760, 125.000], ["M9", 179.960, 125.000], ["M9", 174.760, 125.000], ["M9", 169.560, 125.000], ["M9", 278.760, 125.000], ["M9", 273.560, 125.000], ["M9", 268.360, 125.000], ["M9", 29.160, 175.000], ["M9", 23.960, 175.000], ["M9", 18.760, 175.000], ["M9", 127.960, 175.000], ["M9", 122.760, 175.000], ["M9", 117.560, 175.000], ["M9", 231.960, 175.000], ["M9", 226.760, 175.000], ["M9", 221.560, 175.000], ["M9", 81.160, 225.000], ["M9", 75.960, 225.000], ["M9", 70.760, 225.000], ["M9", 179.960, 225.000], ["M9", 174.760, 225.000], ["M9", 169.560, 225.000], ["M9", 278.760, 225.000], ["M9", 273.560, 225.000], ["M9", 268.360, 225.000], ["M9", 29.160, 275.000], ["M9", 23.960, 275.000], ["M9", 18.760, 275.000], ["M9", 127.960, 275.000], ["M9", 122.760, 275.000], ["M9", 117.560, 275.000], ["M9", 231.960, 275.000], ["M9", 226.760, 275.000], ["M9", 221.560, 275.000]]
+sources.VDD = [["M9", 30.680, 25.000], ["M9", 25.480, 25.000], ["M9", 20.280, 25.000], ["M9", 129.480, 25.000], ["M9", 124.280, 25.000], ["M9", 119.080, 25.000], ["M9", 228.280, 25.000], ["M9", 223.080, 25.000], ["M9", 217.880, 25.000], ["M9", 82.680, 75.000], ["M9", 77.480, 75.000], ["M9", 72.280, 75.000], ["M9", 67.080, 75.000], ["M9", 181.480, 75.000], ["M9", 176.280, 75.000], ["M9", 171.080, 75.000], ["M9", 30.680, 125.000], ["M9", 25.480, 125.000], ["M9", 20.280, 125.000], ["M9", 129.480, 125.000], ["M9", 124.280, 125.000], ["M9", 119.080, 125.000], ["M9", 228.280, 125.000], ["M9", 223.080, 125.000], ["M9", 217.880, 125.000], ["M9", 82.680, 175.000], ["M9", 77.480, 175.000], ["M9", 72.280, 175.000], ["M9", 67.080, 175.000], ["M9", 181.480, 175.000], ["M9", 176.280, 175.000], ["M9", 171.080, 175.000], ["M9", 30.680, 225.000], ["M9", 25.480, 225.000], ["M9", 20.280, 225.000], ["M9", 129.480, 225.000], ["M9", 124.280, 225.000], ["M9", 119.080, 225.000], ["M9", 228.280, 225.000], ["M9", 223.080, 225.000], ["M9", 217.880, 225.000], ["M9", 82.680, 275.000], ["M9", 77.480, 275.000], ["M9", 72.280, 275.000], ["M9", 67.080, 275.000], ["M9", 181.480, 275.000], ["M9", 176.280, 275.000], ["M9", 171.080, 275.000]]
+sources.VSS = [["M9", 80.080, 25.000], ["M9", 74.880, 25.000], ["M9", 69.680, 25.000], ["M9", 178.880, 25.000], ["M9", 173.680, 25.000], ["M9", 168.480, 25.000], ["M9", 28.080, 75.000], ["M9", 22.880, 75.000], ["M9", 17.680, 75.000], ["M9", 132.080, 75.000], ["M9", 126.880, 75.000], ["M9", 121.680, 75.000], ["M9", 230.880, 75.000], ["M9", 225.680, 75.000], ["M9", 220.480, 75.000], ["M9", 80.080, 125.000], ["M9", 74.880, 125.000], ["M9", 69.680, 125.000], ["M9", 178.880, 125.000], ["M9", 173.680, 125.000], ["M9", 168.480, 125.000], ["M9", 28.080, 175.000], ["M9", 22.880, 175.000], ["M9", 17.680, 175.000], ["M9", 132.080, 175.000], ["M9", 126.880, 175.000], ["M9", 121.680, 175.000], ["M9", 230.880, 175.000], ["M9", 225.680, 175.000], ["M9", 220.480, 175.000], ["M9", 80.080, 225.000], ["M9", 74.880, 225.000], ["M9", 69.680, 225.000], ["M9", 178.880, 225.000], ["M9", 173.680, 225.000], ["M9", 168.480, 225.000], ["M9", 28.080, 275.000], ["M9", 22.880, 275.000], ["M9", 17.680, 275.000], ["M9", 132.080, 275.000], ["M9", 126.880, 275.000], ["M9", 121.680, 275.000], ["M9", 230.880, 275.000], ["M9", 225.680, 275.000], ["M9", 220.480, 275.000]]
