@@ -1,14 +1,14 @@
 First placement
 ===============
 
-The floorplan and placement stages were run on the synthesized netlist of
-commit ``c2a91f8`` (104,844 cells, 31,480 registers) with::
+The floorplan and placement stages were run on the four-walker netlist that
+synthesis gives at commit ``d2a6356`` (67,948 cells, 20,440 registers) with::
 
    make floorplan place check_floorplan place_image
 
-The run takes about two minutes on six threads. The picture beside this
-record (``place_first.png``) shows the placed cells in grey and the macros
-hatched, without wires.
+The run takes about a minute on six threads. The picture beside this record
+(``place_first.png``) shows the placed cells in grey and the macros hatched,
+without wires.
 
 .. image:: place_first.png
    :width: 420
@@ -16,34 +16,39 @@ hatched, without wires.
 Floorplan
 ---------
 
-The die is 300 x 300 um. The 250 x 300 um outline of the plan would have run
-at 66% with this netlist, and 250 x 350 um breaks the aspect limit.
-
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
    * - Die
-     - 300 x 300 um, aspect 1.0
+     - 250 x 300 um, aspect 1.2
    * - Core
-     - 295.68 x 295.68 um, 87,409 um2
+     - 247.84 x 297.23 um, 73,665 um2
    * - Utilization at the floorplan (cells, scan flops, taps, macros)
-     - 56.2%
+     - 57.5%
    * - Channel between facing SRAMs
-     - 32.44 um
+     - 20.48 um
    * - Keep-out
-     - 187.5 to 212.5 um in x and y, 18.7 um above the macro row
+     - 154.17 to 179.17 um in x, 187.5 to 212.5 um in y, 18.7 um above the
+       macro row
    * - Bumps
-     - 36, with 54 VDD and 54 VSS source points on the M9 straps
+     - 30, with 48 VDD and 45 VSS source points on the M9 straps
    * - Scan
-     - 31,472 scan flops in 16 chains of 1,967
+     - 20,432 scan flops in 16 chains of 1,277, every chain inverting
+
+The eight-walker netlist that came first needed a 300 x 300 um die. At four
+walkers that die ran at 48.5% and failed the floorplan check, so the die
+went back to the planned 250 x 300 um. The core margins are 2.16 um on the
+south side, which keeps the macros on the row and M4 track grid, and 1.08 or
+0.54 um elsewhere, which holds the utilization inside 56 +/- 2%.
 
 Placed results
 --------------
 
 Timing is at the SS corner with ideal clocks, the macros' typical Liberty and
-the derates of the mode's constraints, on wires estimated from the placement.
+the derates of each mode's constraints, on wires estimated from the
+placement.
 
 .. list-table::
    :header-rows: 1
@@ -52,16 +57,16 @@ the derates of the mode's constraints, on wires estimated from the placement.
      - WNS (ps)
      - TNS (ps)
    * - func
-     - -50.4
-     - -1,424
+     - +9.7
+     - 0
    * - mbist
-     - -50.4
-     - -1,424
+     - +9.7
+     - 0
    * - capture
-     - +1,488
+     - +1,207
      - 0
    * - shift
-     - +1,488
+     - +1,207
      - 0
 
 .. list-table::
@@ -70,22 +75,30 @@ the derates of the mode's constraints, on wires estimated from the placement.
    * - Figure
      - Value
    * - Placed cells, without taps and macros
-     - 114,390
+     - 74,411
    * - Cell area
-     - 19,678 um2
+     - 12,704 um2
    * - Utilization after placement
-     - 57.0%
+     - 58.1%
    * - Cell threshold mix (LVT, RVT, SLVT)
-     - 25%, 61%, 14%
-   * - Global route overflow (trial, stock layer adjustment of 0.25)
-     - 40 gcell edges, tightest 105% at (114, 283) um
+     - 20%, 70%, 10%
+   * - ``scan_en`` buffer tree
+     - 1,049 leaf nets, at most 54 loads each
    * - Largest distance of a cell from a tap
      - 12.5 um
+   * - Global route in a trial session (stock layer adjustment of 0.25)
+     - 9 gcell edges over, tightest 103% at (160, 186) um below the
+       keep-out, 17% of the tracks used, WNS +4.0 ps on routed estimates
+   * - Placement seeds 2 and 3
+     - WNS +6.0 and +4.7 ps, no failing endpoint
 
-The floorplan check passes on both the floorplan and the placed layout. It
-was also run once on a copy of the placed layout with a buffer moved into the
-keep-out, ``axi_arvalid`` moved to the south edge, one SRAM turned to ``MX``
-and ``scan_out[3]`` disconnected. It exited with 1 and printed::
+The floorplan check passes on both layouts. ``signoff run --early`` on the
+placed DEF passes lock, placement (taps), exceptions, constrained and sdc.
+
+The check was also run once on a copy of an earlier placed layout with a
+buffer moved into the keep-out, ``axi_arvalid`` moved to the south edge, one
+SRAM turned to ``MX`` and ``scan_out[3]`` disconnected. It exited with 1 and
+printed::
 
    check_floorplan: FAIL 1 cells inside the keep-out, first _5156_
    check_floorplan: FAIL port axi_arvalid on the south edge, expected north
@@ -95,8 +108,15 @@ and ``scan_out[3]`` disconnected. It exited with 1 and printed::
    check_floorplan: FAIL 15 scan chains traced from scan_in to scan_out, expected 16
    check_floorplan: 5 failures
 
+It failed on its own once more on the 300 x 300 um die with four walkers::
+
+   check_floorplan: FAIL utilization 48.5% (42386 um2 of cells and macros, 29786 um2 of macros, core 87409 um2), outside 56 +/- 2%
+
 Causes and fixes
 ----------------
+
+Most of the work was done on the eight-walker netlist of commit ``c2a91f8``
+(104,844 cells), which the first flow placed at -193 ps.
 
 The first flow placed once without timing, stitched the chains on that
 placement and then placed again for timing, with ``repair_design`` only. The
@@ -119,7 +139,21 @@ Adding the new buffers to the regions before legalization made this worse,
 because the channel mouths then overfilled and cells were moved down the
 channel.
 
-The table gives the same netlist through each version of the flow.
+The strips kept for hold buffers along the SRAM pin edges were first partial
+blockages at 50%. The legalizer treated them as blocked: of 20 buffers put
+into a strip, all 20 were pushed out. As soft blockages they keep global
+placement out, and all 20 stayed.
+
+The early sign-off run failed ``constrained`` with ``core_clk to ring_clk:
+no bound on the paths to u_ring_node.request_address[4]$_DFFE_PP_/SI``,
+while the 80 flops of the ring clock were spread through one chain with 26
+links into and out of the ring domain. With those flops opening a chain it
+failed on ``u_ring_node.ring_out_data[7]$_DFF_P_/SI``, the chain's first flop,
+whose scan input comes from a port timed on the core clock and cut by a
+false path. The ring flops now sit together in the middle of one chain,
+entered and left between flops, and the run passes.
+
+The table gives the eight-walker netlist through each version of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -144,84 +178,50 @@ The table gives the same netlist through each version of the flow.
      - -396.6
      - -24,503
      - 409
-   * - No regions, chains stitched late, ``repair_timing`` (committed)
+   * - No regions, chains stitched late, ``repair_timing``
      - -50.4
      - -1,424
      - 145
-   * - Committed flow, placement seed 2
-     - -15.2
-     - -35
-     - 4
-   * - Committed flow, placement seed 3
-     - +10.7
-     - 0
-     - 0
+   * - As above, soft strips, ring flops inside one chain
+     - -29.2
+     - -29
+     - 1
 
-The spread over seeds is about 60 ps, because the remaining misses are near
-paths of 10 to 20 gates that repair can or cannot close. The seed stays at 1.
+The remaining eight-walker miss was logic: 20 gates from the crossbar's
+reservation state to an input's ``read_select``.
 
-Worst paths
------------
+Paths to watch
+--------------
 
-Every failing path is bound by logic. Wire and buffers take under 120 ps on
-each of them, so the fixes belong in the RTL.
+No path fails at four walkers. These are the closest, and each is bound by
+its logic (10 to 20 gates), so a change of RTL can push them over:
 
 .. list-table::
    :header-rows: 1
 
    * - Slack (ps)
-     - From
-     - To
-     - Gates
-     - Cause
-   * - -50.4
-     - ``g_bank[4].u_bank.stage4_depth``
-     - ``u_record.u_macro/wd_in``
-     - 11
-     - SEC-DED check bits, ECC injection and the test mux ahead of the SRAM
-       input (515 ps of logic)
-   * - -37.3
-     - ``u_xbar.g_input[2].u_input.late_count``
-     - ``g_output[4].u_output.u_reserve_arbiter.priority_mask``
-     - 17
-     - slot reservation and arbiter in one cycle
-   * - -36.6
-     - ``u_xbar.g_output[7].u_output.reserved``
-     - ``u_xbar.g_input[5].u_input.in_ready``
-     - 17
-     - reservation back to the input ready
-   * - -32.1
-     - ``g_bank[5].u_bank.stage4_parent``
-     - ``u_record.u_macro/wd_in``
-     - 10
-     - as the first row
-   * - -15.2
-     - ``g_walker[6].u_walker.offset_high``
-     - ``g_walker[6].u_walker.list_empty``
-     - 16
-     - offset compare
-   * - -12.4
-     - ``g_walker[1].u_walker.read_pointer``
-     - ``g_walker[1].u_walker.slots_held``
-     - 16
-     - beat slot count
-   * - -11.5
-     - ``g_bank[6].u_bank.stage3_hit``
-     - ``g_bank[6].u_bank.scan_refund``
-     - 10
-     - scan credit refund
+     - Endpoint
+   * - +9.7
+     - ``u_xbar.g_input[3].u_input.read_select``
+   * - +10.3
+     - ``g_bank[5].u_bank.scan_refund``
+   * - +11.6
+     - ``g_bank[5].u_bank.stage4_state_write``
+   * - +12.8
+     - ``u_xbar.g_output[8].u_output.u_reserve_arbiter.priority_mask``
+   * - +16.0
+     - ``g_walker[0].u_walker.list_empty``
 
-The eight record macros account for the worst misses. A register between the
-encoder and the SRAM input, or the encoding moved one stage earlier, leaves
-the SRAM with a register next to its pins, as the plan intends.
+At eight walkers the SRAM write path failed too: the SEC-DED check bits, the
+ECC injection and the test mux lay between ``stage4_depth`` and ``wd_in``
+(11 gates, 515 ps). A register next to the SRAM pins would take it out of
+reach.
 
 Not checked
 -----------
 
 Hold, the clock tree, routing, parasitic extraction and the IR drop were not
 run, and the timing above has ideal clocks. The bump sources were generated
-but not yet read by sign-off. ``signoff run --early`` was not run on this
-layout. The hold buffer strips along the SRAM pin edges have not been filled
-by a hold repair, so their size is untested. With regions gone, the bank
-logic sits mainly near the regfiles and the channel mouths, and the lower
-channels are nearly empty.
+but the drop analysis has not read them. The hold buffer strips have not yet
+been filled by a hold repair. Every later stage that adds cells must
+legalize with the soft strips in place.
