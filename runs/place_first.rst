@@ -220,8 +220,14 @@ reach.
 Not checked
 -----------
 
-Hold, the clock tree, routing, parasitic extraction and the IR drop were not
-run, and the timing above has ideal clocks. The bump sources were generated
-but the drop analysis has not read them. The hold buffer strips have not yet
+Hold, the clock tree, routing and parasitic extraction were not run, and the
+timing above has ideal clocks. The static drop was only estimated in a trial
+session, from the bump source points, with an activity of 0.2 and the
+macros' Liberty power, which gives the regfiles about ten times the
+statement's figures. The average drop on VDD was 1.0%. The worst pins sat in
+the row of the core clock root, which drives the whole clock net before the
+tree is built, and next came the queue regfiles at 6.2% (38.7 mV), which
+scales to about 0.6% at the statement's 0.8 mW. Sign-off has not yet read
+the bump sources. The hold buffer strips have not yet
 been filled by a hold repair. Every later stage that adds cells must
 legalize with the soft strips in place.
