@@ -107,3 +107,18 @@ foreach name [array names bank_macro fakeram7_2048x39,*] {
   set blockage [odb::dbBlockage_create $block {*}$strip_box]
   $blockage setSoft
 }
+
+# Keep the same room along the regfile pin edges in the channel
+foreach name [array names bank_macro fakeregfile_*] {
+  set inst [$block findInst $bank_macro($name)]
+  set box [$inst getBBox]
+  set near [expr {round(($macro_halo + 4 * $site_width) * $dbu)}]
+  set far [expr {$near + round($pin_edge_strip * $dbu)}]
+  if {[$inst getOrient] eq "MY"} {
+    set strip_box [list [expr {[$box xMax] + $near}] [$box yMin] [expr {[$box xMax] + $far}] [$box yMax]]
+  } else {
+    set strip_box [list [expr {[$box xMin] - $far}] [$box yMin] [expr {[$box xMin] - $near}] [$box yMax]]
+  }
+  set blockage [odb::dbBlockage_create $block {*}$strip_box]
+  $blockage setSoft
+}
