@@ -45,17 +45,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=search +seed=1 +ring_ns=1.37",
-      "+test=congested +seed=2 +ring_ns=1.37",
-      "+test=dense +seed=3 +ring_ns=1.37",
-      "+test=repeat +seed=4 +ring_ns=1.37",
-      "+test=reset_core +seed=5 +ring_ns=1.37",
-      "+test=reset_ring +seed=6 +ring_ns=1.37",
-      "+test=restart +seed=7 +ring_ns=1.37",
+      "+test=search +seed=1 +ring_ns=1.37 +ecc_random",
+      "+test=congested +seed=2 +ring_ns=1.37 +ecc_random",
+      "+test=dense +seed=3 +ring_ns=1.37 +ecc_random",
+      "+test=heavy +seed=4 +ring_ns=1.37 +ecc_random",
+      "+test=reset_core +seed=5 +ring_ns=1.37 +ecc_random",
+      "+test=reset_ring +seed=6 +ring_ns=2.93 +ecc_random",
+      "+test=restart +seed=7 +ring_ns=1.37 +ecc_random",
       "+test=errors +seed=8 +ring_ns=1.37",
       "+test=mbist +seed=9 +ring_ns=1.37",
       "+test=mbist +seed=10 +ring_ns=1.37 +memory_fault=g_bank[2].u_bank.u_record +fault_bit=6",
-      "+test=search +seed=11 +ring_ns=2.93"
+      "+test=mbist +seed=12 +ring_ns=1.37 +memory_fault=u_bank.u_ +fault_mask=16777215"
     ]
   },
   "spec": "doc/interface.rst",

@@ -69,8 +69,7 @@ package bfs_reference;
       end
       else begin
         for (int k = 0; k < pool_size; k++) begin
-          pool.push_back(tiles[k % tiles.size()] * TILE_VERTICES
-                         + (pool_start + (k / tiles.size()) * pool_stride) % TILE_VERTICES);
+          pool.push_back(tiles[k % tiles.size()] * TILE_VERTICES + (pool_start + k * pool_stride) % TILE_VERTICES);
         end
         foreach (extra_locals[i]) begin
           pool.push_back(tile_id * TILE_VERTICES + extra_locals[i]);

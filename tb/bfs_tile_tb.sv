@@ -543,10 +543,39 @@ module bfs_tile_tb;
   endtask
 
   // Configure the tile and the models, start the search and play the network's side
+  // Flip one random bit of every record write where the run asks, so that readback goes through the correction.
+  // The four encodings below each flip exactly one bit.
+  bit ecc_random = 0;
+  bit ecc_single = 0;
+
+  task automatic choose_ecc();
+    int first;
+    int second;
+    int value;
+    if (!ecc_random) begin
+      return;
+    end
+    first = random_below(39);
+    second = random_below(39);
+    case (random_below(4))
+      0: value = 16'h0040 | first;
+      1: value = 16'h4000 | (second << 8) | first;
+      2: value = 16'h4040 | (first << 8) | first;
+      default: value = 16'h4040 | ((39 + random_below(25)) << 8) | first;
+    endcase
+    if (value[14] && !value[6]) begin
+      first = second;
+    end
+    write_register(ECC_INJECT, value);
+    ecc_single = 1;
+    note($sformatf("search: ECC_INJECT %h flips bit %0d", value, first));
+  endtask
+
   task automatic launch_search(input bit verify);
     u_memory.graph = graph;
     search_tag = (search_tag + 1) % 16;
     configure(graph, search_tag, verify);
+    choose_ecc();
     u_network.begin_search(reference, graph.tile_id, search_tag);
     note($sformatf("search: tile %0d tag %0d root %h, %0d vertices reached over %0d levels",
                    graph.tile_id, search_tag, graph.root, reference.order.size(), reference.last_level));
@@ -590,6 +619,10 @@ module bfs_tile_tb;
     int vertices[$];
     int checked;
     reference.local_reached(vertices);
+    if (ecc_single && flags_expected == 0) begin
+      flags_expected = 1;
+      errors_expected |= ECC_CORRECTED;
+    end
     foreach (vertices[i]) begin
       check_vertex(vertex_local(vertices[i]), flags_expected);
     end
@@ -803,6 +836,26 @@ module bfs_tile_tb;
     u_network.in_gap_percent = 0;
     start_search(g, 4095, 0);
     wait_done(60000.0);
+    check_results(4, 0, 0);
+    expect_errors(0);
+  endtask
+
+  // A larger search with full readback, to find a visit that the crossbar loses or doubles
+  task automatic run_heavy();
+    graph_model g;
+    g = small_graph(30, run_seed);
+    g.tiles = '{30, 30, 30, 31};
+    g.pool_size = 1600;
+    g.pool_stride = 9 + 2 * random_below(1000);
+    g.degree_base = 12;
+    g.degree_jitter = 6;
+    g.build();
+    g.root = pick_root_reaching(g, 0, 1000);
+    u_network.in_gap_percent = 0;
+    u_memory.r_gap_percent = 5;
+    watchdog_ns = 400000.0;
+    start_search(g, 4095, 0);
+    wait_done(100000.0);
     check_results(4, 0, 0);
     expect_errors(0);
   endtask
@@ -1174,12 +1227,18 @@ module bfs_tile_tb;
   task automatic run_mbist();
     graph_model g;
     int fault_bit;
+    int fault_mask;
     int low;
     int high;
     int status;
     longint ar_before;
     fault_bit = -1;
+    fault_mask = 0;
     void'($value$plusargs("fault_bit=%d", fault_bit));
+    void'($value$plusargs("fault_mask=%d", fault_mask));
+    if (fault_bit >= 0) begin
+      fault_mask = 1 << fault_bit;
+    end
     for (int i = 0; i < 4000 && mbist_done !== 1'b1; i++) begin
       #(10.0);
     end
@@ -1187,17 +1246,17 @@ module bfs_tile_tb;
       fail("mbist: mbist_done did not rise within 40 us");
     end
     note($sformatf("mbist: done, mbist_fail %b", mbist_fail));
-    if (mbist_fail !== (fault_bit >= 0)) begin
-      fail($sformatf("mbist: mbist_fail is %b with fault bit %0d", mbist_fail, fault_bit));
+    if (mbist_fail !== (fault_mask != 0)) begin
+      fail($sformatf("mbist: mbist_fail is %b with fault mask %h", mbist_fail, fault_mask));
     end
     read_register(STATUS, status);
-    if ((status & (MBIST_DONE | MBIST_FAIL | RUNNING)) != (MBIST_DONE | (fault_bit >= 0 ? MBIST_FAIL : 0))) begin
+    if ((status & (MBIST_DONE | MBIST_FAIL | RUNNING)) != (MBIST_DONE | (fault_mask != 0 ? MBIST_FAIL : 0))) begin
       fail($sformatf("mbist: STATUS reads %h", status));
     end
     read_register(MBIST_FAIL_LOW, low);
     read_register(MBIST_FAIL_HIGH, high);
-    if (((high << 16) | low) != (fault_bit >= 0 ? 1 << fault_bit : 0)) begin
-      fail($sformatf("mbist: MBIST_FAIL reads %h, expected bit %0d", (high << 16) | low, fault_bit));
+    if (((high << 16) | low) != fault_mask) begin
+      fail($sformatf("mbist: MBIST_FAIL reads %h, expected %h", (high << 16) | low, fault_mask));
     end
 
     // START is ignored while mbist_en is high
@@ -1229,6 +1288,11 @@ module bfs_tile_tb;
     end
     if (u_memory.ar_count != ar_before) begin
       fail("mbist: reads issued in BIST mode");
+    end
+
+    // A faulty state or queue macro would corrupt any search, so search only when the record macros alone fail
+    if ((fault_mask & ~24'h249249) != 0) begin
+      return;
     end
 
     // Search on the tested memories, reaching word 1 of the faulty record macro's bank
@@ -1270,6 +1334,7 @@ module bfs_tile_tb;
       test = "workload";
     end
     void'($value$plusargs("seed=%d", run_seed));
+    ecc_random = $test$plusargs("ecc_random");
     seed_random(run_seed);
     note($sformatf("run: test=%s seed=%0d core %0.5f ns ring %0.3f ns", test, run_seed, core_period, ring_period));
 
@@ -1288,7 +1353,11 @@ module bfs_tile_tb;
     case (test)
       "workload": run_workload();
       "search": run_search();
-      "congested": run_congested();
+      "congested": begin
+        run_congested();
+        run_repeat();
+      end
+      "heavy": run_heavy();
       "dense": run_dense();
       "repeat": run_repeat();
       "reset_core": run_reset_core();
