@@ -57,16 +57,16 @@ placement.
      - WNS (ps)
      - TNS (ps)
    * - func
-     - +9.7
+     - +11.2
      - 0
    * - mbist
-     - +9.7
+     - +11.2
      - 0
    * - capture
-     - +1,207
+     - +1,275
      - 0
    * - shift
-     - +1,207
+     - +1,275
      - 0
 
 .. list-table::
@@ -75,22 +75,25 @@ placement.
    * - Figure
      - Value
    * - Placed cells, without taps and macros
-     - 74,411
+     - 74,518
    * - Cell area
-     - 12,704 um2
+     - 12,729 um2
    * - Utilization after placement
-     - 58.1%
+     - 58.2%
    * - Cell threshold mix (LVT, RVT, SLVT)
-     - 20%, 70%, 10%
+     - 21%, 69%, 10%
    * - ``scan_en`` buffer tree
-     - 1,049 leaf nets, at most 54 loads each
+     - 1,073 leaf nets, at most 45 loads each
+   * - Soft strips for hold buffers along the SRAM and regfile pin edges
+     - 2,818 um2, 5% filled by placement
    * - Largest distance of a cell from a tap
      - 12.5 um
    * - Global route in a trial session (stock layer adjustment of 0.25)
-     - 9 gcell edges over, tightest 103% at (160, 186) um below the
-       keep-out, 17% of the tracks used, WNS +4.0 ps on routed estimates
+     - 5 gcell edges over, tightest 97% at (85, 288) um under the AXI pins,
+       17% of the tracks used, WNS -9.3 ps (one endpoint) on routed
+       estimates
    * - Placement seeds 2 and 3
-     - WNS +6.0 and +4.7 ps, no failing endpoint
+     - WNS +8.2 and +11.1 ps, no failing endpoint
 
 The floorplan check passes on both layouts. ``signoff run --early`` on the
 placed DEF passes lock, placement (taps), exceptions, constrained and sdc.
@@ -142,7 +145,8 @@ channel.
 The strips kept for hold buffers along the SRAM pin edges were first partial
 blockages at 50%. The legalizer treated them as blocked: of 20 buffers put
 into a strip, all 20 were pushed out. As soft blockages they keep global
-placement out, and all 20 stayed.
+placement out, and all 20 stayed. The regfile pin edges got the same strips
+last, which moved the placed slack from +9.7 to +11.2 ps.
 
 The early sign-off run failed ``constrained`` with ``core_clk to ring_clk:
 no bound on the paths to u_ring_node.request_address[4]$_DFFE_PP_/SI``,
@@ -201,16 +205,16 @@ its logic (10 to 20 gates), so a change of RTL can push them over:
 
    * - Slack (ps)
      - Endpoint
-   * - +9.7
-     - ``u_xbar.g_input[3].u_input.read_select``
-   * - +10.3
-     - ``g_bank[5].u_bank.scan_refund``
-   * - +11.6
+   * - +11.2
      - ``g_bank[5].u_bank.stage4_state_write``
-   * - +12.8
-     - ``u_xbar.g_output[8].u_output.u_reserve_arbiter.priority_mask``
-   * - +16.0
-     - ``g_walker[0].u_walker.list_empty``
+   * - +17.6
+     - ``u_xbar.g_input[1].u_input.read_select``
+   * - +17.7
+     - ``u_xbar.g_input[3].u_input.read_select``
+   * - +18.7
+     - ``g_bank[3].u_bank.stage4_state_write``
+   * - +19.9
+     - ``g_bank[7].u_bank.stage4_state_write``
 
 At eight walkers the SRAM write path failed too: the SEC-DED check bits, the
 ECC injection and the test mux lay between ``stage4_depth`` and ``wd_in``
