@@ -224,18 +224,20 @@ reach.
 Not checked
 -----------
 
-Hold, the clock tree, routing and parasitic extraction were not run, and the
-timing above has ideal clocks. The static drop was only estimated in a trial
-session, from the bump source points, with an activity of 0.2 and the
-macros' Liberty power, which gives the regfiles about ten times the
-statement's figures. The average drop on VDD was 1.0%. The worst pins sat in
-the row of the core clock root, which drives the whole clock net before the
-tree is built, and next came the queue regfiles at 6.2% (38.7 mV), which
-scales to about 0.6% at the statement's 0.8 mW. Sign-off has not yet read
-the bump sources. A trial clock tree and hold
-repair at the FF corner, with stock settings, added 1,500 clock cells and
-11,626 hold buffers, and hold went from -368 ps to +4.0 ps at 60.1%
-utilization with no cell displaced. Only 825 of those buffers went into the
-macro row, so most of the hold repair is between registers, which is for
-the clock tree stage to explain. Setup was not timed after that trial. Every
-later stage that adds cells must legalize with the soft strips in place.
+Routing and parasitic extraction were not run, and the timing above has
+ideal clocks. The clock tree and hold repair were only tried once, in a
+trial session at the FF corner with stock settings. That trial added 1,500
+clock cells and 11,626 hold buffers, and hold went from -368 ps to +4.0 ps
+at 60.1% utilization with no cell displaced. Only 825 of those buffers went
+into the macro row, so most of the hold repair is between registers, which
+is for the clock tree stage to explain. Setup was not timed after that
+trial. Every later stage that adds cells must legalize with the soft strips
+in place.
+
+The static drop was only estimated in a trial session, from the bump source
+points, with an activity of 0.2 and the macros' Liberty power, which gives
+the regfiles about ten times the statement's figures. The average drop on
+VDD was 1.0%. The worst pins sat in the row of the core clock root, which
+drives the whole clock net before the tree is built, and next came the
+queue regfiles at 6.2% (38.7 mV), which scales to about 0.6% at the
+statement's 0.8 mW. Sign-off has not yet read the bump sources.
