@@ -88,6 +88,14 @@ derated hold each) and about 1,000 clock buffers. W is the largest value up to
 cells, because the AXI port cannot feed more (see Throughput). If W = 8 still
 falls short, the planned size is corrected rather than the design padded.
 
+The first synthesis of the integrated RTL (run record "First synthesis and
+the walker count") gave 104,844 cells at W = 8 and 67,948 at W = 4. A walker
+with its crossbar input costs 6,600 to 13,200 cells, against the 6,000 planned,
+mostly because the crossbar grows with the square of its inputs. Four walkers
+come nearest 80,000 placed cells (78,948 with the allowance), so W is 4. The
+throughput target is per walker, and the AXI port then runs at about half its
+capacity.
+
 SRAMs, clock gates, clock multiplexers and synchronizers are instantiated
 only through their wrappers: ``sram_2048x39``, ``regfile_64x64``,
 ``regfile_32x46``, ``clock_gate``, ``clock_mux``, ``sync_2ff`` and
@@ -453,11 +461,12 @@ the macro row (2.16 + 166.6 = 168.8 um):
    2H/3 - 12.5 >= 173.8, so H >= 279.4 um
 
 which rounds up to 300 um. With the planned 12,000 to 14,000 um2 of cells
-the core needs 75,000 to 78,000 um2, which a 250 x 300 um die (core 72,600
-um2) about meets. The first synthesis gives about 17,500 um2 with scan flops
-and taps, so the core needs about 84,500 um2. A 250 x 350 um die would break
-the aspect limit, so the die is 300 x 300 um, and the channels widen to about
-32 um. The outline is fixed at RTL freeze.
+the core needs 75,000 to 78,000 um2, which a 250 x 300 um die (core
+73,665 um2) about meets. At eight walkers the first synthesis gave about
+17,500 um2 of cells with scan flops and taps, which needed a 300 x 300 um
+die. With the walker count set to four (see Units), the placed netlist has
+12,729 um2 of cells, and the 250 x 300 um die runs at 57.5% at the floorplan,
+with 20.5 um channels between facing macros. The outline is fixed at RTL freeze.
 
 - South: the eight parent-and-depth macros stand upright in four facing
   pairs, with their pin edges toward the pair's shared channel. The channel
@@ -473,7 +482,7 @@ the aspect limit, so the die is 300 x 300 um, and the channels widen to about
 - South edge: the ring node and test logic at the south end of a middle
   channel.
 - Keep-out: 25 x 25 um with its centre a third of the way in from the north
-  and east edges (at 200, 200 um on the 300 um die). It has a hard placement
+  and east edges (at 166.7, 200 um on the 250 x 300 um die). It has a hard placement
   blockage and routing blockages on M1 to M4, and the lower grid layers are
   cut around it. M5 to M7 may cross it.
 
@@ -489,7 +498,7 @@ and M9. M8 and M9 carry power only and are as dense as their spacing rules
 allow. M5 to M7 straps stay under a fifth of their tracks, so that the
 crossbar can route. Macro supply pins (M4 stripes) are joined by M5 straps
 over each macro. Bumps sit on M9 at a 50 um pitch, alternating VDD and VSS
-over the whole outline (36 bumps on the 300 um die), and the sign-off
+over the whole outline (30 bumps on the 250 x 300 um die), and the sign-off
 sources are points on the M9 straps under each bump. The bump map is a
 hand-off view.
 
