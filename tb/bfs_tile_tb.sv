@@ -745,7 +745,7 @@ module bfs_tile_tb;
     graph_model g;
     int tile;
     int status;
-    tile = 1 + random_below(62);
+    tile = 63;
     g = small_graph(tile, run_seed);
     g.build();
     g.root = pick_root_reaching(g, 0, 20);
@@ -823,8 +823,8 @@ module bfs_tile_tb;
   // Back-to-back visits to one word and to one vertex
   task automatic run_repeat();
     graph_model g;
-    g = small_graph(40, run_seed);
-    g.tiles = '{40, 41};
+    g = small_graph(41, run_seed);
+    g.tiles = '{41, 40};
     g.pool_size = 96;
     g.pool_start = 3 * BANK_VERTICES + 64;
     g.pool_stride = 1;
@@ -843,8 +843,10 @@ module bfs_tile_tb;
   // A larger search with full readback, to find a visit that the crossbar loses or doubles
   task automatic run_heavy();
     graph_model g;
-    g = small_graph(30, run_seed);
-    g.tiles = '{30, 30, 30, 31};
+    g = small_graph(55, run_seed);
+    g.tiles = '{55, 55, 55, 54};
+    g.hot_bank = random_below(8);
+    g.hot_percent = 25;
     g.pool_size = 1600;
     g.pool_stride = 9 + 2 * random_below(1000);
     g.degree_base = 12;
@@ -863,7 +865,7 @@ module bfs_tile_tb;
   // Visits of the next level right behind the network marker while one bank is congested
   task automatic run_congested();
     graph_model g;
-    g = small_graph(20, run_seed);
+    g = small_graph(61, run_seed);
     g.hot_bank = 3;
     g.hot_percent = 50;
     g.degree_base = 6;
@@ -914,7 +916,7 @@ module bfs_tile_tb;
     bit error;
 
     // Halt, drain, then reset while the network still offers flits
-    g = small_graph(12, run_seed);
+    g = small_graph(47, run_seed);
     g.build();
     g.root = pick_root_reaching(g, 0, 20);
     u_network.in_gap_percent = 0;
@@ -936,7 +938,7 @@ module bfs_tile_tb;
     expect_reset_registers();
 
     // Reset with reads outstanding: the beats left over are taken from the first open cycle, dropped and flagged
-    g = small_graph(12, run_seed + 1);
+    g = small_graph(47, run_seed + 1);
     g.build();
     g.root = pick_root_reaching(g, 0, 20);
     start_search(g, 4095, 0);
@@ -998,7 +1000,7 @@ module bfs_tile_tb;
     end
 
     // The tile still searches, from a root in another tile so that level-0 visits wait at the closed ingress
-    g = small_graph(12, run_seed + 2);
+    g = small_graph(47, run_seed + 2);
     g.build();
     g.root = pick_root_reaching(g, 1, 20);
     u_network.stop_request = 0;
@@ -1084,7 +1086,7 @@ module bfs_tile_tb;
     int stale_vertex;
     int status;
 
-    g = small_graph(50, run_seed);
+    g = small_graph(59, run_seed);
     g.build();
     g.root = pick_root_reaching(g, 0, 20);
     u_network.in_gap_percent = 0;
@@ -1095,12 +1097,12 @@ module bfs_tile_tb;
     expect_errors(0);
     old_tag = search_tag;
 
-    g = small_graph(50, run_seed + 5);
+    g = small_graph(59, run_seed + 5);
     g.build();
     g.root = pick_root_reaching(g, 0, 20);
     prepare_search(g, 4095);
     do begin
-      stale_vertex = 50 * TILE_VERTICES + random_below(TILE_VERTICES);
+      stale_vertex = 59 * TILE_VERTICES + random_below(TILE_VERTICES);
     end while (reference.depth.exists(stale_vertex));
     probe_vertices.push_back(stale_vertex);
 
