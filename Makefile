@@ -19,22 +19,26 @@ FORCE:
 include model/model.mk
 include tools/sim.mk
 include tools/synth.mk
-include tools/equiv.mk
 include tools/pnr.mk
+include tools/equiv.mk
 
 # Sign-off
 SIGNOFF_CONFIG := signoff/bfs_tile.toml
 SIGNOFF_JOBS := 4
 PLACED_DEF := $(PNR_DIR)/place.def
 
-.PHONY: early checks power-sources signoff ci
+.PHONY: early checks check_vt_share power-sources signoff ci
 
 # Judge the constraints of every mode and the taps on the placed layout
 early: $(PNR_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early -j $(SIGNOFF_JOBS)
 
 # Own checks of what sign-off does not measure
-checks: check_floorplan reset-x-check xbar-latency
+checks: check_floorplan check_vt_share reset-x-check xbar-latency
+
+# Hold the SLVT share of the placed cells under the specification's 25%
+check_vt_share: $(PNR_DIR)/place.odb scripts/check_vt_share.tcl
+	tclsh scripts/check_vt_share.tcl $(PLACED_DEF)
 
 # Bump source points for the static drop
 # The floorplan writes the points under each bump, and sign-off includes a committed copy that it compares with this one.
@@ -54,7 +58,7 @@ signoff: finish equiv checks $(SOURCES_BUILT)
 
 # Continuous integration
 # Each step runs even after an earlier one failed, and the last line counts them.
-CI_STEPS := ci-lock ci-function synth equiv place ci-early ci-layout check_floorplan
+CI_STEPS := ci-lock ci-function synth equiv place equiv-layout ci-early ci-layout check_floorplan check_vt_share
 
 .PHONY: ci-lock ci-function ci-early ci-layout
 
@@ -62,7 +66,7 @@ ci-lock:
 	signoff lock
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-function -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-function -j $(SIGNOFF_JOBS)
 
 ci-early: early
 
