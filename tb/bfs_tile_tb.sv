@@ -1223,6 +1223,40 @@ module bfs_tile_tb;
       end
     end
     expect_errors(ECC_UNCORRECTABLE);
+    write_register(CONTROL, CLEAR_ERRORS);
+
+    // Sweep the flipped bit over the whole code word, one small search each, and read back a vertex of every bank.
+    // The other field names the next bit with its enable off, which must flip nothing.
+    for (int bit_index = 0; bit_index < 39; bit_index++) begin
+      int value;
+      bit [7:0] banks_seen;
+      g = small_graph(27, run_seed + 10 + bit_index);
+      g.tiles = '{27};
+      g.pool_size = 32;
+      g.pool_stride = BANK_VERTICES + 33;
+      g.build();
+      g.root = pick_root_reaching(g, 0, 16);
+      if (bit_index % 2 == 0) begin
+        value = 16'h0040 | (((bit_index + 1) % 39) << 8) | bit_index;
+      end
+      else begin
+        value = 16'h4000 | (bit_index << 8) | ((bit_index + 1) % 39);
+      end
+      write_register(ECC_INJECT, value);
+      start_search(g, 4095, 0);
+      wait_done(60000.0);
+      reference.local_reached(vertices);
+      banks_seen = '0;
+      foreach (vertices[i]) begin
+        if (!banks_seen[vertex_bank(vertices[i])]) begin
+          banks_seen[vertex_bank(vertices[i])] = 1;
+          check_vertex(vertex_local(vertices[i]), 1);
+        end
+      end
+      expect_errors(ECC_CORRECTED);
+      write_register(CONTROL, CLEAR_ERRORS);
+    end
+    note("errors: one flipped bit swept over the 39-bit code word");
   endtask
 
   // Memory BIST through core reset, then a search on the tested memories
