@@ -1130,6 +1130,9 @@ module bfs_tile_tb;
     int status;
     int vertices[$];
 
+    // This run sets ECC_INJECT itself
+    ecc_random = 0;
+
     // Offset pairs of vertices 1018 + 1024n straddle 4 KB with this base
     g = small_graph(27, run_seed);
     g.degree_base = 6;
@@ -1268,6 +1271,7 @@ module bfs_tile_tb;
     int high;
     int status;
     longint ar_before;
+    ecc_random = 0;
     fault_bit = -1;
     fault_mask = 0;
     void'($value$plusargs("fault_bit=%d", fault_bit));
