@@ -42,6 +42,15 @@ foreach vt {RVT LVT SLVT} {
   lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
 
+# Fast corner Liberty, FF at 0.77 V and 0 C
+set fast_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend fast_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_*.lib.gz]
+  }
+  lappend fast_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+
 # Outline
 # The core takes the cells with scan flops and taps plus the 29,786 um2 of
 # macros at 56%, and both sides are whole multiples of the 50 um bump pitch.
@@ -110,3 +119,41 @@ set scan_first_stage_pattern *stage_first*
 # Placement
 set place_density 0.62
 set place_seed 1
+
+# Cells barred from repair. Scan flops stay free to be resized, unlike in
+# synthesis, where plain flops must be mapped first.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* DHL* DLL* ICG*}
+
+# Modes timed from the clock tree on, each at the slow and the fast corner
+set timing_modes {func mbist shift capture}
+
+# Clock tree
+# The skew bound keeps the registers on port paths inside the sign-off
+# window of 30 ps around the mean arrival. Without it the tree builder spends
+# skew on setup, and the registers spread over 370 ps.
+# LVT buffers hold the insertion delay near 490 ps at the slow corner, where
+# RVT gave 600, and with it the share of the 5% derates that no common path
+# takes back.
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew 25
+set clock_wire_layer M5
+set clock_trunk_layers M5-M7
+set macro_clock_pins {clk rclk wclk}
+
+# Timing repair
+# The platform bars the HB delay cells with the other tiny cells. Hold
+# repair may use them, since one delay cell does the work of several buffers.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set hold_margin 2
+
+# Routing
+set global_route_adjustment 0.25
+# Rows take fill of the threshold voltage of their neighbours, so every
+# flavour is offered.
+set fill_cells {}
+foreach vt $vt_tags {
+  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${master}_ASAP7_75t_$vt
+  }
+}

@@ -1,0 +1,143 @@
+# Clock tree stage
+
+source [file join [file dirname [info script]] settings.tcl]
+
+# Read the placement in every mode and corner
+read_db $result_dir/place.odb
+source $flow_dir/scenes.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set block [ord::get_db_block]
+
+# Take the macro clock pins off the clock net.
+# Left on it, they get a tree of their own that reaches them well before the
+# registers, and the hold buffers on every macro input pay for it. They are
+# hung on the register tree once it is built.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin_name $macro_clock_pins {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend macro_clocks [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
+
+# Build the trees
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_skew $clock_max_skew -apply_ndr none
+
+# Collect the nets of a tree below a net, through buffers only, as
+# {net kind} pairs: a leaf drives registers, a trunk only buffers, and a
+# gate net drives clock gates
+proc tree_nets {net} {
+  set found {}
+  set kind trunk
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$master in $::clock_buffers || $master eq $::clock_root_buffer} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[tree_nets [$output getNet]]
+        }
+      }
+    } elseif {[regexp {^S?DF} $master]} {
+      set kind leaf
+    } elseif {$kind eq "trunk"} {
+      set kind gate
+    }
+  }
+  return [concat [list [list $net $kind]] $found]
+}
+
+proc net_driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getAvgXY]
+    }
+  }
+  return {0 0 0}
+}
+
+# Hang each macro clock pin one level above the nearest register leaf of the
+# ungated tree. On the leaf itself the macros came about 55 ps after the
+# registers, because of their pin load.
+set trunk_nets {}
+set leaf_nets {}
+foreach root [lsort -unique [lmap entry $macro_clocks {lindex $entry 1}]] {
+  foreach entry [tree_nets $root] {
+    lassign $entry net kind
+    if {$kind eq "leaf"} {
+      lappend leaf_nets $net
+    } elseif {$kind eq "trunk" && $net ne $root} {
+      lappend trunk_nets $net
+    }
+  }
+}
+foreach entry $macro_clocks {
+  lassign $entry iterm root
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach net $leaf_nets {
+    lassign [net_driver_location $net] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  foreach driver [$best getITerms] {
+    if {[$driver isOutputSignal]} {
+      set parent [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  $iterm connect $parent
+}
+set macro_nets [lsort -unique [lmap entry $macro_clocks {[lindex $entry 0] getNet}]]
+set trunk_nets [lmap net $trunk_nets {if {$net in $macro_nets} continue; set net}]
+puts [format "cts: macro clock pins hung on %d nets, %d trunk nets" [llength $macro_nets] [llength $trunk_nets]]
+
+# Route the trunks on the upper layers at double width and spacing
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+set_net_routing -layers $clock_trunk_layers [get_nets [lmap net $trunk_nets {$net getName}]]
+
+# Time the ports from the mean clock arrival of the built tree
+set ::clock_tree_built 1
+read_modes
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+report_scenes "cts tree"
+
+# Repair setup at the slow corner and hold at both
+repair_timing -setup
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_cells]
+detailed_placement
+check_placement -verbose
+
+# Report
+estimate_parasitics -placement
+report_clock_skew -hold
+report_design_area
+report_scenes cts
+
+# Save the clock tree stage
+write_db $result_dir/cts.odb
+write_def $result_dir/cts.def
+puts "cts: written to $result_dir"
