@@ -45,7 +45,7 @@ Pins
      - 4
      - core
      - north
-     - walker number, 0 to 7
+     - walker number, 0 to 3
    * - ``axi_araddr``
      - out
      - 40
@@ -530,7 +530,7 @@ word or one vertex on consecutive cycles are taken at one visit per cycle and
 always see each other.
 
 A level ends when every bank has taken the level's marker from each of the
-eight walkers and from the network. If no walker in any tile expanded a vertex
+four walkers and from the network. If no walker in any tile expanded a vertex
 in that level, the search ends: RUNNING clears and DONE sets. LEVEL then holds
 that last level, and a vertex that was never reached reads state 0.
 
@@ -565,7 +565,9 @@ takes in the same cycles, and the order between the two is free.
 
 A vertex at depth d is frontier with the parity of d until its level is
 expanded. After DONE every reached vertex reads 3, and the parent and depth
-are valid for every vertex whose state is not 0.
+are valid for every vertex whose state is not 0. A vertex in state 0
+reads parent 0 and depth 0 and never sets an ECC flag, because its record was
+not written in this search.
 
 ECC_INJECT flips the named bits of the 39-bit code word in every parent and
 depth write while its enables are set. Bits 31:0 of the code word are

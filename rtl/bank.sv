@@ -727,12 +727,18 @@ module bank
     .gated_clk   (result_clock)
   );
 
+  // Report an unvisited vertex as zeros.
+  // Its record was never written in this search, so the code word is whatever the SRAM held.
+  logic access_reached;
+
+  assign access_reached = access_field != STATE_UNVISITED;
+
   always_ff @(posedge result_clock) begin
     access_state <= access_field;
-    access_depth <= readback_data[RECORD_DATA_BITS-1:VERTEX_BITS];
-    access_parent <= readback_data[VERTEX_BITS-1:0];
-    access_corrected <= readback_corrected;
-    access_uncorrectable <= readback_uncorrectable;
+    access_depth <= access_reached ? readback_data[RECORD_DATA_BITS-1:VERTEX_BITS] : '0;
+    access_parent <= access_reached ? readback_data[VERTEX_BITS-1:0] : '0;
+    access_corrected <= access_reached && readback_corrected;
+    access_uncorrectable <= access_reached && readback_uncorrectable;
   end
 
   // Memory BIST collar

@@ -368,6 +368,11 @@ module bfs_tile_tb;
                        result_parent));
       end
     end
+    if (result_state == 0 && (unknown != 0 || unknown_parent != 0 || result_depth != 0 || result_parent != 0 ||
+                              result_corrected || result_uncorrectable)) begin
+      fail($sformatf("vertex %h: unvisited but reads depth %h parent %h flags %0d%0d", vertex, result_depth,
+                     result_parent, result_uncorrectable, result_corrected));
+    end
     if (flags_expected < 0) begin
       flags_expected = (local_vertex == fault_local && !result_parent[0]) ? 1 : 0;
     end
@@ -637,7 +642,7 @@ module bfs_tile_tb;
       end
     end
 
-    // Records of unvisited vertices were never written, so their check bits can set the ECC flags
+    // Read unvisited vertices after ERRORS is judged, so that a flag they raised by mistake cannot hide
     checked = vertices.size();
     foreach (u_network.probe_vertices[i]) begin
       check_vertex(vertex_local(u_network.probe_vertices[i]), 0);
