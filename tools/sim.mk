@@ -12,8 +12,8 @@ VERILATOR ?= verilator
 POPPY ?= poppy
 PYTHON ?= python3
 
-# Own simulations need the kit's clock gate cell, which sign-off brings itself
-CELL_MODELS := $(ROOT)/tb/cells/ICGx2_ASAP7_75t_R.sv
+# Own simulations need the kit cells that the RTL instantiates, which sign-off brings itself
+CELL_MODELS := $(wildcard $(ROOT)/tb/cells/*.sv)
 MACRO_MODELS := $(wildcard $(ROOT)/models/*.sv)
 
 # Files listed in design.json, then any RTL not yet listed there
