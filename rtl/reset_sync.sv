@@ -26,8 +26,35 @@ module reset_sync (
     port_enable_q <= stage_second && !reset_q;
   end
 
-  // Bypass the synchronizer in scan mode
-  assign reset = scan_mode ? !reset_n_in : reset_q;
-  assign port_enable = scan_mode ? reset_n_in : port_enable_q;
+  // Bypass the synchronizer in scan mode.
+  // The selects are kit cells so that synthesis cannot add a consensus term that lets the raw reset past a held scan_mode.
+  logic scan_mode_n;
+  logic reset_in;
+
+  INVx1_ASAP7_75t_R u_scan_mode_inverter (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  INVx1_ASAP7_75t_R u_reset_inverter (
+    .A (reset_n_in),
+    .Y (reset_in)
+  );
+
+  AO22x1_ASAP7_75t_R u_reset_select (
+    .A1 (scan_mode),
+    .A2 (reset_in),
+    .B1 (scan_mode_n),
+    .B2 (reset_q),
+    .Y  (reset)
+  );
+
+  AO22x1_ASAP7_75t_R u_port_enable_select (
+    .A1 (scan_mode),
+    .A2 (reset_n_in),
+    .B1 (scan_mode_n),
+    .B2 (port_enable_q),
+    .Y  (port_enable)
+  );
 
 endmodule
