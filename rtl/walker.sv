@@ -84,6 +84,8 @@ module walker
   logic low_valid;
   logic fetch_error;
   logic fetch_adjusted;
+  logic fetch_based;
+  logic [BEAT_BITS-1:0] list_start_beat;
   logic list_empty;
   logic [OFFSET_BITS-1:0] offset_low;
   logic [OFFSET_BITS-1:0] offset_high;
@@ -186,7 +188,7 @@ module walker
   logic handoff;
 
   assign adjust = fetch_busy && !fetch_request && !fetch_second && fetch_bursts == 2'd0 && !fetch_adjusted;
-  assign handoff = fetch_adjusted && (list_empty || !issue_active) && !halt;
+  assign handoff = fetch_based && (list_empty || !issue_active) && !halt;
 
   // Take vertices
   logic take;
@@ -420,6 +422,21 @@ module walker
     end
   end
 
+  // Add the neighbour base a cycle after the rebase.
+  // The 35-bit sum does not fit in the handoff cycle behind the rebase, so the handoff waits one cycle for it.
+  always_ff @(posedge clk) begin
+    if (reset || halt) begin
+      fetch_based <= 1'b0;
+    end
+    else begin
+      fetch_based <= fetch_adjusted && !handoff;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    list_start_beat <= neighbors_base[AXI_ADDRESS_BITS-1:5] + BEAT_BITS'(offset_low[OFFSET_BITS-1:3]);
+  end
+
   // Issue the neighbour list
   always_ff @(posedge clk) begin
     if (reset || halt) begin
@@ -436,7 +453,7 @@ module walker
   always_ff @(posedge clk) begin
     if (handoff && !list_empty) begin
       issue_index <= fetch_index;
-      issue_beat <= neighbors_base[AXI_ADDRESS_BITS-1:5] + BEAT_BITS'(offset_low[OFFSET_BITS-1:3]);
+      issue_beat <= list_start_beat;
       issue_remaining <= offset_high[REMAINING_BITS+2:3] - offset_low[REMAINING_BITS+2:3];
       issue_first_word <= offset_low[2:0];
       issue_last_word <= offset_high[2:0];
