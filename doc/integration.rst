@@ -151,7 +151,8 @@ Test
 
 ``mbist_en`` and ``scan_mode`` are static. Change ``mbist_en`` only while
 ``core_rst_n`` is low. For scan, hold ``scan_mode`` high, shift with
-``scan_en`` high on ``scan_clk``, and capture with ``scan_en`` low. The 16
-chains invert at every flop, because the kit's scan flop has only an inverted
-output. The chain order and parity are written by the placement stage to
-``build/pnr/scan_chains.csv`` and ``scan_chains_parity.csv``.
+``scan_en`` high on ``scan_clk``, and capture with ``scan_en`` low. Every scan
+flop inverts, because the kit's scan flop has only an inverted output, so a
+chain inverts when its length is odd. The placement stage writes the chain
+order to ``build/pnr/scan_chains.csv`` and each chain's length and parity to
+``build/pnr/scan_chains_parity.csv``.
