@@ -60,6 +60,7 @@ def main():
     if sorted(parity) != list(range(CHAINS)):
         errors.append(f"chains {sorted(parity)} in {args.parity}, expected 0 to {CHAINS - 1}")
     placed = set()
+    listed = 0
     for chain in sorted(parity):
         length = int(parity[chain]["length"])
         positions = members.get(chain, {})
@@ -69,6 +70,9 @@ def main():
         if missing:
             errors.append(f"chain {chain} has {len(missing)} instances that are no scan flop in the netlist, first {missing[0]}")
         placed.update(positions.values())
+        listed += len(positions)
+    if listed != len(placed):
+        errors.append(f"{listed - len(placed)} scan flops are listed more than once")
     unchained = len(set(flops) - placed)
     if unchained:
         errors.append(f"{unchained} scan flops of the netlist are in no chain")
