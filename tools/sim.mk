@@ -106,3 +106,63 @@ reset-x-check: filelists
 	  --top reset_x_check_tb --seed $(SEED) > $(BUILD)/reset_x/check.log 2>&1; \
 	  code=$$?; cat $(BUILD)/reset_x/check.log; \
 	  test $$code -eq 0 && grep -q '^reset x check: PASS' $(BUILD)/reset_x/check.log
+
+# Routed netlist simulations
+ROUTED_NETLIST ?= build/pnr/final.v
+SCAN_CHAINS ?= $(dir $(ROUTED_NETLIST))scan_chains.csv
+SCAN_PARITY ?= $(dir $(ROUTED_NETLIST))scan_chains_parity.csv
+MEMORY_FAULT ?= g_bank[2].u_bank.u_record
+GLS_BUILD := $(ROOT)/build/gls
+GLS_TIMEOUT ?= 900
+KIT_CELL_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/stdcell
+KIT_CELLS := $(wildcard $(KIT_CELL_DIR)/asap7sc7p5t_*.v)
+GLS_FLAGS := --timescale 1ns/1ps --threads 1 --build-threads $(THREADS) -nospecify
+
+.PHONY: gls-cells scan-shift netlist-bist netlist-reset-x
+
+# List the kit's cell models, four-state and run without delays
+# The kit models only its RVT cells, so the LVT and SLVT cells of the netlist
+# get renamed copies, which behave the same.
+gls-cells:
+	@test -n "$(KIT_CELLS)" || { echo "gls: FAIL, no cell models in $(KIT_CELL_DIR)"; exit 1; }
+	@command -v $(POPPY) > /dev/null || { echo "gls: FAIL, $(POPPY) not found"; exit 1; }
+	@mkdir -p $(GLS_BUILD)/cells
+	@for vt in L SL; do \
+	  for model in $(KIT_CELLS); do \
+	    sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(GLS_BUILD)/cells/$$(basename $$model .v)_$$vt.v; \
+	  done; \
+	done
+	@{ echo $(KIT_CELLS) | tr ' ' '\n'; ls $(GLS_BUILD)/cells/*.v; echo $(MACRO_MODELS) | tr ' ' '\n'; } > $(GLS_BUILD)/cells.f
+	@cd $(ROOT) && test -f $(ROUTED_NETLIST) || { echo "gls: FAIL, no netlist at $(ROUTED_NETLIST)"; exit 1; }
+	@echo "gls: $(ROUTED_NETLIST) with $$(wc -l < $(GLS_BUILD)/cells.f) model files"
+
+# Run one simulation of the netlist under a time limit and pass it only on its PASS line
+# Arguments: name, bench, top, plusargs, log
+define gls_run
+@echo "$(1): simulating $(ROUTED_NETLIST), log in $(5)"
+@cd $(ROOT) && { timeout $(GLS_TIMEOUT) $(POPPY) sim $(GLS_FLAGS) -f $(GLS_BUILD)/cells.f $(ROUTED_NETLIST) $(2) \
+	  --top $(3) --seed $(SEED) $(4); echo $$? > $(5).status; } 2>&1 | tee $(5) | grep '^$(1):'; \
+	code=$$(cat $(5).status); \
+	if [ $$code -eq 124 ]; then echo "$(1): FAIL, time-out after $(GLS_TIMEOUT) s"; exit 1; fi; \
+	if [ $$code -ne 0 ] || ! grep -q '^$(1): PASS' $(5); then \
+	  grep -v '^$(1):' $(5) | grep -m5 -i 'error'; echo "$(1): FAIL, simulator exit $$code, log in $(5)"; exit 1; \
+	fi
+endef
+
+# Shift through all 16 chains in scan mode
+scan-shift: gls-cells
+	@mkdir -p $(GLS_BUILD)/scan
+	@cd $(ROOT) && $(PYTHON) tests/scan_shift/scan_chains.py --netlist $(ROUTED_NETLIST) \
+	  --chains $(SCAN_CHAINS) --parity $(SCAN_PARITY) --out $(GLS_BUILD)/scan/chains.csv
+	$(call gls_run,scan shift,tests/scan_shift/scan_shift_tb.sv,scan_shift_tb,+chains=$(GLS_BUILD)/scan/chains.csv,$(GLS_BUILD)/scan/shift.log)
+
+# Memory BIST from core reset, once clean and once with a stuck bit in the macros that MEMORY_FAULT names
+netlist-bist: gls-cells
+	@mkdir -p $(GLS_BUILD)/bist
+	$(call gls_run,netlist bist,tests/netlist_bist/netlist_bist_tb.sv,netlist_bist_tb,,$(GLS_BUILD)/bist/clean.log)
+	$(call gls_run,netlist bist,tests/netlist_bist/netlist_bist_tb.sv,netlist_bist_tb,'+memory_fault=$(MEMORY_FAULT)',$(GLS_BUILD)/bist/fault.log)
+
+# Control outputs known after reset, from an unknown start
+netlist-reset-x: gls-cells
+	@mkdir -p $(GLS_BUILD)/reset_x
+	$(call gls_run,netlist reset x,tests/netlist_reset_x/netlist_reset_x_tb.sv,netlist_reset_x_tb,,$(GLS_BUILD)/reset_x/check.log)
