@@ -27,18 +27,22 @@ SIGNOFF_CONFIG := signoff/bfs_tile.toml
 SIGNOFF_JOBS := 4
 PLACED_DEF := $(PNR_DIR)/place.def
 
-.PHONY: early checks check_vt_share power-sources signoff ci
+.PHONY: early checks check_vt_share check_bumps power-sources signoff ci
 
 # Judge the constraints of every mode and the taps on the placed layout
 early: $(PNR_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early -j $(SIGNOFF_JOBS)
 
 # Own checks of what sign-off does not measure
-checks: check_floorplan check_vt_share reset-x-check xbar-latency
+checks: check_floorplan check_vt_share check_bumps reset-x-check xbar-latency
 
 # Hold the SLVT share of the placed cells under the specification's 25%
 check_vt_share: $(PNR_DIR)/place.odb scripts/check_vt_share.tcl
 	tclsh scripts/check_vt_share.tcl $(PLACED_DEF)
+
+# Hold the bump map to the pitch, the checkerboard and the outline, with an M9 strap of its own net under each bump
+check_bumps: $(PNR_DIR)/final.odb scripts/check_bumps.py
+	python3 scripts/check_bumps.py --bumps $(PNR_DIR)/bumps.csv --def $(PNR_DIR)/final.def
 
 # Bump source points for the static drop
 # The floorplan writes the points under each bump, and sign-off includes a committed copy that it compares with this one.
