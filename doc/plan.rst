@@ -3,9 +3,9 @@ Plan of bfs_tile
 
 ``bfs_tile`` is one tile of a 64-tile breadth-first-search accelerator, built
 as a hard macro in ASAP7 at 1.5 GHz with about 80,000 placed cells and 24
-SRAM macros. It owns 16,384 vertices. Eight walkers take the vertices of the
+SRAM macros. It owns 16,384 vertices. Four walkers take the vertices of the
 current frontier, read their neighbour lists in CSR form over a 256-bit AXI4
-read port and turn every neighbour into a visit. A 9 x 9 crossbar carries the
+read port and turn every neighbour into a visit. A 5 x 9 crossbar carries the
 visits from the walkers and the network ingress to the eight bank queues and
 the network egress. Each bank keeps the state, parent and depth of its 2,048
 vertices, takes one visit per cycle and scans its state for the next
@@ -29,9 +29,11 @@ range, so the owner of a vertex is a bit slice and needs no table. Depth has
 Units
 -----
 
-The walker count W is the sizing parameter. It is planned at 8 and may lie
-between 4 and 10. The crossbar, the dispatcher and the marker counters are
-written for any W in that range.
+The walker count W (``NUM_WALKERS``) is the sizing parameter and is set to 4.
+The crossbar, the dispatcher and the marker counters are written for any W
+from 4 to 10. The planned counts below are the estimates made for W = 8. The
+synthesized counts come from the first synthesis at W = 4 (run record "First
+synthesis and the walker count").
 
 .. list-table::
    :header-rows: 1
@@ -39,62 +41,72 @@ written for any W in that range.
    * - Unit
      - Copies
      - Job
-     - Cells (estimate)
+     - Cells planned
+     - Cells synthesized
    * - ``walker``
      - W
      - holds up to two frontier vertices, fetches offsets and neighbour lists
        into an 8-beat buffer, emits visits
      - 4,500 each
+     - 4,930 each
    * - ``frontier_dispatch``
      - 1
      - collects frontier masks from the bank scans and hands single vertices
        to idle walkers
      - 1,500
+     - 2,024
    * - ``axi_reader``
      - 1
      - arbitrates the walkers' reads onto AR and routes R beats by RID
      - 3,000
+     - 1,247
    * - ``xbar``
      - 1
-     - (W+1) x 9 crossbar with 16-entry input buffers, iSLIP allocation and
-       32 credits per bank queue
+     - (W+1) x 9 crossbar with 16-entry input buffers, iSLIP allocation with
+       a reservation for the following cycle, and 32 credits per bank queue
      - 15,000
+     - 17,085
    * - ``bank``
      - 8
      - queue control, own level count, read-merge-write pipeline, parent and
-       depth write with SEC-DED, frontier scan, readback
+       depth write with SEC-DED, frontier scan, readback, BIST collar
      - 2,000 each
+     - 2,921 each
    * - ``net_port``
      - 1
      - ingress and egress flit adapters, network marker handling
      - 1,500
+     - 1,359
    * - ``level_control``
      - 1
      - tile barrier, level counter, start and termination
      - 500
-   * - ``mbist`` with 8 collars
+     - 208
+   * - ``mbist``
      - 1
      - March C- on all 24 macros at once
-     - 4,000
+     - 4,000 with the collars
+     - 388
    * - ``ring_node``, ``tile_regs``
      - 1
      - ring interface on the ring clock, registers on the core clock
      - 2,000
+     - 1,491
 
-The table sums to about 80,000 synthesized cells at W = 8. Placement adds
-about 10,000 hold buffers on the macros' 2,000 driven inputs (55 ps of
-derated hold each) and about 1,000 clock buffers. W is the largest value up to
-8 whose synthesized count plus that allowance comes nearest 80,000 placed
-cells, because the AXI port cannot feed more (see Throughput). If W = 8 still
-falls short, the planned size is corrected rather than the design padded.
+The planned counts sum to about 80,000 cells at W = 8. Placement adds about
+10,000 hold buffers on the macros' 2,000 driven inputs (55 ps of derated hold
+each) and about 1,000 clock buffers. W is the largest value up to 8 whose
+synthesized count plus that allowance comes nearest 80,000 placed cells,
+because the AXI port cannot feed more (see Throughput). If W = 8 still falls
+short, the planned size is corrected rather than the design padded.
 
-The first synthesis of the integrated RTL (run record "First synthesis and
-the walker count") gave 104,844 cells at W = 8 and 67,948 at W = 4. A walker
-with its crossbar input costs 6,600 to 13,200 cells, against the 6,000 planned,
-mostly because the crossbar grows with the square of its inputs. Four walkers
-come nearest 80,000 placed cells (78,948 with the allowance), so W is 4. The
-throughput target is per walker, and the AXI port then runs at about half its
-capacity.
+The first synthesis gave 104,844 cells at W = 8 and 67,948 at W = 4, macros
+included. A walker with its crossbar input costs 6,600 to 13,200 cells,
+against the 6,000 planned, mostly because the crossbar grows with the square
+of its inputs. Four walkers come nearest 80,000 placed cells (78,948 with the
+allowance), so W is 4. The frozen RTL synthesizes to 65,969 cells with 20,584
+registers. The throughput target is per walker, so the AXI port runs at less
+than half its capacity.
 
 SRAMs, clock gates, clock multiplexers and synchronizers are instantiated
 only through their wrappers: ``sram_2048x39``, ``regfile_64x64``,
@@ -138,7 +150,8 @@ Visit path
 ----------
 
 A visit takes four cycles from a walker's output register to its bank queue
-when nothing contends for the path.
+when nothing contends for the path. ``make xbar-latency`` checks this for
+every source and output.
 
 .. list-table::
    :header-rows: 1
@@ -158,13 +171,29 @@ when nothing contends for the path.
      - the output register writes the queue macro directly (about 93 ps
        clock to output, 50 ps of wire and 55 ps of derated setup)
 
-Each input buffer picks, for a granted output, its oldest entry for that
-output. Visits to different outputs can therefore pass one another, which
-keeps the crossbar above the head-of-line limit, but nothing passes within one
-input and output pair. Allocation is one pass of iSLIP whose pointers move
-only on an accepted grant. The crossbar cycle model accepts 0.778 visits per
-cycle per walker with 16 entries, 0.706 with 8 and 0.62 with plain FIFO
-inputs (run record Crossbar saturation).
+Each input buffer keeps a list of entries for every output and picks, for a
+granted output, its oldest entry for that output. Visits to different outputs
+can therefore pass one another, which keeps the crossbar above the
+head-of-line limit, but nothing passes within one input and output pair.
+
+Allocation is one pass of iSLIP whose pointers move only on an accepted grant,
+followed by a reservation step in the same cycle. Alone, the single pass
+accepted 0.73 visits per cycle per input in the RTL with nine inputs under
+uniform bank traffic, short of the 0.8 aimed at (the cycle model, with the
+walkers alone, gave 0.778). The reservation works as a second iSLIP
+iteration without lengthening the allocation stage:
+
+- A second allocator, with its own round-robin pointers, matches inputs and
+  outputs for the following cycle.
+- It considers only an input whose list for the output holds at least two
+  entries and an output with at least two credits. The cycle in progress
+  takes at most one of each, so a reservation never needs checking again.
+- In the following cycle a reserved input and output take no part in normal
+  allocation, which fills the inputs and outputs left free.
+
+With the reservation the RTL accepts 0.82 visits per cycle per input with
+nine inputs (W = 8) and 0.996 with five (W = 4), and the latency without
+contention stays at four cycles (run record Crossbar saturation).
 
 Each bank queue has 32 credits, held at the crossbar output. A credit is
 spent at the grant edge and can be spent again about seven cycles later: the
@@ -204,6 +233,11 @@ a mask is never dropped. A scan whose mask is empty gives its credit back.
 Each bank works through its 64 words this way during the level and reports
 its last word.
 
+A readback of a vertex in state 0 returns zeros and sets no ECC flag. Its
+record was never written in this search, so the code word holds whatever the
+SRAM held, which could raise a false ECC flag and reads as unknown in
+four-state simulation.
+
 Level protocol
 --------------
 
@@ -227,7 +261,7 @@ and the egress. The protocol follows level-end markers:
    L+1 from another tile therefore reaches a bank queue behind all of this
    tile's level-L traffic.
 5. The walkers start level L+1 when all eight banks have closed level L and
-   the egress has sent its marker of level L.
+   the egress has counted every walker marker of level L.
 6. The search ends at the close of a level in which no walker of any tile
    expanded a vertex.
 
@@ -262,15 +296,15 @@ of them a broken copy fails.
 Throughput
 ----------
 
-Eight walkers at 0.75 visits per cycle make six visits per cycle, 0.75 per
+Four walkers at 0.75 visits per cycle make three visits per cycle, 0.375 per
 bank. The AXI port carries eight neighbours a beat, so the sustained workload
 is a high-degree graph. At degree 128 a vertex costs about 16.9 list beats
-and 1.1 offset beats, 0.14 beats a visit, so eight walkers need
+and 1.1 offset beats, 0.14 beats a visit, so four walkers need
 
-   8 x 0.75 x 0.14 = 0.84 beats per cycle
+   4 x 0.75 x 0.14 = 0.42 beats per cycle
 
-of the port's one. Nine walkers would need 0.95 and ten 1.06, which is why W
-stops at 8.
+of the port's one. Eight walkers would need 0.84, nine 0.95 and ten 1.06,
+which is why W stops at 8.
 
 Each walker needs 0.75 x 0.14 = 0.105 beats per cycle. Its read loop is
 about 42 cycles (32 in memory, the rest in port registers, arbitration and
@@ -282,12 +316,19 @@ over the loop:
 
 which is rounded up to 8. ``axi_rready`` then stays high.
 
+A walker adds the neighbour base to the list's first beat a cycle before it
+hands the list to its issue stage, so every vertex costs one cycle more than
+first planned. Placement had missed by 42.7 ps on that 35-bit add when it
+shared a cycle with the handoff.
+
 The testbench's sustained workload expands level 1 of a random degree-128
 graph over the tile's own vertices (about 16,000 visits, which reach the
-vertices at depth 2) with every walker and bank busy. It prints ``FIGURE visit_rate``, the visits per cycle per walker that
-the crossbar accepted over that window, whose goal is 0.75, and the window's
-edges as ``FIGURE busy_start_ns`` and ``FIGURE busy_end_ns``, which also bound
-the power analysis.
+vertices at depth 2) with every walker and bank busy. It prints
+``FIGURE visit_rate``, the visits per cycle per walker that the crossbar
+accepted over that window, whose goal is 0.75, and the window's edges as
+``FIGURE busy_start_ns`` and ``FIGURE busy_end_ns``, which also bound the
+power analysis. The frozen RTL gives a visit rate of 0.973 at W = 4 (0.975
+before the walker's extra cycle per vertex).
 
 Logic per stage
 ---------------
@@ -352,11 +393,13 @@ core's reset state and the sticky BIST results also cross through
 Each domain's active-low asynchronous reset enters a ``reset_sync``, which
 synchronizes both assertion and release and drives a synchronous reset
 everywhere else, because ASAP7 scan flops have no asynchronous reset. In scan
-mode the synchronizer is bypassed. A port-enable flop gates each domain's
-handshake outputs: it falls a cycle before the logic behind the port is
-reset and rises a cycle after that logic leaves reset, so no transfer
-completes on the edge that resets the port and no reset assertion reaches a
-live neighbour.
+mode the synchronizer is bypassed. The bypass selects are instantiated kit
+cells (``AO22x1`` and ``INVx1``), because synthesis built them as an OA222
+whose redundant consensus term let the raw reset past a held ``scan_mode`` in
+the netlist structure. A port-enable flop gates each domain's handshake
+outputs: it falls a cycle before the logic behind the port is reset and rises
+a cycle after that logic leaves reset, so no transfer completes on the edge
+that resets the port and no reset assertion reaches a live neighbour.
 
 .. list-table::
    :header-rows: 1
@@ -464,9 +507,9 @@ which rounds up to 300 um. With the planned 12,000 to 14,000 um2 of cells
 the core needs 75,000 to 78,000 um2, which a 250 x 300 um die (core
 73,665 um2) about meets. At eight walkers the first synthesis gave about
 17,500 um2 of cells with scan flops and taps, which needed a 300 x 300 um
-die. With the walker count set to four (see Units), the placed netlist has
-12,729 um2 of cells, and the 250 x 300 um die runs at 57.5% at the floorplan,
-with 20.5 um channels between facing macros. The outline is fixed at RTL freeze.
+die. At four walkers the netlist fits the 250 x 300 um die with 20.5 um
+channels between facing macros, and that outline is now fixed (see RTL
+freeze).
 
 - South: the eight parent-and-depth macros stand upright in four facing
   pairs, with their pin edges toward the pair's shared channel. The channel
@@ -482,9 +525,9 @@ with 20.5 um channels between facing macros. The outline is fixed at RTL freeze.
 - South edge: the ring node and test logic at the south end of a middle
   channel.
 - Keep-out: 25 x 25 um with its centre a third of the way in from the north
-  and east edges (at 166.7, 200 um on the 250 x 300 um die). It has a hard placement
-  blockage and routing blockages on M1 to M4, and the lower grid layers are
-  cut around it. M5 to M7 may cross it.
+  and east edges (at 166.7, 200 um on the 250 x 300 um die). It has a hard
+  placement blockage and routing blockages on M1 to M4, and the lower grid
+  layers are cut around it. M5 to M7 may cross it.
 
 Rows beside a macro narrower than 14 um get no taps from the stock tap step,
 so they are given taps by script or blocked. Rows along the macros' pin edges
@@ -516,3 +559,20 @@ and every drop figure that rests on it are estimates.
 The tile takes its supply straight from the bumps over it and is one level,
 so the drop limit is not shared with another level, and flat timing across a
 hierarchy does not apply.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``b2c490f``. The changes made to it after the
+design review are listed, with the case that called for each, in the design
+review (Design review of bfs_tile, section Changes after the review).
+
+The outline is fixed at 250 x 300 um (die area 75,000 um2) from the frozen
+netlist, which fills the core to 57.2% at the floorplan: 42,107 um2 of cells
+and macros over a core of 73,665 um2, as ``make check_floorplan`` reports it.
+The next legal outline, 300 x 300 um, would run at about 48.5% (measured with
+the first four-walker netlist), well under the floorplan check's band of
+56 +/- 2%. An outline of 250 x 350 um breaks the 1.2 aspect limit.
+
+After the freeze you change the RTL only for a reason that a report, a review
+or a failing test gives, and you name that reason in the commit message.
