@@ -4,11 +4,15 @@ Design review of bfs_tile
 The plan was reviewed before any design work, by reviewers who had no part
 in it and read only the statement of work and the plan. They worked concrete
 cases through it and reported only faults that they could show. The plan was
-fixed for every finding below. A second pass over the plan as first written
-added the cases T1 to T5.
+fixed for every finding of the reviews. A second pass over the plan as first
+written added the cases T1 to T5. Faults found later, by the protocol model
+and during implementation, are listed in the last two tables.
 
 A run named ``test=NAME`` is a run of the top-level testbench with that
 plusarg. ``make model`` runs the protocol models and their broken copies.
+``make xbar-latency``, ``make reset-x-check`` and ``make bench-deep`` are
+simulations outside the testbench's runs. ``make bench-deep`` takes about
+20 s, too long for the bench's time budget.
 
 First review
 ------------
@@ -46,8 +50,8 @@ First review
        near 0.73 visits per cycle per walker, under the 0.75 target.
      - high
      - 16-entry input buffers, iSLIP pointers that move only on an accepted
-       grant.
-     - the run record Crossbar saturation (0.778), ``test=workload``
+       grant. This still fell short in the RTL and was extended by L1.
+     - the run record Crossbar saturation, ``test=workload``
        (``FIGURE visit_rate``)
    * - R4
      - Allocation and the switch in one cycle need about 22 gate levels
@@ -55,8 +59,9 @@ First review
      - high
      - Grants are registered at edge 2, the switch loads the output register
        at edge 3, which writes the queue at edge 4.
-     - open: placed slow-corner timing of the crossbar in a run record, and a
-       run that measures four cycles from walker to queue without contention
+     - ``make xbar-latency`` (four cycles from walker to queue for every
+       source and output), the run record First placement (crossbar paths
+       met at the slow corner, closest +17.6 ps)
    * - R5
      - One bank has closed level 2 and another has not. A remote level-3
        visit to the first bank takes its depth from the tile's level counter
@@ -90,8 +95,7 @@ First review
      - medium
      - W is the largest value up to 8 that comes nearest 80,000 placed cells.
        If W = 8 falls short, the planned size is corrected.
-     - open: the first synthesis run record, with cells per walker and the W
-       chosen
+     - the run record First synthesis and the walker count (W = 4)
    * - R9
      - About 2,000 macro inputs with 55 ps of derated hold need about 10,000
        hold buffers, plus about 1,000 clock buffers, so 80,500 synthesized
@@ -99,7 +103,9 @@ First review
      - medium
      - The cell budget includes that allowance when W is set, and rows along
        the macro pin edges are kept clear for the buffers.
-     - open: the placed-cell count of the first routed pass
+     - the run record First placement (74,518 placed cells before the clock
+       tree and hold repair), open: the cell count after both in a routed
+       run record
 
 Smaller changes
 ---------------
@@ -120,8 +126,8 @@ same time.
      - A registered ready lets the sender repeat a transfer.
      - medium
      - Every port input meets a register after at most its handshake's logic.
-     - port rules in every testbench run, open: port budgets in the first
-       placed timing run
+     - port rules in every testbench run, port budgets in the run record
+       First placement (``func`` mode)
    * - C2
      - A ring packet that reaches a node still working on a request is lost.
      - medium
@@ -138,23 +144,25 @@ same time.
      - A depth overflow inside a level stops the tile while others wait on it.
      - medium
      - Replaced by T2.
-     - ``test=deep``
+     - ``make bench-deep``
    * - C5
      - One March address sequence cannot cover three macro sizes at once.
      - medium
      - Each macro size runs its own address sequence.
-     - ``test=mbist``
+     - ``test=mbist`` without a fault, with one bit of one macro stuck, and
+       with every macro failing
    * - C6
      - Rows under 14 um beside a macro get no taps from the stock tap step.
      - low
      - Such rows get taps by script or are blocked.
-     - open: a check that every row has taps
+     - the taps check of the early sign-off run (run record First
+       placement)
    * - C7
      - A die side that is not a multiple of the bump pitch leaves partial
        bumps.
      - low
      - Die sides are multiples of 50 um.
-     - open: the floorplan check does not test it
+     - ``make check_bumps``
 
 Suspected and not shown
 -----------------------
@@ -174,13 +182,14 @@ Suspected and not shown
      - not shown
      - None yet, because no drop was shown. It is watched from the first
        placement.
-     - open: static IR drop of the first placed grid
+     - the drop estimate in the run record First placement (1.0% average on
+       VDD), open: static drop in sign-off with the bump sources
    * - N2
      - The SLVT share can pass 25% if the crossbar closes timing by threshold
        voltage alone.
      - not shown
      - None yet. It is watched from the first placement.
-     - open: the SLVT share in the first placed run record
+     - ``make check_vt_share``, the run record First placement (10%)
 
 Second review
 -------------
@@ -207,7 +216,7 @@ Second review
      - high
      - The tile sets the sticky flag, leaves the vertex unvisited and keeps
        running. The next level expands nothing and the search ends everywhere.
-     - ``test=deep``
+     - ``make bench-deep`` (depth overflow on a path of 4,095 levels)
    * - T3
      - A core reset shorter than a ring cycle makes a false ring request.
      - high
@@ -221,7 +230,7 @@ Second review
      - Assertion is synchronized too. A port-enable flop gates the handshake
        outputs, falling a cycle before the logic resets and rising a cycle
        after it leaves reset.
-     - ``test=reset_core`` with the port rules
+     - ``test=reset_core`` with the port rules, ``make reset-x-check``
    * - T5
      - Paths between the core and ring domains are never timed in scan
        capture.
@@ -229,7 +238,8 @@ Second review
      - A ``capture`` mode (``scan_mode`` 1, ``scan_en`` 0, ``mbist_en`` 0 on
        ``scan_clk``) is constrained and closed for setup and hold at both
        corners.
-     - open: capture-mode setup and hold at both corners in a sign-off run
+     - the run record First placement (``capture`` setup at the slow corner,
+       ideal clocks), open: routed capture-mode timing in a run record
 
 Found by the protocol model
 ---------------------------
@@ -250,8 +260,69 @@ Found by the protocol model
        its marker with the parity of L+1. The other tiles discard it and never
        close level L.
      - high
-     - The tile barrier also waits until the egress has sent its marker of the
-       level.
-     - ``make model``, ``test=search`` (second search, egress held back 70%
-       of cycles), open: a directed run that holds one walker's egress
-       traffic until another walker ends the next level
+     - The tile barrier also waits until the egress has counted every walker
+       marker of the level. Fixed in the RTL in commit ``c2a91f8``.
+     - ``make model``, the search runs (``test=search`` holds the egress back
+       70% of cycles in its second search), open: a directed run that holds
+       one walker's egress traffic until another walker ends the next level
+
+Changes after the review
+------------------------
+
+These faults were found during implementation and fixed in the RTL before
+the freeze. L1 changes the architecture of the crossbar. The others change
+one unit each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - With one pass of iSLIP and 16-entry buffers the crossbar RTL accepted
+       0.73 visits per cycle per input under uniform bank traffic at W = 8
+       with nine inputs, under the 0.75 required. The cycle model, with the
+       walkers alone, had given 0.778.
+     - high
+     - A second allocator in the same cycle reserves inputs and outputs for
+       the following cycle, using only lists that hold at least two entries
+       and outputs with at least two credits, so a reservation never needs
+       checking again. The normal allocator fills what stays free. The RTL
+       then accepts 0.82 per input at W = 8 and 0.996 at W = 4.
+     - the run record Crossbar saturation, ``test=workload`` (visit rate
+       0.973 at W = 4), ``make xbar-latency``
+   * - L2
+     - A readback of a vertex whose record was never written decodes
+       whatever the SRAM holds. It can set ECC_CORRECTED or
+       ECC_UNCORRECTABLE, and it returns unknown data in four-state
+       simulation, where the testbench found it.
+     - medium
+     - A vertex in state 0 reads back as zeros with no ECC flag (commit
+       ``e5d016e``). The interface specification says so.
+     - the readbacks of ``test=search``, ``test=congested`` and
+       ``test=heavy``, which read unvisited vertices after the error flags
+       are judged
+   * - L3
+     - Synthesis built the scan bypass of the reset synchronizer as an OA222
+       whose consensus term reads the raw reset again. In the netlist
+       structure the raw reset then reaches about 2,500 registers past a
+       held ``scan_mode``, which the reset crossing check of sign-off
+       reports.
+     - medium
+     - The bypass selects are instantiated kit cells (``AO22x1`` and
+       ``INVx1``), commit ``79ffcd8``.
+     - every testbench run, which resets through the new selects, open: the
+       reset crossing check of sign-off on a netlist with the fix
+   * - L4
+     - Placement missed by 42.7 ps on the walker path from the rebased offset
+       through the 35-bit neighbour-base add into ``issue_beat``.
+     - medium
+     - The sum is registered a cycle before the list handoff, which costs
+       one cycle per vertex (commit ``b2c490f``). The visit rate went from
+       0.975 to 0.973.
+     - every testbench run, ``test=workload``, open: placed timing of the
+       frozen netlist in a run record
