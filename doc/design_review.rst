@@ -149,8 +149,8 @@ same time.
      - One March address sequence cannot cover three macro sizes at once.
      - medium
      - Each macro size runs its own address sequence.
-     - ``test=mbist`` without a fault, with one bit of one macro stuck, and
-       with every macro failing
+     - ``test=mbist`` without a fault, with a fault in one macro and with a
+       fault in every macro
    * - C6
      - Rows under 14 um beside a macro get no taps from the stock tap step.
      - low
