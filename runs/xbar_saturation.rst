@@ -56,11 +56,59 @@ The margin over 0.75 is 0.028, smaller than the plan expected (it quoted
 grant edge, a cycle earlier, gained only 0.006, so the hold until the switch
 is not the cause. The bank queues and credits never limited the rate.
 
+RTL unit bench
+--------------
+
+The crossbar RTL was then measured in a unit bench that drives every input
+with a visit in every cycle, each to one of the eight banks chosen
+uniformly. Every queue pops one entry a cycle and returns its credit three
+cycles later. A rate is the visits accepted per cycle per input over 20,000
+cycles after 2,000 cycles of warm-up, with seed 1. The ingress is driven in
+the first column and idle in the second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - W
+     - All inputs
+     - Walkers alone
+   * - one pass of iSLIP (commit ``b697022``)
+     - 8
+     - 0.731
+     - 0.784
+   * - with the reservation step (commit ``b2c490f``)
+     - 8
+     - 0.823
+     - 0.898
+   * - with the reservation step (commit ``b2c490f``)
+     - 4
+     - 0.996
+     - 1.000
+
+With the walkers alone the one-pass RTL agrees with the model to within
+0.006. With the ingress driven as well it falls to 0.731, under 0.75, a case
+that the model had not tried. The reservation step of commit ``2a959a6``,
+which lets a second allocator match inputs and outputs for the following
+cycle, lifts the nine-input rate to 0.823. At four walkers the five inputs
+seldom collide, and nearly every offer is taken. All three builds delivered
+every visit in order and took four cycles from walker register to queue for
+every input and output pair. ``make xbar-latency`` checks the latency in the
+repository.
+
+The tile testbench's ``test=workload`` gives ``FIGURE visit_rate 0.9729`` at
+commit ``b2c490f``, which is the measurement that counts.
+
 Not checked
 -----------
 
 The ingress and the egress are idle in the model, as they are in the
 throughput run, whose destinations are all local. The walkers' own gaps
 between vertices are left out, so every walker offers more than it will in
-the workload. The model has not been compared with the crossbar RTL. The bench run's ``FIGURE visit_rate`` remains the
-measurement that counts.
+the workload. The model has no reservation step.
+
+The unit bench is not in the repository, so the RTL rates above cannot be
+repeated from a checkout. Its credit check failed once at W = 4, because it
+held bank 2 while entries of the previous test were still in the bench's
+queue model. With 50 idle cycles before it, bank 2 took exactly its 32
+credits.
