@@ -177,11 +177,11 @@ can therefore pass one another, which keeps the crossbar above the
 head-of-line limit, but nothing passes within one input and output pair.
 
 Allocation is one pass of iSLIP whose pointers move only on an accepted grant,
-followed by a reservation step in the same cycle. Alone, the single pass
+followed by a reservation step in the same cycle. The single pass alone
 accepted 0.73 visits per cycle per input in the RTL with nine inputs under
-uniform bank traffic, short of the 0.8 aimed at (the cycle model, with the
-walkers alone, gave 0.778). The reservation works as a second iSLIP
-iteration without lengthening the allocation stage:
+uniform bank traffic, under the specification's 0.75 and the 0.8 aimed at.
+The cycle model, with the walkers alone, had given 0.778. The reservation
+works as a second iSLIP iteration without lengthening the allocation stage:
 
 - A second allocator, with its own round-robin pointers, matches inputs and
   outputs for the following cycle.
@@ -270,12 +270,11 @@ different from the one before. The ingress discards a flit with another tag
 and sets STALE_FLIT, and a halted tile discards every flit. The ingress
 accepts flits only while a search runs and its state clear has finished, or
 while the tile is halted, so a tile that starts later than its neighbours
-holds their first visits back. The ingress
-follows the network's levels by their markers. It discards a visit of the
-next level that arrives before the current level's marker, and a second
-marker in one level, and sets ORDER. A bank that meets a visit of the next
-level before it has closed the current one, or a second marker from one
-source, drops it and sets PROTOCOL.
+holds their first visits back. The ingress follows the network's levels by
+their markers. It discards a visit of the next level that arrives before the
+current level's marker, and a second marker in one level, and sets ORDER. A
+bank that meets a visit of the next level before it has closed the current
+one, or a second marker from one source, drops it and sets PROTOCOL.
 
 A first visit that would give depth 4,095 leaves the vertex unvisited and
 sets DEPTH_OVERFLOW, and the search goes on. The tile still sends all its
@@ -491,8 +490,9 @@ Floorplan
 The outline follows from the cell area (with scan flops) plus the 29,786 um2
 of macros at 56% utilization, both counted as the placer counts them. The die
 sides are multiples of the 50 um bump pitch, so every tile carries whole
-bumps, and the aspect ratio is at most 1.2:1. The placement margin is
-2.16 um on every side.
+bumps, and the aspect ratio is at most 1.2:1. The core margin is 2.16 um on
+the south side, which keeps the macros on the row and M4 track grid, and
+1.08 or 0.54 um on the other sides.
 
 The width comes from the macro row. Four facing pairs of parent-and-depth
 macros take 8 x 20.33 = 162.6 um, their backs 3 x 1.08 um, and each pair's
@@ -564,15 +564,16 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ``b2c490f``. The changes made to it after the
-design review are listed, with the case that called for each, in the design
-review (Design review of bfs_tile, section Changes after the review).
+review are listed with their failing cases in the Design review of bfs_tile,
+section Changes after the review.
 
 The outline is fixed at 250 x 300 um (die area 75,000 um2) from the frozen
-netlist, which fills the core to 57.2% at the floorplan: 42,107 um2 of cells
-and macros over a core of 73,665 um2, as ``make check_floorplan`` reports it.
-The next legal outline, 300 x 300 um, would run at about 48.5% (measured with
-the first four-walker netlist), well under the floorplan check's band of
-56 +/- 2%. An outline of 250 x 350 um breaks the 1.2 aspect limit.
+netlist, which fills the core to 57.2% at the floorplan (42,107 um2 of cells
+and macros over a core of 73,665 um2, as ``make check_floorplan`` reports
+it). The next legal outline, 300 x 300 um, would run at about 48.5%, as
+measured with the first four-walker netlist, well under the floorplan
+check's band of 56 +/- 2%. An outline of 250 x 350 um breaks the 1.2 aspect
+limit.
 
 After the freeze you change the RTL only for a reason that a report, a review
 or a failing test gives, and you name that reason in the commit message.
