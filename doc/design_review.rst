@@ -291,8 +291,9 @@ one unit each.
      - A second allocator in the same cycle reserves inputs and outputs for
        the following cycle, using only lists that hold at least two entries
        and outputs with at least two credits, so a reservation never needs
-       checking again. The normal allocator fills what stays free. The RTL
-       then accepts 0.82 per input at W = 8 and 0.996 at W = 4.
+       checking again. The normal allocator fills what stays free (commit
+       ``2a959a6``). The RTL then accepts 0.82 per input at W = 8 and 0.996
+       at W = 4.
      - the run record Crossbar saturation, ``test=workload`` (visit rate
        0.973 at W = 4), ``make xbar-latency``
    * - L2
