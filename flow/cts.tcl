@@ -8,6 +8,26 @@ source $flow_dir/scenes.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 
+# Put a buffer between every port and the logic behind it
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set logic 1
+    }
+  }
+  if {$logic} {
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net
+    incr port_buffers
+  }
+}
+puts "cts: $port_buffers ports given a buffer"
+
 # Take the macro clock pins off the clock net.
 # Left on it, they get a tree of their own that reaches them well before the
 # registers, and the hold buffers on every macro input pay for it. They are

@@ -1,22 +1,25 @@
 # Layout picture
 
 source [file join [file dirname [info script]] settings.tcl]
+set stage [setting_from_env IMAGE_STAGE place]
 
-# Read the placed layout
+# Read the layout
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-read_def $result_dir/place.def
+read_def $result_dir/$stage.def
 
-# Draw cells, macros and blockages without wires.
+# Draw the placed cells, macros and blockages without wires, and the routed
+# design with its signal and clock wires.
 # The picture is drawn wide because cells narrower than a pixel are left out.
+set wires [expr {$stage eq "place" ? "false" : "true"}]
 save_image -width 2400 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  -display_option {Nets/Signal false} \
-  -display_option {Nets/Clock false} \
-  -display_option {Layers/* false} \
+  -display_option [list Nets/Signal $wires] \
+  -display_option [list Nets/Clock $wires] \
+  -display_option [list Layers/* $wires] \
   -display_option {Instances/Physical/* false} \
-  $result_dir/place_full.png
-puts "image: $result_dir/place_full.png"
+  $result_dir/${stage}_full.png
+puts "image: $result_dir/${stage}_full.png"

@@ -140,15 +140,21 @@ set clock_max_skew 25
 set clock_wire_layer M5
 set clock_trunk_layers M5-M7
 set macro_clock_pins {clk rclk wclk}
+set clock_ports {core_clk ring_clk scan_clk}
+
+# Ports
+set port_buffer BUFx4_ASAP7_75t_R
 
 # Timing repair
 # The platform bars the HB delay cells with the other tiny cells. Hold
 # repair may use them, since one delay cell does the work of several buffers.
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-set hold_margin 2
+set hold_margin 5
+set slew_margin 10
+set cap_margin 10
 
 # Routing
-set global_route_adjustment 0.25
+set global_route_adjustment 0.2
 # Rows take fill of the threshold voltage of their neighbours, so every
 # flavour is offered.
 set fill_cells {}

@@ -1,0 +1,78 @@
+# ECO stage on the routed design
+
+source [file join [file dirname [info script]] settings.tcl]
+
+# Read the routed design in every mode and corner
+read_db $result_dir/route.odb
+source $flow_dir/scenes.tcl
+set ::clock_tree_built 1
+read_modes
+set_propagated_clock [all_clocks]
+
+# Time the routed wires, from the sign-off parasitics where a run left them
+set signoff_spef [setting_from_env ECO_SPEF ""]
+if {$signoff_spef ne ""} {
+  read_spef $signoff_spef
+  puts "eco: parasitics from $signoff_spef"
+} else {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+}
+report_scenes "eco before"
+
+# Count the failing checks of every kind
+proc failing_checks {} {
+  set count 0
+  foreach {kind delay} {setup max hold min} {
+    incr count [llength [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]]
+  }
+  with_output_to_variable limits {report_check_types -violators -max_slew -max_capacitance -max_fanout}
+  incr count [regexp -all {VIOLATED} $limits]
+  return $count
+}
+
+set block [ord::get_db_block]
+set failing [failing_checks]
+puts "eco: $failing failing checks"
+if {$failing > 0} {
+  # Repair with the fill taken out
+  remove_fillers
+  set cells_before [llength [$block getInsts]]
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_timing -setup
+  unset_dont_use [get_lib_cells $hold_cells]
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use [get_lib_cells $hold_cells]
+  detailed_placement
+  global_route -end_incremental
+  puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added by the repair"
+
+  # Fill again and route the touched nets
+  filler_placement $fill_cells
+  source $flow_dir/supplies.tcl
+  check_placement -verbose
+  detailed_route -output_drc $result_dir/eco_drc.rpt \
+    -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
+    -verbose 1
+  detailed_route -check_only -output_drc $result_dir/eco_drc.rpt
+  set violations 0
+  if {[file exists $result_dir/eco_drc.rpt]} {
+    set channel [open $result_dir/eco_drc.rpt]
+    set violations [regexp -all {violation type} [read $channel]]
+    close $channel
+  }
+  puts "eco: $violations router violations"
+} else {
+  puts "eco: nothing to fix"
+}
+
+# Save the ECO database
+write_db $result_dir/eco.odb
+write_def $result_dir/eco.def
+puts "eco: written to $result_dir"
+
+# Time the result
+if {$failing > 0} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  report_scenes eco
+}
