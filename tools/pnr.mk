@@ -5,14 +5,22 @@ PNR_NETLIST ?= build/synth/bfs_tile.v
 PNR_SDC ?= constraints/func.sdc
 PNR_MODES ?= func capture shift mbist
 PNR_THREADS ?= 6
+PNR_ROUTE_THREADS ?= 8
 
-PNR_ENV = NETLIST=$(abspath $(PNR_NETLIST)) RESULT_DIR=$(abspath $(PNR_DIR))
+VIEWS_DIR ?= build/views
+
+# Parasitics that a sign-off run extracted, for the ECO stage to time with
+ECO_SPEF ?=
+
+PNR_ENV = NETLIST=$(abspath $(PNR_NETLIST)) RESULT_DIR=$(abspath $(PNR_DIR)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+	ECO_SPEF=$(if $(ECO_SPEF),$(abspath $(ECO_SPEF)))
 PNR_PROGRESS = '^(\[ERROR|Error)|^[a-z_ ]+: '
 
 PNR_COMMON = flow/settings.tcl flow/libraries.tcl
 PNR_FLOORPLAN = $(PNR_COMMON) flow/floorplan.tcl flow/macros.tcl flow/keepout.tcl \
 	flow/narrow_rows.tcl flow/scan.tcl flow/pins.tcl flow/pdn.tcl flow/bumps.tcl
 PNR_PLACE = $(PNR_COMMON) flow/place.tcl flow/scan.tcl flow/timing.tcl
+PNR_SCENES = flow/settings.tcl flow/scenes.tcl $(foreach mode,$(PNR_MODES),constraints/$(mode).sdc)
 
 # Run one stage script with a pinned thread count, keep the whole log and
 # show only errors and the scripts' own progress lines
@@ -42,6 +50,51 @@ place_timing: $(foreach mode,$(PNR_MODES),$(PNR_DIR)/timing_$(mode).rpt)
 $(PNR_DIR)/timing_%.rpt: $(PNR_DIR)/place.odb constraints/%.sdc flow/report.tcl flow/timing.tcl
 	$(call pnr_stage,constraints/$*.sdc,flow/report.tcl,timing_$*)
 
+# Clock tree, routing and the routed design
+.PHONY: cts route finish eco views route_image
+
+cts: $(PNR_DIR)/cts.odb
+
+$(PNR_DIR)/cts.odb: $(PNR_DIR)/place.odb $(PNR_SCENES) flow/cts.tcl
+	$(call pnr_stage,$(PNR_SDC),flow/cts.tcl,cts)
+
+route: $(PNR_DIR)/route.odb
+
+$(PNR_DIR)/route.odb: PNR_THREADS = $(PNR_ROUTE_THREADS)
+$(PNR_DIR)/route.odb: $(PNR_DIR)/cts.odb $(PNR_SCENES) flow/route.tcl
+	$(call pnr_stage,$(PNR_SDC),flow/route.tcl,route)
+
+# The last fixes on the routed design, which may find nothing to do
+eco: $(PNR_DIR)/eco.odb
+
+$(PNR_DIR)/eco.odb: PNR_THREADS = $(PNR_ROUTE_THREADS)
+$(PNR_DIR)/eco.odb: $(PNR_DIR)/route.odb $(PNR_SCENES) flow/eco.tcl $(if $(ECO_SPEF),FORCE)
+	$(call pnr_stage,$(PNR_SDC),flow/eco.tcl,eco)
+
+# Final database, DEF and netlist, then the GDS merged by KLayout
+finish: $(PNR_DIR)/final.gds route_image
+
+$(PNR_DIR)/final.odb: $(PNR_DIR)/eco.odb flow/finish.tcl
+	$(call pnr_stage,$(PNR_SDC),flow/finish.tcl,finish)
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb flow/stream.py
+	@echo "pnr: stream, log in $(PNR_DIR)/stream.log"
+	@RESULT_DIR=$(abspath $(PNR_DIR)) klayout -zz -r flow/stream.py > $(PNR_DIR)/stream.log 2>&1; \
+		status=$$?; \
+		grep -E $(PNR_PROGRESS) $(PNR_DIR)/stream.log; \
+		exit $$status
+
+# Hand-off views, each corner's Liberty from a session of its own
+views: $(VIEWS_DIR)/bfs_tile.lef
+
+$(VIEWS_DIR)/bfs_tile.lef: $(PNR_DIR)/final.odb flow/views.tcl $(wildcard constraints/*.sdc)
+	$(call pnr_stage,$(PNR_SDC),flow/views.tcl,views_abstract)
+	@for corner in slow fast; do \
+		echo "pnr: views at the $$corner corner, log in $(PNR_DIR)/views_$$corner.log"; \
+		VIEW_CORNER=$$corner $(PNR_ENV) SDC=$(abspath $(PNR_SDC)) laypnr -threads $(PNR_THREADS) -no_splash -exit flow/views.tcl > $(PNR_DIR)/views_$$corner.log 2>&1 || exit 1; \
+		grep -E $(PNR_PROGRESS) $(PNR_DIR)/views_$$corner.log; \
+	done
+
 # laypnr draws no pictures and openroad cannot read its database, so the
 # picture is drawn by openroad from the DEF
 place_image: $(PNR_DIR)/place.png
@@ -49,6 +102,12 @@ place_image: $(PNR_DIR)/place.png
 $(PNR_DIR)/place.png: $(PNR_DIR)/place.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen RESULT_DIR=$(abspath $(PNR_DIR)) openroad -no_splash -exit flow/image.tcl > $(PNR_DIR)/image.log 2>&1
 	convert $(PNR_DIR)/place_full.png -resize 560x -colors 16 $@
+
+route_image: $(PNR_DIR)/final.png
+
+$(PNR_DIR)/final.png: $(PNR_DIR)/final.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=final RESULT_DIR=$(abspath $(PNR_DIR)) openroad -no_splash -exit flow/image.tcl > $(PNR_DIR)/image_final.log 2>&1
+	convert $(PNR_DIR)/final_full.png -resize 560x -colors 16 $@
 
 check_floorplan: $(PNR_DIR)/place.odb scripts/check_floorplan.tcl
 	@for stage in floorplan place; do \
