@@ -5,6 +5,7 @@
 EQUIV_BUILD := $(shell mkdir -p build && realpath build)
 EQUIV_DIR := $(EQUIV_BUILD)/equiv
 EQUIV_LAYOUT_DIR := $(EQUIV_BUILD)/equiv-layout
+EQUIV_FINAL_DIR := $(EQUIV_BUILD)/equiv-final
 EQUIV_CLOCKS := core_clk ring_clk scan_clk
 EQUIV_SECONDS := 1800
 
@@ -52,10 +53,11 @@ echo "equiv: eqcheck exit $$status"; \
 test $$status -eq 0
 endef
 
-.PHONY: equiv equiv-layout
+.PHONY: equiv equiv-layout equiv-final
 
 equiv: $(EQUIV_DIR)/passed
 equiv-layout: $(EQUIV_LAYOUT_DIR)/passed
+equiv-final: $(EQUIV_FINAL_DIR)/passed
 
 # Synthesized netlist
 $(EQUIV_DIR)/passed: $(SYNTH_DIR)/bfs_tile.v
@@ -76,4 +78,15 @@ $(EQUIV_LAYOUT_DIR)/passed: $(PNR_DIR)/place.odb tools/layout_netlist.tcl
 	  laypnr -threads 4 -no_splash -exit tools/layout_netlist.tcl > $(EQUIV_LAYOUT_DIR)/netlist.log 2>&1 \
 	  || { tail -5 $(EQUIV_LAYOUT_DIR)/netlist.log; exit 1; }
 	$(call equiv_run,$(EQUIV_LAYOUT_DIR))
+	@touch $@
+
+# Routed netlist, the last of the flow, with the clock tree, repair buffers and fill
+$(EQUIV_FINAL_DIR)/passed: $(PNR_DIR)/final.odb tools/layout_netlist.tcl
+	@rm -rf $(EQUIV_FINAL_DIR)
+	@echo "equiv: writing the reference from $(words $(SYNTH_SOURCES)) sources, without the scan outputs"
+	$(call equiv_prepare,$(EQUIV_FINAL_DIR),--remove-port scan_out,echo "constants: {scan_en: 0}";)
+	@LAYOUT_DB=$(abspath $(PNR_DIR)/final.odb) NETLIST_OUT=$(EQUIV_FINAL_DIR)/in/netlist.v \
+	  laypnr -threads 4 -no_splash -exit tools/layout_netlist.tcl > $(EQUIV_FINAL_DIR)/netlist.log 2>&1 \
+	  || { tail -5 $(EQUIV_FINAL_DIR)/netlist.log; exit 1; }
+	$(call equiv_run,$(EQUIV_FINAL_DIR))
 	@touch $@

@@ -13,6 +13,14 @@ foreach bterm [$block getBTerms] {
 }
 puts "layout netlist: $removed scan outputs removed"
 
-# Write the logic without the tap cells, which have no function
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $::env(NETLIST_OUT)
+# Write the logic without the tap, fill and decap cells, which have no function
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+            lappend physical [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical $::env(NETLIST_OUT)
 puts "layout netlist: written to $::env(NETLIST_OUT)"
