@@ -88,9 +88,11 @@ proc net_driver_location {net} {
   return {0 0 0}
 }
 
-# Hang each macro clock pin one level above the nearest register leaf of the
-# ungated tree. On the leaf itself the macros came about 55 ps after the
-# registers, because of their pin load.
+# Give each macro a clock buffer of its own, driven from one level above the
+# nearest register leaf of the ungated tree, so that it is clocked with the
+# registers. Hung on a leaf net itself, the macros came 55 ps after the
+# registers, and hung on the net above with no buffer, the SRAM clock pins saw
+# a slew of 290 ps.
 set trunk_nets {}
 set leaf_nets {}
 foreach root [lsort -unique [lmap entry $macro_clocks {lindex $entry 1}]] {
@@ -125,7 +127,14 @@ foreach entry $macro_clocks {
 }
 set macro_nets [lsort -unique [lmap entry $macro_clocks {[lindex $entry 0] getNet}]]
 set trunk_nets [lmap net $trunk_nets {if {$net in $macro_nets} continue; set net}]
-puts [format "cts: macro clock pins hung on %d nets, %d trunk nets" [llength $macro_nets] [llength $trunk_nets]]
+set macro_insts [lsort -unique [lmap entry $macro_clocks {[[lindex $entry 0] getInst] getName}]]
+foreach name $macro_insts {
+  set pins [lmap pin_name $macro_clock_pins {get_pins -quiet $name/$pin_name}]
+  insert_buffer -buffer_cell $macro_clock_buffer -load_pins [concat {*}$pins] \
+    -buffer_name macro_clock_buffer -net_name macro_clock_net
+}
+puts [format "cts: %d macros clocked through their own buffers from %d nets, %d trunk nets" \
+  [llength $macro_insts] [llength $macro_nets] [llength $trunk_nets]]
 
 # Route the trunks on the upper layers at double width and spacing
 create_ndr -name clock_trunk -width *2 -spacing *2
@@ -143,10 +152,13 @@ report_clock_skew
 report_clock_latency
 report_scenes "cts tree"
 
-# Repair setup at the slow corner and hold at both
+# Repair setup at the slow corner and hold at both.
+# Hold repair pads only the ends that miss the margin. By default it also
+# keeps slack in hand at ends that meet it, which after global routing took
+# 4,500 buffers for 16 failing ends.
 repair_timing -setup
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 check_placement -verbose

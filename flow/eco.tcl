@@ -19,12 +19,10 @@ if {$signoff_spef ne ""} {
 }
 report_scenes "eco before"
 
-# Count the failing checks of every kind
+# Count the failing checks of every kind, hold against its margin
 proc failing_checks {} {
-  set count 0
-  foreach {kind delay} {setup max hold min} {
-    incr count [llength [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]]
-  }
+  set count [llength [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]]
+  incr count [llength [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max $::hold_margin]]
   with_output_to_variable limits {report_check_types -violators -max_slew -max_capacitance -max_fanout}
   incr count [regexp -all {VIOLATED} $limits]
   return $count
@@ -41,7 +39,7 @@ if {$failing > 0} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup
   unset_dont_use [get_lib_cells $hold_cells]
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
   set_dont_use [get_lib_cells $hold_cells]
   detailed_placement
   global_route -end_incremental

@@ -140,6 +140,7 @@ set clock_max_skew 25
 set clock_wire_layer M5
 set clock_trunk_layers M5-M7
 set macro_clock_pins {clk rclk wclk}
+set macro_clock_buffer BUFx8_ASAP7_75t_L
 set clock_ports {core_clk ring_clk scan_clk}
 
 # Ports
