@@ -8,7 +8,9 @@ source $flow_dir/scenes.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 
-# Put a buffer between every port and the logic behind it
+# Put a buffer between every port and the logic behind it.
+# The buffers are kept from repair, which took out the one on ring_in_valid
+# to win setup.
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -22,7 +24,8 @@ foreach bterm [$block getBTerms] {
     }
   }
   if {$logic} {
-    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net
+    set buffer [insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net]
+    set_dont_touch $buffer
     incr port_buffers
   }
 }

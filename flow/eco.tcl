@@ -36,7 +36,7 @@ if {$failing > 0} {
   remove_fillers
   set cells_before [llength [$block getInsts]]
   global_route -start_incremental
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_all_nets
   repair_timing -setup
   unset_dont_use [get_lib_cells $hold_cells]
   repair_timing -hold -hold_margin $hold_margin -hold_missed_only

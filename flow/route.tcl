@@ -29,7 +29,7 @@ report_scenes "global route"
 
 # Repair on the global routes and route the changes again
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_all_nets
 repair_timing -setup
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only

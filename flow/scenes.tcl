@@ -28,6 +28,21 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
 set_dont_use $dont_use_cells
 
+# Repair slew and load on every net, the scan enable tree too. Every mode
+# holds scan_en constant, so repair would pass its tree by, while sign-off
+# still judges its slew (322 ps against 320 on one of its nets).
+proc repair_all_nets {} {
+  global timing_modes slew_margin cap_margin
+  foreach mode $timing_modes {
+    set_mode $mode
+    unset_case_analysis [get_ports scan_en]
+  }
+  set_mode [lindex $timing_modes 0]
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  read_modes
+  set_propagated_clock [all_clocks]
+}
+
 # Print the worst setup and hold slack and the failing total of every scene
 proc report_scenes {stage} {
   foreach scene [get_scenes] {
