@@ -1,13 +1,13 @@
 First routed layout
 ===================
 
-The clock tree, routing, ECO and final stages were run on the four-walker
-netlist that the placement record describes, placed again by the current flow
-(20,576 scan flops, placed WNS -17.9 ps at the slow corner), with::
+The clock tree, routing, ECO and final stages were run on the current
+four-walker netlist (20,576 scan flops after the swap), which the placement
+stage leaves at WNS -17.9 ps at the slow corner, with::
 
    make finish views
 
-The whole flow takes about 13 minutes, from the floorplan to the views. The
+The whole flow takes 11 to 14 minutes, from the floorplan to the views. The
 picture beside this record (``route_first.png``) shows the routed tile
 without its supply wires.
 
@@ -45,41 +45,44 @@ repair added.
      - 0
    * - Clock tree
      - 3.5 min
-     - 77,844
+     - 77,715
      - +1.9
-     - +142.2
-     - +14.3
-     - +5.0
-     - 1,774
+     - +138.1
+     - +16.3
+     - +5.3
+     - 1,790
    * - Global route, repaired
-     - 3 min
-     - 78,553
-     - +2.8
-     - +150.3
-     - +15.6
-     - +5.4
-     - 2,481
+     - 4.5 min
+     - 78,366
+     - +2.0
+     - +152.6
+     - +17.4
+     - +2.3
+     - 2,439
    * - Detailed route
      -
-     - 78,553
-     - +3.2
-     - +157.8
-     - +16.8
-     - +0.4
-     - 2,481
+     - 78,366
+     - +1.0
+     - +159.1
+     - +7.5
+     - -3.7
+     - 2,439
    * - ECO
-     - 2 min
-     - 78,746
-     - +3.2
-     - +157.8
-     - +16.8
+     - 3.5 min
+     - 78,642
+     - +0.2
+     - +145.7
+     - +17.2
      - +5.1
-     - 2,674
+     - 2,715
 
-TNS is 0 in every scene from the clock tree on. Cells exclude the 11,072
-taps, the 150,606 fill and decap cells and the 24 macros, and include 1,874
-clock buffers and 399 port buffers. The cell area is 13,212 um2, and the
-utilization with the macros is 59%. The SLVT share is 15.5%.
+TNS is 0 in every scene after the ECO. Before it, hold at FF missed at 31
+ends by up to 3.7 ps, under the 5 ps that the repair aims for, and the ECO
+stage added 276 hold cells. Cells exclude the 11,072 taps, the 150,399 fill
+and decap cells and the 24 macros, and include 1,874 clock buffers and 405
+port buffers. The cell area is 13,175 um2, and the utilization with the
+macros is 59%. The SLVT share is 11.1%. The GDS merge takes 1.5 minutes and
+the views half a minute.
 
 .. list-table::
    :header-rows: 1
@@ -87,12 +90,11 @@ utilization with the macros is 59%. The SLVT share is 15.5%.
    * - Routing figure
      - Value
    * - Global route, gcell edges over the adjusted capacity (0.2 on M2 to M7)
-     - 1 after repair, with free tracks, tightest 104% at (109.4, 4.6) um
-       beside the south pins
-   * - Wire length of the global routes
-     - 923,296 um
+     - 1, with free tracks, tightest 104% at (112.9, 290.7) um under the AXI
+       pins
    * - Router violations
-     - 0 from the sixth iteration on (7,162 after the first)
+     - 0 from the sixth iteration on (6,936 after the first), and 0 after
+       the ECO
    * - Antenna violations
      - 0 (ASAP7 has no antenna rules, so the check cannot find any)
 
@@ -103,19 +105,19 @@ utilization with the macros is 59%. The SLVT share is 15.5%.
      - SS
      - FF
    * - ``core_clk`` mean latency
-     - 402.5 ps
-     - 247.7 ps
+     - 402.7 ps
+     - 247.9 ps
    * - ``core_clk`` spread, 5% to 95% of registers
-     - 396.4 to 408.7 ps
-     - 243.1 to 252.5 ps
+     - 396.5 to 409.0 ps
+     - 243.4 to 252.5 ps
    * - ``core_clk`` spread, all registers
-     - 389.4 to 444.8 ps
-     - 238.2 to 271.3 ps
+     - 390.0 to 445.7 ps
+     - 238.7 to 272.2 ps
    * - ``ring_clk`` mean latency and spread
-     - 278.1 ps, 1.6 ps
-     - 167.8 ps, 1.7 ps
+     - 286.7 ps, 2.5 ps
+     - 172.4 ps, 2.0 ps
 
-The latest core clock pins are the regfile clocks (up to 42 ps after the
+The latest core clock pins are the regfile clocks (up to 43 ps after the
 mean at SS). The tree builder reports a skew of 22.6 ps for the core tree
 against its bound of 25 ps. The clock gates are reached about 140 ps before
 the registers, which is the balance of the gated branches.
@@ -196,6 +198,10 @@ Every change was run through to routing. The table follows the hold cells.
      - 1,774
      - 2,674 with the ECO
      - ``c1454da``
+   * - As above, scan enable tree repaired, port buffers kept
+     - 1,790
+     - 2,715 with the ECO
+     - ``b986e13``
 
 The clock muxes take each clock on two pins, and the tree builder gave each
 pin its own leaf. Joining the pins on one net was tried, to give launch and
@@ -207,12 +213,28 @@ left as the tree builder drives them.
 Sign-off
 --------
 
-The first routed layout (commit ``32b0e35`` before the port buffers and the
-margins) was judged with::
+Each layout below was judged with::
 
    signoff run signoff/bfs_tile.toml --only slack,electrical,clocks,parasitics
 
-It failed three items, which the flow now covers:
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - slack
+     - electrical
+     - parasitics
+   * - First routed layout, margin 2 ps
+     - 4 hold ends at FF, -1.9 ps
+     - 9 slew pins at SS, 16 ports without a buffer
+     - pass
+   * - Margin 5 ps, slew margin 10%, port buffers, macro clock buffers
+       (``c1454da``)
+     - pass (72 items)
+     - 10 slew pins at SS, ``ring_in_valid`` without a buffer
+     - pass
+
+The first layout failed these items:
 
 .. code-block:: text
 
@@ -223,10 +245,26 @@ It failed three items, which the flow now covers:
 
 Repair on global routes and in the ECO stage now keeps 10% of the slew and
 load limits in hand, hold repair works to 5 ps, and the clock tree stage puts
-a buffer between every port and the logic behind it. On the next layout
-(margin 5 ps, before the macro clock buffers) sign-off read hold at FF as
-+3.9 ps and the worst slew at SS as 0.289 ns. That run was stopped before
-its clocks check ended, because the macro clock buffers were on their way.
+a buffer between every port and the logic behind it. The second layout kept
+these:
+
+.. code-block:: text
+
+   fail slew/func/SS: 10 pins over; worst rebuffer1162/A 0.3227 ns (at most 0.32)
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: ring_in_valid
+
+All ten pins lie on one net of the ``scan_en`` buffer tree, an ``INVx1``
+driving nine inverters over 35 um. Every mode holds ``scan_en`` constant, so
+laypnr times that net with no slew at all and repair passed it by. Repair of
+slew and load now lifts that case analysis while it runs. Setup repair after
+the tree had taken the buffer off ``ring_in_valid``, so the port buffers are
+now kept from repair. An ECO round timed with the sign-off parasitics of the
+second layout (``make eco ECO_SPEF=...``) did not see the slew either, for
+the same reason, and only added 318 hold cells.
+
+The clocks check did not finish on either layout. It was still running after
+20 minutes (its per-port audit had covered 220 of 493 ports) and was stopped
+to make room for the next layout.
 
 Not checked
 -----------

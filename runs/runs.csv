@@ -2,6 +2,6 @@ stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 synth (8 walkers),-23,,,,,46036,c2a91f8
 synth (4 walkers),-9,,,,,40084,a84c0aa
 place (4 walkers),11,0,,5,,42837,00f2321
-cts (4 walkers),2,0,5,,,43256,c1454da
-route (4 walkers),3,0,0,1,0,43310,c1454da
-eco (4 walkers),3,0,5,1,0,43321,c1454da
+cts (4 walkers),2,0,5,,,43226,b986e13
+route (4 walkers),1,0,-4,1,0,43267,b986e13
+eco (4 walkers),0,0,5,1,0,43284,b986e13
