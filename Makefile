@@ -27,14 +27,18 @@ SIGNOFF_CONFIG := signoff/bfs_tile.toml
 SIGNOFF_JOBS := 4
 PLACED_DEF := $(PNR_DIR)/place.def
 
-.PHONY: early checks check_vt_share check_bumps power-sources signoff ci
+.PHONY: early checks check_routed check_vt_share check_bumps power-sources signoff ci
 
 # Judge the constraints of every mode and the taps on the placed layout
 early: $(PNR_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early -j $(SIGNOFF_JOBS)
 
 # Own checks of what sign-off does not measure
-checks: check_floorplan check_vt_share check_bumps reset-x-check xbar-latency
+checks: check_floorplan check_vt_share check_bumps check_routed reset-x-check xbar-latency scan-shift netlist-bist netlist-reset-x
+
+# Hold the routed layout to no router violation and no negative slack that signoff/pending doesn't list
+check_routed: $(PNR_DIR)/eco.odb scripts/check_routed.py
+	python3 scripts/check_routed.py $(PNR_DIR)/eco.log
 
 # Hold the SLVT share of the placed cells under the specification's 25%
 check_vt_share: $(PNR_DIR)/place.odb scripts/check_vt_share.tcl
@@ -57,12 +61,12 @@ power-sources: $(SOURCES_BUILT)
 	cp $(SOURCES_BUILT) signoff/power_sources.toml
 
 # Every level from a clean checkout, then the whole sign-off
-signoff: finish equiv checks $(SOURCES_BUILT)
+signoff: finish equiv equiv-final checks $(SOURCES_BUILT)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 # Continuous integration
 # Each step runs even after an earlier one failed, and the last line counts them.
-CI_STEPS := ci-lock ci-function synth equiv place equiv-layout ci-early ci-layout check_floorplan check_vt_share
+CI_STEPS := ci-lock ci-function synth equiv place equiv-layout ci-early ci-layout check_floorplan check_vt_share finish equiv-final check_routed check_bumps scan-shift netlist-bist netlist-reset-x
 
 .PHONY: ci-lock ci-function ci-early ci-layout
 
