@@ -233,6 +233,10 @@ Each layout below was judged with::
      - pass (72 items)
      - 10 slew pins at SS, ``ring_in_valid`` without a buffer
      - pass
+   * - Scan enable tree repaired, port buffers kept (``b986e13``)
+     - pass (72 items)
+     - pass (25 items)
+     - pass
 
 The first layout failed these items:
 
@@ -262,7 +266,30 @@ now kept from repair. An ECO round timed with the sign-off parasitics of the
 second layout (``make eco ECO_SPEF=...``) did not see the slew either, for
 the same reason, and only added 318 hold cells.
 
-The clocks check did not finish on either layout. It was still running after
+On the last layout sign-off reads these worst slacks, the same in every mode
+for hold and in the two functional modes for setup:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup (ps)
+     - Hold (ps)
+   * - SS
+     - +3.3
+     - +16.6
+   * - TT
+     - +101.8
+     - +9.7
+   * - FF
+     - +149.3
+     - +1.7
+
+The hold slack at FF is 3.4 ps below laypnr's own figure (+5.1 ps), so the
+5 ps margin is about what the two extractions differ by. The worst slew at
+SS has 52 ps in hand.
+
+The clocks check did not finish on the first two layouts. It was still running after
 20 minutes (its per-port audit had covered 220 of 493 ports) and was stopped
 to make room for the next layout.
 
