@@ -289,14 +289,20 @@ The hold slack at FF is 3.4 ps below laypnr's own figure (+5.1 ps), so the
 5 ps margin is about what the two extractions differ by. The worst slew at
 SS has 52 ps in hand.
 
-The clocks check did not finish on the first two layouts. It was still running after
-20 minutes (its per-port audit had covered 220 of 493 ports) and was stopped
-to make room for the next layout.
+The clocks check finished on none of the three layouts. Its audit of the
+port paths takes about 30 minutes for each mode at SS, two modes at a time.
+On the first two layouts it was stopped to make room for the next one. On the
+last it had finished the functional and shift modes and was still auditing
+the memory test and capture modes after 55 minutes, when the run was stopped.
 
 Not checked
 -----------
 
-The DRC, LVS, power and drop checks of sign-off were not run on this layout.
+The clocks check has no result, so clock slew at the register pins and the
+port-path window of 30 ps around the mean arrival are judged here only by
+laypnr's figures above. The DRC, LVS, power and drop checks of sign-off were
+not run on this layout.
+
 The routed netlist was not simulated here. Hold repair adds buffers and delay
 cells on scan chain links, which keep their polarity, but shift through the
 routed chains is for the netlist simulation to show. The ECO stage found
