@@ -239,6 +239,7 @@ module bfs_tile_tb;
   int expanded_through = 0;
   int run_seed = 1;
   int fault_local = -1;
+  realtime core_release_time = 0.0;
 
   // Register access, served by one process so that its code is built once
 
@@ -1276,6 +1277,7 @@ module bfs_tile_tb;
     int high;
     int status;
     longint ar_before;
+    real bist_cycles;
     ecc_random = 0;
     fault_bit = -1;
     fault_mask = 0;
@@ -1284,13 +1286,22 @@ module bfs_tile_tb;
     if (fault_bit >= 0) begin
       fault_mask = 1 << fault_bit;
     end
-    for (int i = 0; i < 4000 && mbist_done !== 1'b1; i++) begin
-      #(10.0);
+    // Sample mbist_done between ring edges, so that its rise is timed to one ring cycle
+    while (mbist_done !== 1'b1 && $realtime < core_release_time + 40000.0) begin
+      @(negedge ring_clk);
     end
     if (mbist_done !== 1'b1) begin
       fail("mbist: mbist_done did not rise within 40 us");
     end
-    note($sformatf("mbist: done, mbist_fail %b", mbist_fail));
+    bist_cycles = ($realtime - core_release_time) / core_period;
+    note($sformatf("mbist: done after %0.1f core cycles, mbist_fail %b", bist_cycles, mbist_fail));
+
+    // March C- takes 10 operations on each of the 2,048 record words, and the release, the start, the last compare
+    // and the ring crossing add 25 cycles. A done before that could miss a fault found by the last read.
+    if (bist_cycles < 20480.0 + 25.0) begin
+      fail($sformatf("mbist: mbist_done rose after %0.1f core cycles, before the last compare can have settled",
+                     bist_cycles));
+    end
     if (mbist_fail !== (fault_mask != 0)) begin
       fail($sformatf("mbist: mbist_fail is %b with fault mask %h", mbist_fail, fault_mask));
     end
@@ -1388,6 +1399,7 @@ module bfs_tile_tb;
     repeat (8) @(posedge core_clk);
     #(DRIVE_DELAY);
     core_rst_n = 1'b1;
+    core_release_time = $realtime;
     @(posedge ring_clk);
     #(DRIVE_DELAY);
     ring_rst_n = 1'b1;
