@@ -744,6 +744,16 @@ module bfs_tile_tb;
       end while (reference.depth.exists(9 * TILE_VERTICES + local_vertex));
       check_vertex(local_vertex, 0);
     end
+
+    // Search again after a core reset, which leaves the crossbar's buffered messages and links from the busy level
+    core_reset(8);
+    g = small_graph(9, run_seed + 1);
+    g.build();
+    g.root = pick_root_reaching(g, 0, 20);
+    u_network.stop_level = -1;
+    start_search(g, 4095, 0);
+    wait_done(60000.0);
+    expect_errors(0);
   endtask
 
   // Full searches over a few tiles' IDs
