@@ -1,0 +1,104 @@
+# clematis-bfs: bfs_tile
+
+`bfs_tile` is one breadth-first-search tile of a 64-tile graph accelerator,
+delivered as a hard macro in ASAP7 at 1.5 GHz. It owns 16,384 vertices in
+eight banks, keeps their state, parent and depth in 24 SRAM macros, reads the
+graph in CSR form over a 256-bit AXI4 read port, and exchanges visit messages
+with the other tiles over a 64-bit network port. Four edge walkers feed a
+5 x 9 crossbar that writes the banks' queues. A register ring on its own clock
+configures the tile and reads back results, and a memory BIST tests all 24
+macros at once.
+
+![Routed layout](runs/signoff_first.png)
+
+The routed tile, 250 x 300 um, with the eight parent-and-depth SRAMs in four
+facing pairs along the south edge and the walkers and crossbar in the north
+band (run record "First sign-off run").
+
+## Targets and results
+
+Figures come from the first full sign-off run (run record "First sign-off
+run": RTL frozen at `b2c490f`, layout made by the flow at `b986e13`, sign-off
+configuration at `e581d2b`), unless the row names another run. Power and drop
+rest on the uncharacterized SRAM figures of the specification and are
+estimates.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Core clock setup, SS 0.63 V 100 C | 666.67 ps, slack >= 0 | +3.3 ps (func, mbist) | sign-off slack, `b986e13` |
+| Core clock hold, FF | slack >= 0 | +1.7 ps (every mode) | sign-off slack, `b986e13` |
+| Ring and scan clocks | 10 ns | setup +1,591 ps (capture, shift, SS) | sign-off slack, `b986e13` |
+| Modes | func, shift, mbist | all three, plus capture | sign-off slack (72 items) |
+| Uncertainty and port budgets | 20/8 ps; AXI 330, network 270, ring 4,000 ps | as specified | sign-off sdc |
+| Slew, capacitance | Liberty and SDC limits | met, 52 ps slew margin at SS | sign-off electrical |
+| Visits per cycle per walker | >= 0.75 | 0.973 | bench `test=workload`, `b2c490f` |
+| Visit to bank queue, no contention | <= 4 cycles | 4 cycles, all 45 source and output pairs | `make xbar-latency`, `b2c490f` |
+| Outline | near square, <= 1.2:1, from 56% | 250 x 300 um (1.2:1), 57.2% at the floorplan | `make check_floorplan`, `b2c490f` |
+| Edges, keep-out | AXI N, network E, ring and test S; 25 x 25 um | as specified, keep-out empty | `make check_floorplan`, `b2c490f` |
+| Signal layers | M1 to M7 | M1 to M7 | sign-off routing |
+| SLVT share | < 25% of cells | 11.1% | routed layout record, `b986e13` |
+| Static drop at workload power | <= 2.4% per rail (3% at 1.25 x) | 5.14% VDD, 5.30% VSS at 243 mW (estimate) | sign-off ir, `b986e13` |
+| Placed cells | about 80,000 | 78,642 (65,969 synthesized) | routed layout record, `b986e13` |
+| Memory BIST, final netlist | passes | passes, and fails on an injected fault | `make netlist-bist`, `b986e13` |
+| Scan | full scan, 16 chains | 20,576 flops, 16 chains of 1,286, all shift | `make scan-shift`, `b986e13` |
+| Equivalence | routed netlist = RTL | proved | sign-off equiv and rtl, `make equiv-final` |
+| Testbench | all runs pass, coverage 90%, mutants 85%/70% | 12 runs pass; 99.9% lines, 99.7% branches; 28/30, 18/20 | sign-off bench, coverage, mutants (`0f31311`) |
+| LVS | stock block's classes only | passes | sign-off lvs, `b986e13` |
+
+## Status
+
+The tile is **not signed off**. The first full sign-off run passed every
+check that finished except the static drop, which stands in `signoff/pending`.
+
+Closed: the specification, the protocol models, the RTL (frozen), the
+testbench and its coverage and mutant bars, synthesis and its equivalence,
+constraints for all four modes, the floorplan and power grid, scan, the clock
+tree, routing with no router violation, timing at both corners in every mode,
+slew and capacitance, LVS, the memory BIST and scan shift on the final
+netlist, and the hand-off views.
+
+Open:
+
+- Static IR drop is 5.1% and 5.3% against 2.4%. The worst points are the
+  regfiles in the bank channels, so the grid over the channels needs more
+  straps. The workload's power (243 mW) is three times the plan's estimate.
+- DRC and the clocks check of sign-off had not finished when this README was
+  written; their state is in the run record.
+- Four mutants survive the testbench (28 of 30 and 18 of 20 are caught, above
+  the bars). The run record "First sign-off run" gives each one's reason.
+
+## Building
+
+You need the installed sign-off command `signoff` (version 1.6d), which is
+the project's sign-off, and the tools named in [tools/README.rst](tools/README.rst),
+which holds every tool-specific command and lists which tool runs each step.
+The flow reads the ASAP7 platform from `$FLOW_HOME/platforms/asap7` in place.
+Link `build/` to a folder with room for about 5 GB before you start.
+
+| Command | What it does |
+|---|---|
+| `bash .ci/run` | the test command: installs what it uses, then runs `make ci` |
+| `make bench` | the twelve testbench runs in the simulator |
+| `make model` | the two protocol models and their broken copies (outside CI) |
+| `make synth` | synthesis at the slow corner |
+| `make finish` | floorplan, placement, clock tree, routing, ECO and the GDS |
+| `make views` | hand-off views: LEF, Liberty per corner, netlist, SDC, bump map |
+| `make checks` | the project's own checks of what sign-off does not measure |
+| `make signoff` | every stage from a clean checkout, then the full sign-off |
+
+`make ci` runs the lock comparison, the testbench with coverage and mutants,
+synthesis and its equivalence proof, the layout flow through detailed
+routing, the equivalence proof of the routed netlist, the early sign-off on
+the placed layout, and the floorplan, SLVT and bump checks. It prints
+`N passed, N failed` as its last line.
+
+## Documents
+
+| Document | Contents |
+|---|---|
+| [doc/plan.rst](doc/plan.rst) | the specification: data flow, units, protocol, clocks, floorplan, power grid, sizes and margins |
+| [doc/interface.rst](doc/interface.rst) | pins, registers, packet formats and the outcome of every conflict |
+| [doc/integration.rst](doc/integration.rst) | what the top level must provide around each copy |
+| [doc/design_review.rst](doc/design_review.rst) | the review of the plan and the tests that cover each finding |
+| [runs/](runs/) | run table (`runs.csv`) and a record of each run that decided something |
+| [model/README.rst](model/README.rst) | the protocol models and what they found |
