@@ -12,7 +12,7 @@ Views
 -----
 
 ``make views`` writes the hand-off views from the committed sources into
-``build/views/``.
+``build/views/``. The layout itself is ``build/pnr/final.gds``.
 
 .. list-table::
    :header-rows: 1
@@ -21,25 +21,25 @@ Views
      - File
      - Notes
    * - Layout
-     - ``bfs_tile.gds``
+     - ``build/pnr/final.gds``
      - macros as instances of the kit's abstracts
    * - Abstract
      - ``bfs_tile.lef``
      - pins on their edges, obstructions on M1 to M7
    * - Timing
-     - ``bfs_tile_SS.lib``, ``bfs_tile_FF.lib``
+     - ``bfs_tile_slow.lib``, ``bfs_tile_fast.lib``
      - one file per corner, each written in a session with that corner alone
    * - Netlist
      - ``bfs_tile.v``
      - the routed netlist, scan stitched
    * - Parasitics
-     - ``bfs_tile_SS.spef``, ``bfs_tile_FF.spef``
+     - ``bfs_tile.spef``
      - extracted from the routed layout
    * - Constraints
-     - ``func.sdc``, ``shift.sdc``, ``mbist.sdc``, ``capture.sdc``
+     - ``bfs_tile.func.sdc``, ``bfs_tile.shift.sdc``, ``bfs_tile.mbist.sdc``, ``bfs_tile.capture.sdc``
      - one file per mode, in ps and fF
    * - Bump map
-     - ``bumps.csv``
+     - ``bfs_tile.bumps.csv``
      - net, x and y in um, origin at the die's lower left corner
 
 The SRAM views of the kit are typical-only and uncharacterized for power, so
