@@ -103,9 +103,8 @@ First review
      - medium
      - The cell budget includes that allowance when W is set, and rows along
        the macro pin edges are kept clear for the buffers.
-     - the run record First placement (74,518 placed cells before the clock
-       tree and hold repair), open: the cell count after both in a routed
-       run record
+     - the run record First routed layout (78,642 placed cells after the
+       clock tree and hold repair, of which 2,715 hold cells)
 
 Smaller changes
 ---------------
@@ -182,8 +181,9 @@ Suspected and not shown
      - not shown
      - None yet, because no drop was shown. It is watched from the first
        placement.
-     - the drop estimate in the run record First placement (1.0% average on
-       VDD), open: static drop in sign-off with the bump sources
+     - the run record First sign-off run, which shows the fault: 5.1% on VDD
+       and 5.3% on VSS at 243 mW, worst at the channel regfiles. Open, and
+       listed in the pending list
    * - N2
      - The SLVT share can pass 25% if the crossbar closes timing by threshold
        voltage alone.
@@ -238,8 +238,8 @@ Second review
      - A ``capture`` mode (``scan_mode`` 1, ``scan_en`` 0, ``mbist_en`` 0 on
        ``scan_clk``) is constrained and closed for setup and hold at both
        corners.
-     - the run record First placement (``capture`` setup at the slow corner,
-       ideal clocks), open: routed capture-mode timing in a run record
+     - the run record First sign-off run (``capture`` setup +1,591 ps at SS,
+       hold +1.7 ps at FF, with extracted parasitics)
 
 Found by the protocol model
 ---------------------------
@@ -316,8 +316,8 @@ one unit each.
      - medium
      - The bypass selects are instantiated kit cells (``AO22x1`` and
        ``INVx1``), commit ``79ffcd8``.
-     - every testbench run, which resets through the new selects, open: the
-       reset crossing check of sign-off on a netlist with the fix
+     - every testbench run, which resets through the new selects, and the
+       reset crossing check in the run record First sign-off run
    * - L4
      - Placement missed by 42.7 ps on the walker path from the rebased offset
        through the 35-bit neighbour-base add into ``issue_beat``.
@@ -325,5 +325,6 @@ one unit each.
      - The sum is registered a cycle before the list handoff, which costs
        one cycle per vertex (commit ``b2c490f``). The visit rate went from
        0.975 to 0.973.
-     - every testbench run, ``test=workload``, open: placed timing of the
-       frozen netlist in a run record
+     - every testbench run, ``test=workload``, and the routed timing of the
+       frozen netlist in the run records First routed layout and First
+       sign-off run
