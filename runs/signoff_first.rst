@@ -99,9 +99,17 @@ the bank channels from y = 75 to 175 um, where the queue and state regfiles
 stand, and every one of the 16 regfiles is among the worst points
 (32.6 to 36 mV). The grid over the channels is thin: the M5 straps run over
 the tall SRAMs, and the regfiles' M4 supply pins reach M8 and M9 through too
-few straps. The workload's power is 243 mW (208 mW in cells, 34.4 mW in
-macros), about three times the 80 mW that the review of the plan assumed, and
-the drop scales with it.
+few straps. The workload's power is 243 mW, about three times the 80 mW that
+the review of the plan assumed, and the drop scales with it.
+
+Correction, from the run record "Sign-off with the specification's macro
+power": this record first split the 243 mW as 208 mW in cells and 34.4 mW in
+macros, which was a misreading. Sign-off's ``power/instances.tsv`` holds
+208.6 mW, of which 165.1 mW is the 24 macros at the kit's placeholder figures
+(8.2 mW for each register file, 4.2 mW for each SRAM) and 43.5 mW the cells.
+The regfiles' 8.2 mW in a 6 x 17 um outline is what made them the worst
+points. The specification takes the macros at 34.4 mW in all; with its
+figures the drop passes on this grid, so the grid fix below was not made.
 
 The fix is in the grid: M5 and M6 straps over each channel and each regfile,
 tied to the regfile supply pins, and a check of the strap share left for
