@@ -181,9 +181,11 @@ Suspected and not shown
      - not shown
      - None yet, because no drop was shown. It is watched from the first
        placement.
-     - the run record First sign-off run, which shows the fault: 5.1% on VDD
-       and 5.3% on VSS at 243 mW, worst at the channel regfiles. Open, and
-       listed in the pending list
+     - the run record First sign-off run showed 5.1% on VDD and 5.3% on VSS
+       at 243 mW, worst at the channel regfiles, with the macros at the kit's
+       placeholder power (165 mW). With the specification's macro figures
+       the run record Sign-off with the specification's macro power reads
+       1.34% and 1.33% at 112.6 mW; closed
    * - N2
      - The SLVT share can pass 25% if the crossbar closes timing by threshold
        voltage alone.
@@ -238,8 +240,9 @@ Second review
      - A ``capture`` mode (``scan_mode`` 1, ``scan_en`` 0, ``mbist_en`` 0 on
        ``scan_clk``) is constrained and closed for setup and hold at both
        corners.
-     - the run record First sign-off run (``capture`` setup +1,591 ps at SS,
-       hold +1.7 ps at FF, with extracted parasitics)
+     - the run records First sign-off run and Sign-off with the
+       specification's macro power (``capture`` setup +1,591 ps at SS, hold
+       +1.7 ps at FF, with extracted parasitics)
 
 Found by the protocol model
 ---------------------------
