@@ -45,7 +45,7 @@ estimates.
 | DRC, LVS | stock block's classes only | 0 violations; passes | sign-off drc and lvs, `6f4d985` |
 | Memory BIST, final netlist | passes | passes, and fails on an injected fault | `make netlist-bist`, CI at `9cfe713` |
 | Scan | full scan, 16 chains | 20,576 flops, 16 chains of 1,286, all shift | `make scan-shift`, CI at `9cfe713` |
-| Equivalence | routed netlist = RTL | proved | sign-off equiv and rtl, `make equiv-final` |
+| Equivalence | routed netlist = RTL | proved by `make equiv-final`; sign-off's rtl check rests 305 of 64,315 compare points on 20,000 random cycles | `make equiv-final`, CI at `9cfe713`; sign-off equiv and rtl, `6f4d985` |
 | Testbench | all runs pass, coverage 90%, mutants 85%/70% | 12 runs pass; 99.9% lines, 99.7% branches; 28/30, 18/20 | sign-off bench, coverage, mutants, `6f4d985` |
 
 ## Status
