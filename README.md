@@ -52,7 +52,8 @@ estimates.
 
 The tile is **signed off**: the second whole sign-off run ends in
 `SIGNOFF PASS`, and `signoff/pending` is empty. CI (`bash .ci/run` in a fresh
-clone with an empty HOME, at `9cfe713`) passed all 17 steps.
+clone with an empty HOME) passed all 17 steps at `9cfe713` and again at
+`29630e6`, in about an hour each.
 
 Closed: the specification, the protocol models, the RTL (frozen), the
 testbench and its coverage and mutant bars, synthesis and its equivalence,
