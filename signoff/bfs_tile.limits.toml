@@ -19,10 +19,10 @@ modes = ["func", "mbist"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.020]
 
-# Scan shift, 100 MHz, asynchronous to the core
+# Scan shift and capture, 100 MHz, asynchronous to the core
 [[timing.clock]]
 name = ["scan_clk"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.020]
 
@@ -53,10 +53,10 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# Every port in scan shift, against the shift clock
+# Every port in scan shift and capture, against the scan clock
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
@@ -87,3 +87,8 @@ macro_mw.fakeregfile_32x46 = 0.8
 [[goal]]
 figure = "bench_visit_rate"
 min = 0.75
+
+# Outline fixed at RTL freeze, 250 x 300 um from the starting utilization of 56%
+[[goal]]
+figure = "die_area_um2"
+max = 75000

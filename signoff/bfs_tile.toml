@@ -27,22 +27,6 @@ sdc = ["constraints/mbist.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
-# Scan capture runs both domains on the scan clock, at the shift clock's rate
-[[timing.clock]]
-name = ["scan_clk"]
-modes = ["capture"]
-period_ns = 10.0
-uncertainty_ns = [0.008, 0.020]
-
-# The tester drives and strobes every port against the scan clock in capture as in shift
-[[timing.port]]
-name = ["*"]
-modes = ["capture"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5.0
-
 # Port bits that the interface fixes
 [[allow]]
 what = "constant_output"
