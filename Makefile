@@ -25,30 +25,27 @@ include tools/equiv.mk
 # Sign-off
 SIGNOFF_CONFIG := signoff/bfs_tile.toml
 
-# Memory views for sign-off with the power that the specification sets at full
-# activity and 1.5 GHz (Plan of bfs_tile, section Power grid), each written
-# only when its content changes
-MACRO_POWER_DIR := build/macro-power
-MACRO_POWER_PERIOD_NS := 0.66667
-macro_mw_fakeram7_2048x39 := 2.5
-macro_mw_fakeregfile_64x64 := 1.0
-macro_mw_fakeregfile_32x46 := 0.8
-MACRO_POWER_LIBS := $(foreach macro,fakeram7_2048x39 fakeregfile_64x64 fakeregfile_32x46,$(MACRO_POWER_DIR)/$(macro).lib)
+# Memory views for sign-off without power of their own, since sign-off adds
+# the specification's power to each macro instance from the limits. Each is
+# written only when its content changes.
+MACRO_VIEWS_DIR := build/macro-views
+MACRO_VIEWS := $(foreach macro,fakeram7_2048x39 fakeregfile_64x64 fakeregfile_32x46,$(MACRO_VIEWS_DIR)/$(macro).lib)
 
-.PHONY: macro-power
-macro-power: $(MACRO_POWER_LIBS)
+.PHONY: macro-views
+macro-views: $(MACRO_VIEWS)
 
-$(MACRO_POWER_DIR)/%.lib: FORCE
+$(MACRO_VIEWS_DIR)/%.lib: FORCE
 	@mkdir -p $(@D)
-	@python3 scripts/macro_power.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@.new --mw $(macro_mw_$*) --period-ns $(MACRO_POWER_PERIOD_NS)
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@python3 scripts/macro_views.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
+
 SIGNOFF_JOBS := 4
 PLACED_DEF := $(PNR_DIR)/place.def
 
 .PHONY: early checks check_routed check_vt_share check_bumps power-sources signoff ci
 
 # Judge the constraints of every mode and the taps on the placed layout
-early: $(PNR_DIR)/place.odb macro-power
+early: $(PNR_DIR)/place.odb macro-views
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early -j $(SIGNOFF_JOBS)
 
 # Own checks of what sign-off does not measure
@@ -79,7 +76,7 @@ power-sources: $(SOURCES_BUILT)
 	cp $(SOURCES_BUILT) signoff/power_sources.toml
 
 # Every level from a clean checkout, then the whole sign-off
-signoff: finish equiv equiv-final checks $(SOURCES_BUILT) macro-power
+signoff: finish equiv equiv-final checks $(SOURCES_BUILT) macro-views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 # Continuous integration
@@ -91,13 +88,13 @@ CI_STEPS := ci-lock ci-function synth equiv place equiv-layout ci-early ci-layou
 ci-lock:
 	signoff lock
 
-ci-function: macro-power
+ci-function: macro-views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function -j $(SIGNOFF_JOBS)
 
 ci-early: early
 
 # Judge the macros and the supply connections of the placed layout
-ci-layout: $(PNR_DIR)/place.odb macro-power
+ci-layout: $(PNR_DIR)/place.odb macro-views
 	signoff run $(SIGNOFF_CONFIG) --only macros,grid -D layout=$(PNR_DIR)/place --out build/signoff-layout -j $(SIGNOFF_JOBS)
 
 ci:

@@ -551,16 +551,17 @@ power the limit is
 
    3% / 1.25 = 2.4%, or 16.8 mV at 0.7 V
 
-The SRAM power is uncharacterized. The macros are taken at 2.5 mW per
-``fakeram7_2048x39``, 1.0 mW per ``fakeregfile_64x64`` and 0.8 mW per
-``fakeregfile_32x46`` at full activity, 34.4 mW for the tile, so the power
-and every drop figure that rests on it are estimates. The kit's views carry
-placeholder figures instead: 1.345 pJ for each edge of a clock pin, so that a
-register file clocked every cycle draws 8.2 mW and an SRAM 4.2 mW.
-``make macro-power`` writes copies of the three views for sign-off with every
-power table and the leakage scaled by one factor a macro, so that a clock
-edge every cycle at 1.5 GHz gives the figure above (factors 0.600, 0.122 and
-0.098); their timing is the kit's.
+The SRAM power is uncharacterized. The specification takes the macros at
+2.5 mW per ``fakeram7_2048x39``, 1.0 mW per ``fakeregfile_64x64`` and 0.8 mW
+per ``fakeregfile_32x46`` at full activity, 34.4 mW for the tile, and the
+sign-off limits add those figures to every macro instance. The power and
+every drop figure that rests on it are therefore estimates. The kit's views
+carry placeholder figures of their own (1.345 pJ for each edge of a clock
+pin, so that a register file clocked every cycle draws 8.2 mW and an SRAM
+4.2 mW), which would count the macros a second time. ``make macro-views``
+writes copies of the three views for sign-off with every internal power
+table and the leakage set to zero, so that each macro is counted once, at
+the specification's figure. Their timing is the kit's.
 
 The tile takes its supply straight from the bumps over it and is one level,
 so the drop limit is not shared with another level, and flat timing across a

@@ -43,23 +43,23 @@ what = "unread_input"
 names = ["net_in_flit[40]", "net_in_flit[41]", "net_in_flit[42]", "net_in_flit[43]", "net_in_flit[44]", "net_in_flit[45]", "net_in_flit[46]", "net_in_flit[47]", "net_in_flit[48]", "net_in_flit[49]", "net_in_flit[50]", "net_in_flit[51]", "net_in_flit[52]", "net_in_flit[53]", "net_in_flit[54]", "net_in_flit[55]", "net_in_flit[56]"]
 reason = "bits 56 to 40 of a flit are reserved, and the ingress ignores them"
 
-# Memory macros with our own behavioural models, and the kit's views with the
-# power that the specification sets for each macro (make macro-power), timing
-# unchanged
+# Memory macros with our own behavioural models, and the kit's views without
+# power of their own (make macro-views), since the limits add the
+# specification's power to each instance. Timing is the kit's.
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["models/fakeram7_2048x39.sv"]
-lib = { slow = "build/macro-power/fakeram7_2048x39.lib", typical = "build/macro-power/fakeram7_2048x39.lib", fast = "build/macro-power/fakeram7_2048x39.lib" }
+lib = { slow = "build/macro-views/fakeram7_2048x39.lib", typical = "build/macro-views/fakeram7_2048x39.lib", fast = "build/macro-views/fakeram7_2048x39.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
-lib = { slow = "build/macro-power/fakeregfile_64x64.lib", typical = "build/macro-power/fakeregfile_64x64.lib", fast = "build/macro-power/fakeregfile_64x64.lib" }
+lib = { slow = "build/macro-views/fakeregfile_64x64.lib", typical = "build/macro-views/fakeregfile_64x64.lib", fast = "build/macro-views/fakeregfile_64x64.lib" }
 
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["models/fakeregfile_32x46.sv"]
-lib = { slow = "build/macro-power/fakeregfile_32x46.lib", typical = "build/macro-power/fakeregfile_32x46.lib", fast = "build/macro-power/fakeregfile_32x46.lib" }
+lib = { slow = "build/macro-views/fakeregfile_32x46.lib", typical = "build/macro-views/fakeregfile_32x46.lib", fast = "build/macro-views/fakeregfile_32x46.lib" }
 
 # Scan chains
 [[inserted]]
