@@ -20,7 +20,7 @@ Results by stage
 From the clock tree on, every stage times the four modes at the SS and FF
 corners in one session, with the port budgets read again from the mean clock
 arrival of the built tree. The figures below are the worst of the four modes
-on laypnr's own estimates (placement and global routes) or its extraction
+on the router's own estimates (placement and global routes) or its extraction
 (routed stages). Hold cells are the buffers and HB delay cells that hold
 repair added.
 
@@ -259,7 +259,7 @@ these:
 
 All ten pins lie on one net of the ``scan_en`` buffer tree, an ``INVx1``
 driving nine inverters over 35 um. Every mode holds ``scan_en`` constant, so
-laypnr times that net with no slew at all and repair passed it by. Repair of
+the router times that net with no slew at all and repair passed it by. Repair of
 slew and load now lifts that case analysis while it runs. Setup repair after
 the tree had taken the buffer off ``ring_in_valid``, so the port buffers are
 now kept from repair. An ECO round timed with the sign-off parasitics of the
@@ -285,7 +285,7 @@ for hold and in the two functional modes for setup:
      - +149.3
      - +1.7
 
-The hold slack at FF is 3.4 ps below laypnr's own figure (+5.1 ps), so the
+The hold slack at FF is 3.4 ps below the router's own figure (+5.1 ps), so the
 5 ps margin is about what the two extractions differ by. The worst slew at
 SS has 52 ps in hand.
 
@@ -300,7 +300,7 @@ Not checked
 
 The clocks check has no result, so clock slew at the register pins and the
 port-path window of 30 ps around the mean arrival are judged here only by
-laypnr's figures above. The DRC, LVS, power and drop checks of sign-off were
+the router's figures above. The DRC, LVS, power and drop checks of sign-off were
 not run on this layout.
 
 The routed netlist was not simulated here. Hold repair adds buffers and delay

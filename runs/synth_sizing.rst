@@ -153,10 +153,10 @@ into the state macros' write address, and missed by 15 ps.
 Checks at four walkers
 ----------------------
 
-At four walkers ``make equiv`` proves the netlist equal to the RTL (eqcheck
-exit 0 in 25 seconds), and every bench run passes in sign-off's bench check,
-with a visit rate of 0.975 per walker. The bench counts the walkers by the
-read IDs that it sees.
+At four walkers ``make equiv`` proves the netlist equal to the RTL (the
+equivalence checker exits with 0 in 25 seconds), and every bench run passes
+in sign-off's bench check, with a visit rate of 0.975 per walker. The bench
+counts the walkers by the read IDs that it sees.
 
 Not checked
 -----------
