@@ -76,14 +76,22 @@ power-sources: $(SOURCES_BUILT)
 	cp $(SOURCES_BUILT) signoff/power_sources.toml
 
 # Every level from a clean checkout, then the whole sign-off
+# SIGNOFF_ARGS can add --release or --record.
+SIGNOFF_ARGS ?=
+
 signoff: finish equiv equiv-final checks $(SOURCES_BUILT) macro-views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Continuous integration
-# Each step runs even after an earlier one failed, and the last line counts them.
+# Every step runs even after another failed, and the last line counts them.
+# Independent steps run side by side, at most CI_JOBS at a time, each with
+# the thread count that its own target pins, so the results equal a serial
+# run. Each step's output goes to build/ci/STEP.log.
 CI_STEPS := ci-lock ci-function synth equiv place equiv-layout ci-early ci-layout check_floorplan check_vt_share finish equiv-final check_routed check_bumps scan-shift netlist-bist netlist-reset-x
+CI_JOBS ?= 4
+CI_DIR := build/ci
 
-.PHONY: ci-lock ci-function ci-early ci-layout
+.PHONY: ci-lock ci-function ci-early ci-layout ci-prepare ci-steps
 
 ci-lock:
 	signoff lock
@@ -97,17 +105,48 @@ ci-early: early
 ci-layout: $(PNR_DIR)/place.odb macro-views
 	signoff run $(SIGNOFF_CONFIG) --only macros,grid -D layout=$(PNR_DIR)/place --out build/signoff-layout -j $(SIGNOFF_JOBS)
 
+# Order of the steps
+# The layout flow and the early sign-off start first once placement is done,
+# and the second sign-off step of the placed layout waits for the functional
+# one, to keep the cores in use near CI_JOBS times four.
+ci-step-equiv ci-step-place: ci-step-synth
+ci-step-finish ci-step-ci-early ci-step-equiv-layout ci-step-check_floorplan ci-step-check_vt_share: ci-step-place
+ci-step-ci-layout: ci-step-place ci-step-ci-function
+ci-step-equiv-final ci-step-check_routed ci-step-check_bumps ci-step-scan-shift: ci-step-finish
+ci-step-netlist-bist: ci-step-scan-shift
+ci-step-netlist-reset-x: ci-step-netlist-bist
+
+# Run one step and keep its verdict, never stopping the others
+ci-step-%: ci-prepare
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $* > $(CI_DIR)/$*.log 2>&1; then \
+	  echo passed > $(CI_DIR)/$*.status; echo "ci: $* passed in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo failed > $(CI_DIR)/$*.status; echo "ci: $* FAILED in $$(( $$(date +%s) - start )) s, last lines of $(CI_DIR)/$*.log:"; \
+	  tail -15 $(CI_DIR)/$*.log | sed 's/^/    /'; \
+	fi
+
+# Write the shared memory views once, ahead of the steps that read them
+ci-prepare:
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory macro-views
+
+ci-steps: ci-step-ci-lock ci-step-synth ci-step-ci-function ci-step-place ci-step-finish ci-step-ci-early \
+	$(foreach step,$(CI_STEPS),ci-step-$(step))
+
 ci:
-	@passed=0; failed=0; failed_steps=""; \
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(CI_JOBS) ci-steps; \
+	passed=0; failed=0; failed_steps=""; \
 	for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	  if [ "$$(cat $(CI_DIR)/$$step.status 2>/dev/null)" = passed ]; then \
+	    passed=$$((passed + 1)); \
 	  else \
-	    failed=$$((failed + 1)); failed_steps="$$failed_steps $$step"; echo "ci: $$step FAILED in $$(( $$(date +%s) - start )) s"; \
+	    failed=$$((failed + 1)); failed_steps="$$failed_steps $$step"; \
 	  fi; \
 	done; \
+	echo "ci: all steps in $$(( $$(date +%s) - start )) s"; \
 	if [ $$failed -gt 0 ]; then echo "ci: failed:$$failed_steps"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
