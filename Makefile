@@ -8,8 +8,8 @@ SHELL := /bin/bash
 # A stamp is rewritten only when the hash of its inputs changes, so a stage reruns on new content and never on a newer date alone.
 define content_stamp
 @mkdir -p $(@D)
-@{ sha256sum $(1); echo "$(2)"; } > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@{ sha256sum $(1); echo "$(2)"; } > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 .PHONY: FORCE
@@ -116,9 +116,16 @@ ci-step-equiv-final ci-step-check_routed ci-step-check_bumps ci-step-scan-shift:
 ci-step-netlist-bist: ci-step-scan-shift
 ci-step-netlist-reset-x: ci-step-netlist-bist
 
-# Run one step and keep its verdict, never stopping the others
+# Run one step and keep its verdict, never stopping the others.
+# A step whose earlier step failed is not run and counts as failed, since it
+# would otherwise rebuild that step's files beside other steps doing the same.
 ci-step-%: ci-prepare
 	@start=$$(date +%s); \
+	for needed in $(patsubst ci-step-%,%,$(filter ci-step-%,$^)); do \
+	  if [ "$$(cat $(CI_DIR)/$$needed.status 2>/dev/null)" != passed ]; then \
+	    echo failed > $(CI_DIR)/$*.status; echo "ci: $* FAILED, not run because $$needed failed"; exit 0; \
+	  fi; \
+	done; \
 	if $(MAKE) --no-print-directory $* > $(CI_DIR)/$*.log 2>&1; then \
 	  echo passed > $(CI_DIR)/$*.status; echo "ci: $* passed in $$(( $$(date +%s) - start )) s"; \
 	else \
