@@ -10,7 +10,7 @@ bfs_tile,exceptions,32
 bfs_tile,hold_slack_ns,0.00168
 bfs_tile,max_delays_ns,0.66667
 bfs_tile,period_ns,0.66667
-bfs_tile,power_mw,112.644
+bfs_tile,power_mw,78.1593
 bfs_tile,setup_slack_ns,0.003335
 bfs_tile,synth_cells,65945
 bfs_tile,timed_endpoints,171839
