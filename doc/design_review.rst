@@ -10,8 +10,8 @@ and during implementation, are listed in the last two tables.
 
 A run named ``test=NAME`` is a run of the top-level testbench with that
 plusarg. ``make model`` runs the protocol models and their broken copies.
-``make xbar-latency``, ``make reset-x-check`` and ``make bench-deep`` are
-simulations outside the testbench's runs. ``make bench-deep`` takes about
+``make xbar-latency``, ``make xbar-fairness``, ``make reset-x-check`` and
+``make bench-deep`` are simulations outside the testbench's runs. ``make bench-deep`` takes about
 20 s, too long for the bench's time budget.
 
 First review
@@ -265,9 +265,12 @@ Found by the protocol model
      - high
      - The tile barrier also waits until the egress has counted every walker
        marker of the level. Fixed in the RTL in commit ``c2a91f8``.
-     - ``make model``, the search runs (``test=search`` holds the egress back
-       70% of cycles in its second search), open: a directed run that holds
-       one walker's egress traffic until another walker ends the next level
+     - ``make model``, and the third search of ``test=search``, which holds
+       the network's egress ready low for 1,500 cycles from the tile's level-6
+       marker, across a level with 21 remote visits and one with a single
+       visit, while the network model sends its own markers without waiting.
+       With the barrier's egress condition removed from a copy of the RTL,
+       the run fails (``egress: flit ... has parity 0 in level 7``).
 
 Changes after the review
 ------------------------
@@ -298,7 +301,8 @@ one unit each.
        ``2a959a6``). The RTL then accepts 0.82 per input at W = 8 and 0.996
        at W = 4.
      - the run record Crossbar saturation, ``test=workload`` (visit rate
-       0.973 at W = 4), ``make xbar-latency``
+       0.973 at W = 4, 0.938 after the fix of X10 and X11), ``make
+       xbar-latency``, and the review below
    * - L2
      - A readback of a vertex whose record was never written decodes
        whatever the SRAM holds. It can set ECC_CORRECTED or
@@ -331,3 +335,130 @@ one unit each.
      - every testbench run, ``test=workload``, and the routed timing of the
        frozen netlist in the run records First routed layout and First
        sign-off run
+
+Review of the crossbar reservation
+----------------------------------
+
+Because L1 changes the architecture of the crossbar, it was reviewed like the
+plan. The review read only the statement of work, the plan's sections Visit
+path and Level protocol, the interface specification's section Latency and
+throughput and row L1, and worked thirteen concrete cases through them cycle
+by cycle. Cases that it could not settle from the documents, and the two
+faults that it found, were then traced in the RTL and run in a unit
+simulation of the crossbar.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 20
+
+   * - ID
+     - Case
+     - Outcome
+   * - X1
+     - Two inputs send one visit each to one output.
+     - holds
+   * - X2
+     - One input sends visits to two outputs.
+     - holds
+   * - X3
+     - A full 16-entry input buffer holds its walker off.
+     - holds in the RTL; the plan now says when a slot is freed
+   * - X4
+     - An output holds 0, 1 or 2 credits while a reservation is made.
+     - holds; a credit count never goes below zero
+   * - X5
+     - A reservation counts the two entries after the grants already made.
+     - holds in the RTL; the plan now says so
+   * - X6
+     - A walker's marker and its visits to one output, reserved and normal
+       transfers mixed.
+     - holds; every transfer takes the oldest entry of its list
+   * - X7
+     - A marker to all nine outputs.
+     - holds in the RTL, as nine entries; the plan now says so
+   * - X8
+     - The egress output under a reservation.
+     - holds in the RTL, with 8 credits; the plan now says so
+   * - X9
+     - A core reset while a reservation is held.
+     - holds in the RTL; every reservation flag is reset
+   * - X10
+     - An output stays reserved while a source with one visit waits for it.
+     - fault, fixed (below)
+   * - X11
+     - An input stays reserved while one of its other lists waits for an
+       idle output.
+     - fault, fixed (below)
+   * - X12
+     - Latency without contention.
+     - holds; a lone visit is never reserved and takes four cycles
+   * - X13
+     - Throughput figures of the run record Crossbar saturation.
+     - consistent; measured again after the fix (below)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X10
+     - A source keeps two or more entries queued for one output and feeds it
+       a visit every cycle. The output is then reserved for that source in
+       every cycle, a reserved output takes no normal request, and a source
+       with a single visit for it is never eligible for a reservation. The
+       single visit waits for as long as the other source's traffic lasts,
+       and so does that source's level marker and the bank's level close. In
+       a unit simulation the visit was still waiting after 2,000 cycles, with
+       the output reserved in 1,989 of them.
+     - high
+     - An output makes no reservation in a cycle in which its current
+       reservation holds off a normal request.
+     - ``make xbar-fairness``, the assertion in ``xbar_output``, every
+       testbench run
+   * - X11
+     - A source reserved for one output in every cycle makes no normal
+       request, so its single visit for another, idle output waits for as
+       long as the first list stays crowded.
+     - high
+     - An input asks for no reservation while one of its lists waits behind a
+       reservation, its own or its output's. The waiting pair is then free
+       of reservations at most two cycles later.
+     - ``make xbar-fairness``, every testbench run
+
+Surviving mutants
+-----------------
+
+Four mutants of sign-off's draw survive the testbench. Sign-off builds its
+mutants from the RTL without assertions, so the two that an assertion now
+catches still count as survivors there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 30
+
+   * - Mutant
+     - Change
+     - Why the testbench's pins cannot show it
+   * - 12
+     - A vertex bit of the bank field inverted in one crossbar output.
+     - The bank never reads those bits. The assertion in ``xbar`` that a
+       visit in bank queue b names a vertex of bank b fails on it in
+       ``test=search``.
+   * - 20
+     - The clock of one egress entry's clock gate inverted.
+     - The entry then captures the same value half a cycle early, and no
+       read falls in that half cycle. It is a timing hazard, not a logic one.
+   * - 90
+     - A bank's slot-free term stuck at functional.
+     - It matters only while the memory BIST runs with traffic queued, which
+       the specification forbids, and no legal input reaches it.
+   * - 103
+     - One output arbiter that never advances.
+     - Which of several waiting sources goes first is free, and the waits
+       stay far below the bound. The assertion in ``xbar_output`` that an
+       accepted grant moves the output on to another requesting source fails
+       on it.

@@ -604,3 +604,14 @@ Without contention, a visit reaches its bank's queue at most four core cycles
 after it leaves a walker's output register. With destinations spread
 uniformly over the tile's own banks and every walker busy, the crossbar accepts
 at least 0.75 visits per cycle per walker.
+
+Each crossbar output serves its five sources in round-robin order. After a
+source has been granted an output, the output's next slot goes to any other
+source that requests it first. A slot that the output reserves for a source
+with two or more visits for it holds off a waiting source for at most two
+cycles in a row, because an output makes no reservation while its current
+one holds off a request, and an input asks for none while one of its lists
+waits behind a reservation. A source with a visit ready for an output (its
+list for the output is not empty and the output holds a credit) therefore
+waits at most 135 core cycles (3 x 5 sources x 9 outputs) before the visit
+is accepted. Which of several waiting sources goes first is free.

@@ -190,10 +190,25 @@ works as a second iSLIP iteration without lengthening the allocation stage:
   takes at most one of each, so a reservation never needs checking again.
 - In the following cycle a reserved input and output take no part in normal
   allocation, which fills the inputs and outputs left free.
+- An output whose reservation holds off a normal request makes no
+  reservation for the next cycle, and an input with a list that waits behind
+  a reservation, its own or its output's, asks for none. Without this rule a
+  source fed one visit a cycle kept an output, or an input, reserved for as
+  long as its traffic lasted, and a single visit waited behind it (Design
+  review of bfs_tile, X10 and X11).
 
-With the reservation the RTL accepts 0.82 visits per cycle per input with
-nine inputs (W = 8) and 0.996 with five (W = 4), and the latency without
-contention stays at four cycles (run record Crossbar saturation).
+With the reservation the RTL accepted 0.82 visits per cycle per input with
+nine inputs (W = 8) and 0.996 with five (W = 4) before the rule above was
+added (run record Crossbar saturation). With the rule, the workload's visit
+rate at W = 4 fell from 0.973 to 0.938 per walker (``test=workload``), and
+the latency without contention stays at four cycles.
+
+A marker is sent as nine entries, one in each output's list. A reservation
+counts a list's entries after the grants already made in the cycle. The
+input's ready is registered: it is set after an edge that leaves a slot free
+or that accepts an entry, because the slot of an accepted entry can be
+written in the cycle in which the entry is sent. The egress output holds 8
+credits. A core reset clears every reservation.
 
 Each bank queue has 32 credits, held at the crossbar output. A credit is
 spent at the grant edge and can be spent again about seven cycles later: the

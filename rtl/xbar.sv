@@ -39,6 +39,7 @@ module xbar
   logic [NUM_OUTPUTS-1:0][NUM_SOURCES-1:0] output_reserve_grant;
   logic [NUM_OUTPUTS-1:0][NUM_SOURCES-1:0] output_reserve_accept;
   logic [NUM_OUTPUTS-1:0] output_plenty;
+  logic [NUM_OUTPUTS-1:0] output_reserved;
   logic [NUM_OUTPUTS-1:0] output_available;
   logic [NUM_OUTPUTS-1:0] output_push;
   message_t [NUM_OUTPUTS-1:0] output_message;
@@ -73,6 +74,7 @@ module xbar
       .offer            (source_offer[i]),
       .accept           (source_accept[i]),
       .output_plenty    (output_plenty),
+      .output_reserved  (output_reserved),
       .reserve_request  (source_reserve_request[i]),
       .reserve_offer    (source_reserve_offer[i]),
       .reserve_accept   (source_reserve_accept[i]),
@@ -96,11 +98,19 @@ module xbar
       .reserve_grant  (output_reserve_grant[o]),
       .reserve_accept (output_reserve_accept[o]),
       .plenty         (output_plenty[o]),
+      .reserved       (output_reserved[o]),
       .source_message (source_read),
       .push           (output_push[o]),
       .message        (output_message[o]),
       .credit         (output_credit[o])
     );
+  end
+
+  // Check that every visit written into a bank queue names a vertex of that bank
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank_check
+    assert property (@(posedge clk) disable iff (reset)
+                     bank_push[b] && !bank_message[b].marker |-> vertex_bank(bank_message[b].vertex) == BANK_BITS'(b))
+      else $error("crossbar: bank %0d took a visit of vertex %h", b, bank_message[b].vertex);
   end
 
   assign output_credit = {egress_credit, bank_credit};

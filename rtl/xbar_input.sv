@@ -21,6 +21,7 @@ module xbar_input
 
   // Reservation for the slot after
   input  logic [NUM_OUTPUTS-1:0] output_plenty,
+  input  logic [NUM_OUTPUTS-1:0] output_reserved,
   output logic [NUM_OUTPUTS-1:0] reserve_request,
   input  logic [NUM_OUTPUTS-1:0] reserve_offer,
   output logic [NUM_OUTPUTS-1:0] reserve_accept,
@@ -52,6 +53,7 @@ module xbar_input
 
   logic [NUM_OUTPUTS-1:0] crowded;
   logic [NUM_OUTPUTS-1:0] reserved;
+  logic [NUM_OUTPUTS-1:0] waiting;
   logic [NUM_OUTPUTS-1:0] current_accept;
   logic [NUM_OUTPUTS-1:0] sending;
   logic [NUM_OUTPUTS-1:0][ENTRY_BITS-1:0] head_current;
@@ -135,9 +137,13 @@ module xbar_input
 
   assign accept = current_accept | reserved;
 
-  // Reserve only where two entries and two credits remain.
+  // Find lists held off by a reservation, of this input or of their output
+  assign waiting = queued & output_available & ~reserved & ((|reserved) ? '1 : output_reserved);
+
+  // Reserve only where two entries and two credits remain, and only while no list waits.
   // The slot in progress takes at most one of each, so a reservation never needs checking again.
-  assign reserve_request = crowded & output_plenty;
+  // A waiting list gets a slot of normal allocation at most two cycles later, which bounds its wait.
+  assign reserve_request = (|waiting) ? '0 : (crowded & output_plenty);
 
   round_robin_arbiter #(
     .WIDTH (NUM_OUTPUTS)

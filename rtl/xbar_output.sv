@@ -20,6 +20,7 @@ module xbar_output
   output logic [NUM_SOURCES-1:0] reserve_grant,
   input  logic [NUM_SOURCES-1:0] reserve_accept,
   output logic plenty,
+  output logic reserved,
 
   // Switch
   input  message_t [NUM_SOURCES-1:0] source_message,
@@ -33,7 +34,7 @@ module xbar_output
   localparam int COUNT_BITS = $clog2(CREDITS + 1);
 
   logic spend;
-  logic reserved;
+  logic blocked;
   logic [COUNT_BITS-1:0] count;
   logic [NUM_SOURCES-1:0] selected;
   logic message_clock;
@@ -52,13 +53,22 @@ module xbar_output
 
   assign spend = |accept;
 
+  // Offer the slot after an accepted grant to every other requesting source first
+  assert property (@(posedge clk) disable iff (reset)
+    (|(grant & accept) && !reserved) |=> !(|(grant & $past(grant)) && |(request & ~$past(grant))))
+    else $error("xbar_output: a source was offered the output again before another requesting source");
+
+  // Offer no reservation while the current one holds off a normal request.
+  // Without this, one source fed every cycle keeps the output reserved and starves the others.
+  assign blocked = reserved && |request;
+
   // Offer the slot after to one source
   round_robin_arbiter #(
     .WIDTH (NUM_SOURCES)
   ) u_reserve_arbiter (
     .clk     (clk),
     .reset   (reset),
-    .request (reserve_request),
+    .request (blocked ? '0 : reserve_request),
     .advance (|reserve_accept),
     .grant   (reserve_grant)
   );
