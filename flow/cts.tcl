@@ -108,8 +108,16 @@ foreach root [lsort -unique [lmap entry $macro_clocks {lindex $entry 1}]] {
     }
   }
 }
+# Choose the leaf from the macro's first clock pin and connect its other
+# clock pins to the same net, since the buffer below takes them together.
+set macro_parent [dict create]
 foreach entry $macro_clocks {
   lassign $entry iterm root
+  set inst_name [[$iterm getInst] getName]
+  if {[dict exists $macro_parent $inst_name]} {
+    $iterm connect [dict get $macro_parent $inst_name]
+    continue
+  }
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 0
@@ -127,6 +135,7 @@ foreach entry $macro_clocks {
     }
   }
   $iterm connect $parent
+  dict set macro_parent $inst_name $parent
 }
 set macro_nets [lsort -unique [lmap entry $macro_clocks {[lindex $entry 0] getNet}]]
 set trunk_nets [lmap net $trunk_nets {if {$net in $macro_nets} continue; set net}]
