@@ -25,7 +25,7 @@ LIST_RUNS := import json; print('\n'.join(json.load(open('design.json'))['bench'
 VERILATOR_FLAGS := --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
 POPPY_FLAGS := --timescale 1ns/1ps --threads 1 --build-threads $(THREADS)
 
-.PHONY: bench bench-build bench-run bench-poppy bench-deep xbar-latency reset-x-check filelists
+.PHONY: bench bench-build bench-run bench-poppy bench-deep xbar-latency xbar-fairness reset-x-check filelists
 
 filelists:
 	@mkdir -p $(BUILD)
@@ -95,6 +95,15 @@ xbar-latency:
 	cd $(ROOT) && $(POPPY) sim $(POPPY_FLAGS) $(CELL_MODELS) $(XBAR_FILES) $(XBAR_BENCH) --top xbar_latency_tb --seed $(SEED) > $(BUILD)/xbar/latency.log 2>&1; \
 	  code=$$?; cat $(BUILD)/xbar/latency.log; \
 	  test $$code -eq 0 && grep -q '^xbar latency: PASS' $(BUILD)/xbar/latency.log
+
+# Crossbar fairness: lock-out cases and random traffic, each wait within the bound
+XBAR_FAIRNESS_BENCH ?= tests/xbar_fairness_tb.sv
+
+xbar-fairness:
+	@mkdir -p $(BUILD)/xbar
+	cd $(ROOT) && $(POPPY) sim $(POPPY_FLAGS) $(CELL_MODELS) $(XBAR_FILES) $(XBAR_FAIRNESS_BENCH) --top xbar_fairness_tb --seed $(SEED) > $(BUILD)/xbar/fairness.log 2>&1; \
+	  code=$$?; cat $(BUILD)/xbar/fairness.log; \
+	  test $$code -eq 0 && grep -q '^xbar fairness: PASS' $(BUILD)/xbar/fairness.log
 
 # Four-state reset check of the whole RTL from an unknown start
 RESET_X_BENCH ?= tests/reset_x_check/reset_x_check_tb.sv
