@@ -49,7 +49,7 @@ early: $(PNR_DIR)/place.odb macro-views
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early -j $(SIGNOFF_JOBS)
 
 # Own checks of what sign-off does not measure
-checks: check_floorplan check_vt_share check_bumps check_routed reset-x-check xbar-latency scan-shift netlist-bist netlist-reset-x
+checks: check_floorplan check_vt_share check_bumps check_routed reset-x-check xbar-latency xbar-fairness scan-shift netlist-bist netlist-reset-x
 
 # Hold the routed layout to no router violation and no negative slack that signoff/pending doesn't list
 check_routed: $(PNR_DIR)/eco.odb scripts/check_routed.py
