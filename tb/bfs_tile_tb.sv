@@ -815,6 +815,61 @@ module bfs_tile_tb;
     wait_done(60000.0);
     check_results(4, 0, 0);
     expect_errors(0);
+
+    // Hold the egress back through a level with many remote visits, followed by one with few. A walker's marker
+    // then waits in the crossbar while the banks close the level, and the next level could end meanwhile.
+    run_held_egress(tile);
+  endtask
+
+  // Total of a level's visits that the tile sends to other tiles
+  function automatic int remote_count(input int level);
+    int visits[longint];
+    int count;
+    reference.egress_visits(level, visits);
+    count = 0;
+    foreach (visits[key]) begin
+      count += visits[key];
+    end
+    return count;
+  endfunction
+
+  task automatic run_held_egress(input int tile);
+    graph_model g;
+    int held_level;
+    longint ar_before;
+    held_level = -1;
+    for (int attempt = 0; attempt < 40 && held_level < 0; attempt++) begin
+      g = small_graph(tile, run_seed + 200 + attempt);
+      g.tiles = '{tile, tile, (tile + 1) % 64, (tile + 63) % 64};
+      g.build();
+      g.root = pick_root_reaching(g, 0, 20);
+      prepare_search(g, 4095);
+      for (int level = 1; level + 2 <= reference.last_level && held_level < 0; level++) begin
+        if (remote_count(level) >= 12 && remote_count(level) <= 24 && remote_count(level + 1) <= 2) begin
+          held_level = level;
+        end
+      end
+    end
+    if (held_level < 0) begin
+      fail("held egress: no graph has a level to hold");
+      return;
+    end
+    u_network.out_stall_percent = 0;
+    u_network.hold_level = held_level;
+    u_network.hold_cycles = 1500;
+    launch_search(0);
+    note($sformatf("held egress: level %0d with %0d remote visits, level %0d with %0d, held for %0d cycles",
+                   held_level, remote_count(held_level), held_level + 1, remote_count(held_level + 1),
+                   u_network.hold_cycles));
+    wait (u_network.egress_held);
+    ar_before = u_memory.ar_count;
+    wait (!u_network.egress_held);
+    note($sformatf("held egress: released with the tile at egress level %0d, %0d reads issued during the hold",
+                   u_network.egress_level, u_memory.ar_count - ar_before));
+    wait_done(60000.0);
+    check_results(4, 0, 0);
+    expect_errors(0);
+    u_network.hold_level = -1;
   endtask
 
   // One frontier vertex in every state word of every bank (a dense level for the scans and the dispatcher's credits)

@@ -30,6 +30,8 @@ module network_model
   int double_marker_level = -1;
   logic [63:0] preload_flits[$];
   bit hold_preload = 0;
+  int hold_level = -1;
+  int hold_cycles = 0;
 
   // Search progress
   int level = 0;
@@ -44,6 +46,8 @@ module network_model
   int flits_sent = 0;
   int flits_injected = 0;
   int egress_visits_seen = 0;
+  bit egress_held = 0;
+  realtime hold_end_time = 0.0;
 
   initial begin
     net_in_valid = 1'b0;
@@ -104,6 +108,7 @@ module network_model
     egress_marker_time.delete();
     marker_sent_time.delete();
     probe_vertices.delete();
+    egress_held = 0;
     reference.egress_visits(0, expected);
     egress_checked = 1;
   endtask
@@ -115,7 +120,18 @@ module network_model
     int tag_value;
   } visit_t;
 
-  // Play the other tiles' side of the search, level by level
+  // Keep the egress ready low for a fixed number of cycles
+  task automatic hold_egress();
+    egress_held = 1;
+    repeat (hold_cycles) @(posedge clk);
+    egress_held = 0;
+    hold_end_time = $realtime;
+  endtask
+
+  // Play the other tiles' side of the search, level by level.
+  // At hold_level the egress is held from the tile's marker of the level before, and the network's marker comes
+  // without waiting for the tile's, because the other tiles' markers do not depend on it. The visits of the level
+  // after still wait for the tile's marker, which the other tiles need before they can send them.
   task automatic run_search();
     longint remote[$];
     visit_t visits[$];
@@ -126,6 +142,9 @@ module network_model
       send_flit(preload_flits.pop_front());
     end
     forever begin
+      if (level == hold_level + 1) begin
+        wait (egress_level > hold_level || stop_request);
+      end
       reference.remote_visits(level, remote);
       visits.delete();
       foreach (remote[i]) begin
@@ -170,9 +189,14 @@ module network_model
       end
 
       // Send the marker once this tile's own egress marker is out
-      wait (egress_level > level || stop_request);
+      wait (egress_level > level || level == hold_level || stop_request);
       if (stop_request || level == stop_level) begin
         return;
+      end
+      if (level + 1 == hold_level) begin
+        fork
+          hold_egress();
+        join_none
       end
       @(posedge clk);
       send_flit(marker_flit(level & 1, reference.expanded(level, 0), tag));
@@ -200,7 +224,7 @@ module network_model
 
   always @(posedge clk) begin
     #(DRIVE_DELAY);
-    net_out_ready = !random_percent(out_stall_percent);
+    net_out_ready = !egress_held && !random_percent(out_stall_percent);
   end
 
   // Check every egress flit against the reference, at the falling edge before its transfer
