@@ -82,6 +82,16 @@ SIGNOFF_ARGS ?=
 signoff: finish equiv equiv-final checks $(SOURCES_BUILT) macro-views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
+# Layout picture by unit
+# KLayout reads the DEF that the finish stage writes beside the database.
+.PHONY: unit_image
+unit_image: $(PNR_DIR)/units.png
+
+$(PNR_DIR)/units.png: $(PNR_DIR)/final.odb flow/unit_image.py
+	RESULT_DIR=$(abspath $(PNR_DIR)) klayout -zz -r flow/unit_image.py > $(PNR_DIR)/unit_image.log 2>&1 || { tail -20 $(PNR_DIR)/unit_image.log; exit 1; }
+	grep '^unit_image: ' $(PNR_DIR)/unit_image.log
+	convert $(PNR_DIR)/units_full.png -resize 560x +dither -colors 32 $@
+
 # Continuous integration
 # Every step runs even after another failed, and the last line counts them.
 # Independent steps run side by side, at most CI_JOBS at a time, each with
@@ -157,3 +167,4 @@ ci:
 	if [ $$failed -gt 0 ]; then echo "ci: failed:$$failed_steps"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
