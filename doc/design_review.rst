@@ -445,7 +445,7 @@ catches still count as survivors there.
      - Why the testbench's pins cannot show it
    * - 12
      - A vertex bit of the bank field inverted in one crossbar output.
-     - The bank never reads those bits. The assertion in ``xbar`` that a
+     - The bank never reads those bits. The assertion in ``bfs_tile`` that a
        visit in bank queue b names a vertex of bank b fails on it in
        ``test=search``.
    * - 20

@@ -290,6 +290,13 @@ module bfs_tile
     .egress_credit  (egress_credit)
   );
 
+  // Check that every visit written into a bank queue names a vertex of that bank
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank_check
+    assert property (@(posedge core_clock) disable iff (core_reset)
+                     bank_push[b] && !bank_message[b].marker |-> vertex_bank(bank_message[b].vertex) == BANK_BITS'(b))
+      else $error("tile: bank %0d took a visit of vertex %h", b, bank_message[b].vertex);
+  end
+
   // Banks
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
     bank #(

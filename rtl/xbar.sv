@@ -106,13 +106,6 @@ module xbar
     );
   end
 
-  // Check that every visit written into a bank queue names a vertex of that bank
-  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank_check
-    assert property (@(posedge clk) disable iff (reset)
-                     bank_push[b] && !bank_message[b].marker |-> vertex_bank(bank_message[b].vertex) == BANK_BITS'(b))
-      else $error("crossbar: bank %0d took a visit of vertex %h", b, bank_message[b].vertex);
-  end
-
   assign output_credit = {egress_credit, bank_credit};
   assign bank_push = output_push[NUM_BANKS-1:0];
   assign bank_message = output_message[NUM_BANKS-1:0];
