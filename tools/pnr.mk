@@ -84,15 +84,75 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb flow/stream.py
 		grep -E $(PNR_PROGRESS) $(PNR_DIR)/stream.log; \
 		exit $$status
 
-# Hand-off views, each corner's Liberty from a session of its own
-views: $(VIEWS_DIR)/bfs_tile.lef
+# Hand-off views, each timing view from a session with one corner alone
+SIGNOFF_DIR ?= build/signoff/bfs_tile
+VIEW_CORNERS = slow fast
+VIEW_SPEFS = $(patsubst %.spef,$(VIEWS_DIR)/bfs_tile.%.spef,$(notdir $(wildcard $(SIGNOFF_DIR)/parasitics/*.spef)))
+VIEW_SDCS = $(foreach mode,$(PNR_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/bfs_tile.$(mode).$(corner).sdc))
+VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/bfs_tile_$(corner).lib)
 
-$(VIEWS_DIR)/bfs_tile.lef: $(PNR_DIR)/final.odb flow/views.tcl $(wildcard constraints/*.sdc)
-	$(call pnr_stage,$(PNR_SDC),flow/views.tcl,views_abstract)
-	@for corner in slow fast; do \
-		echo "pnr: views at the $$corner corner, log in $(PNR_DIR)/views_$$corner.log"; \
-		VIEW_CORNER=$$corner $(PNR_ENV) SDC=$(abspath $(PNR_SDC)) laypnr -threads $(PNR_THREADS) -no_splash -exit flow/views.tcl > $(PNR_DIR)/views_$$corner.log 2>&1 || exit 1; \
-		grep -E $(PNR_PROGRESS) $(PNR_DIR)/views_$$corner.log; \
+# Run flow/views.tcl as one session, the corner and mode given by the
+# arguments. The constraints are resolved by openroad, the sign-off timer,
+# which reads the port delays of the committed SDC apart from laypnr.
+VIEW_THREADS ?= 2
+define view_session
+@mkdir -p $(VIEWS_DIR)/work
+@echo "pnr: $(3), log in $(VIEWS_DIR)/work/$(3).log"
+@VIEW_CORNER=$(1) VIEW_MODE=$(2) SIGNOFF_DIR=$(abspath $(SIGNOFF_DIR)) $(PNR_ENV) SDC=$(abspath $(PNR_SDC)) \
+	$(if $(2),openroad -threads $(VIEW_THREADS),laypnr -threads $(PNR_THREADS)) -no_splash -exit flow/views.tcl > $(VIEWS_DIR)/work/$(3).log 2>&1; \
+	status=$$?; \
+	grep -E $(PNR_PROGRESS) $(VIEWS_DIR)/work/$(3).log; \
+	exit $$status
+endef
+
+.PHONY: views views-reports views-check views-check-lef views-check-sdc
+
+views: $(VIEWS_DIR)/bfs_tile.gds $(VIEWS_DIR)/bfs_tile.lef $(VIEW_SDCS) $(VIEW_LIBS) $(VIEW_SPEFS) views-reports
+
+$(VIEWS_DIR)/bfs_tile.gds: $(PNR_DIR)/final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/bfs_tile.%.spef: $(SIGNOFF_DIR)/parasitics/%.spef
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# The abstract, both netlists and the bump map come from one session
+$(VIEWS_DIR)/bfs_tile.lef: $(PNR_DIR)/final.odb $(PNR_DIR)/bumps.csv flow/views.tcl
+	$(call view_session,,,views_abstract)
+
+define view_sdc_rule
+$(VIEWS_DIR)/bfs_tile.$(1).$(2).sdc: $(PNR_DIR)/final.odb constraints/$(1).sdc flow/views.tcl $(SIGNOFF_DIR)/report.json
+	$$(call view_session,$(2),$(1),views_$(1)_$(2))
+endef
+$(foreach mode,$(PNR_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sdc_rule,$(mode),$(corner)))))
+
+$(VIEWS_DIR)/bfs_tile_%.lib: $(VIEWS_DIR)/bfs_tile.func.%.sdc $(PNR_DIR)/final.odb flow/views.tcl
+	$(call view_session,$*,,views_$*)
+
+# The last sign-off run's reports, read again whenever that run is repeated
+views-reports: $(VIEWS_DIR)/reports/slack_summary.csv
+
+$(VIEWS_DIR)/reports/slack_summary.csv: $(SIGNOFF_DIR)/report.json scripts/copy_signoff_reports.py
+	python3 scripts/copy_signoff_reports.py $(SIGNOFF_DIR) $(VIEWS_DIR)/reports
+
+# Checks of the views
+views-check: views-check-lef views-check-sdc
+	python3 scripts/check_views_timing.py --views $(VIEWS_DIR) --netlist $(PNR_DIR)/final.v \
+		--signoff $(SIGNOFF_DIR) --work $(VIEWS_DIR)/work/timing_check
+
+views-check-lef: $(VIEWS_DIR)/bfs_tile.lef
+	python3 scripts/check_lef.py $<
+
+# Each view SDC in a fresh session, with the port slacks of the committed one
+views-check-sdc: $(VIEW_SDCS)
+	@for sdc in $(VIEW_SDCS); do \
+		name=$$(basename $$sdc .sdc); mode=$${name#bfs_tile.}; corner=$${mode#*.}; mode=$${mode%.*}; \
+		VIEW_SDC=$(abspath $$sdc) VIEW_CORNER=$$corner VIEW_MODE=$$mode SIGNOFF_DIR=$(abspath $(SIGNOFF_DIR)) $(PNR_ENV) \
+			openroad -threads $(PNR_THREADS) -no_splash -exit scripts/check_view_sdc.tcl > $(VIEWS_DIR)/work/check_$$name.log 2>&1; \
+		status=$$?; \
+		grep '^check_view_sdc' $(VIEWS_DIR)/work/check_$$name.log; \
+		[ $$status -eq 0 ] || exit $$status; \
 	done
 
 # laypnr draws no pictures and openroad cannot read its database, so the
