@@ -1,135 +1,763 @@
 Integration notes for bfs_tile
 ==============================
 
-``bfs_tile`` is delivered as a hard macro. The accelerator places 64 copies,
-joins their AXI ports to the memory fabric, their network ports to the
-router, and their register rings into one chain. This note tells you what the
-top level must provide around each copy. The pins, registers and protocols
-are specified in the interface specification, and the floorplan and budgets
-are derived in the plan.
+``bfs_tile`` is delivered as a hard macro of 250 x 300 um. The accelerator
+places 64 copies, joins their AXI ports to the memory fabric and their network
+ports to the router, chains their register rings, and takes their supply from
+the package bumps over each copy. This note tells you what the top level must
+provide around each copy and what it must check, because the tile could not
+check it alone. The pins, registers and protocols are specified in the
+interface specification (Interface of bfs_tile), and the floorplan and budgets
+are derived in the plan (Plan of bfs_tile).
+
+Figures from the layout come from the routed layout of ``9cfe713``, whose
+layout scripts are those of ``b986e13``, and sign-off figures from the second
+whole sign-off run with the configuration of ``6f4d985`` (run record "Sign-off
+with the specification's macro power"), unless a figure names another source.
 
 Views
 -----
 
-``make views`` writes the hand-off views from the committed sources into
-``build/views/``. The layout itself is ``build/pnr/final.gds``.
+``make views`` writes every hand-off view of the tile into one folder,
+``build/views/`` unless you set ``VIEWS_DIR``. Everything comes from the
+final routed database (``build/pnr/final.odb``), its netlist and bump map.
+The parasitics and the reports come from the last whole sign-off run in
+``build/signoff/bfs_tile/`` (``SIGNOFF_DIR``), which extracted that same
+layout. Each timing session reads one corner alone. The make rules do not
+rebuild the layout when you give them
+``-o build/pnr/final.odb -o build/pnr/final.gds``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-     - Notes
+     - How it is made
    * - Layout
-     - ``build/pnr/final.gds``
-     - macros as instances of the kit's abstracts
+     - ``bfs_tile.gds``
+     - copy of ``build/pnr/final.gds``, which the flow has already merged
+       with the cells' layouts
    * - Abstract
      - ``bfs_tile.lef``
-     - pins on their edges, obstructions on M1 to M7
+     - ``write_abstract_lef -bloat_occupied_layers``. The M1 to M8 and
+       threshold-voltage layers are blocked over the whole die. The M9
+       blockage is taken out again, because the supply pins ``VDD`` and
+       ``VSS`` are the M9 straps under the bumps
+   * - Netlist for LVS
+     - ``bfs_tile.lvs.v``
+     - ``write_verilog -include_pwr_gnd``, with fill, decap and tap cells
+   * - Netlist for simulation
+     - ``bfs_tile.v``
+     - ``write_verilog`` without fill, decap and tap cells, scan stitched
    * - Timing
      - ``bfs_tile_slow.lib``, ``bfs_tile_fast.lib``
-     - one file per corner, each written in a session with that corner alone
-   * - Netlist
-     - ``bfs_tile.v``
-     - the routed netlist, scan stitched
+     - ``write_timing_model``, one session per corner (SS at 0.63 V and
+       100 C, FF at 0.77 V and 0 C) with the sign-off parasitics of that
+       corner and the functional view constraints without
+       ``set_driving_cell``
    * - Parasitics
-     - ``bfs_tile.spef``
-     - extracted from the routed layout
+     - ``bfs_tile.SS.spef``, ``bfs_tile.TT.spef``, ``bfs_tile.FF.spef``
+     - copies of the sign-off run's extraction at each corner it timed
    * - Constraints
-     - ``bfs_tile.func.sdc``, ``bfs_tile.shift.sdc``, ``bfs_tile.mbist.sdc``, ``bfs_tile.capture.sdc``
-     - one file per mode, in ps and fF
+     - ``bfs_tile.MODE.slow.sdc`` and ``bfs_tile.MODE.fast.sdc`` for
+       ``func``, ``shift``, ``mbist`` and ``capture``
+     - the committed constraints with the port budgets resolved to plain
+       delays (see Timing model), in ps and fF
    * - Bump map
      - ``bfs_tile.bumps.csv``
-     - net, x and y in um, origin at the die's lower left corner
+     - one row per bump: net, x and y in um from the die's lower left
+       corner, and the layer it lands on (M9)
+   * - Sign-off reports
+     - ``reports/``
+     - copied from the sign-off run by ``scripts/copy_signoff_reports.py``
+       (see below)
 
-The SRAM views of the kit are typical-only and uncharacterized for power, so
-every timing and power figure that rests on them is an estimate.
+The abstract keeps every signal pin on its planned edge and layer.
 
-Outline and placement
----------------------
+.. list-table::
+   :header-rows: 1
 
-The die is 250 um wide and 300 um tall. The top level may place a copy in any
-orientation that keeps the AXI pins toward the memory fabric. The tile routes
-its signals on M1 to M7, so the top level can cross it on M8 and M9 only with
-the power mesh, and must leave those layers to the tile's bumps.
+   * - Edge
+     - Layer
+     - Pins
+     - Count
+   * - north
+     - M5
+     - ``axi_*``
+     - 319
+   * - east
+     - M4
+     - ``net_*``
+     - 132
+   * - south
+     - M5
+     - ``ring_*``, ``scan_*``, ``mbist_*`` (``ring_clk``, ``ring_rst_n``
+       and ``scan_clk`` among them)
+     - 74
+   * - west
+     - M4
+     - ``core_clk``, ``core_rst_n``
+     - 2
+
+``VDD`` has 47 and ``VSS`` 48 straps on M9. M1 to M4 and the
+threshold-voltage layers are open over the sensor keep-out, where you place
+the sensor, and blocked around it. M5 to M8 are blocked over the whole die,
+the keep-out included.
+
+The folder ``reports/`` holds the sign-off run's worst setup and hold paths
+for each mode and corner (``timing/MODE.CORNER.setup.rpt`` and
+``.hold.rpt``), the slack summary (``slack_summary.csv``), the drop map of
+each rail (``ir/VDD.voltage.csv``, ``ir/VSS.voltage.csv``) with the
+analysis log (``ir/RAIL.log``), the drop figures (``ir_summary.csv``), and
+the run's verdict and layout checksums (``signoff_run.txt``). The rule
+reads the run folder again whenever its ``report.json`` changes, so it
+follows a repeated sign-off run. From the second whole sign-off run
+(configuration ``6f4d985``, verdict PASS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup slack SS
+     - Hold slack SS
+     - Setup slack FF
+     - Hold slack FF
+   * - ``func``, ``mbist``
+     - 3.3 ps
+     - 16.6 ps
+     - 149.3 ps
+     - 1.7 ps
+   * - ``shift``, ``capture``
+     - 1590.9 ps
+     - 16.6 ps
+     - 1778.1 ps
+     - 1.7 ps
+
+The worst static drop is 9.38 mV (1.34%) on ``VDD`` and 9.29 mV (1.33%) on
+``VSS``.
+
+Three checks cover the views:
+
+* ``make views-check-lef`` runs ``scripts/check_lef.py``, which fails when
+  a signal pin is off its planned edge or layer, a supply pin is missing or
+  not on M9 alone, M1 to M7 are not blocked over the die, or M9 is blocked.
+* ``make views-check-sdc`` reads each view SDC in a fresh openroad session
+  without the sign-off helper, and compares the worst slack through seven
+  ports (``axi_rdata[0]``, ``axi_arvalid``, ``net_in_flit[0]``,
+  ``net_out_valid``, ``ring_in_data[0]``, ``ring_out_data[0]``,
+  ``mbist_done``), for setup and hold, with the slacks that the committed
+  SDC gave in the session that wrote the view (``scripts/check_view_sdc.tcl``).
+  It fails on a difference over 0.01 ps, on a port without a slack, and on
+  a file that still names the helper or a reference pin.
+* ``make views-check`` runs both and then
+  ``scripts/check_views_timing.py`` (see Timing model).
+
+Outline and pins
+----------------
+
+The tile routes its signals on M1 to M7 and keeps M8 and M9 for its power
+straps. It takes the whole outline on every layer from M1 to M8, apart from
+the sensor keep-out on M1 to M4, so your router must not cross it, and M9
+outside its supply straps. Pins are on M5 on the north and south edges and on
+M4 on the east and west edges.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Pins
+     - Span (um)
+     - Count and spacing
    * - north
      - ``axi_*``
+     - x 5.0 to 245.0
+     - 319, 0.75 um apart
    * - east
-     - ``net_*``, in the upper part of the edge, north of the keep-out
+     - ``net_*``
+     - y 214.5 to 295.0, north of the keep-out
+     - 132, 0.61 um apart
    * - south
      - ``ring_*``, ``scan_*``, ``mbist_*``
+     - x 84.6 to 103.1, at the mouth of the channel between banks 2 and 3
+     - 74, 0.25 um apart
    * - west
      - ``core_clk``, ``core_rst_n``
+     - y 232.4 to 236.4
+     - 2, 2.0 um apart
 
-The chip's thermal sensor sits in a 25 x 25 um keep-out whose centre is a
-third of the way in from the north and east edges (x 154.17 to 179.17 um,
-y 187.5 to 212.5 um). The tile has no cells and no M1 to M4 routing there.
-The sensor's own wiring may use M1 to M4 inside the keep-out and must cross
-the tile on M5 to M7 tracks left free by the tile's router, or leave the tile
-through the keep-out's edges on M1 to M4.
+The spans are those that ``flow/pins.tcl`` reported for the layout. You can
+place a copy in any orientation, but the bump pattern depends on it (see
+Supply and bumps).
 
-Power
------
+Clocks
+------
 
-Supply enters from package bumps on M9 at a 50 um pitch, alternating VDD and
-VSS over the whole outline (30 bumps). The tile has no supply pins on its
-edges. The static drop inside the tile is held to 2.4% of the supply at the
-workload's power, which is the specification's 3% at 1.25 times that power.
-The package and bump resistance come on top, and the top level must keep its
-own share within what remains of the chip's budget.
+The tile has three clock pins. The core and ring clocks are asynchronous to
+each other, and every path between them inside the tile ends in a
+synchronizer or in data held stable behind one. A clock multiplexer at the
+root of each domain selects ``scan_clk`` while ``scan_mode`` is high.
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
 
-The core clock runs at 1.5 GHz and the ring and scan clocks at 100 MHz. The
-three are asynchronous to each other. Each clock enters through a clock
-multiplexer that selects ``scan_clk`` while ``scan_mode`` is high. The
-timing views give each clock pin's latency, and the top level's clock tree
-must allow for it when it times the ports.
+   * - Pin
+     - Location (um)
+     - Period
+     - Modes
+     - Drives
+   * - ``core_clk``
+     - west, y 233.39, M4
+     - 666.67 ps (1.5 GHz)
+     - func, mbist
+     - everything but the ring node
+   * - ``ring_clk``
+     - south, x 85.50, M5
+     - 10 ns
+     - func, mbist
+     - the ring node and the BIST result pins
+   * - ``scan_clk``
+     - south, x 94.48, M5
+     - 10 ns
+     - shift, capture
+     - both domains
 
-Each reset must be held low for at least four cycles of its own clock, with
-that clock running. Assertion and release are both synchronized inside the
-tile, and every handshake output is low while the logic behind it is in
-reset.
+The tile was timed with 20 ps of setup and 8 ps of hold uncertainty on every
+clock (``constraints/*.sdc``). Each clock must be held low while it is not
+selected. ``scan_clk`` stays low in func and mbist, and ``core_clk`` and
+``ring_clk`` stay low in shift and capture, because each mode was timed with
+the unused clocks held at 0. On the layout, ``core_clk`` has a port-register
+skew of 7.9 ps, against the 33.3 ps allowed, and a clock slew of at most
+27.5 ps (sign-off clocks, ``6f4d985``).
+
+Resets
+------
+
+``core_rst_n`` (west, y 235.40 um, M4) and ``ring_rst_n`` (south, x 94.24 um,
+M5) are active low and asynchronous. Each enters a synchronizer that
+synchronizes assertion and release, so you need not time them to any clock.
+Hold each one low for at least four cycles of its own clock, with that clock
+running. A reset takes effect two to three cycles after the pin falls, and the
+first transfer can take place on the fourth rising edge after it rises
+(Interface of bfs_tile, section Clocks and resets).
+
+At power-up, use this order:
+
+1. Start ``core_clk`` and ``ring_clk``, with ``scan_mode``, ``scan_en`` and
+   ``scan_clk`` low.
+2. Drive both resets low, and set ``mbist_en`` to the value you want (see
+   Memory BIST).
+3. Release the resets, in either order.
+4. Send the first ring request no sooner than eight ring cycles after
+   ``core_rst_n`` rises and three after ``ring_rst_n`` rises. An earlier
+   request can come back busy, or be taken and then dropped.
+
+The two domains can also be reset one at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it clears
+     - What goes on
+     - Pins while in reset
+   * - core alone
+     - every core register: configuration, status, errors, the search and
+       the BIST result
+     - the ring node, which answers a request with the error bit set; the
+       memories keep their contents
+     - ``axi_arvalid``, ``axi_rready``, ``net_in_ready`` and
+       ``net_out_valid`` low; ``mbist_done`` and ``mbist_fail`` fall within
+       three ring cycles
+   * - ring alone
+     - the ring node
+     - the search, and every core register
+     - ``ring_out_valid`` low and ``ring_in_valid`` ignored, so the ring is
+       cut at this tile
+
+Before a core reset, halt the search and wait until STATUS.READS_OUTSTANDING
+is 0, because the memory fabric is not reset with the tile. A request that
+was crossing between the domains when either reset came is completed or
+dropped as a whole, and never executed twice.
 
 Port budgets
 ------------
 
-The tile's port timing is closed against these outside delays, measured from
-the mean clock arrival at the tile's port registers.
+The tile's port timing is closed against these outside delays. Each is
+measured from the mean clock arrival at the tile's own registers of that
+clock, and the constraints take as their reference the register whose
+arrival is nearest that mean. The minimum delay is 0 ps for every port, and every input
+was timed as driven by a ``BUFx4_ASAP7_75t_R``.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
+     - Clock
      - Input delay
      - Output delay
      - Load
    * - ``axi_*``
+     - ``core_clk``
      - 330 ps
      - 330 ps
      - 10 fF
    * - ``net_*``
+     - ``core_clk``
      - 270 ps
      - 270 ps
      - 5 fF
    * - ``ring_*``, ``mbist_*``
+     - ``ring_clk``
      - 4 ns
      - 4 ns
      - 5 fF
-   * - every port in scan shift and capture
+   * - every port in shift and capture
+     - ``scan_clk``
      - 4 ns
      - 4 ns
      - 5 fF
 
+The budgets are set in ``signoff/bfs_tile.limits.toml`` and applied in
+``constraints/func.sdc`` (``mbist.sdc`` alike) and ``shift.sdc``
+(``capture.sdc`` alike). In func and mbist the scan pins are false paths.
 Every output comes from a register next to its pin, through at most the
-reset gating, and every input meets a register next to its pin.
+port-enable gating, and every input meets a register next to its pin after at
+most its handshake's own logic.
+
+Timing model
+------------
+
+Port budgets
+~~~~~~~~~~~~
+
+The committed constraints give each port's delay from the mean clock
+arrival at the tile's registers. They ask the sign-off helper for a
+reference register (``at_mean_arrival``), whose clock pin arrival the timer
+adds to each delay. You do not have that helper, so the view SDC carries
+the result as numbers. Each mode and corner has a session in the sign-off
+timer (openroad) on the routed netlist with the sign-off parasitics,
+propagated clocks and on-chip variation. The session reads the committed
+SDC, asks for the reference register, and reads the early and late rising
+arrival at its clock pin. The view SDC then has plain delays on the same
+clock:
+
+* ``set_input_delay -max`` is the budget plus the late arrival, and
+  ``-min`` the budget plus the early arrival.
+* ``set_output_delay -max`` is the budget minus the late arrival, and
+  ``-min`` the budget minus the early arrival.
+
+This is how the sign-off timer reads a delay with a reference pin. It takes
+no common clock path back between the reference register and the path's
+own registers. The router's timer reads the same SDC differently for
+outputs: it takes the early arrival for ``-max``, the late one for
+``-min``, and takes the common path back. In a trial in the router's timer,
+the committed SDC gave output slacks 11 to 41 ps apart from plain delays
+resolved this way, so judge port timing with the sign-off timer.
+
+The reference registers and their arrivals at the functional mode are the
+following (the other modes are listed in the head of each view SDC).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Reference register
+     - Early
+     - Late
+   * - slow
+     - ``core_clk``
+     - ``u_xbar.g_input[1].u_input.head[2]$_DFFE_PP_``
+     - 368.11 ps
+     - 431.58 ps
+   * - slow
+     - ``ring_clk``
+     - ``u_ring_node.request_data[15]$_SDFFE_PP0P_``
+     - 272.20 ps
+     - 316.71 ps
+   * - fast
+     - ``core_clk``
+     - ``g_bank[4].u_bank.stage3_parent[19]$_DFF_P_``
+     - 228.20 ps
+     - 265.06 ps
+   * - fast
+     - ``ring_clk``
+     - ``u_ring_node.request_address[1]$_SDFFE_PP0P_``
+     - 165.19 ps
+     - 191.48 ps
+
+At the slow corner, for example, the AXI inputs get 761.58 ps (330 + 431.58)
+for setup and 368.11 ps for hold, and the AXI outputs -101.58 ps and
+-368.11 ps. The midpoint of the slow ``core_clk`` pair, 399.84 ps, is the
+mean arrival that sign-off reports (``clock_arrival_core_clk_func_SS_ns``).
+
+Clock latency at the pins
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty views are written from the functional view SDC without
+``set_driving_cell``, since a driving cell on the clock port would be added
+into every arc. Each clock pin carries its insertion delay as
+``min_clock_tree_path`` and ``max_clock_tree_path`` tables. With an ideal
+transition at the pin, ``core_clk`` gives 362 ps early and 444 ps late (rise)
+at the slow corner, and 225 and 273 ps at the fast corner. Your clock tree
+must arrive that much earlier at the tile's clock pins than at the top's
+own registers on the same ports. The setup and hold arcs hold the tile's
+derates (0.95 early and 1.05 late, 0.90 and 1.10 on the memories). The
+clock-to-output arcs are underated, so apply the design's
+``set_timing_derate -cell_delay`` to the tile as to any cell, but no extra
+derate for the memories inside it.
+
+Liberty against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_views_timing.py`` (``make views-check``) times a small
+wrapper that holds the tile as one Liberty cell, and the flat routed netlist
+(``build/pnr/final.v``) with the sign-off parasitics of the same corner, both
+in OpenSTA (``sta``). Both read the functional view SDC with every port
+delay at 0 ps from the clock at the port, no uncertainty and no driving
+cell. The wrapper keeps the design's derates and drops those on the
+memories. For an input the table gives the setup value (period minus slack)
+and the hold value (minus the hold slack), and for an output the arrival
+after the clock edge at the pin. The check fails when a difference exceeds
+5 ps or 5% of the flat value.
+
+The table below comes from ``make views`` and then
+``scripts/check_views_timing.py`` (the last step of ``make views-check``),
+both with ``VIEWS_DIR=build/views-new``, with the view scripts of this
+release on the layout of the second whole sign-off run (flow at ``9cfe713``,
+before the crossbar fix) and that run's parasitics. In the same run ``make views-check-sdc`` passed all eight
+view SDCs (14 port slacks each within 0.01 ps of the committed SDC) and
+``make views-check-lef`` passed the abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Arc
+     - Flat (ps)
+     - Liberty (ps)
+     - Difference (ps)
+   * - slow
+     - ``axi_rdata[0]`` setup
+     - -145.81
+     - -145.81
+     - 0.00
+   * - slow
+     - ``axi_rdata[0]`` hold
+     - 275.96
+     - 277.55
+     - 1.59
+   * - slow
+     - ``axi_arvalid`` clock to output, late
+     - 647.69
+     - 648.07
+     - 0.38
+   * - slow
+     - ``axi_arvalid`` clock to output, early
+     - 537.09
+     - 536.70
+     - -0.39
+   * - slow
+     - ``net_out_valid`` clock to output, late
+     - 668.94
+     - 668.93
+     - -0.01
+   * - slow
+     - ``net_out_valid`` clock to output, early
+     - 553.67
+     - 553.30
+     - -0.37
+   * - slow
+     - ``net_in_flit[0]`` setup
+     - -120.21
+     - -120.19
+     - 0.02
+   * - slow
+     - ``net_in_flit[0]`` hold
+     - 272.96
+     - 275.19
+     - 2.23
+   * - slow
+     - ``ring_in_data[0]`` setup
+     - 56.61
+     - 56.62
+     - 0.01
+   * - slow
+     - ``ring_in_data[0]`` hold
+     - 61.55
+     - 63.72
+     - 2.17
+   * - fast
+     - ``axi_rdata[0]`` setup
+     - -130.33
+     - -130.34
+     - -0.01
+   * - fast
+     - ``axi_rdata[0]`` hold
+     - 194.23
+     - 195.82
+     - 1.59
+   * - fast
+     - ``axi_arvalid`` clock to output, late
+     - 388.01
+     - 389.43
+     - 1.41
+   * - fast
+     - ``axi_arvalid`` clock to output, early
+     - 315.21
+     - 315.23
+     - 0.02
+   * - fast
+     - ``net_out_valid`` clock to output, late
+     - 404.05
+     - 405.29
+     - 1.24
+   * - fast
+     - ``net_out_valid`` clock to output, early
+     - 331.62
+     - 331.45
+     - -0.17
+   * - fast
+     - ``net_in_flit[0]`` setup
+     - -108.78
+     - -108.87
+     - -0.09
+   * - fast
+     - ``net_in_flit[0]`` hold
+     - 192.09
+     - 193.99
+     - 1.90
+   * - fast
+     - ``ring_in_data[0]`` setup
+     - 1.52
+     - 1.46
+     - -0.06
+   * - fast
+     - ``ring_in_data[0]`` hold
+     - 63.14
+     - 64.85
+     - 1.71
+
+All 20 arcs are within the bar. The Liberty asks up to 2.2 ps more hold
+than flat timing, which is on the safe side. Hold inside a copy at the top
+can still come out a few ps worse than alone, so keep that margin in the
+budgets. The first run of the check, with the derates left off the wrapper,
+failed on every clock-to-output arc by 17 to 32 ps (the underated arcs
+above), which is how the derate rule above was found.
+
+Tile number and the ring
+------------------------
+
+The tile has no ID straps, and you tie nothing for its number. Its TILE_ID is
+bits 5:0 of register TILE (0x04), which the host writes over the ring before
+a search, together with SEARCH_TAG in bits 11:8. The ring addresses a tile by
+its hop count, so the order in which you chain ``ring_out_*`` of one copy to
+``ring_in_*`` of the next sets the ring addresses. The first tile after the
+host takes hops 0, the next hops 1, and so on up to 63.
+
+TILE_ID decides which vertices a copy owns (IDs ``TILE_ID*16384`` to
+``TILE_ID*16384+16383``), and the network must deliver a visit to the copy
+whose TILE_ID equals bits 39:34 of the flit. A visit delivered elsewhere is
+dropped and sets ERRORS.MISROUTE. The router's port numbering and the host's
+TILE_ID table must therefore agree, while the ring order only tells the host
+which hop count reaches which copy.
+
+Supply and bumps
+----------------
+
+The tile takes VDD and VSS from 30 package bumps on M9, at a 50 um pitch over
+the whole outline, in five columns and six rows. Its supply pins are the M9
+straps under them, 1.6 um wide and running the full height, 47 of VDD and 48
+of VSS interleaved, each net on a 5.2 um pitch (``bfs_tile.lef`` of the
+layout). Every bump
+lies over the straps of its own net, which ``make check_bumps`` holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bump
+     - Centre (um, from the lower left corner)
+     - Net
+   * - column c = 0 to 4, row r = 0 to 5
+     - x = 25 + 50c, y = 25 + 50r
+     - VDD where c + r is even (15 bumps), VSS where it is odd (15 bumps)
+
+The bump map is ``build/pnr/bumps.csv``, written by ``flow/bumps.tcl``, and
+is handed off as ``bfs_tile.bumps.csv`` in the same form. Mirroring a copy
+about its vertical axis keeps the pattern. Mirroring it about its horizontal
+axis, or turning it by 180 degrees, swaps the VDD and VSS positions. The tile
+is six pitches tall, so copies stacked in one orientation continue one
+checkerboard, but it is five pitches wide, so copies side by side in one
+orientation do not. Your package bump map must follow each copy's own pattern
+and orientation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply figure
+     - Value
+     - Source
+   * - supply
+     - 0.70 V typical; corners SS 0.63 V 100 C, FF 0.77 V 0 C
+     - Plan of bfs_tile, section Power grid; ``flow/settings.tcl``
+   * - macro power at full activity
+     - 2.5 mW per ``fakeram7_2048x39``, 1.0 mW per ``fakeregfile_64x64``,
+       0.8 mW per ``fakeregfile_32x46``; 34.4 mW for the 24 macros
+     - the specification, in ``signoff/bfs_tile.limits.toml``
+   * - tile power at the workload, TT
+     - see the README's targets table
+     - latest sign-off run
+   * - static drop inside the tile, workload power
+     - 1.34% on VDD, 1.33% on VSS, against 2.4%
+     - figure of the second whole sign-off run, ``6f4d985``
+   * - drop allowed inside the tile
+     - 2.4% (16.8 mV) at the workload's power, the specification's 3% at
+       1.25 times that power
+     - Plan of bfs_tile, section Power grid
+
+Every power and drop figure is an estimate, because the SRAM and register
+file macros are uncharacterized and are taken at the specification's figures
+above. The total power changes with the memory views used for sign-off (Plan
+of bfs_tile, section Power grid), so take it from the README's targets table
+and not from an older run. The second whole sign-off run charged the macros
+both in their views and from the limits (69.2 mW for the macro group, against
+the 34.4 mW above), so its total and its drop are on the high side. The
+supply current of one copy is that power over 0.70 V, shared by 15 bumps of
+each net. The 2.4% is the tile's share from the bumps in. The package and bump
+resistance come on top, and you must keep them within what remains of the
+chip's budget.
+
+Sensor keep-out
+---------------
+
+The chip's thermal sensor sits in a 25 x 25 um keep-out whose centre is a
+third of the way in from the north and east edges: x 154.17 to 179.17 um,
+y 187.50 to 212.50 um, 18.74 um above the macro row (``flow/keepout.tcl``
+on the layout). The keep-out carries a hard placement blockage and routing
+blockages on M1 to M4, and the rows, with their M1 and M2 rails, are cut
+around it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - What the tile has over the keep-out
+     - What you may put there
+   * - cells, M1 to M4
+     - nothing
+     - the sensor and its wiring
+   * - M5 to M7
+     - signal wires and power straps
+     - nothing
+   * - M8, M9
+     - power straps
+     - nothing
+
+The contents were read from the routed DEF of the layout. The abstract
+(``bfs_tile.lef``) leaves M1 to M4 and the threshold-voltage layers open over
+the keep-out, so that you can place the sensor there, and ``make
+views-check-lef`` holds it to that. The tile reserves no track above the
+keep-out and no channel out of it, so the sensor's own wiring cannot leave
+the keep-out on M1 to M4 inside the tile. Connecting the sensor is open in
+this release: it needs tracks kept free from the keep-out to an edge, which
+the specification does not ask for.
+
+Memory BIST
+-----------
+
+The BIST runs March C- on all 24 macros at once, each through its own address
+range, and destroys their contents.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Dir
+     - Location
+     - Use
+   * - ``mbist_en``
+     - in
+     - south
+     - static; change it only while ``core_rst_n`` is low
+   * - ``mbist_done``
+     - out
+     - south
+     - rises when the test ends, sticky until the next core reset
+   * - ``mbist_fail``
+     - out
+     - south
+     - rises with ``mbist_done`` if any macro failed
+
+Both outputs come from ring clock flops, so the ring clock must run and the
+ring must be out of reset for them to show the result. Run the test as
+follows:
+
+1. Hold ``core_rst_n`` low with ``core_clk`` running, and set ``mbist_en``
+   high.
+2. Release ``core_rst_n``. The test starts at once.
+3. Wait for ``mbist_done``. The routed netlist raised the pin 20,547 core
+   cycles (13.7 us at 1.5 GHz) after both resets were released
+   (``make netlist-bist``, CI at ``9cfe713`` and ``29630e6``).
+4. Read ``mbist_fail``. If it is high, read MBIST_FAIL_LOW (0x18) and
+   MBIST_FAIL_HIGH (0x19) over the ring. Bit 3b+k names bank b and macro k
+   (0 parent and depth, 1 state, 2 queue).
+5. Drive ``core_rst_n`` low, set ``mbist_en`` low and release the reset
+   for normal operation. A START while ``mbist_en`` is high is ignored.
+
+Scan
+----
+
+Scan is full. Every flop but the eight of the two reset synchronizers is a
+scan flop, in 16 chains from ``scan_in[i]`` to ``scan_out[i]``. The chains
+were stitched by location after placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Length
+     - Inverting
+     - Notes
+   * - 0, 2 to 15
+     - 1,286 each
+     - no
+     - core domain only
+   * - 1
+     - 1,286
+     - no
+     - the 80 flops of the ring domain at positions 899 to 978
+   * - all
+     - 20,576
+     - 
+     - position 0 is next to ``scan_in``
+
+The lengths and parity are those of ``build/pnr/scan_chains_parity.csv``,
+and the order of every chain is in ``build/pnr/scan_chains.csv``. The kit's
+scan flop has only an inverted output, so the bit that reaches the flop at
+position p has been inverted p times, and a chain inverts as a whole when its
+length is odd. ``make scan-shift`` shifted a pattern through all 16 chains
+of the routed netlist in 2,870 shift cycles (CI at ``9cfe713``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clock
+   * - shift
+     - 1
+     - 1
+     - ``scan_clk``, 10 ns
+   * - capture
+     - 1
+     - 0
+     - ``scan_clk``, 10 ns
+
+With ``scan_mode`` high, both domains run on ``scan_clk`` and the reset
+synchronizers are bypassed, so ``core_rst_n`` and ``ring_rst_n`` act directly
+and are timed as scan clock inputs. ``scan_mode`` is static, and every clock
+gate takes ``scan_en`` as its test enable.
 
 System rules
 ------------
@@ -137,22 +765,53 @@ System rules
 The network must deliver to each tile one level-end marker per level, after
 every visit of that level addressed to the tile, and may reorder visits
 among themselves. It must not reorder a visit past the marker that follows
-it. The host gives every tile a TILE_ID equal to its place in the vertex
-numbering and the same SEARCH_TAG, and changes the tag for each new search.
-Before a core reset or a new search after a halt, it halts every tile and
-waits until each reports no reads outstanding. The memory fabric is not
-reset with the tiles.
+it. The host gives every tile the same SEARCH_TAG and changes the tag for
+each new search. Before a core reset, or a new search after a halt, it halts
+every tile and waits until each reports no reads outstanding.
 
-The register ring addresses a tile by its hop count from the host, so the
-order of the chain sets the addressing and the tiles need no straps.
+What the top level must check
+-----------------------------
 
-Test
-----
+The tile's sign-off covers what lies inside its outline. The items below
+depend on the chip and are left to you.
 
-``mbist_en`` and ``scan_mode`` are static. Change ``mbist_en`` only while
-``core_rst_n`` is low. For scan, hold ``scan_mode`` high, shift with
-``scan_en`` high on ``scan_clk``, and capture with ``scan_en`` low. Every scan
-flop inverts, because the kit's scan flop has only an inverted output, so a
-chain inverts when its length is odd. The placement stage writes the chain
-order to ``build/pnr/scan_chains.csv`` and each chain's length and parity to
-``build/pnr/scan_chains_parity.csv``.
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - What you must show
+   * - port paths
+     - your side of every ``axi_*`` and ``net_*`` path takes between 0 ps and
+       its budget, measured from the mean clock arrival at the tile's
+       registers, so your clock tree must allow for the tile's own insertion
+       delay
+   * - ring chain
+     - every ``ring_out_*`` to ``ring_in_*`` link between copies, and the
+       host's ends, meets 4 ns on ``ring_clk`` with the skew of your ring
+       clock tree between the copies
+   * - scan ports
+     - ``scan_in``, ``scan_out``, ``scan_en`` and the reset pins meet 4 ns on
+       ``scan_clk`` in shift and capture, with ``scan_en`` reaching all 64
+       copies
+   * - static pins
+     - ``scan_mode`` and ``mbist_en`` are held constant and free of glitches
+       in operation, and ``mbist_en`` changes only in core reset
+   * - clocks held low
+     - ``scan_clk`` is low outside the scan modes, and ``core_clk`` and
+       ``ring_clk`` are low in them
+   * - resets
+     - each reset is held low for four cycles of its own clock, with the
+       clock running
+   * - tile numbers
+     - the router's port numbering matches the TILE_ID that the host writes
+       into each copy
+   * - supply
+     - the package and bump drop stays within what remains after the tile's
+       2.4%, and the bump map follows each copy's orientation
+   * - sensor
+     - the sensor and its wiring stay inside the keep-out on M1 to M4, and
+       their way out is agreed (see Sensor keep-out)
+   * - DRC and LVS
+     - the whole die is checked, because the tile's sign-off DRC ran on 150
+       of its 750 windows (``6f4d985``), and the macros entered DRC and LVS
+       only as their LEF abstracts

@@ -2,55 +2,244 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 set views_dir [setting_from_env VIEWS_DIR $project_dir/build/views]
+set signoff_dir [setting_from_env SIGNOFF_DIR $project_dir/build/signoff/$design]
 set corner [setting_from_env VIEW_CORNER ""]
-file mkdir $views_dir
+set mode [setting_from_env VIEW_MODE ""]
+set work_dir $views_dir/work
+file mkdir $views_dir $work_dir
 
-read_db $result_dir/final.odb
+# Sign-off names its corners by the kit's process letters
+set signoff_corners {slow SS fast FF}
 
-if {$corner eq ""} {
-  # Write the abstract, the netlist and the parasitics
-  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
-  write_verilog -remove_cells [concat $fill_cells $tap_master] $views_dir/$design.v
-  foreach lib [concat $slow_libs $macro_libs] {
-    read_liberty $lib
-  }
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $views_dir/$design.spef
-
-  # Copy the constraints of every mode and the bump map
-  foreach mode $timing_modes {
-    file copy -force $project_dir/constraints/$mode.sdc $views_dir/$design.$mode.sdc
-  }
-  file copy -force $result_dir/bumps.csv $views_dir/$design.bumps.csv
-  puts "views: abstract, netlist, parasitics, constraints and bump map in $views_dir"
-} else {
-  # Read one corner alone. With both loaded, the fast view took the slow
-  # corner's clock-to-output, which hides hold at the top.
-  set corner_libs [expr {$corner eq "slow" ? $slow_libs : $fast_libs}]
-  foreach lib [concat $corner_libs $macro_libs] {
-    read_liberty $lib
-  }
-
-  # Time the block from its functional constraints without the driving cells.
-  # A driving cell on the clock port would be counted into every arc.
-  set source [open $project_dir/constraints/func.sdc]
+proc read_text {path} {
+  set source [open $path]
   set text [read $source]
   close $source
-  set view_sdc $result_dir/views_$corner.sdc
-  set sink [open $view_sdc w]
-  foreach line [split $text \n] {
-    if {![string match "set_driving_cell*" [string trim $line]]} {
-      puts $sink $line
+  return $text
+}
+
+proc write_text {path text} {
+  set sink [open $path w]
+  puts -nonewline $sink $text
+  close $sink
+}
+
+# Worst slack through each port, or "none" where no check reaches it
+proc port_slacks {ports} {
+  set rows {}
+  foreach port $ports {
+    foreach side {max min} {
+      set ends [find_timing_paths -through [get_ports $port] -path_delay $side -group_path_count 1]
+      set slack [expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : "none"}]
+      lappend rows [list $port $side $slack]
     }
   }
-  close $sink
-  set ::clock_tree_built 1
-  read_sdc $view_sdc
-  set_propagated_clock [all_clocks]
-  source $platform_dir/setRC.tcl
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
-
-  # Write the timing view
-  write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib
-  puts "views: $corner corner Liberty in $views_dir/${design}_$corner.lib"
+  return $rows
 }
+
+if {$corner eq ""} {
+  read_db $result_dir/final.odb
+
+  # Find the sensor keep-out from its routing obstruction on M1
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set keepout {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M1"} {
+      set keepout [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+    }
+  }
+  if {[llength $keepout] != 4} {
+    error "views: no keep-out obstruction on M1"
+  }
+  lassign $keepout keepout_llx keepout_lly keepout_urx keepout_ury
+
+  # Write the abstract. Every layer the tile uses is blocked over the die,
+  # and M9 is then opened again, because the supply pins are its straps and
+  # the top level lands its bumps there. The threshold-voltage layers and M1
+  # to M4 are opened over the sensor keep-out, where the top places the
+  # sensor and its wiring.
+  set raw_lef $work_dir/$design.raw.lef
+  write_abstract_lef -bloat_occupied_layers $raw_lef
+  set lines {}
+  set in_obstruction 0
+  set skip 0
+  set open 0
+  foreach line [split [read_text $raw_lef] \n] {
+    set words [string map {";" ""} [string trim $line]]
+    if {[lindex $words 0] eq "OBS"} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && [lindex $words 0] eq "END"} {
+      set in_obstruction 0
+    } elseif {$in_obstruction && [lindex $words 0] eq "LAYER"} {
+      set layer [lindex $words 1]
+      set skip [expr {$layer eq "M9"}]
+      set open [expr {$layer in {M1 M2 M3 M4} || [string match "*VT?" $layer]}]
+    }
+    if {$in_obstruction && $skip} {
+      continue
+    }
+    if {$in_obstruction && $open && [lindex $words 0] eq "RECT"} {
+      lassign [lrange $words 1 4] llx lly urx ury
+      if {$llx > $keepout_llx || $lly > $keepout_lly || $urx < $keepout_urx || $ury < $keepout_ury} {
+        error "views: an obstruction on $layer does not cover the keep-out: $line"
+      }
+      lappend lines "     RECT  $llx $lly $keepout_llx $ury ;"
+      lappend lines "     RECT  $keepout_urx $lly $urx $ury ;"
+      lappend lines "     RECT  $keepout_llx $lly $keepout_urx $keepout_lly ;"
+      lappend lines "     RECT  $keepout_llx $keepout_ury $keepout_urx $ury ;"
+      continue
+    }
+    lappend lines $line
+  }
+  write_text $views_dir/$design.lef [join $lines \n]
+  puts "views: abstract in $views_dir/$design.lef"
+
+  # Write the netlist for LVS with fill, taps and supplies, and the one for
+  # simulation without them
+  write_verilog -include_pwr_gnd $views_dir/$design.lvs.v
+  write_verilog -remove_cells [concat $fill_cells $tap_master] $views_dir/$design.v
+  puts "views: netlists $design.lvs.v and $design.v"
+
+  # Write the bump map with the layer the bumps land on
+  set map [open $views_dir/$design.bumps.csv w]
+  puts $map "net,x,y,layer"
+  foreach row [lrange [split [string trim [read_text $result_dir/bumps.csv]] \n] 1 end] {
+    puts $map "$row,M9"
+  }
+  close $map
+  puts "views: bump map in $views_dir/$design.bumps.csv"
+  exit
+}
+
+# Read one corner alone. With both loaded, the fast view took the slow
+# corner's clock-to-output, which hides hold at the top.
+set corner_libs [expr {$corner eq "slow" ? $slow_libs : $fast_libs}]
+foreach lib [concat $corner_libs $macro_libs] {
+  read_liberty $lib
+}
+
+# Read the routed database for the timing view. The constraints are
+# resolved by the sign-off timer, which cannot read the router's database,
+# so they come from the routed netlist.
+if {$mode eq ""} {
+  read_db $result_dir/final.odb
+} else {
+  suppress_message STA 1212
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  read_verilog $result_dir/final.v
+  link_design $design
+}
+
+# Time with the parasitics that sign-off extracted at this corner
+set spef $signoff_dir/parasitics/[dict get $signoff_corners $corner].spef
+if {![file exists $spef]} {
+  error "views: no sign-off parasitics at $spef"
+}
+read_spef $spef
+set ::clock_tree_built 1
+
+if {$mode ne ""} {
+  # Read the committed constraints, whose port delays count from the mean
+  # clock arrival of the registers
+  set committed $project_dir/constraints/$mode.sdc
+  read_sdc $committed
+  set_propagated_clock [all_clocks]
+  set_operating_conditions -analysis_type on_chip_variation
+
+  # Find the register each budget counts from and its clock arrival
+  set text [read_text $committed]
+  set budgets {}
+  foreach {-> variable clock} [regexp -all -inline -line \
+      {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]} $text] {
+    set words [at_mean_arrival $clock]
+    set early 0.0
+    set late 0.0
+    set reference ""
+    set at [lsearch -exact $words -reference_pin]
+    if {$at >= 0} {
+      set reference [get_full_name [lindex $words $at+1]]
+      with_output_to_variable report [list report_arrival -digits 4 [lindex $words $at+1]]
+      if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $report -> early late]} {
+        error "views: no rising arrival of $clock at $reference"
+      }
+    }
+    dict set budgets $variable [dict create clock $clock early $early late $late reference $reference]
+    puts [format "views: %s %s counts from %s at %.4f ps early and %.4f ps late" \
+      $mode $clock $reference $early $late]
+  }
+
+  # Rewrite each port delay on a budget into plain delays. The sign-off
+  # timer adds the reference pin's late arrival to a -max delay and its
+  # early arrival to a -min delay, to inputs and outputs alike, and takes
+  # no common clock path back. The router's timer takes the early arrival
+  # for an output's -max delay, the late one for its -min delay, and the
+  # common path back, so the two read the committed constraints apart.
+  set lines {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*source\s+\S*/signoff/sdc\.tcl} $line]} {
+      continue
+    }
+    if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival} $line -> variable]} {
+      set budget [dict get $budgets $variable]
+      lappend lines [format "# %s at %s: %.4f ps early, %.4f ps late" \
+        [dict get $budget clock] [dict get $budget reference] [dict get $budget early] [dict get $budget late]]
+      continue
+    }
+    if {![regexp {^(\s*)(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+(.*)$} $line -> indent command variable rest]} {
+      lappend lines $line
+      continue
+    }
+    set budget [dict get $budgets $variable]
+    set sign [expr {$command eq "set_input_delay" ? 1 : -1}]
+    if {[regexp {^-(max|min)\s+(\S+)\s+(.*)$} $rest -> side value objects]} {
+      set sides [list $side]
+    } elseif {[regexp {^(\S+)\s+(.*)$} $rest -> value objects]} {
+      set sides {max min}
+    } else {
+      error "views: cannot read the delay in '$line'"
+    }
+    foreach side $sides {
+      set shift [dict get $budget [expr {$side eq "max" ? "late" : "early"}]]
+      lappend lines [format "%s%s -clock %s -%s %.4f %s" $indent $command \
+        [dict get $budget clock] $side [expr {$value + $sign * $shift}] $objects]
+    }
+  }
+  set names {slow "slow corner (SS, 0.63 V, 100 C)" fast "fast corner (FF, 0.77 V, 0 C)"}
+  set header [list "# [string trim [lindex $lines 0] {# }], [dict get $names $corner]" \
+    "# Port delays count from the clock edge at the port, with the clock" \
+    "# arrival at the tile's registers added in."]
+  set view_sdc $views_dir/$design.$mode.$corner.sdc
+  write_text $view_sdc [join [concat $header [lrange $lines 1 end]] \n]
+  puts "views: $mode constraints at the $corner corner in $view_sdc"
+
+  # Record the port slacks under the committed constraints for the check
+  set ports {axi_rdata[0] axi_arvalid net_in_flit[0] net_out_valid ring_in_data[0] ring_out_data[0] mbist_done}
+  set record [open $work_dir/slacks.$mode.$corner.committed.txt w]
+  foreach row [port_slacks $ports] {
+    puts $record [join $row " "]
+  }
+  close $record
+  exit
+}
+
+# Time the block from its functional view constraints without the driving
+# cells. A driving cell on the clock port would be counted into every arc.
+set lines {}
+foreach line [split [read_text $views_dir/$design.func.$corner.sdc] \n] {
+  if {![string match "set_driving_cell*" [string trim $line]]} {
+    lappend lines $line
+  }
+}
+set model_sdc $work_dir/model.$corner.sdc
+write_text $model_sdc [join $lines \n]
+read_sdc $model_sdc
+set_propagated_clock [all_clocks]
+
+# Write the timing view
+write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib
+puts "views: $corner corner Liberty in $views_dir/${design}_$corner.lib"
