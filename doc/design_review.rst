@@ -183,9 +183,9 @@ Suspected and not shown
        placement.
      - the run record First sign-off run showed 5.1% on VDD and 5.3% on VSS
        at 243 mW, worst at the channel regfiles, with the macros at the kit's
-       placeholder power (165 mW). With the specification's macro figures
-       the run record Sign-off with the specification's macro power reads
-       1.34% and 1.33% at 112.6 mW; closed
+       placeholder power (165 mW). With the specification's macro figures,
+       counted once, the run record Macro power counted once reads 1.07% and
+       1.03% at 78.2 mW on the same layout; closed
    * - N2
      - The SLVT share can pass 25% if the crossbar closes timing by threshold
        voltage alone.

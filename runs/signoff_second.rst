@@ -34,6 +34,14 @@ so every timing figure is as before. The grid was not changed.
 A run of the ir check alone on the same layout (``--only ir``, before the
 pending rows were removed) read the same drop as this run.
 
+Correction, from the run record "Macro power counted once": the scaled views
+carried the specification's macro power, and the limits add the same figures
+to every macro instance through ``power.macro_mw``, so this run counted the
+macros twice (69.2 mW for the macro group against 34.4 mW). Its power of
+112.6 mW and its drop of 1.34% and 1.33% are therefore high. With views that
+carry no power of their own, the same layout reads 78.2 mW and 1.07% on VDD
+and 1.03% on VSS.
+
 Results
 -------
 
