@@ -10,3 +10,4 @@ signoff (whole run; clocks, drc and mutants unfinished),3,0,2,,0,43284,b986e13
 signoff (whole run, specification macro power),3,0,2,,0,,6f4d985
 signoff --only power ir (macro power once),,,,,,,6b218bf
 eco (crossbar fix),4,0,5,,0,,a1588ab
+ci (steps side by side),,,,,,,d042574

@@ -1,0 +1,82 @@
+CI with steps side by side
+==========================
+
+``make ci`` ran its 17 steps one after another and took about an hour. From
+commit ``2973b1f`` it starts each step once the steps that it needs have
+ended, at most four at a time (``CI_JOBS``), each at the thread count that
+its own target pins. A step whose earlier step failed is not run and counts
+as failed. The first parallel run failed ``place`` and ``finish`` because
+two steps rewrote one content stamp at once; ``e87dbfe`` writes stamps and
+memory views race-free.
+
+Both runs below are ``bash .ci/run`` in a fresh clone with an empty HOME. The
+serial run is the one at ``29630e6``. The parallel run is at ``d042574``,
+with the crossbar fix, and ran beside a sign-off run of four to six jobs on
+the same 15-core machine, so its step times are longer than they would be
+alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Serial (s)
+     - Side by side (s)
+   * - ``ci-lock``
+     - 2
+     - 1
+   * - ``ci-function``
+     - 705
+     - 749
+   * - ``synth``
+     - 87
+     - 59
+   * - ``equiv``
+     - 34
+     - 42
+   * - ``place``
+     - 79
+     - 94
+   * - ``equiv-layout``
+     - 36
+     - 58
+   * - ``ci-early``
+     - 1,072
+     - 1,001
+   * - ``ci-layout``
+     - 166
+     - 143
+   * - ``check_floorplan``
+     - 32
+     - 38
+   * - ``check_vt_share``
+     - 3
+     - 3
+   * - ``finish``
+     - 1,294
+     - 1,256
+   * - ``equiv-final``
+     - 38
+     - 40
+   * - ``check_routed``
+     - 0
+     - 1
+   * - ``check_bumps``
+     - 1
+     - 2
+   * - ``scan-shift``
+     - 23
+     - 17
+   * - ``netlist-bist``
+     - 40
+     - 28
+   * - ``netlist-reset-x``
+     - 1
+     - 2
+   * - whole run
+     - 3,620
+     - 1,457 (24 min 18 s)
+
+Both runs ended ``17 passed, 0 failed``. The critical path is synthesis,
+placement and the layout flow (``finish``, 21 minutes), with the early
+sign-off (17 minutes) and the functional sign-off (12 minutes) beside it. No
+step was dropped or changed.
