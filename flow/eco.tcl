@@ -36,6 +36,15 @@ if {$failing > 0} {
   remove_fillers
   set cells_before [llength [$block getInsts]]
   global_route -start_incremental
+
+  # Lift the memory test enable's case analysis as well. Every mode holds
+  # mbist_en constant, so repair passed its port net by, while sign-off
+  # judged its slew (329 ps against 320 at four pins of the memory test and
+  # level control).
+  foreach mode $timing_modes {
+    set_mode $mode
+    unset_case_analysis [get_ports mbist_en]
+  }
   repair_all_nets
   repair_timing -setup
   unset_dont_use [get_lib_cells $hold_cells]
