@@ -11,3 +11,4 @@ signoff (whole run, specification macro power),3,0,2,,0,,6f4d985
 signoff --only power ir (macro power once),,,,,,,6b218bf
 eco (crossbar fix),4,0,5,,0,,a1588ab
 ci (steps side by side),,,,,,,d042574
+signoff --only record figures (crossbar fix; bench size placement routing sdc slack power),9,0,2,,,13309,d042574
