@@ -432,9 +432,10 @@ simulation of the crossbar.
 Surviving mutants
 -----------------
 
-Four mutants of sign-off's draw survive the testbench. Sign-off builds its
-mutants from the RTL without assertions, so the two that an assertion now
-catches still count as survivors there.
+Five mutants of sign-off's draw survive the testbench in the release run
+(run record Release 1.0 sign-off); 96 is new in the draw of the fixed RTL.
+Sign-off builds its mutants from the RTL without assertions, so the two that
+an assertion now catches still count as survivors there.
 
 .. list-table::
    :header-rows: 1
@@ -456,6 +457,13 @@ catches still count as survivors there.
      - A bank's slot-free term stuck at functional.
      - It matters only while the memory BIST runs with traffic queued, which
        the specification forbids, and no legal input reaches it.
+   * - 96
+     - The tail match that links a new entry into its list inverted in the
+       crossbar input of walker 2.
+     - Not answered in the testbench, and why its runs miss it was not
+       established. ``make xbar-fairness`` fails on it with 1,168 errors
+       (lost and reordered visits), but sign-off's mutant runs use the
+       testbench alone. It stays a listed miss.
    * - 103
      - One output arbiter that never advances.
      - Which of several waiting sources goes first is free, and the waits
