@@ -12,3 +12,4 @@ signoff --only power ir (macro power once),,,,,,,6b218bf
 eco (crossbar fix),4,0,5,,0,,a1588ab
 ci (steps side by side),,,,,,,d042574
 signoff --only record figures (crossbar fix; bench size placement routing sdc slack power),9,0,2,,,13309,d042574
+signoff --release (whole run, release 1.0),9,0,2,,0,13309,526a023
