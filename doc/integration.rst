@@ -10,10 +10,10 @@ check it alone. The pins, registers and protocols are specified in the
 interface specification (Interface of bfs_tile), and the floorplan and budgets
 are derived in the plan (Plan of bfs_tile).
 
-Figures from the layout come from the routed layout of ``9cfe713``, whose
-layout scripts are those of ``b986e13``, and sign-off figures from the second
-whole sign-off run with the configuration of ``6f4d985`` (run record "Sign-off
-with the specification's macro power"), unless a figure names another source.
+Figures from the layout and from sign-off come from release 1.0: the
+layout that the flow of ``526a023`` built from the RTL of ``d042574`` in a
+fresh clone, and its release sign-off run (run record "Release 1.0
+sign-off"), unless a figure names another source.
 
 Views
 -----
@@ -111,8 +111,8 @@ each rail (``ir/VDD.voltage.csv``, ``ir/VSS.voltage.csv``) with the
 analysis log (``ir/RAIL.log``), the drop figures (``ir_summary.csv``), and
 the run's verdict and layout checksums (``signoff_run.txt``). The rule
 reads the run folder again whenever its ``report.json`` changes, so it
-follows a repeated sign-off run. From the second whole sign-off run
-(configuration ``6f4d985``, verdict PASS):
+follows a repeated sign-off run. From the release sign-off run (verdict
+PASS):
 
 .. list-table::
    :header-rows: 1
@@ -123,17 +123,17 @@ follows a repeated sign-off run. From the second whole sign-off run
      - Setup slack FF
      - Hold slack FF
    * - ``func``, ``mbist``
-     - 3.3 ps
-     - 16.6 ps
-     - 149.3 ps
-     - 1.7 ps
+     - 8.7 ps
+     - 17.9 ps
+     - 159.5 ps
+     - 2.4 ps
    * - ``shift``, ``capture``
-     - 1590.9 ps
-     - 16.6 ps
-     - 1778.1 ps
-     - 1.7 ps
+     - 1546.2 ps
+     - 17.9 ps
+     - 1756.4 ps
+     - 2.2 ps
 
-The worst static drop is 9.38 mV (1.34%) on ``VDD`` and 9.29 mV (1.33%) on
+The worst static drop is 7.59 mV (1.08%) on ``VDD`` and 7.69 mV (1.10%) on
 ``VSS``.
 
 Three checks cover the views:
@@ -225,9 +225,9 @@ The tile was timed with 20 ps of setup and 8 ps of hold uncertainty on every
 clock (``constraints/*.sdc``). Each clock must be held low while it is not
 selected. ``scan_clk`` stays low in func and mbist, and ``core_clk`` and
 ``ring_clk`` stay low in shift and capture, because each mode was timed with
-the unused clocks held at 0. On the layout, ``core_clk`` has a port-register
-skew of 7.9 ps, against the 33.3 ps allowed, and a clock slew of at most
-27.5 ps (sign-off clocks, ``6f4d985``).
+the unused clocks held at 0. On the layout, the port-register skew is at
+most 20.1 ps, against the 33.3 ps allowed on ``core_clk``, and the clock
+slew at most 28.0 ps (release sign-off clocks).
 
 Resets
 ------
@@ -367,29 +367,30 @@ following (the other modes are listed in the head of each view SDC).
      - Late
    * - slow
      - ``core_clk``
-     - ``u_xbar.g_input[1].u_input.head[2]$_DFFE_PP_``
-     - 368.11 ps
-     - 431.58 ps
+     - ``g_walker[0].u_walker.g_slot[4].data[69]$_DFF_P_``
+     - 440.64 ps
+     - 516.29 ps
    * - slow
      - ``ring_clk``
-     - ``u_ring_node.request_data[15]$_SDFFE_PP0P_``
-     - 272.20 ps
-     - 316.71 ps
+     - ``u_ring_node.ring_out_data[13]$_SDFF_PP0_``
+     - 262.71 ps
+     - 313.95 ps
    * - fast
      - ``core_clk``
-     - ``g_bank[4].u_bank.stage3_parent[19]$_DFF_P_``
-     - 228.20 ps
-     - 265.06 ps
+     - ``g_bank[7].u_bank.stage4_word[63]$_DFF_P_``
+     - 276.03 ps
+     - 318.51 ps
    * - fast
      - ``ring_clk``
-     - ``u_ring_node.request_address[1]$_SDFFE_PP0P_``
-     - 165.19 ps
-     - 191.48 ps
+     - ``u_ring_node.result_data[9]$_SDFFE_PP0P_``
+     - 156.89 ps
+     - 186.50 ps
 
-At the slow corner, for example, the AXI inputs get 761.58 ps (330 + 431.58)
-for setup and 368.11 ps for hold, and the AXI outputs -101.58 ps and
--368.11 ps. The midpoint of the slow ``core_clk`` pair, 399.84 ps, is the
-mean arrival that sign-off reports (``clock_arrival_core_clk_func_SS_ns``).
+At the slow corner, for example, the AXI inputs get 846.29 ps (330 + 516.29)
+for setup and 440.64 ps for hold, and the AXI outputs -186.29 ps and
+-440.64 ps. The midpoint of the slow ``core_clk`` pair, 478.47 ps, is the
+mean arrival that the release sign-off run reports
+(``clock_arrival_core_clk_func_SS_ns``).
 
 Clock latency at the pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -398,8 +399,8 @@ The Liberty views are written from the functional view SDC without
 ``set_driving_cell``, since a driving cell on the clock port would be added
 into every arc. Each clock pin carries its insertion delay as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` tables. With an ideal
-transition at the pin, ``core_clk`` gives 362 ps early and 444 ps late (rise)
-at the slow corner, and 225 and 273 ps at the fast corner. Your clock tree
+transition at the pin, ``core_clk`` gives 439 ps early and 514 ps late (rise)
+at the slow corner, and 277 and 322 ps at the fast corner. Your clock tree
 must arrive that much earlier at the tile's clock pins than at the top's
 own registers on the same ports. The setup and hold arcs hold the tile's
 derates (0.95 early and 1.05 late, 0.90 and 1.10 on the memories). The
@@ -421,13 +422,12 @@ and the hold value (minus the hold slack), and for an output the arrival
 after the clock edge at the pin. The check fails when a difference exceeds
 5 ps or 5% of the flat value.
 
-The table below comes from ``make views`` and then
-``scripts/check_views_timing.py`` (the last step of ``make views-check``),
-both with ``VIEWS_DIR=build/views-new``, with the view scripts of this
-release on the layout of the second whole sign-off run (flow at ``9cfe713``,
-before the crossbar fix) and that run's parasitics. In the same run ``make views-check-sdc`` passed all eight
-view SDCs (14 port slacks each within 0.01 ps of the committed SDC) and
-``make views-check-lef`` passed the abstract.
+The table below comes from ``make views`` and ``make views-check`` in the
+clone of the release sign-off run, on the release layout and that run's
+parasitics. In the same run ``make views-check-sdc`` passed all eight view
+SDCs (14 port slacks each within 0.01 ps of the committed SDC) and ``make
+views-check-lef`` passed the abstract. ``make views-check`` itself fails,
+because four arcs miss the bar.
 
 .. list-table::
    :header-rows: 1
@@ -437,113 +437,149 @@ view SDCs (14 port slacks each within 0.01 ps of the committed SDC) and
      - Flat (ps)
      - Liberty (ps)
      - Difference (ps)
+     - Check
    * - slow
      - ``axi_rdata[0]`` setup
-     - -145.81
-     - -145.81
-     - 0.00
+     - -210.52
+     - -210.78
+     - -0.26
+     - passes
    * - slow
      - ``axi_rdata[0]`` hold
-     - 275.96
-     - 277.55
-     - 1.59
+     - 348.14
+     - 350.50
+     - 2.36
+     - passes
    * - slow
      - ``axi_arvalid`` clock to output, late
-     - 647.69
-     - 648.07
-     - 0.38
+     - 735.89
+     - 738.41
+     - 2.52
+     - passes
    * - slow
      - ``axi_arvalid`` clock to output, early
-     - 537.09
-     - 536.70
-     - -0.39
+     - 577.97
+     - 578.24
+     - 0.27
+     - passes
    * - slow
      - ``net_out_valid`` clock to output, late
-     - 668.94
-     - 668.93
-     - -0.01
+     - 798.44
+     - 1092.89
+     - 294.46
+     - fails
    * - slow
      - ``net_out_valid`` clock to output, early
-     - 553.67
-     - 553.30
-     - -0.37
+     - 611.49
+     - 611.74
+     - 0.25
+     - passes
    * - slow
      - ``net_in_flit[0]`` setup
-     - -120.21
-     - -120.19
-     - 0.02
+     - -195.41
+     - -195.70
+     - -0.29
+     - passes
    * - slow
      - ``net_in_flit[0]`` hold
-     - 272.96
-     - 275.19
-     - 2.23
+     - 348.11
+     - 350.56
+     - 2.45
+     - passes
    * - slow
      - ``ring_in_data[0]`` setup
-     - 56.61
-     - 56.62
+     - 188.59
+     - 188.51
+     - -0.08
+     - passes
+   * - slow
+     - ``ring_in_data[0]`` hold
+     - -45.78
+     - -43.08
+     - 2.70
+     - fails (5.9%)
+   * - fast
+     - ``axi_rdata[0]`` setup
+     - -171.29
+     - -171.36
+     - -0.07
+     - passes
+   * - fast
+     - ``axi_rdata[0]`` hold
+     - 240.94
+     - 242.79
+     - 1.85
+     - passes
+   * - fast
+     - ``axi_arvalid`` clock to output, late
+     - 448.93
+     - 450.84
+     - 1.91
+     - passes
+   * - fast
+     - ``axi_arvalid`` clock to output, early
+     - 349.59
+     - 349.59
      - 0.01
-   * - slow
-     - ``ring_in_data[0]`` hold
-     - 61.55
-     - 63.72
-     - 2.17
-   * - fast
-     - ``axi_rdata[0]`` setup
-     - -130.33
-     - -130.34
-     - -0.01
-   * - fast
-     - ``axi_rdata[0]`` hold
-     - 194.23
-     - 195.82
-     - 1.59
-   * - fast
-     - ``axi_arvalid`` clock to output, late
-     - 388.01
-     - 389.43
-     - 1.41
-   * - fast
-     - ``axi_arvalid`` clock to output, early
-     - 315.21
-     - 315.23
-     - 0.02
+     - passes
    * - fast
      - ``net_out_valid`` clock to output, late
-     - 404.05
-     - 405.29
-     - 1.24
+     - 478.24
+     - 610.89
+     - 132.65
+     - fails
    * - fast
      - ``net_out_valid`` clock to output, early
-     - 331.62
-     - 331.45
-     - -0.17
+     - 370.64
+     - 370.71
+     - 0.07
+     - passes
    * - fast
      - ``net_in_flit[0]`` setup
-     - -108.78
-     - -108.87
-     - -0.09
+     - -156.43
+     - -156.47
+     - -0.04
+     - passes
    * - fast
      - ``net_in_flit[0]`` hold
-     - 192.09
-     - 193.99
-     - 1.90
+     - 243.42
+     - 245.45
+     - 2.03
+     - passes
    * - fast
      - ``ring_in_data[0]`` setup
-     - 1.52
-     - 1.46
-     - -0.06
+     - 54.39
+     - 54.25
+     - -0.14
+     - passes
    * - fast
      - ``ring_in_data[0]`` hold
-     - 63.14
-     - 64.85
-     - 1.71
+     - 20.80
+     - 22.80
+     - 2.00
+     - fails (9.6%)
 
-All 20 arcs are within the bar. The Liberty asks up to 2.2 ps more hold
-than flat timing, which is on the safe side. Hold inside a copy at the top
-can still come out a few ps worse than alone, so keep that margin in the
-budgets. The first run of the check, with the derates left off the wrapper,
-failed on every clock-to-output arc by 17 to 32 ps (the underated arcs
-above), which is how the derate rule above was found.
+Sixteen arcs are within the bar. Four are not, and stand as misses of this
+release:
+
+- The late clock-to-output arc of ``net_out_valid`` is 294 ps (slow) and
+  133 ps (fast) later in the Liberty than in flat timing. The Liberty holds
+  two arcs from ``core_clk`` to the pin, and the later one, about 1,030 ps
+  at the slow corner, has no counterpart in flat timing. Its cause was not
+  found in this release. It errs on the late side, so a top level timed
+  with the view sees less setup slack on that port than it has, and its
+  early arc, which hold depends on, agrees within 0.3 ps. On the layout
+  before the crossbar fix the two agreed within 0.4 ps.
+- The hold arcs of ``ring_in_data[0]`` ask 2.7 ps (slow) and 2.0 ps (fast)
+  more hold than flat timing. That is under 5 ps but over 5% of the small
+  flat values. The Liberty asks 1.9 to 2.7 ps more hold on every input, which
+  is on the safe side.
+
+Hold inside a copy at the top can still come out a few ps worse than alone,
+so keep that margin in the budgets. An earlier run of the check, with the
+derates left off the wrapper, failed on every clock-to-output arc by 17 to
+32 ps (the underated arcs above), which is how the derate rule above was
+found.
 
 Tile number and the ring
 ------------------------
@@ -605,11 +641,11 @@ and orientation.
        0.8 mW per ``fakeregfile_32x46``; 34.4 mW for the 24 macros
      - the specification, in ``signoff/bfs_tile.limits.toml``
    * - tile power at the workload, TT
-     - see the README's targets table
-     - latest sign-off run
+     - 80.4 mW, of which 34.7 mW the macros
+     - release sign-off power
    * - static drop inside the tile, workload power
-     - 1.34% on VDD, 1.33% on VSS, against 2.4%
-     - figure of the second whole sign-off run, ``6f4d985``
+     - 1.08% (7.59 mV) on VDD, 1.10% (7.69 mV) on VSS, against 2.4%
+     - release sign-off ir
    * - drop allowed inside the tile
      - 2.4% (16.8 mV) at the workload's power, the specification's 3% at
        1.25 times that power
@@ -617,12 +653,9 @@ and orientation.
 
 Every power and drop figure is an estimate, because the SRAM and register
 file macros are uncharacterized and are taken at the specification's figures
-above. The total power changes with the memory views used for sign-off (Plan
-of bfs_tile, section Power grid), so take it from the README's targets table
-and not from an older run. The second whole sign-off run charged the macros
-both in their views and from the limits (69.2 mW for the macro group, against
-the 34.4 mW above), so its total and its drop are on the high side. The
-supply current of one copy is that power over 0.70 V, shared by 15 bumps of
+above. Sign-off adds those figures to each macro instance, and the memory
+views that it reads carry no power of their own, so each macro is counted
+once (Plan of bfs_tile, section Power grid). The supply current of one copy is that power over 0.70 V, shared by 15 bumps of
 each net. The 2.4% is the tile's share from the bumps in. The package and bump
 resistance come on top, and you must keep them within what remains of the
 chip's budget.
@@ -697,7 +730,7 @@ follows:
 2. Release ``core_rst_n``. The test starts at once.
 3. Wait for ``mbist_done``. The routed netlist raised the pin 20,547 core
    cycles (13.7 us at 1.5 GHz) after both resets were released
-   (``make netlist-bist``, CI at ``9cfe713`` and ``29630e6``).
+   (``make netlist-bist``, CI at ``9cfe713`` and again at ``d042574``).
 4. Read ``mbist_fail``. If it is high, read MBIST_FAIL_LOW (0x18) and
    MBIST_FAIL_HIGH (0x19) over the ring. Bit 3b+k names bank b and macro k
    (0 parent and depth, 1 state, 2 queue).
@@ -725,7 +758,7 @@ were stitched by location after placement.
    * - 1
      - 1,286
      - no
-     - the 80 flops of the ring domain at positions 899 to 978
+     - the 80 flops of the ring domain at positions 970 to 1,049
    * - all
      - 20,576
      - 
@@ -736,7 +769,7 @@ and the order of every chain is in ``build/pnr/scan_chains.csv``. The kit's
 scan flop has only an inverted output, so the bit that reaches the flop at
 position p has been inverted p times, and a chain inverts as a whole when its
 length is odd. ``make scan-shift`` shifted a pattern through all 16 chains
-of the routed netlist in 2,870 shift cycles (CI at ``9cfe713``).
+of the routed netlist in 2,870 shift cycles (CI at ``d042574``).
 
 .. list-table::
    :header-rows: 1
@@ -813,5 +846,5 @@ depend on the chip and are left to you.
        their way out is agreed (see Sensor keep-out)
    * - DRC and LVS
      - the whole die is checked, because the tile's sign-off DRC ran on 150
-       of its 750 windows (``6f4d985``), and the macros entered DRC and LVS
+       of its 750 windows (release sign-off drc), and the macros entered DRC and LVS
        only as their LEF abstracts

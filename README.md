@@ -74,7 +74,8 @@ and mutant bars, synthesis and its equivalence, constraints for all four
 modes, the floorplan and power grid, scan, the clock tree, routing with no
 router violation, timing at three corners in every mode, clocks, slew and
 capacitance, power and static drop, DRC, LVS, the memory BIST and scan shift
-on the final netlist, and the hand-off views with their checks.
+on the final netlist, and the hand-off views with the checks of their
+abstract and SDC.
 
 Open, estimated or not checked:
 
@@ -95,7 +96,12 @@ Open, estimated or not checked:
 - The abstract opens M1 to M4 over the sensor keep-out, but the tile keeps no
   tracks for the sensor's wiring to leave it (Integration notes for bfs_tile,
   section Sensor keep-out).
-- The Liberty views cover the functional mode at SS and FF only.
+- The Liberty views cover the functional mode at SS and FF only, and `make
+  views-check` fails on four of their 20 arcs: the late clock-to-output arc
+  of `net_out_valid` is 294 ps (SS) and 133 ps (FF) later than flat timing,
+  for a cause not found, and the hold arcs of a ring input ask 2 to 3 ps
+  more than flat timing, over 5% of those small values (Integration notes
+  for bfs_tile, section Timing model).
 
 ## Building
 
