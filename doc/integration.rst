@@ -565,8 +565,12 @@ release:
 - The late clock-to-output arc of ``net_out_valid`` is 294 ps (slow) and
   133 ps (fast) later in the Liberty than in flat timing. The Liberty holds
   two arcs from ``core_clk`` to the pin, and the later one, about 1,030 ps
-  at the slow corner, has no counterpart in flat timing. Its cause was not
-  found in this release. It errs on the late side, so a top level timed
+  at the slow corner, has no counterpart in flat timing. In the routed
+  netlist the AND gate that drives ``net_out_valid`` reads the port-enable
+  through the ``axi_rready`` output pin, after that port's buffer, so the
+  port-enable path to ``net_out_valid`` passes through another output port.
+  Why the timing model times that path so much later was not established.
+  The arc errs on the late side, so a top level timed
   with the view sees less setup slack on that port than it has, and its
   early arc, which hold depends on, agrees within 0.3 ps. On the layout
   before the crossbar fix the two agreed within 0.4 ps.

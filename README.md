@@ -98,8 +98,9 @@ Open, estimated or not checked:
   section Sensor keep-out).
 - The Liberty views cover the functional mode at SS and FF only, and `make
   views-check` fails on four of their 20 arcs: the late clock-to-output arc
-  of `net_out_valid` is 294 ps (SS) and 133 ps (FF) later than flat timing,
-  for a cause not found, and the hold arcs of a ring input ask 2 to 3 ps
+  of `net_out_valid` is 294 ps (SS) and 133 ps (FF) later than flat timing
+  (its gate reads the port-enable through the `axi_rready` output pin; why
+  the model times that path later was not established), and the hold arcs of a ring input ask 2 to 3 ps
   more than flat timing, over 5% of those small values (Integration notes
   for bfs_tile, section Timing model).
 
