@@ -58,10 +58,11 @@ uncharacterized SRAMs and are estimates.
 ## Release 1.0
 
 Release 1.0 is **signed off**, by the run record "Release 1.0 sign-off" with
-the flow, constraints and sign-off configuration of `526a023` and the RTL of
-`d042574`. The commits after `526a023` change documents, records and the
-view scripts only. The release sign-off run, `make signoff
-SIGNOFF_ARGS=--release` in a fresh clone with an empty build folder, ends in
+the flow, constraints and sign-off configuration of `526a023`, the RTL of
+`d042574` and the recorded figures of `fee4d74`. The commits after `fee4d74`
+change documents and run records only. The release sign-off run, `make
+signoff SIGNOFF_ARGS=--release` in a fresh clone with an empty build folder,
+ends in
 `SIGNOFF PASS bfs_tile: 30 passed; not applicable: frozen, antenna, levels,
 faults`, and `signoff/pending` is empty. The project's own checks (`make
 checks`) passed in the same clone, and `bash .ci/run` passed all 17 steps
