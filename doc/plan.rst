@@ -585,14 +585,19 @@ hierarchy does not apply.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``b2c490f``. The changes made to it after the
+The RTL was frozen at commit ``b2c490f``. The changes made to it after the
 review are listed with their failing cases in the Design review of bfs_tile,
-section Changes after the review.
+section Changes after the review. After the freeze it changed once, for the
+crossbar lock-outs X10 and X11 that the review of the reservation step found
+(commit ``77310c2``, section Review of the crossbar reservation). Commit
+``d042574`` moved an assertion and left the netlist unchanged. Release 1.0
+is built from the RTL of ``d042574``.
 
 The outline is fixed at 250 x 300 um (die area 75,000 um2) from the frozen
 netlist, which fills the core to 57.2% at the floorplan (42,107 um2 of cells
 and macros over a core of 73,665 um2, as ``make check_floorplan`` reports
-it). The next legal outline, 300 x 300 um, would run at about 48.5%, as
+it), and the netlist of release 1.0 fills it to 57.2% as well (42,128 um2,
+CI at ``d042574``). The limits hold the die area to 75,000 um2 as a goal. The next legal outline, 300 x 300 um, would run at about 48.5%, as
 measured with the first four-walker netlist, well under the floorplan
 check's band of 56 +/- 2%. An outline of 250 x 350 um breaks the 1.2 aspect
 limit.
