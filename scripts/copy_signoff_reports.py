@@ -34,6 +34,8 @@ def main():
 
     # Worst paths of each mode and corner
     rows = []
+    if not (run / "timing").is_dir():
+        fail(f"no timing reports in {run}")
     for mode_dir in sorted(path for path in (run / "timing").iterdir() if path.is_dir()):
         for corner_dir in sorted(path for path in mode_dir.iterdir() if path.is_dir()):
             mode, corner = mode_dir.name, corner_dir.name
