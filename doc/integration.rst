@@ -569,8 +569,12 @@ release:
   netlist the AND gate that drives ``net_out_valid`` reads the port-enable
   through the ``axi_rready`` output pin, after that port's buffer, so the
   port-enable path to ``net_out_valid`` passes through another output port.
-  Why the timing model times that path so much later was not established.
-  The arc errs on the late side, so a top level timed
+  On the layout before the crossbar fix the gate read an internal net. The
+  timing model's later arc most likely carries the load of the
+  ``axi_rready`` pin into that path, but this was not established. Keep
+  the load on ``axi_rready`` near the 10 fF with which the tile was timed,
+  because it adds to the delay of ``net_out_valid``. The arc errs on the
+  late side, so a top level timed
   with the view sees less setup slack on that port than it has, and its
   early arc, which hold depends on, agrees within 0.3 ps. On the layout
   before the crossbar fix the two agreed within 0.4 ps.
