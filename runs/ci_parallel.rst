@@ -80,3 +80,8 @@ Both runs ended ``17 passed, 0 failed``. The critical path is synthesis,
 placement and the layout flow (``finish``, 21 minutes), with the early
 sign-off (17 minutes) and the functional sign-off (12 minutes) beside it. No
 step was dropped or changed.
+
+A second fresh-clone run at ``0ae7606``, with the ECO stage of ``526a023``
+and nothing else running on the machine, passed all 17 steps in 1,470 s
+(``finish`` 1,309 s, ``ci-early`` 1,080 s, ``ci-function`` 729 s). Its final
+DEF is byte for byte the one that the release sign-off run judged.
