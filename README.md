@@ -53,7 +53,7 @@ uncharacterized SRAMs and are estimates.
 | Scan | full scan, 16 chains | 20,576 flops, 16 chains of 1,286, all shift | `make scan-shift`, release clone at `526a023` |
 | Equivalence | routed netlist = RTL | proved by `make equiv-final`; sign-off's rtl check rests 314 of 64,315 compare points on 20,000 random cycles | `make equiv-final`, release clone; release sign-off equiv and rtl |
 | Testbench | all runs pass, coverage 90%, mutants 85%/70% | 12 runs pass in 27 s; 99.9% lines, 99.7% branches; 28/30, 17/20 | release sign-off bench, coverage, mutants, `526a023` |
-| CI | about 30 minutes | 17 of 17 steps in 24 min (beside a sign-off run) | run record CI with steps side by side, `d042574` |
+| CI | about 30 minutes | 17 of 17 steps in 24 min (1,457 s beside a sign-off run; 1,470 s alone) | run record CI with steps side by side, `d042574` and `0ae7606` |
 
 ## Release 1.0
 
