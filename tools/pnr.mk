@@ -96,12 +96,12 @@ VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/bfs_tile_$(corner).lib
 # which reads the port delays of the committed SDC apart from laypnr.
 VIEW_THREADS ?= 2
 define view_session
-@mkdir -p $(VIEWS_DIR)/work
-@echo "pnr: $(3), log in $(VIEWS_DIR)/work/$(3).log"
+@mkdir -p $(VIEWS_DIR)/sessions
+@echo "pnr: $(3), log in $(VIEWS_DIR)/sessions/$(3).log"
 @VIEW_CORNER=$(1) VIEW_MODE=$(2) SIGNOFF_DIR=$(abspath $(SIGNOFF_DIR)) $(PNR_ENV) SDC=$(abspath $(PNR_SDC)) \
-	$(if $(2),openroad -threads $(VIEW_THREADS),laypnr -threads $(PNR_THREADS)) -no_splash -exit flow/views.tcl > $(VIEWS_DIR)/work/$(3).log 2>&1; \
+	$(if $(2),openroad -threads $(VIEW_THREADS),laypnr -threads $(PNR_THREADS)) -no_splash -exit flow/views.tcl > $(VIEWS_DIR)/sessions/$(3).log 2>&1; \
 	status=$$?; \
-	grep -E $(PNR_PROGRESS) $(VIEWS_DIR)/work/$(3).log; \
+	grep -E $(PNR_PROGRESS) $(VIEWS_DIR)/sessions/$(3).log; \
 	exit $$status
 endef
 
@@ -139,7 +139,7 @@ $(VIEWS_DIR)/reports/slack_summary.csv: $(SIGNOFF_DIR)/report.json scripts/copy_
 # Checks of the views
 views-check: views-check-lef views-check-sdc
 	python3 scripts/check_views_timing.py --views $(VIEWS_DIR) --netlist $(PNR_DIR)/final.v \
-		--signoff $(SIGNOFF_DIR) --work $(VIEWS_DIR)/work/timing_check
+		--signoff $(SIGNOFF_DIR) --work $(VIEWS_DIR)/sessions/timing_check
 
 views-check-lef: $(VIEWS_DIR)/bfs_tile.lef
 	python3 scripts/check_lef.py $<
@@ -149,9 +149,9 @@ views-check-sdc: $(VIEW_SDCS)
 	@for sdc in $(VIEW_SDCS); do \
 		name=$$(basename $$sdc .sdc); mode=$${name#bfs_tile.}; corner=$${mode#*.}; mode=$${mode%.*}; \
 		VIEW_SDC=$(abspath $$sdc) VIEW_CORNER=$$corner VIEW_MODE=$$mode SIGNOFF_DIR=$(abspath $(SIGNOFF_DIR)) $(PNR_ENV) \
-			openroad -threads $(PNR_THREADS) -no_splash -exit scripts/check_view_sdc.tcl > $(VIEWS_DIR)/work/check_$$name.log 2>&1; \
+			openroad -threads $(PNR_THREADS) -no_splash -exit scripts/check_view_sdc.tcl > $(VIEWS_DIR)/sessions/check_$$name.log 2>&1; \
 		status=$$?; \
-		grep '^check_view_sdc' $(VIEWS_DIR)/work/check_$$name.log; \
+		grep '^check_view_sdc' $(VIEWS_DIR)/sessions/check_$$name.log; \
 		[ $$status -eq 0 ] || exit $$status; \
 	done
 
