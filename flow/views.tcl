@@ -5,8 +5,8 @@ set views_dir [setting_from_env VIEWS_DIR $project_dir/build/views]
 set signoff_dir [setting_from_env SIGNOFF_DIR $project_dir/build/signoff/$design]
 set corner [setting_from_env VIEW_CORNER ""]
 set mode [setting_from_env VIEW_MODE ""]
-set work_dir $views_dir/work
-file mkdir $views_dir $work_dir
+set session_dir $views_dir/sessions
+file mkdir $views_dir $session_dir
 
 # Sign-off names its corners by the kit's process letters
 set signoff_corners {slow SS fast FF}
@@ -60,7 +60,7 @@ if {$corner eq ""} {
   # the top level lands its bumps there. The threshold-voltage layers and M1
   # to M4 are opened over the sensor keep-out, where the top places the
   # sensor and its wiring.
-  set raw_lef $work_dir/$design.raw.lef
+  set raw_lef $session_dir/$design.raw.lef
   write_abstract_lef -bloat_occupied_layers $raw_lef
   set lines {}
   set in_obstruction 0
@@ -219,7 +219,7 @@ if {$mode ne ""} {
 
   # Record the port slacks under the committed constraints for the check
   set ports {axi_rdata[0] axi_arvalid net_in_flit[0] net_out_valid ring_in_data[0] ring_out_data[0] mbist_done}
-  set record [open $work_dir/slacks.$mode.$corner.committed.txt w]
+  set record [open $session_dir/slacks.$mode.$corner.committed.txt w]
   foreach row [port_slacks $ports] {
     puts $record [join $row " "]
   }
@@ -235,7 +235,7 @@ foreach line [split [read_text $views_dir/$design.func.$corner.sdc] \n] {
     lappend lines $line
   }
 }
-set model_sdc $work_dir/model.$corner.sdc
+set model_sdc $session_dir/model.$corner.sdc
 write_text $model_sdc [join $lines \n]
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]

@@ -6,7 +6,7 @@ set signoff_dir [setting_from_env SIGNOFF_DIR $project_dir/build/signoff/$design
 set corner $env(VIEW_CORNER)
 set mode $env(VIEW_MODE)
 set view_sdc [setting_from_env VIEW_SDC $views_dir/$design.$mode.$corner.sdc]
-set committed_slacks $views_dir/work/slacks.$mode.$corner.committed.txt
+set committed_slacks $views_dir/sessions/slacks.$mode.$corner.committed.txt
 set tolerance 0.01
 
 proc fail {message} {
