@@ -63,7 +63,8 @@ the flow, constraints and sign-off configuration of `526a023`, the RTL of
 change documents, run records and the report copy of the views only. The
 release sign-off run, `make signoff SIGNOFF_ARGS=--release` in a fresh clone
 with an empty build folder, ends in `SIGNOFF PASS bfs_tile: 30 passed; not applicable: frozen, antenna, levels,
-faults`, and `signoff/pending` is empty. The project's own checks (`make
+faults`, and `signoff/pending` holds no sign-off item. It lists the
+project's own misses below, a row each with its figure. The project's own checks (`make
 checks`) passed in the same clone, and `bash .ci/run` passed all 17 steps
 there before it.
 
