@@ -10,6 +10,10 @@ signoff (whole run; clocks, drc and mutants unfinished),3,0,2,,0,43284,b986e13
 signoff (whole run, specification macro power),3,0,2,,0,,6f4d985
 signoff --only power ir (macro power once),,,,,,,6b218bf
 eco (crossbar fix),4,0,5,,0,,a1588ab
+ci (first side by side, failed place and finish: stamp race),,,,,,,2973b1f
 ci (steps side by side),,,,,,,d042574
 signoff --only record figures (crossbar fix; bench size placement routing sdc slack power),9,0,2,,,13309,d042574
+signoff --release (first, failed electrical: mbist_en slew 329 ps against 320),9,0,2,,,13309,d042574
 signoff --release (whole run, release 1.0),9,0,2,,0,13309,526a023
+ci (steps side by side; alone),,,,,,,0ae7606
+views-check (release layout; fails 4 of 20 Liberty arcs),,,,,,,56e37a2

@@ -60,7 +60,8 @@ uncharacterized SRAMs and are estimates.
 Release 1.0 is **signed off**, by the run record "Release 1.0 sign-off" with
 the flow, constraints and sign-off configuration of `526a023`, the RTL of
 `d042574` and the recorded figures of `fee4d74`. The commits after `fee4d74`
-change documents, run records and the report copy of the views only. The
+change documents, run records, the project's own rows of `signoff/pending`
+and the view scripts only. The
 release sign-off run, `make signoff SIGNOFF_ARGS=--release` in a fresh clone
 with an empty build folder, ends in `SIGNOFF PASS bfs_tile: 30 passed; not applicable: frozen, antenna, levels,
 faults`, and `signoff/pending` holds no sign-off item. It lists the
