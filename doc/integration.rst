@@ -142,13 +142,13 @@ Three checks cover the views:
   a signal pin is off its planned edge or layer, a supply pin is missing or
   not on M9 alone, M1 to M7 are not blocked over the die, or M9 is blocked.
 * ``make views-check-sdc`` reads each view SDC in a fresh openroad session
-  without the sign-off helper, and compares the worst slack through seven
+  without the sign-off command's SDC procedure, and compares the worst slack through seven
   ports (``axi_rdata[0]``, ``axi_arvalid``, ``net_in_flit[0]``,
   ``net_out_valid``, ``ring_in_data[0]``, ``ring_out_data[0]``,
   ``mbist_done``), for setup and hold, with the slacks that the committed
   SDC gave in the session that wrote the view (``scripts/check_view_sdc.tcl``).
   It fails on a difference over 0.01 ps, on a port without a slack, and on
-  a file that still names the helper or a reference pin.
+  a file that still names that procedure or a reference pin.
 * ``make views-check`` runs both and then
   ``scripts/check_views_timing.py`` (see Timing model).
 
@@ -331,9 +331,9 @@ Port budgets
 ~~~~~~~~~~~~
 
 The committed constraints give each port's delay from the mean clock
-arrival at the tile's registers. They ask the sign-off helper for a
+arrival at the tile's registers. They ask the sign-off command's SDC procedure for a
 reference register (``at_mean_arrival``), whose clock pin arrival the timer
-adds to each delay. You do not have that helper, so the view SDC carries
+adds to each delay. You do not have that procedure, so the view SDC carries
 the result as numbers. Each mode and corner has a session in the sign-off
 timer (openroad) on the routed netlist with the sign-off parasitics,
 propagated clocks and on-chip variation. The session reads the committed
