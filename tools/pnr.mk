@@ -84,8 +84,35 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb flow/stream.py
 		grep -E $(PNR_PROGRESS) $(PNR_DIR)/stream.log; \
 		exit $$status
 
+# Port net ECO on the released routed design
+# A metal-only change in a folder of its own: the loads on output port nets
+# move ahead of their port buffers, and only the touched nets are routed
+# again. Release 1.0's layout in $(PNR_DIR) stays as the flow built it.
+PORT_ECO_DIR ?= build/port-eco
+.PHONY: port-eco
+
+port-eco: $(PORT_ECO_DIR)/final.gds
+
+$(PORT_ECO_DIR)/final.odb: $(PNR_DIR)/final.odb $(PNR_DIR)/bumps.csv $(PNR_SCENES) flow/port_eco.tcl
+	@mkdir -p $(PORT_ECO_DIR)
+	@echo "pnr: flow/port_eco.tcl, log in $(PORT_ECO_DIR)/port_eco.log"
+	@$(PNR_ENV) RESULT_DIR=$(abspath $(PORT_ECO_DIR)) START_DIR=$(abspath $(PNR_DIR)) SDC=$(abspath $(PNR_SDC)) \
+		laypnr -threads $(PNR_ROUTE_THREADS) -no_splash -exit flow/port_eco.tcl > $(PORT_ECO_DIR)/port_eco.log 2>&1; \
+		status=$$?; \
+		grep -E $(PNR_PROGRESS) $(PORT_ECO_DIR)/port_eco.log; \
+		exit $$status
+
+$(PORT_ECO_DIR)/final.gds: $(PORT_ECO_DIR)/final.odb flow/stream.py
+	@echo "pnr: stream, log in $(PORT_ECO_DIR)/stream.log"
+	@RESULT_DIR=$(abspath $(PORT_ECO_DIR)) klayout -zz -r flow/stream.py > $(PORT_ECO_DIR)/stream.log 2>&1; \
+		status=$$?; \
+		grep -E $(PNR_PROGRESS) $(PORT_ECO_DIR)/stream.log; \
+		exit $$status
+
 # Hand-off views, each timing view from a session with one corner alone
-SIGNOFF_DIR ?= build/signoff/bfs_tile
+# They are written from the port net ECO's layout and its sign-off run.
+VIEW_LAYOUT_DIR ?= $(PORT_ECO_DIR)
+SIGNOFF_DIR ?= build/signoff/bfs_tile-eco
 VIEW_CORNERS = slow fast
 VIEW_SPEFS = $(patsubst %.spef,$(VIEWS_DIR)/bfs_tile.%.spef,$(notdir $(wildcard $(SIGNOFF_DIR)/parasitics/*.spef)))
 VIEW_SDCS = $(foreach mode,$(PNR_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/bfs_tile.$(mode).$(corner).sdc))
@@ -98,7 +125,7 @@ VIEW_THREADS ?= 2
 define view_session
 @mkdir -p $(VIEWS_DIR)/sessions
 @echo "pnr: $(3), log in $(VIEWS_DIR)/sessions/$(3).log"
-@VIEW_CORNER=$(1) VIEW_MODE=$(2) SIGNOFF_DIR=$(abspath $(SIGNOFF_DIR)) $(PNR_ENV) SDC=$(abspath $(PNR_SDC)) \
+@VIEW_CORNER=$(1) VIEW_MODE=$(2) SIGNOFF_DIR=$(abspath $(SIGNOFF_DIR)) $(PNR_ENV) RESULT_DIR=$(abspath $(VIEW_LAYOUT_DIR)) SDC=$(abspath $(PNR_SDC)) \
 	$(if $(2),openroad -threads $(VIEW_THREADS),laypnr -threads $(PNR_THREADS)) -no_splash -exit flow/views.tcl > $(VIEWS_DIR)/sessions/$(3).log 2>&1; \
 	status=$$?; \
 	grep -E $(PNR_PROGRESS) $(VIEWS_DIR)/sessions/$(3).log; \
@@ -109,7 +136,7 @@ endef
 
 views: $(VIEWS_DIR)/bfs_tile.gds $(VIEWS_DIR)/bfs_tile.lef $(VIEW_SDCS) $(VIEW_LIBS) $(VIEW_SPEFS) views-reports
 
-$(VIEWS_DIR)/bfs_tile.gds: $(PNR_DIR)/final.gds
+$(VIEWS_DIR)/bfs_tile.gds: $(VIEW_LAYOUT_DIR)/final.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
@@ -118,16 +145,16 @@ $(VIEWS_DIR)/bfs_tile.%.spef: $(SIGNOFF_DIR)/parasitics/%.spef
 	cp $< $@
 
 # The abstract, both netlists and the bump map come from one session
-$(VIEWS_DIR)/bfs_tile.lef: $(PNR_DIR)/final.odb $(PNR_DIR)/bumps.csv flow/views.tcl
+$(VIEWS_DIR)/bfs_tile.lef: $(VIEW_LAYOUT_DIR)/final.odb $(VIEW_LAYOUT_DIR)/bumps.csv flow/views.tcl
 	$(call view_session,,,views_abstract)
 
 define view_sdc_rule
-$(VIEWS_DIR)/bfs_tile.$(1).$(2).sdc: $(PNR_DIR)/final.odb constraints/$(1).sdc flow/views.tcl $(SIGNOFF_DIR)/report.json
+$(VIEWS_DIR)/bfs_tile.$(1).$(2).sdc: $(VIEW_LAYOUT_DIR)/final.odb constraints/$(1).sdc flow/views.tcl $(SIGNOFF_DIR)/report.json
 	$$(call view_session,$(2),$(1),views_$(1)_$(2))
 endef
 $(foreach mode,$(PNR_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sdc_rule,$(mode),$(corner)))))
 
-$(VIEWS_DIR)/bfs_tile_%.lib: $(VIEWS_DIR)/bfs_tile.func.%.sdc $(PNR_DIR)/final.odb flow/views.tcl
+$(VIEWS_DIR)/bfs_tile_%.lib: $(VIEWS_DIR)/bfs_tile.func.%.sdc $(VIEW_LAYOUT_DIR)/final.odb flow/views.tcl
 	$(call view_session,$*,,views_$*)
 
 # The last sign-off run's reports, read again whenever that run is repeated
@@ -138,7 +165,7 @@ $(VIEWS_DIR)/reports/slack_summary.csv: $(SIGNOFF_DIR)/report.json scripts/copy_
 
 # Checks of the views
 views-check: views-check-lef views-check-sdc
-	python3 scripts/check_views_timing.py --views $(VIEWS_DIR) --netlist $(PNR_DIR)/final.v \
+	python3 scripts/check_views_timing.py --views $(VIEWS_DIR) --netlist $(VIEW_LAYOUT_DIR)/final.v \
 		--signoff $(SIGNOFF_DIR) --work $(VIEWS_DIR)/sessions/timing_check
 
 views-check-lef: $(VIEWS_DIR)/bfs_tile.lef
@@ -148,7 +175,7 @@ views-check-lef: $(VIEWS_DIR)/bfs_tile.lef
 views-check-sdc: $(VIEW_SDCS)
 	@for sdc in $(VIEW_SDCS); do \
 		name=$$(basename $$sdc .sdc); mode=$${name#bfs_tile.}; corner=$${mode#*.}; mode=$${mode%.*}; \
-		VIEW_SDC=$(abspath $$sdc) VIEW_CORNER=$$corner VIEW_MODE=$$mode SIGNOFF_DIR=$(abspath $(SIGNOFF_DIR)) $(PNR_ENV) \
+		VIEW_SDC=$(abspath $$sdc) VIEW_CORNER=$$corner VIEW_MODE=$$mode SIGNOFF_DIR=$(abspath $(SIGNOFF_DIR)) $(PNR_ENV) RESULT_DIR=$(abspath $(VIEW_LAYOUT_DIR)) \
 			openroad -threads $(PNR_THREADS) -no_splash -exit scripts/check_view_sdc.tcl > $(VIEWS_DIR)/sessions/check_$$name.log 2>&1; \
 		status=$$?; \
 		grep '^check_view_sdc' $(VIEWS_DIR)/sessions/check_$$name.log; \
