@@ -23,7 +23,11 @@ include tools/pnr.mk
 include tools/equiv.mk
 
 # Sign-off
-SIGNOFF_CONFIG := signoff/bfs_tile.toml
+# Release 1.1 is the port net ECO on release 1.0's routed layout, and its
+# configuration is the default one. Release 1.0's stays buildable and can be
+# run with make signoff-1.0.
+SIGNOFF_CONFIG := signoff/bfs_tile_eco.toml
+SIGNOFF_CONFIG_1_0 := signoff/bfs_tile.toml
 
 # Memory views for sign-off without power of their own, since sign-off adds
 # the specification's power to each macro instance from the limits. Each is
@@ -42,18 +46,34 @@ $(MACRO_VIEWS_DIR)/%.lib: FORCE
 SIGNOFF_JOBS := 4
 PLACED_DEF := $(PNR_DIR)/place.def
 
-.PHONY: early checks check_routed check_vt_share check_bumps power-sources signoff ci
+.PHONY: early checks checks-1.0 check_routed check_port_nets check_vt_share check_bumps power-sources signoff signoff-1.0 frozen ci
 
 # Judge the constraints of every mode and the taps on the placed layout
 early: $(PNR_DIR)/place.odb macro-views
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG_1_0) --early $(PLACED_DEF) --out build/signoff-early -j $(SIGNOFF_JOBS)
 
 # Own checks of what sign-off does not measure
-checks: check_floorplan check_vt_share check_bumps check_routed reset-x-check xbar-latency xbar-fairness scan-shift netlist-bist netlist-reset-x
+checks-1.0: check_floorplan check_vt_share check_bumps check_routed reset-x-check xbar-latency xbar-fairness scan-shift netlist-bist netlist-reset-x
+checks: checks-1.0 check_port_nets
 
-# Hold the routed layout to no router violation and no negative slack that signoff/pending doesn't list
-check_routed: $(PNR_DIR)/eco.odb scripts/check_routed.py
+# Hold both routed layouts to no router violation and no negative slack that signoff/pending doesn't list
+check_routed: $(PNR_DIR)/eco.odb $(PORT_ECO_DIR)/final.odb scripts/check_routed.py
 	python3 scripts/check_routed.py $(PNR_DIR)/eco.log
+	python3 scripts/check_routed.py $(PORT_ECO_DIR)/port_eco.log
+
+# Hold every output port net to its port as the only load, on the port net
+# ECO's layout. PORT_CHECK_DIR=build/pnr checks release 1.0's layout, which fails.
+PORT_CHECK_DIR ?= $(PORT_ECO_DIR)
+
+check_port_nets: $(PORT_CHECK_DIR)/final.odb scripts/check_port_nets.tcl
+	RESULT_DIR=$(abspath $(PORT_CHECK_DIR)) openroad -no_splash -exit scripts/check_port_nets.tcl > $(PORT_CHECK_DIR)/check_port_nets.log 2>&1; \
+	status=$$?; \
+	grep '^check_port_nets' $(PORT_CHECK_DIR)/check_port_nets.log; \
+	exit $$status
+
+# Compare the port net ECO's layout with release 1.0's
+frozen: $(PORT_ECO_DIR)/final.odb
+	signoff run $(SIGNOFF_CONFIG) --only lock,frozen --out build/signoff-frozen -j $(SIGNOFF_JOBS)
 
 # Hold the SLVT share of the placed cells under the specification's 25%
 check_vt_share: $(PNR_DIR)/place.odb scripts/check_vt_share.tcl
@@ -79,8 +99,11 @@ power-sources: $(SOURCES_BUILT)
 # SIGNOFF_ARGS can add --release or --record.
 SIGNOFF_ARGS ?=
 
-signoff: finish equiv equiv-final checks $(SOURCES_BUILT) macro-views
+signoff: finish port-eco equiv equiv-final checks $(SOURCES_BUILT) macro-views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff-1.0: finish equiv equiv-final checks-1.0 $(SOURCES_BUILT) macro-views
+	signoff run $(SIGNOFF_CONFIG_1_0) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Layout picture by unit
 # KLayout reads the DEF that the finish stage writes beside the database.
@@ -97,7 +120,7 @@ $(PNR_DIR)/units.png: $(PNR_DIR)/final.odb flow/unit_image.py
 # Independent steps run side by side, at most CI_JOBS at a time, each with
 # the thread count that its own target pins, so the results equal a serial
 # run. Each step's output goes to build/ci/STEP.log.
-CI_STEPS := ci-lock ci-function synth equiv place equiv-layout ci-early ci-layout check_floorplan check_vt_share finish equiv-final check_routed check_bumps scan-shift netlist-bist netlist-reset-x
+CI_STEPS := ci-lock ci-function synth equiv place equiv-layout ci-early ci-layout check_floorplan check_vt_share finish equiv-final check_bumps scan-shift netlist-bist netlist-reset-x port-eco check_routed check_port_nets frozen
 CI_JOBS ?= 4
 CI_DIR := build/ci
 
@@ -107,13 +130,13 @@ ci-lock:
 	signoff lock
 
 ci-function: macro-views
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG_1_0) --only lock,design,bench,coverage,mutants --out build/signoff-function -j $(SIGNOFF_JOBS)
 
 ci-early: early
 
 # Judge the macros and the supply connections of the placed layout
 ci-layout: $(PNR_DIR)/place.odb macro-views
-	signoff run $(SIGNOFF_CONFIG) --only macros,grid -D layout=$(PNR_DIR)/place --out build/signoff-layout -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG_1_0) --only macros,grid -D layout=$(PNR_DIR)/place --out build/signoff-layout -j $(SIGNOFF_JOBS)
 
 # Order of the steps
 # The layout flow and the early sign-off start first once placement is done,
@@ -122,7 +145,8 @@ ci-layout: $(PNR_DIR)/place.odb macro-views
 ci-step-equiv ci-step-place: ci-step-synth
 ci-step-finish ci-step-ci-early ci-step-equiv-layout ci-step-check_floorplan ci-step-check_vt_share: ci-step-place
 ci-step-ci-layout: ci-step-place ci-step-ci-function
-ci-step-equiv-final ci-step-check_routed ci-step-check_bumps ci-step-scan-shift: ci-step-finish
+ci-step-equiv-final ci-step-check_bumps ci-step-scan-shift ci-step-port-eco: ci-step-finish
+ci-step-check_routed ci-step-check_port_nets ci-step-frozen: ci-step-port-eco
 ci-step-netlist-bist: ci-step-scan-shift
 ci-step-netlist-reset-x: ci-step-netlist-bist
 
@@ -149,7 +173,7 @@ ci-prepare:
 	@mkdir -p $(CI_DIR)
 	@$(MAKE) --no-print-directory macro-views
 
-ci-steps: ci-step-ci-lock ci-step-synth ci-step-ci-function ci-step-place ci-step-finish ci-step-ci-early \
+ci-steps: ci-step-ci-lock ci-step-synth ci-step-ci-function ci-step-place ci-step-finish ci-step-port-eco ci-step-ci-early \
 	$(foreach step,$(CI_STEPS),ci-step-$(step))
 
 ci:
