@@ -432,10 +432,32 @@ simulation of the crossbar.
 Surviving mutants
 -----------------
 
-Five mutants of sign-off's draw survive the testbench in the release run
-(run record Release 1.0 sign-off); 96 is new in the draw of the fixed RTL.
-Sign-off builds its mutants from the RTL without assertions, so the two that
-an assertion now catches still count as survivors there.
+Sign-off's release draw left five survivors (run record Release 1.0 sign-off).
+With the testbench of this revision, sign-off's mutant check also catches 96,
+in ``test=congested``. It catches 28 of the 30 mutants over all modules and 18
+of the 20 in control logic, and 12, 20, 90 and 103 survive. Sign-off builds
+each mutant into a flattened netlist without the RTL's assertions and runs the
+testbench on it. That netlist keeps the instance names of the macros and
+clock-gate cells but no name of an RTL signal, and sign-off's bench rules keep
+the testbench out of ``dut`` in any case. A mutant therefore counts as caught
+only when the tile's pins show it, and the two that an assertion catches in
+the RTL still survive there.
+
+Mutant 96 inverts the tail match that links a new entry into walker 2's egress
+list in its crossbar input, for entry 7. A remote visit appended while entry 7
+is the list's tail is then never linked, and one appended behind any other
+tail overwrites the link of entry 7. Entries are taken lowest first, so entry
+7 holds a visit only while eight or more wait in that input. In
+``test=workload`` that input fills to 16 entries, but every visit is local. In
+the runs with remote visits the egress drained fast enough that the input held
+at most eight entries, and entry 7 was in use at a remote append only once
+(``test=congested``), without effect. ``test=congested`` now holds the egress
+for 1,000 cycles through a level with 252 remote visits, which fills walker
+2's input to all 16 entries. On the mutant, built as sign-off builds it from
+the release draw, ``test=congested`` fails with 18 errors, the first an
+unexpected egress visit at 14,183 ns. On the clean RTL the run passes in about
+2 s (1.8 s to 2.4 s in three runs of the testbench), and all 12 runs take 26 s
+to 32 s of the 40 s budget.
 
 .. list-table::
    :header-rows: 1
@@ -445,9 +467,12 @@ an assertion now catches still count as survivors there.
      - Change
      - Why the testbench's pins cannot show it
    * - 12
-     - A vertex bit of the bank field inverted in one crossbar output.
-     - The bank never reads those bits. The assertion in ``bfs_tile`` that a
-       visit in bank queue b names a vertex of bank b fails on it in
+     - A vertex bit of the bank field inverted in one crossbar output, in the
+       visits that walker 3 sends to bank 3.
+     - Bank 3 stores the bit in its queue, but a bank reads only the index
+       bits (10 to 0) of a queued vertex, with the parent, source, parity and
+       marker bits. No input changes a pin. The assertion in ``bfs_tile``
+       that a visit in bank queue b names a vertex of bank b fails on it in
        ``test=search``.
    * - 20
      - The clock of one egress entry's clock gate inverted.
@@ -457,16 +482,14 @@ an assertion now catches still count as survivors there.
      - A bank's slot-free term stuck at functional.
      - It matters only while the memory BIST runs with traffic queued, which
        the specification forbids, and no legal input reaches it.
-   * - 96
-     - The tail match that links a new entry into its list inverted in the
-       crossbar input of walker 2.
-     - Not answered in the testbench, and why its runs miss it was not
-       established. ``make xbar-fairness`` fails on it with 1,168 errors
-       (lost and reordered visits), but sign-off's mutant runs use the
-       testbench alone. It stays a listed miss.
    * - 103
-     - One output arbiter that never advances.
-     - Which of several waiting sources goes first is free, and the waits
-       stay far below the bound. The assertion in ``xbar_output`` that an
-       accepted grant moves the output on to another requesting source fails
-       on it.
+     - One output arbiter that never advances, so bank 5's output always
+       serves the lowest-numbered waiting source.
+     - The order of waiting sources is free, and the bound of 135 cycles
+       holds only for a visit whose list is not empty and whose output holds
+       a credit, which the pins do not show. A wait counter added to a copy
+       of the RTL with the mutant measured at most 27 cycles at that output
+       in ``test=workload`` (37 without the mutant), and under 20 in the
+       other runs. The assertion in ``xbar_output`` that an accepted grant
+       moves the output on to another requesting source fails on it in
+       ``test=workload`` and ``test=heavy``.

@@ -872,6 +872,54 @@ module bfs_tile_tb;
     u_network.hold_level = -1;
   endtask
 
+  // Hold the egress through a level with many remote visits. The walkers' crossbar inputs then fill with egress
+  // entries, so that an egress list runs through the upper entries, which a light egress load never reaches.
+  task automatic run_egress_backlog(input int tile);
+    graph_model g;
+    int held_level;
+    int most;
+
+    // Pick a graph whose busiest level sends at least 160 remote visits
+    held_level = -1;
+    for (int attempt = 0; attempt < 20 && held_level < 0; attempt++) begin
+      g = small_graph(tile, run_seed + 300 + attempt);
+      g.pool_size = 480;
+      g.degree_base = 6;
+      g.degree_jitter = 4;
+      g.build();
+      g.root = pick_root_reaching(g, 0, 100);
+      prepare_search(g, 4095);
+      most = 0;
+      for (int level = 1; level + 2 <= reference.last_level; level++) begin
+        if (remote_count(level) > most) begin
+          most = remote_count(level);
+          held_level = level;
+        end
+      end
+      if (most < 160) begin
+        held_level = -1;
+      end
+    end
+    if (held_level < 0) begin
+      fail("egress backlog: no graph has a level with 160 remote visits");
+      return;
+    end
+
+    // Hold long enough for the input buffers to fill, then let the backlog drain
+    u_network.out_stall_percent = 0;
+    u_network.hold_level = held_level;
+    u_network.hold_cycles = 1000;
+    launch_search(0);
+    note($sformatf("egress backlog: level %0d with %0d remote visits, held for %0d cycles", held_level,
+                   remote_count(held_level), u_network.hold_cycles));
+    wait (u_network.egress_held);
+    wait (!u_network.egress_held);
+    wait_done(60000.0);
+    check_results(4, 0, 0);
+    expect_errors(0);
+    u_network.hold_level = -1;
+  endtask
+
   // One frontier vertex in every state word of every bank (a dense level for the scans and the dispatcher's credits)
   task automatic run_dense();
     graph_model g;
@@ -1477,6 +1525,7 @@ module bfs_tile_tb;
       "search": run_search();
       "congested": begin
         run_congested();
+        run_egress_backlog(61);
         run_repeat();
       end
       "heavy": run_heavy();
