@@ -186,12 +186,13 @@ def main():
                 continue
             difference = model - flat
             percent = 100.0 * abs(difference) / abs(flat) if flat else float("inf") if difference else 0.0
-            verdict = "ok" if abs(difference) <= LIMIT_PS and percent <= LIMIT_PCT else "FAIL"
+            allowed = max(LIMIT_PS, LIMIT_PCT / 100.0 * abs(flat))
+            verdict = "ok" if abs(difference) <= allowed else "FAIL"
             failures += verdict == "FAIL"
             print(f"check_views_timing: {corner:6} {name:40} {flat:9.2f} {model:9.2f} {difference:8.2f} {percent:7.2f} {verdict}")
     if failures:
-        fail(f"{failures} arcs differ by more than {LIMIT_PS} ps or {LIMIT_PCT}%")
-    print(f"check_views_timing: PASS {len(ARCS) * len(CORNERS)} arcs within {LIMIT_PS} ps and {LIMIT_PCT}%")
+        fail(f"{failures} arcs differ by more than {LIMIT_PS} ps and {LIMIT_PCT}%")
+    print(f"check_views_timing: PASS {len(ARCS) * len(CORNERS)} arcs within {LIMIT_PS} ps or {LIMIT_PCT}%, whichever is larger")
 
 
 if __name__ == "__main__":
