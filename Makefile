@@ -99,8 +99,12 @@ power-sources: $(SOURCES_BUILT)
 # SIGNOFF_ARGS can add --release or --record.
 SIGNOFF_ARGS ?=
 
+# The hand-off views need the sign-off run's parasitics, so they are written
+# and checked against flat timing after it.
 signoff: finish port-eco equiv equiv-final checks $(SOURCES_BUILT) macro-views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory -j 4 views
+	$(MAKE) --no-print-directory views-check
 
 signoff-1.0: finish equiv equiv-final checks-1.0 $(SOURCES_BUILT) macro-views
 	signoff run $(SIGNOFF_CONFIG_1_0) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
