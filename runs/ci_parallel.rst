@@ -85,3 +85,17 @@ A second fresh-clone run at ``0ae7606``, with the ECO stage of ``526a023``
 and nothing else running on the machine, passed all 17 steps in 1,470 s
 (``finish`` 1,309 s, ``ci-early`` 1,080 s, ``ci-function`` 729 s). Its final
 DEF is byte for byte the one that the release sign-off run judged.
+
+Release 1.1 adds three steps after ``finish``: ``port-eco`` (the port net
+ECO and its GDS), ``check_port_nets`` and ``frozen`` (sign-off's lock and
+frozen checks of the ECO's layout against release 1.0's), and
+``check_routed`` now reads the ECO's log too. A fresh-clone run at
+``54ceea0`` passed all 20 steps in 2,646 s, beside a whole sign-off run of
+eight jobs on the same machine: ``finish`` 1,794 s, ``port-eco`` 286 s,
+``frozen`` 316 s, ``check_port_nets`` 16 s, ``ci-early`` 1,371 s,
+``ci-function`` 1,042 s. The new steps lengthen the critical path by about
+ten minutes. With the machine alone, where ``finish`` took 1,309 s at
+``0ae7606``, that path (synthesis, placement, the layout flow, the ECO and the
+frozen check) comes to about 33 minutes; a run alone was not made.
+That clone rebuilt release 1.0's ``final.def`` and ``final.odb`` byte for
+byte.

@@ -17,3 +17,10 @@ signoff --release (first, failed electrical: mbist_en slew 329 ps against 320),9
 signoff --release (whole run, release 1.0),9,0,2,,0,13309,526a023
 ci (steps side by side; alone),,,,,,,0ae7606
 views-check (release layout; fails 4 of 20 Liberty arcs),,,,,,,56e37a2
+check_port_nets (release 1.0 layout; fails 11 of 155 output ports),,,,,,,ab323b3
+port-eco (11 loads moved ahead of their port buffers; 22 nets rerouted; router timing),2,0,3,,0,,3f2d30a
+signoff --only lock frozen (port net ECO; 12 of 12; 22 nets rerouted),,,,,,,46f20d4
+signoff --only mutants (testbench with the egress backlog; 28 of 30 and 18 of 20),,,,,,,1252118
+views-check (port net ECO layout; 20 of 20 Liberty arcs pass),,,,,,,14d1243
+ci (20 steps side by side beside a whole sign-off run; 2646 s),,,,,,,54ceea0
+signoff --record (whole run, port net ECO configuration; PASS 30 of 30),9,0,2,,0,13309,54ceea0

@@ -15,3 +15,19 @@ bfs_tile,setup_slack_ns,0.008689
 bfs_tile,synth_cells,66213
 bfs_tile,timed_endpoints,171839
 bfs_tile,wire_length_um,742077
+bfs_tile-eco,bench_busy_end_ns,4132.06
+bfs_tile-eco,bench_busy_start_ns,1221.94
+bfs_tile-eco,bench_visit_rate,0.9383
+bfs_tile-eco,cell_area_um2,13308.9
+bfs_tile-eco,core_area_um2,73665.3
+bfs_tile-eco,die_area_um2,75000
+bfs_tile-eco,excepted_endpoints,288
+bfs_tile-eco,exceptions,32
+bfs_tile-eco,hold_slack_ns,0.002178
+bfs_tile-eco,max_delays_ns,0.66667
+bfs_tile-eco,period_ns,0.66667
+bfs_tile-eco,power_mw,80.364
+bfs_tile-eco,setup_slack_ns,0.008715
+bfs_tile-eco,synth_cells,66213
+bfs_tile-eco,timed_endpoints,171839
+bfs_tile-eco,wire_length_um,742081
