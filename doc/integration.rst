@@ -131,9 +131,9 @@ PASS):
      - 159.5 ps
      - 2.4 ps
    * - ``shift``, ``capture``
-     - 1546.2 ps
+     - 1607.8 ps
      - 17.9 ps
-     - 1756.4 ps
+     - 1785.8 ps
      - 2.2 ps
 
 The worst static drop is 7.59 mV (1.08%) on ``VDD`` and 7.69 mV (1.10%) on
@@ -425,9 +425,10 @@ and the hold value (minus the hold slack), and for an output the arrival
 after the clock edge at the pin. An arc passes when the two lie within 5 ps
 or within 5% of the flat value, whichever is larger.
 
-The table below comes from ``make views`` and ``make views-check`` on
-release 1.1's layout (the port net ECO of ``56ca02a``) with the parasitics
-of a sign-off run of its configuration. All 20 arcs pass. In the same views
+The table below comes from ``make views`` and ``make views-check``, which
+``make signoff`` ran in the release clone at ``f277514`` after the release
+sign-off run, on release 1.1's layout and that run's parasitics. All 20 arcs
+pass. In the same views
 ``make views-check-sdc`` passed all eight view SDCs and ``make
 views-check-lef`` passed the abstract.
 

@@ -9,6 +9,38 @@ The gate that drives ``net_out_valid`` read the port-enable from the
 on release 1.0's routed database that takes every such load off the output
 port nets.
 
+Release run
+-----------
+
+Release 1.1 was signed off in a fresh clone at ``f277514`` whose build
+folder was empty::
+
+   make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=12
+
+It rebuilt release 1.0's layout, byte for byte the one that the release 1.0
+run judged (``final.def`` and ``final.odb``), ran the port net ECO on it (its
+DEF equal to the working one), proved release 1.0's synthesized and routed
+netlists equal to the RTL (``make equiv equiv-final``), ran the
+project's own checks, and ran the whole sign-off of
+``signoff/bfs_tile_eco.toml`` with the release bars. Its last line is::
+
+   SIGNOFF PASS bfs_tile-eco: 31 passed; not applicable: antenna, levels, faults
+
+It then wrote the hand-off views from the ECO's layout and that run's
+parasitics and passed ``make views-check``: the abstract, the eight view
+SDCs and all 20 Liberty arcs. The whole command took about 2 hours 15 minutes:
+about 30 minutes for the layout flow, the ECO and their equivalence proofs,
+a few for the own checks, about 70 for the sign-off at twelve jobs, and about
+30 for the views and their checks.
+
+The own checks of ``make checks`` simulate the netlist of release 1.0
+(``build/pnr/final.v``) for scan shift, the memory BIST and the four-state
+reset. The same three passed on the ECO's netlist at ``f277514`` in the
+working tree (``make scan-shift netlist-bist netlist-reset-x
+ROUTED_NETLIST=build/port-eco/final.v`` with the chain lists of
+``build/pnr``), and sign-off's gate simulation and equivalence checks ran on
+the ECO's netlist.
+
 Port nets found
 ---------------
 
@@ -79,10 +111,12 @@ Timing, power and drop
 
 Before is the release 1.0 sign-off run (``526a023``), after is a whole
 sign-off run of the ECO's configuration with ``--record`` at ``54ceea0``.
-Slacks are the worst of each kind in ps. Every mode and corner keeps its
-setup and hold slack. The output slacks move by up to 61 ps in the scan
-modes and 2.5 ps in func and mbist, where ``net_out_valid`` gains 2.5 ps at
-SS.
+Slacks are the worst of each kind in ps, before / after. Setup and hold
+inside the tile are unchanged in every mode and corner. The output slacks
+move by up to 61.6 ps in the scan modes (where the worst scan-mode setup
+slack rises from 1,546.2 to 1,607.8 ps at SS) and by at most 2.5 ps in func
+and mbist. There the worst output setup slack at SS rises from 77.6 ps, on
+``net_out_valid``, to 80.1 ps, now on ``axi_arvalid``.
 
 .. list-table::
    :header-rows: 1
@@ -196,9 +230,8 @@ Liberty arcs
 
 ``make views-check`` compares the Liberty view with flat routed timing, both
 with the sign-off parasitics of their layout. Release 1.0's figures are from
-its release clone; release 1.1's from ``make views`` and ``make
-views-check`` on the ECO's layout at ``56ca02a`` with the parasitics of a
-sign-off run of its configuration. The bar is 5 ps or 5% of the flat value,
+its release clone; release 1.1's from the release run above (the same
+figures came from a first run of the check at ``56ca02a``). The bar is 5 ps or 5% of the flat value,
 whichever is larger (the check asked for both before ``14d1243``).
 
 .. list-table::
@@ -242,6 +275,47 @@ from its smallest load (1.26 fF) to its largest (184.32 fF, its
 ``axi_rready`` port net at that port's largest load, which the
 ``net_out_valid`` table cannot index, while flat timing had the 10 fF of the
 constraints there.
+
+Sign-off summary
+----------------
+
+The check lines of the release run, in the order they ended::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 116 s
+   PASS  placement    4 of 4 items passed, 128 s
+   PASS  design       14 of 14 items passed, 143 s
+   PASS  structure    7 of 7 items passed, 144 s
+   PASS  frozen       12 of 12 items passed, 646 s
+   PASS  equiv        6 of 6 items passed, 802 s
+   PASS  coverage     3 of 3 items passed, 830 s
+   PASS  grid         7 of 7 items passed, 841 s
+   PASS  bench        17 of 17 items passed, 846 s
+   PASS  lvs          7 of 7 items passed, 944 s
+   PASS  crossings    14 of 14 items passed, 984 s
+   PASS  parasitics   3 of 3 items passed, 1266 s
+   PASS  macros       15 of 15 items passed, 1266 s
+   PASS  electrical   25 of 25 items passed, 1267 s
+   PASS  slack        72 of 72 items passed, 1285 s
+   PASS  corners      17 of 17 items passed, 1286 s
+   PASS  rtl          7 of 7 items passed, 1473 s
+   PASS  power        4 of 4 items passed, 1610 s
+   PASS  gatesim      24 of 24 items passed, 1655 s
+   PASS  ir           2 of 2 items passed, 2533 s
+   PASS  drc          3 of 3 items passed, 3153 s
+   PASS  routing      6 of 6 items passed, 3186 s
+   PASS  mutants      2 of 2 items passed, 3220 s
+   PASS  exceptions   3 of 3 items passed, 4254 s
+   PASS  constrained  33 of 33 items passed, 4255 s
+   PASS  clocks       26 of 26 items passed, 4256 s
+   PASS  sdc          40 of 40 items passed, 4257 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS bfs_tile-eco: 31 passed; not applicable: antenna, levels, faults
 
 Not checked
 -----------

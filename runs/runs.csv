@@ -24,3 +24,5 @@ signoff --only mutants (testbench with the egress backlog; 28 of 30 and 18 of 20
 views-check (port net ECO layout; 20 of 20 Liberty arcs pass),,,,,,,14d1243
 ci (20 steps side by side beside a whole sign-off run; 2646 s),,,,,,,54ceea0
 signoff --record (whole run, port net ECO configuration; PASS 30 of 30),9,0,2,,0,13309,54ceea0
+signoff --release (whole run, release 1.1, port net ECO; make signoff in a fresh clone),9,0,2,,0,13309,f277514
+views-check (release 1.1 clone; 20 of 20 Liberty arcs, 8 view SDCs, abstract),,,,,,,f277514

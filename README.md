@@ -11,63 +11,76 @@ macros at once.
 
 ![Placed cells by unit](runs/release_units.png)
 
-The routed tile of release 1.0, 250 x 300 um, with its placed cells coloured
-by unit and routing left out: walkers (blue) under the AXI pins, the crossbar
-(orange) beside the sensor keep-out (hatched), the banks (green) in the
-channels between the eight parent-and-depth SRAMs (Record n), the state and
-queue register files of each bank, the dispatcher (red), the network port
-(yellow) and the ring and test logic (pink). Grey cells are the clock tree and
-the buffers that timing repair added. The routed picture is in the run record
-"Release 1.0 sign-off".
+The routed tile, 250 x 300 um, with its placed cells coloured by unit and
+routing left out: walkers (blue) under the AXI pins, the crossbar (orange)
+beside the sensor keep-out (hatched), the banks (green) in the channels
+between the eight parent-and-depth SRAMs (Record n), the state and queue
+register files of each bank, the dispatcher (red), the network port (yellow)
+and the ring and test logic (pink). Grey cells are the clock tree and the
+buffers that timing repair added. The picture was drawn from release 1.0,
+and release 1.1 has the same cells in the same places. The routed picture is
+in the run record "Release 1.0 sign-off".
+
+Release 1.1 is a metal-only ECO on release 1.0's routed layout. It moves the
+cell inputs that read an output port after its buffer (eleven, among them the
+gate of `net_out_valid` on `axi_rready`) ahead of the port buffers, so that
+the Liberty view times every output from its own load alone.
 
 ## Targets and results
 
-Figures come from the release sign-off run (run record "Release 1.0
-sign-off": `make signoff SIGNOFF_ARGS=--release` in a fresh clone with an
-empty build folder, flow and configuration of `526a023`, RTL of `d042574`),
-unless the row names another run. "Release clone" names the own checks that
-the same `make signoff` ran first. Power and drop rest on the specification's figures for the
-uncharacterized SRAMs and are estimates.
+Figures come from the release 1.1 sign-off run (run record "Release 1.1: port
+net ECO": `make signoff SIGNOFF_ARGS=--release` in a fresh clone with an
+empty build folder, commit `f277514`), unless the row names another run.
+"Release clone" names the own checks that the same `make signoff` ran first
+and the views and their check that it ran after the sign-off. Power and drop
+rest on the specification's figures for the uncharacterized SRAMs and are
+estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock setup, SS 0.63 V 100 C | 666.67 ps, slack >= 0 | +8.7 ps (func, mbist) | release sign-off slack, `526a023` |
-| Core clock hold, FF | slack >= 0 | +2.2 ps (every mode) | release sign-off slack, `526a023` |
-| Ring and scan clocks | 10 ns | setup +1,546 ps (capture, shift, SS) | release sign-off slack, `526a023` |
-| Modes | func, shift, mbist, capture | all four, at SS, TT and FF | release sign-off slack (72 items) |
-| Uncertainty and port budgets | 20/8 ps; AXI 330, network 270, ring and scan 4,000 ps | as specified | release sign-off sdc |
-| Port-register skew, clock slew | 5% of the period; 60 ps | 20.1 ps; 28.0 ps | release sign-off clocks, `526a023` |
-| Slew, capacitance | Liberty and SDC limits | met (after the ECO of `526a023`) | release sign-off electrical, `526a023` |
-| Visits per cycle per walker | goal >= 0.75 | 0.938 | release sign-off bench `test=workload`, `d042574` |
+| Core clock setup, SS 0.63 V 100 C | 666.67 ps, slack >= 0 | +8.7 ps (func, mbist) | release 1.1 sign-off slack |
+| Core clock hold, FF | slack >= 0 | +2.2 ps (every mode) | release 1.1 sign-off slack |
+| Ring and scan clocks | 10 ns | setup +1,608 ps (capture, shift, SS; 1.0: +1,546 ps) | release 1.1 sign-off slack |
+| Modes | func, shift, mbist, capture | all four, at SS, TT and FF | release 1.1 sign-off slack (72 items) |
+| Uncertainty and port budgets | 20/8 ps; AXI 330, network 270, ring and scan 4,000 ps | as specified | release 1.1 sign-off sdc |
+| Port-register skew, clock slew | 5% of the period; 60 ps | 20.1 ps; 28.0 ps | release 1.1 sign-off clocks |
+| Slew, capacitance | Liberty and SDC limits | met | release 1.1 sign-off electrical |
+| Output port nets | the port the only load | 155 of 155 (release 1.0: 144) | `make check_port_nets`, release clone |
+| Liberty view against flat timing | within 5 ps or 5%, whichever is larger | 20 of 20 arcs; `net_out_valid` late +2.3 ps SS (release 1.0: +294 ps) | `make views-check`, release clone |
+| Metal-only change from release 1.0 | no cell added, removed, moved or resized; ports, pins, outline, clock tree, logic, base layers, V7 to M9 unchanged | 0 cells changed, 22 nets rerouted, 12 of 12 kept | release 1.1 sign-off frozen, goals |
+| Visits per cycle per walker | goal >= 0.75 | 0.938 | release 1.1 sign-off bench `test=workload` |
 | Wait of a ready visit at a crossbar output | <= 135 cycles (interface specification) | at most 16 cycles measured | `make xbar-fairness`, `d042574` |
 | Visit to bank queue, no contention | <= 4 cycles | 4 cycles, all 45 source and output pairs | `make xbar-latency`, `d042574` |
-| Outline | goal <= 75,000 um2; near square, <= 1.2:1, from 56% | 250 x 300 um = 75,000 um2 (1.2:1), 57.2% at the floorplan | release sign-off goals; `make check_floorplan`, CI at `d042574` |
-| Edges, keep-out | AXI N, network E, ring and test S; 25 x 25 um | as specified, keep-out empty | `make check_floorplan`, CI at `d042574` |
-| Signal layers | M1 to M7 | M1 to M7 | release sign-off routing |
-| SLVT share | < 25% of cells | 11.1% | `make check_vt_share`, CI at `d042574` |
-| Power at the workload, TT | (estimate) | 80.4 mW, of which 34.4 mW the macros at the specification's figures | release sign-off power, `526a023` |
-| Static drop at workload power | <= 2.4% per rail (3% at 1.25 x) | 1.08% VDD, 1.10% VSS (estimate) | release sign-off ir, `526a023` |
-| Placed cells | about 80,000 | 78,578 (66,106 synthesized) | release sign-off placement, `526a023` |
-| DRC, LVS | stock block's classes only | 0 violations on 150 of 750 windows; LVS passes | release sign-off drc and lvs, `526a023` |
-| Memory BIST, final netlist | passes | passes, and fails on an injected fault | `make netlist-bist`, release clone at `526a023` |
-| Scan | full scan, 16 chains | 20,576 flops, 16 chains of 1,286, all shift | `make scan-shift`, release clone at `526a023` |
-| Equivalence | routed netlist = RTL | proved by `make equiv-final`; sign-off's rtl check rests 314 of 64,315 compare points on 20,000 random cycles | `make equiv-final`, release clone; release sign-off equiv and rtl |
-| Testbench | all runs pass, coverage 90%, mutants 85%/70% | 12 runs pass in 27 s; 99.9% lines, 99.7% branches; 28/30, 17/20 | release sign-off bench, coverage, mutants, `526a023` |
-| CI | about 30 minutes | 17 of 17 steps in 24 min (1,457 s beside a sign-off run; 1,470 s alone) | run record CI with steps side by side, `d042574` and `0ae7606` |
+| Outline | goal <= 75,000 um2; near square, <= 1.2:1, from 56% | 250 x 300 um = 75,000 um2 (1.2:1), 57.2% at the floorplan | release 1.1 sign-off goals; `make check_floorplan`, release clone |
+| Edges, keep-out | AXI N, network E, ring and test S; 25 x 25 um | as specified, keep-out empty | `make check_floorplan`, release clone |
+| Signal layers | M1 to M7 | M1 to M7 | release 1.1 sign-off routing |
+| SLVT share | < 25% of cells | 11.1% | `make check_vt_share`, release clone |
+| Power at the workload, TT | (estimate) | 80.4 mW, of which 34.7 mW the macros at the specification's figures | release 1.1 sign-off power |
+| Static drop at workload power | <= 2.4% per rail (3% at 1.25 x) | 1.08% VDD, 1.10% VSS (estimate) | release 1.1 sign-off ir |
+| Placed cells | about 80,000 | 78,578; synthesized: 66,106 (`logic_cells`, buffers and ties aside), 66,213 in all (`synth_cells`) | release 1.1 sign-off placement and size |
+| DRC, LVS | stock block's classes only | 0 violations on 150 of 750 windows; LVS passes | release 1.1 sign-off drc and lvs |
+| Memory BIST, final netlist | passes | passes, and fails on an injected fault | `make netlist-bist`, release clone |
+| Scan | full scan, 16 chains | 20,576 flops, 16 chains of 1,286, all shift | `make scan-shift`, release clone |
+| Equivalence | routed netlist = RTL | proved by `make equiv-final`; sign-off's rtl check rests 314 of 64,315 compare points on 20,000 random cycles | `make equiv-final`, release clone; release 1.1 sign-off equiv and rtl |
+| Testbench | all runs pass, coverage 90%, mutants 85%/70% | 12 runs pass in 23.6 s; 99.9% lines, 99.7% branches; 28/30, 18/20 | release 1.1 sign-off bench, coverage, mutants |
+| CI | about 30 minutes | 20 of 20 steps in 44 min beside a whole sign-off run; about 33 min estimated alone | run record CI with steps side by side, `54ceea0` |
 
-## Release 1.0
+## Releases
 
-Release 1.0 is **signed off**, by the run record "Release 1.0 sign-off" with
-the flow, constraints and sign-off configuration of `526a023`, the RTL of
-`d042574` and the recorded figures of `fee4d74`. The commits after `fee4d74`
-change documents, run records, the project's own rows of `signoff/pending`
-and the view scripts only. The
-release sign-off run, `make signoff SIGNOFF_ARGS=--release` in a fresh clone
-with an empty build folder, ends in `SIGNOFF PASS bfs_tile: 30 passed; not applicable: frozen, antenna, levels,
-faults`, and `signoff/pending` holds no sign-off item. It lists the
-project's own misses below, a row each with its figure. The project's own checks (`make
-checks`) passed in the same clone, and `bash .ci/run` passed all 17 steps
-there before it.
+Release 1.1 is **signed off** (run record "Release 1.1: port net ECO"). The
+release run, `make signoff SIGNOFF_ARGS=--release` in a fresh clone with an
+empty build folder at `f277514`, rebuilt release 1.0's layout, ran the
+port net ECO on it, passed the project's own checks (`make checks`), ended in
+`SIGNOFF PASS bfs_tile-eco: 31 passed; not applicable: antenna, levels, faults` on the configuration `signoff/bfs_tile_eco.toml`, and then
+wrote the hand-off views and passed their checks (`make views-check`, all 20
+Liberty arcs within the bar). `signoff/pending` holds no sign-off item. It
+lists the project's own misses below, a row each.
+
+Release 1.0 (run record "Release 1.0 sign-off", flow of `526a023`, RTL of
+`d042574`) was signed off on the same limits and stays buildable: `make
+finish` rebuilds its layout byte for byte and `make signoff-1.0` runs its
+configuration, `signoff/bfs_tile.toml`. Its Liberty view timed
+`net_out_valid` 294 ps late, which release 1.1 mends.
 
 Closed: the specification and its reviews, the protocol models, the RTL (the
 crossbar's wait bound added after the freeze, Design review of bfs_tile,
@@ -76,8 +89,8 @@ and mutant bars, synthesis and its equivalence, constraints for all four
 modes, the floorplan and power grid, scan, the clock tree, routing with no
 router violation, timing at three corners in every mode, clocks, slew and
 capacitance, power and static drop, DRC, LVS, the memory BIST and scan shift
-on the final netlist, and the hand-off views with the checks of their
-abstract and SDC.
+on the final netlist, output port nets that feed their port alone, and the
+hand-off views with the checks of their abstract, SDC and Liberty.
 
 Open, estimated or not checked:
 
@@ -88,23 +101,22 @@ Open, estimated or not checked:
 - Sign-off's DRC ran on 150 of the die's 750 windows, which it draws; the
   other 600 were not checked. The macros entered DRC and LVS as their
   abstracts.
-- Five mutants survive the testbench (28 of 30 and 17 of 20 are caught,
-  above the bars). Assertions catch 12 and 103, and `make xbar-fairness`
-  catches 96, but sign-off's mutant runs use neither; 20 and 90 cannot be
-  seen at the pins. Each reason is in Design review of bfs_tile, section
+- Four mutants survive the testbench in sign-off's mutant runs (28 of 30
+  and 18 of 20 are caught, above the bars). Assertions in the RTL catch 12
+  and 103, but sign-off builds its mutants
+  without them, and neither fault reaches a pin; 20 and 90 cannot be seen at
+  the pins either. Each reason is in Design review of bfs_tile, section
   Surviving mutants.
 - The crossbar's wait bound of 135 cycles is derived from the allocation
   rules, not proved; the longest wait measured is 16 cycles.
 - The abstract opens M1 to M4 over the sensor keep-out, but the tile keeps no
   tracks for the sensor's wiring to leave it (Integration notes for bfs_tile,
   section Sensor keep-out).
-- The Liberty views cover the functional mode at SS and FF only, and `make
-  views-check` fails on four of their 20 arcs: the late clock-to-output arc
-  of `net_out_valid` is 294 ps (SS) and 133 ps (FF) later than flat timing
-  (its gate reads the port-enable through the `axi_rready` output pin; why
-  the model times that path later was not established), and the hold arcs of a ring input ask 2 to 3 ps
-  more than flat timing, over 5% of those small values (Integration notes
-  for bfs_tile, section Timing model).
+- The Liberty views cover the functional mode at SS and FF only.
+- The mbist_en port net's slew repair is in the routed ECO stage only, and
+  the clock tree and routing stages' repair still pass that net by.
+- `make xbar-fairness` runs only in the four-state simulator; Verilator
+  stops it at cycle 6 with an order error whose cause was not found.
 
 ## Building
 
@@ -120,26 +132,31 @@ Link `build/` to a folder with room for about 10 GB before you start.
 | `make bench` | the twelve testbench runs in the simulator |
 | `make model` | the two protocol models and their broken copies (outside CI) |
 | `make synth` | synthesis at the slow corner |
-| `make finish` | floorplan, placement, clock tree, routing, ECO and the GDS |
-| `make checks` | the project's own checks of what sign-off does not measure |
+| `make finish` | release 1.0's layout: floorplan, placement, clock tree, routing, ECO and the GDS |
+| `make port-eco` | release 1.1: the port net ECO on release 1.0's routed layout, and its GDS |
+| `make checks` | the project's own checks of what sign-off does not measure, the port nets of the ECO's layout among them |
+| `make check_port_nets` | every output port's net has the port as its only load (`PORT_CHECK_DIR=build/pnr` checks release 1.0, which fails) |
+| `make frozen` | sign-off's frozen check of the ECO's layout against release 1.0's |
 | `make macro-views` | the memory views for sign-off, without power of their own |
-| `make signoff` | every stage from a clean checkout, then the whole sign-off (`SIGNOFF_ARGS=--release` for the release bars) |
-| `make views` | the hand-off views, from the final database and the last sign-off run |
+| `make signoff` | every stage from a clean checkout, the whole sign-off of release 1.1 (`SIGNOFF_ARGS=--release` for the release bars), then the views and their checks |
+| `make signoff-1.0` | the whole sign-off of release 1.0's configuration |
+| `make views` | the hand-off views, from the ECO's database and its last sign-off run |
 | `make views-check` | the checks of the abstract, the view SDC and the Liberty against flat timing |
 | `make unit_image` | the layout picture by unit |
 
 `make ci` runs the lock comparison, the testbench with coverage and mutants,
 synthesis and its equivalence proof, the layout flow through detailed
 routing, the equivalence proof of the routed netlist, the early sign-off on
-the placed layout, the floorplan, SLVT, bump and routed-layout checks, and
-the scan shift, memory BIST and four-state reset simulations of the final
-netlist. Independent steps run side by side, four at a time. It prints
+the placed layout, the floorplan, SLVT, bump and routed-layout checks, the
+scan shift, memory BIST and four-state reset simulations of the final
+netlist, and the port net ECO with its port net and frozen checks.
+Independent steps run side by side, four at a time. It prints
 `N passed, N failed` as its last line.
 
 ## Hand-off views
 
-`make views` writes them into `build/views/` (Integration notes for
-bfs_tile, section Views):
+`make views` writes them into `build/views/` from release 1.1's layout
+(Integration notes for bfs_tile, section Views):
 
 | View | File |
 |---|---|
