@@ -26,6 +26,13 @@ project's own checks, and ran the whole sign-off of
 
    SIGNOFF PASS bfs_tile-eco: 31 passed; not applicable: antenna, levels, faults
 
+.. image:: release_1_1_routed.png
+   :width: 420
+
+The picture is the routed layout of release 1.1 from that clone, drawn by
+``flow/image.tcl``. Excerpts of the run's reports are in the run record
+"Release 1.1 report excerpts".
+
 It then wrote the hand-off views from the ECO's layout and that run's
 parasitics and passed ``make views-check``: the abstract, the eight view
 SDCs and all 20 Liberty arcs. The whole command took about 2 hours 15 minutes:

@@ -9,7 +9,7 @@ with the other tiles over a 64-bit network port. Four edge walkers feed a
 configures the tile and reads back results, and a memory BIST tests all 24
 macros at once.
 
-![Placed cells by unit](runs/release_units.png)
+![Placed cells by unit](runs/release_1_1_units.png)
 
 The routed tile, 250 x 300 um, with its placed cells coloured by unit and
 routing left out: walkers (blue) under the AXI pins, the crossbar (orange)
@@ -17,9 +17,10 @@ beside the sensor keep-out (hatched), the banks (green) in the channels
 between the eight parent-and-depth SRAMs (Record n), the state and queue
 register files of each bank, the dispatcher (red), the network port (yellow)
 and the ring and test logic (pink). Grey cells are the clock tree and the
-buffers that timing repair added. The picture was drawn from release 1.0,
-and release 1.1 has the same cells in the same places. The routed picture is
-in the run record "Release 1.0 sign-off".
+buffers that timing repair added. The picture was drawn from release 1.1's
+layout in the release clone at `f277514` (`flow/unit_image.py`); the routed
+picture and the report excerpts are in the run records "Release 1.1: port
+net ECO" and "Release 1.1 report excerpts".
 
 Release 1.1 is a metal-only ECO on release 1.0's routed layout. It moves the
 cell inputs that read an output port after its buffer (eleven, among them the
