@@ -26,3 +26,7 @@ ci (20 steps side by side beside a whole sign-off run; 2646 s),,,,,,,54ceea0
 signoff --record (whole run, port net ECO configuration; PASS 30 of 30),9,0,2,,0,13309,54ceea0
 signoff --release (whole run, release 1.1, port net ECO; make signoff in a fresh clone),9,0,2,,0,13309,f277514
 views-check (release 1.1 clone; 20 of 20 Liberty arcs, 8 view SDCs, abstract),,,,,,,f277514
+signoff --only parasitics slack electrical clocks (port net ECO; configuration as committed in 46f20d4; stopped after parasitics slack and electrical passed; its parasitics fed the first views),,,,,,,46f20d4
+views (port net ECO layout with the stopped run's parasitics; abstract and eight view SDCs pass),,,,,,,3300b09
+gatesim own (scan-shift netlist-bist netlist-reset-x on the ECO netlist; pass),,,,,,,f277514
+check_port_nets (release 1.1 clone; 155 of 155 pass),,,,,,,f277514
