@@ -24,6 +24,31 @@ proc write_text {path text} {
   close $sink
 }
 
+# Cut a hole out of a rectangle, leaving the pieces west, east, south and north of it
+proc cut_rect {rect hole} {
+  lassign $rect llx lly urx ury
+  lassign $hole hole_llx hole_lly hole_urx hole_ury
+  if {$hole_llx >= $urx || $hole_urx <= $llx || $hole_lly >= $ury || $hole_ury <= $lly} {
+    return [list $rect]
+  }
+  set pieces {}
+  if {$hole_llx > $llx} {
+    lappend pieces [list $llx $lly $hole_llx $ury]
+  }
+  if {$hole_urx < $urx} {
+    lappend pieces [list $hole_urx $lly $urx $ury]
+  }
+  set middle_llx [expr {max($llx, $hole_llx)}]
+  set middle_urx [expr {min($urx, $hole_urx)}]
+  if {$hole_lly > $lly} {
+    lappend pieces [list $middle_llx $lly $middle_urx $hole_lly]
+  }
+  if {$hole_ury < $ury} {
+    lappend pieces [list $middle_llx $hole_ury $middle_urx $ury]
+  }
+  return $pieces
+}
+
 # Worst slack through each port, or "none" where no check reaches it
 proc port_slacks {ports} {
   set rows {}
@@ -40,32 +65,60 @@ proc port_slacks {ports} {
 if {$corner eq ""} {
   read_db $result_dir/final.odb
 
-  # Find the sensor keep-out from its routing obstruction on M1
+  # Find the openings for the sensor from the routing obstructions
+  # The keep-out is the obstruction on M1, and opens M1 to M4 and the
+  # threshold-voltage layers. Release 1.2 adds obstructions on M5 and M6,
+  # the landing and the channel, which open those layers. A cut layer opens
+  # where the metals on both its sides are open.
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set keepout {}
+  set openings {}
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    if {[[$box getTechLayer] getName] eq "M1"} {
-      set keepout [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+    set layer [[$box getTechLayer] getName]
+    set rect [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+    if {$layer eq "M1"} {
+      foreach open_layer {M1 M2 M3 M4} {
+        dict lappend openings $open_layer $rect
+      }
+      set keepout $rect
+    } elseif {$layer in {M5 M6}} {
+      dict lappend openings $layer $rect
     }
   }
-  if {[llength $keepout] != 4} {
+  if {![info exists keepout]} {
     error "views: no keep-out obstruction on M1"
   }
-  lassign $keepout keepout_llx keepout_lly keepout_urx keepout_ury
+  foreach {cut below above} {V4 M4 M5 V5 M5 M6} {
+    if {![dict exists $openings $below] || ![dict exists $openings $above]} {
+      continue
+    }
+    foreach lower [dict get $openings $below] {
+      foreach upper [dict get $openings $above] {
+        lassign $lower llx lly urx ury
+        lassign $upper upper_llx upper_lly upper_urx upper_ury
+        set common [list [expr {max($llx, $upper_llx)}] [expr {max($lly, $upper_lly)}] \
+          [expr {min($urx, $upper_urx)}] [expr {min($ury, $upper_ury)}]]
+        if {[lindex $common 0] < [lindex $common 2] && [lindex $common 1] < [lindex $common 3]} {
+          dict lappend openings $cut $common
+        }
+      }
+    }
+  }
+  foreach layer [lsort [dict keys $openings]] {
+    puts "views: $layer open over [join [lmap rect [dict get $openings $layer] {join $rect " "}] ", "] um"
+  }
 
   # Write the abstract. Every layer the tile uses is blocked over the die,
   # and M9 is then opened again, because the supply pins are its straps and
-  # the top level lands its bumps there. The threshold-voltage layers and M1
-  # to M4 are opened over the sensor keep-out, where the top places the
-  # sensor and its wiring.
+  # the top level lands its bumps there. Each obstruction is then cut around
+  # the openings, where the top places the sensor and its wiring.
   set raw_lef $session_dir/$design.raw.lef
   write_abstract_lef -bloat_occupied_layers $raw_lef
   set lines {}
   set in_obstruction 0
   set skip 0
-  set open 0
+  set holes {}
   foreach line [split [read_text $raw_lef] \n] {
     set words [string map {";" ""} [string trim $line]]
     if {[lindex $words 0] eq "OBS"} {
@@ -75,20 +128,24 @@ if {$corner eq ""} {
     } elseif {$in_obstruction && [lindex $words 0] eq "LAYER"} {
       set layer [lindex $words 1]
       set skip [expr {$layer eq "M9"}]
-      set open [expr {$layer in {M1 M2 M3 M4} || [string match "*VT?" $layer]}]
+      set holes {}
+      if {[dict exists $openings $layer]} {
+        set holes [dict get $openings $layer]
+      } elseif {[string match "*VT?" $layer]} {
+        set holes [list $keepout]
+      }
     }
     if {$in_obstruction && $skip} {
       continue
     }
-    if {$in_obstruction && $open && [lindex $words 0] eq "RECT"} {
-      lassign [lrange $words 1 4] llx lly urx ury
-      if {$llx > $keepout_llx || $lly > $keepout_lly || $urx < $keepout_urx || $ury < $keepout_ury} {
-        error "views: an obstruction on $layer does not cover the keep-out: $line"
+    if {$in_obstruction && [llength $holes] && [lindex $words 0] eq "RECT"} {
+      set pieces [list [lrange $words 1 4]]
+      foreach hole $holes {
+        set pieces [concat {*}[lmap piece $pieces {cut_rect $piece $hole}]]
       }
-      lappend lines "     RECT  $llx $lly $keepout_llx $ury ;"
-      lappend lines "     RECT  $keepout_urx $lly $urx $ury ;"
-      lappend lines "     RECT  $keepout_llx $lly $keepout_urx $keepout_lly ;"
-      lappend lines "     RECT  $keepout_llx $keepout_ury $keepout_urx $ury ;"
+      foreach piece $pieces {
+        lappend lines "     RECT  [join $piece " "] ;"
+      }
       continue
     }
     lappend lines $line
