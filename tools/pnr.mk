@@ -109,10 +109,36 @@ $(PORT_ECO_DIR)/final.gds: $(PORT_ECO_DIR)/final.odb flow/stream.py
 		grep -E $(PNR_PROGRESS) $(PORT_ECO_DIR)/stream.log; \
 		exit $$status
 
+# Sensor channel ECO on the port net ECO's routed design
+# Another metal-only change in a folder of its own: routing blockages open a
+# channel on M6 and a landing on M5 and M6 for the sensor's wiring, and the
+# nets that had wires there are routed again. Release 1.1's layout in
+# $(PORT_ECO_DIR) stays as that stage built it.
+CHANNEL_DIR ?= build/sensor-channel
+.PHONY: sensor-channel
+
+sensor-channel: $(CHANNEL_DIR)/final.gds
+
+$(CHANNEL_DIR)/final.odb: $(PORT_ECO_DIR)/final.odb $(PNR_SCENES) flow/sensor_channel.tcl
+	@mkdir -p $(CHANNEL_DIR)
+	@echo "pnr: flow/sensor_channel.tcl, log in $(CHANNEL_DIR)/sensor_channel.log"
+	@$(PNR_ENV) RESULT_DIR=$(abspath $(CHANNEL_DIR)) START_DIR=$(abspath $(PORT_ECO_DIR)) SDC=$(abspath $(PNR_SDC)) \
+		laypnr -threads $(PNR_ROUTE_THREADS) -no_splash -exit flow/sensor_channel.tcl > $(CHANNEL_DIR)/sensor_channel.log 2>&1; \
+		status=$$?; \
+		grep -E $(PNR_PROGRESS) $(CHANNEL_DIR)/sensor_channel.log; \
+		exit $$status
+
+$(CHANNEL_DIR)/final.gds: $(CHANNEL_DIR)/final.odb flow/stream.py
+	@echo "pnr: stream, log in $(CHANNEL_DIR)/stream.log"
+	@RESULT_DIR=$(abspath $(CHANNEL_DIR)) klayout -zz -r flow/stream.py > $(CHANNEL_DIR)/stream.log 2>&1; \
+		status=$$?; \
+		grep -E $(PNR_PROGRESS) $(CHANNEL_DIR)/stream.log; \
+		exit $$status
+
 # Hand-off views, each timing view from a session with one corner alone
-# They are written from the port net ECO's layout and its sign-off run.
-VIEW_LAYOUT_DIR ?= $(PORT_ECO_DIR)
-SIGNOFF_DIR ?= build/signoff/bfs_tile-eco
+# They are written from the sensor channel ECO's layout and its sign-off run.
+VIEW_LAYOUT_DIR ?= $(CHANNEL_DIR)
+SIGNOFF_DIR ?= build/signoff/bfs_tile-channel
 VIEW_CORNERS = slow fast
 VIEW_SPEFS = $(patsubst %.spef,$(VIEWS_DIR)/bfs_tile.%.spef,$(notdir $(wildcard $(SIGNOFF_DIR)/parasitics/*.spef)))
 VIEW_SDCS = $(foreach mode,$(PNR_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/bfs_tile.$(mode).$(corner).sdc))
@@ -169,7 +195,7 @@ views-check: views-check-lef views-check-sdc
 		--signoff $(SIGNOFF_DIR) --work $(VIEWS_DIR)/sessions/timing_check
 
 views-check-lef: $(VIEWS_DIR)/bfs_tile.lef
-	python3 scripts/check_lef.py $<
+	python3 scripts/check_lef.py --tech $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $<
 
 # Each view SDC in a fresh session, with the port slacks of the committed one
 views-check-sdc: $(VIEW_SDCS)
