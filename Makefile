@@ -23,10 +23,12 @@ include tools/pnr.mk
 include tools/equiv.mk
 
 # Sign-off
-# Release 1.1 is the port net ECO on release 1.0's routed layout, and its
-# configuration is the default one. Release 1.0's stays buildable and can be
-# run with make signoff-1.0.
-SIGNOFF_CONFIG := signoff/bfs_tile_eco.toml
+# Release 1.2 is the sensor channel ECO on release 1.1's routed layout, which
+# is the port net ECO on release 1.0's. Release 1.2's configuration is the
+# default one. The earlier two stay buildable and can be run with make
+# signoff-1.1 and make signoff-1.0.
+SIGNOFF_CONFIG := signoff/bfs_tile_channel.toml
+SIGNOFF_CONFIG_1_1 := signoff/bfs_tile_eco.toml
 SIGNOFF_CONFIG_1_0 := signoff/bfs_tile.toml
 
 # Memory views for sign-off without power of their own, since sign-off adds
@@ -46,7 +48,7 @@ $(MACRO_VIEWS_DIR)/%.lib: FORCE
 SIGNOFF_JOBS := 4
 PLACED_DEF := $(PNR_DIR)/place.def
 
-.PHONY: early checks checks-1.0 check_routed check_port_nets check_vt_share check_bumps power-sources signoff signoff-1.0 frozen ci
+.PHONY: early checks checks-1.0 checks-1.1 check_routed check_port_nets check_channel check_vt_share check_bumps power-sources signoff signoff-1.1 signoff-1.0 frozen ci
 
 # Judge the constraints of every mode and the taps on the placed layout
 early: $(PNR_DIR)/place.odb macro-views
@@ -54,16 +56,18 @@ early: $(PNR_DIR)/place.odb macro-views
 
 # Own checks of what sign-off does not measure
 checks-1.0: check_floorplan check_vt_share check_bumps check_routed reset-x-check xbar-latency xbar-fairness scan-shift netlist-bist netlist-reset-x
-checks: checks-1.0 check_port_nets
+checks-1.1: checks-1.0 check_port_nets
+checks: checks-1.1 check_channel
 
-# Hold both routed layouts to no router violation and no negative slack that signoff/pending doesn't list
-check_routed: $(PNR_DIR)/eco.odb $(PORT_ECO_DIR)/final.odb scripts/check_routed.py
+# Hold the three routed layouts to no router violation and no negative slack that signoff/pending doesn't list
+check_routed: $(PNR_DIR)/eco.odb $(PORT_ECO_DIR)/final.odb $(CHANNEL_DIR)/final.odb scripts/check_routed.py
 	python3 scripts/check_routed.py $(PNR_DIR)/eco.log
 	python3 scripts/check_routed.py $(PORT_ECO_DIR)/port_eco.log
+	python3 scripts/check_routed.py $(CHANNEL_DIR)/sensor_channel.log
 
-# Hold every output port net to its port as the only load, on the port net
-# ECO's layout. PORT_CHECK_DIR=build/pnr checks release 1.0's layout, which fails.
-PORT_CHECK_DIR ?= $(PORT_ECO_DIR)
+# Hold every output port net to its port as the only load, on the released
+# layout. PORT_CHECK_DIR=build/pnr checks release 1.0's layout, which fails.
+PORT_CHECK_DIR ?= $(CHANNEL_DIR)
 
 check_port_nets: $(PORT_CHECK_DIR)/final.odb scripts/check_port_nets.tcl
 	RESULT_DIR=$(abspath $(PORT_CHECK_DIR)) openroad -no_splash -exit scripts/check_port_nets.tcl > $(PORT_CHECK_DIR)/check_port_nets.log 2>&1; \
@@ -71,8 +75,22 @@ check_port_nets: $(PORT_CHECK_DIR)/final.odb scripts/check_port_nets.tcl
 	grep '^check_port_nets' $(PORT_CHECK_DIR)/check_port_nets.log; \
 	exit $$status
 
-# Compare the port net ECO's layout with release 1.0's
-frozen: $(PORT_ECO_DIR)/final.odb
+# Hold the sensor channel, the landing and the keep-out free of the tile's
+# shapes on the released layout. CHANNEL_CHECK_DIR=build/port-eco checks
+# release 1.1's layout, which fails.
+CHANNEL_CHECK_DIR ?= $(CHANNEL_DIR)
+
+check_channel: $(CHANNEL_CHECK_DIR)/final.odb scripts/check_channel.py
+	python3 scripts/check_channel.py $(CHANNEL_CHECK_DIR)/final.def
+
+# Global-route demand beside the crossbar, east of the keep-out where the
+# channel runs, before and after the sensor channel ECO
+channel-congestion: $(CHANNEL_DIR)/final.odb scripts/guide_congestion.py
+	python3 scripts/guide_congestion.py --tech $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+		--window 179.167 187.5 250 212.5 $(CHANNEL_DIR)/guides_before.txt $(CHANNEL_DIR)/guides_after.txt
+
+# Compare the released layout with the one before it
+frozen: $(CHANNEL_DIR)/final.odb
 	signoff run $(SIGNOFF_CONFIG) --only lock,frozen --out build/signoff-frozen -j $(SIGNOFF_JOBS)
 
 # Hold the SLVT share of the placed cells under the specification's 25%
@@ -101,12 +119,18 @@ SIGNOFF_ARGS ?=
 
 # The hand-off views need the sign-off run's parasitics, so they are written
 # and checked against flat timing after it.
-signoff: finish port-eco equiv equiv-final checks $(SOURCES_BUILT) macro-views
+signoff: finish port-eco sensor-channel equiv equiv-final checks $(SOURCES_BUILT) macro-views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory -j 4 views
 	$(MAKE) --no-print-directory views-check
 
-signoff-1.0: finish equiv equiv-final checks-1.0 $(SOURCES_BUILT) macro-views
+# The earlier releases, each with the checks of its own layout
+signoff-1.1: finish port-eco equiv equiv-final $(SOURCES_BUILT) macro-views
+	$(MAKE) --no-print-directory checks-1.1 PORT_CHECK_DIR=$(PORT_ECO_DIR) ROUTED_NETLIST=$(PORT_ECO_DIR)/final.v
+	signoff run $(SIGNOFF_CONFIG_1_1) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff-1.0: finish equiv equiv-final $(SOURCES_BUILT) macro-views
+	$(MAKE) --no-print-directory checks-1.0 ROUTED_NETLIST=$(PNR_DIR)/final.v
 	signoff run $(SIGNOFF_CONFIG_1_0) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Layout picture by unit
@@ -124,7 +148,8 @@ $(PNR_DIR)/units.png: $(PNR_DIR)/final.odb flow/unit_image.py
 # Independent steps run side by side, at most CI_JOBS at a time, each with
 # the thread count that its own target pins, so the results equal a serial
 # run. Each step's output goes to build/ci/STEP.log.
-CI_STEPS := ci-lock ci-function synth equiv place equiv-layout ci-early ci-layout check_floorplan check_vt_share finish equiv-final check_bumps scan-shift netlist-bist netlist-reset-x port-eco check_routed check_port_nets frozen
+CI_STEPS := ci-lock ci-function synth equiv place equiv-layout ci-early ci-layout check_floorplan check_vt_share finish equiv-final check_bumps port-eco sensor-channel \
+	scan-shift netlist-bist netlist-reset-x check_routed check_port_nets check_channel views-check-lef frozen
 CI_JOBS ?= 4
 CI_DIR := build/ci
 
@@ -149,8 +174,9 @@ ci-layout: $(PNR_DIR)/place.odb macro-views
 ci-step-equiv ci-step-place: ci-step-synth
 ci-step-finish ci-step-ci-early ci-step-equiv-layout ci-step-check_floorplan ci-step-check_vt_share: ci-step-place
 ci-step-ci-layout: ci-step-place ci-step-ci-function
-ci-step-equiv-final ci-step-check_bumps ci-step-scan-shift ci-step-port-eco: ci-step-finish
-ci-step-check_routed ci-step-check_port_nets ci-step-frozen: ci-step-port-eco
+ci-step-equiv-final ci-step-check_bumps ci-step-port-eco: ci-step-finish
+ci-step-sensor-channel: ci-step-port-eco
+ci-step-scan-shift ci-step-check_routed ci-step-check_port_nets ci-step-check_channel ci-step-views-check-lef ci-step-frozen: ci-step-sensor-channel
 ci-step-netlist-bist: ci-step-scan-shift
 ci-step-netlist-reset-x: ci-step-netlist-bist
 
@@ -177,7 +203,7 @@ ci-prepare:
 	@mkdir -p $(CI_DIR)
 	@$(MAKE) --no-print-directory macro-views
 
-ci-steps: ci-step-ci-lock ci-step-synth ci-step-ci-function ci-step-place ci-step-finish ci-step-port-eco ci-step-ci-early \
+ci-steps: ci-step-ci-lock ci-step-synth ci-step-ci-function ci-step-place ci-step-finish ci-step-port-eco ci-step-sensor-channel ci-step-ci-early \
 	$(foreach step,$(CI_STEPS),ci-step-$(step))
 
 ci:
