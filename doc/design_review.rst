@@ -429,6 +429,79 @@ simulation of the crossbar.
        of reservations at most two cycles later.
      - ``make xbar-fairness``, every testbench run
 
+Review of the sensor channel
+----------------------------
+
+Release 1.2 adds a channel that takes the sensor's wires from the keep-out
+to the east edge (Plan of bfs_tile, section Floorplan). The first draft of
+the plan put the channel on M4, 64 tracks wide. Concrete cases worked
+through that draft showed the four faults below, and the plan was changed
+for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The grid joins every M2 rail to each M5 strap of its net by a via
+       stack with M3 and M4 pads. A band of 64 M4 tracks (3.07 um) east of
+       the keep-out crosses about 11 rails, each with an M4 pad every
+       2.7 um, so the band is never empty. Taking the pads out would leave
+       about ten rows, 71 um long, without supply.
+     - high
+     - The channel moves to M6, into the 4.728 um gap between two M6 strap
+       pairs, where the grid has no shape. A landing at the east side of
+       the keep-out is opened on M5 and M6 so that the wires climb from M4.
+       Its three M5 straps are cut and stay joined to the M6 pairs north
+       and south of it.
+     - ``make check_channel``, whose failing case is the layout of release
+       1.1, and the grid, LVS and drop checks of the ``bfs_tile-channel``
+       sign-off run
+   * - S2
+     - Clock routing starts at M4. A flop whose clock pin lies 1.5 um inside
+       an M4 band can be reached neither on M4 nor through a via stack with
+       an M4 pad, and M3 lies below the clock layers, so the incremental
+       route leaves the net open. Rerouted clock nets also move arrivals,
+       where hold at FF had about 2 ps of margin in release 1.1.
+     - high
+     - On M6 every pin under the channel keeps M1 to M5. Every clock net
+       that loses wires is timed again at both corners. No cell may be
+       added, so a violation that only a cell can fix means the change is
+       no longer metal-only, and its run record says so.
+     - the router's violation and open-net counts of ``make
+       sensor-channel``, setup at SS and hold at FF in the
+       ``bfs_tile-channel`` sign-off run, and the rerouted clock nets listed
+       in the run record of release 1.2
+   * - S3
+     - The router of the chip keeps the centre of a wire half its width
+       plus the spacing rule from an obstruction edge, and an obstruction is
+       a wide shape (0.072 um). An opening exactly 64 pitches wide then
+       holds 61 or 62 usable tracks, depending on the offset (62 or 63 with
+       the minimum spacing), fewer than the 64 offered.
+     - low
+     - The opening is 68 pitches (4.352 um), which holds 66 tracks on the
+       tile's grid and 65 at the worst offset. The abstract check counts
+       the usable tracks with the spacing rule and requires 64.
+     - ``make views-check-lef``, whose failing case is an abstract with an
+       opening exactly 64 pitches wide
+   * - S4
+     - The sensor's wires cross the east edge on one layer in one band,
+       12.3 um south of the lowest network pin. If the outline of the
+       network router covers that height and blocks the layer, the sensor
+       can be neither wired nor powered, and the tile's own sign-off cannot
+       see it.
+     - medium
+     - The integration notes give the layer and band (M6, y 197.816 to
+       202.168 um at x = 250 um) that the chip's floorplan must keep open
+       beside the east edge, as a condition of integration.
+     - the Integration notes for bfs_tile, section Sensor keep-out, and
+       ``make views-check-lef``
+
 Surviving mutants
 -----------------
 

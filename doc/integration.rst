@@ -104,8 +104,10 @@ The abstract keeps every signal pin on its planned edge and layer.
 
 ``VDD`` has 47 and ``VSS`` 48 straps on M9. M1 to M4 and the
 threshold-voltage layers are open over the sensor keep-out, where you place
-the sensor, and blocked around it. M5 to M8 are blocked over the whole die,
-the keep-out included.
+the sensor, and blocked around it. In release 1.1, M5 to M8 are blocked over
+the whole die, the keep-out included. Release 1.2 also opens M5 and M6 over
+a landing in the keep-out and M6 over a channel from there to the east edge
+(see Sensor keep-out).
 
 The folder ``reports/`` holds the sign-off run's worst setup and hold paths
 for each mode and corner (``timing/MODE.CORNER.setup.rpt`` and
@@ -143,7 +145,11 @@ Three checks cover the views:
 
 * ``make views-check-lef`` runs ``scripts/check_lef.py``, which fails when
   a signal pin is off its planned edge or layer, a supply pin is missing or
-  not on M9 alone, M1 to M7 are not blocked over the die, or M9 is blocked.
+  not on M9 alone, M1 to M7 are not blocked over the die outside the
+  openings for the sensor, those openings differ from the keep-out on M1 to
+  M4, the landing on M5 and M6 and the channel on M6 (see Sensor keep-out),
+  the channel holds fewer than 64 usable M6 tracks counted with the spacing
+  rule, or M9 is blocked.
 * ``make views-check-sdc`` reads each view SDC in a fresh openroad session
   without the sign-off command's SDC procedure, and compares the worst slack through seven
   ports (``axi_rdata[0]``, ``axi_arvalid``, ``net_in_flit[0]``,
@@ -160,9 +166,10 @@ Outline and pins
 
 The tile routes its signals on M1 to M7 and keeps M8 and M9 for its power
 straps. It takes the whole outline on every layer from M1 to M8, apart from
-the sensor keep-out on M1 to M4, so your router must not cross it, and M9
-outside its supply straps. Pins are on M5 on the north and south edges and on
-M4 on the east and west edges.
+the openings for the sensor (the keep-out on M1 to M4 and, from release 1.2,
+the landing on M5 and M6 and the channel on M6, see Sensor keep-out), so
+your router must not cross it, and M9 outside its supply straps. Pins are on
+M5 on the north and south edges and on M4 on the east and west edges.
 
 .. list-table::
    :header-rows: 1
@@ -649,36 +656,74 @@ Sensor keep-out
 ---------------
 
 The chip's thermal sensor sits in a 25 x 25 um keep-out whose centre is a
-third of the way in from the north and east edges: x 154.17 to 179.17 um,
-y 187.50 to 212.50 um, 18.74 um above the macro row (``flow/keepout.tcl``
+third of the way in from the north and east edges: x 154.167 to 179.167 um,
+y 187.500 to 212.500 um, 18.74 um above the macro row (``flow/keepout.tcl``
 on the layout). The keep-out carries a hard placement blockage and routing
 blockages on M1 to M4, and the rows, with their M1 and M2 rails, are cut
 around it.
 
+From release 1.2 the wires of the sensor leave the keep-out through a
+landing at its east side and a channel on M6 to the east edge (Plan of
+bfs_tile, section Floorplan). The abstract opens the three regions below to
+you, each on its own layers, and blocks M1 to M8 everywhere else. Boxes are
+in the tile's own coordinates, from the lower left corner of the die.
+
 .. list-table::
    :header-rows: 1
 
-   * - Layers
-     - What the tile has over the keep-out
-     - What you may put there
-   * - cells, M1 to M4
-     - nothing
-     - the sensor and its wiring
-   * - M5 to M7
-     - signal wires and power straps
-     - nothing
-   * - M8, M9
-     - power straps
-     - nothing
+   * - Region
+     - Box (um)
+     - Open to you
+     - What the tile keeps
+   * - keep-out
+     - x 154.167 to 179.167, y 187.500 to 212.500
+     - cells, M1 to M4 and the threshold-voltage layers
+     - signal wires and straps on M5 to M7 and straps on M8 and M9 above
+       it, apart from M5 and M6 over the landing
+   * - landing, inside the keep-out at its east side
+     - x 175.167 to 179.167, y 197.816 to 202.168
+     - as the keep-out, and M5, M6, V4 and V5
+     - straps and wires on M7 to M9 above it
+   * - channel, east of the keep-out
+     - x 179.167 to 250.000, y 197.816 to 202.168
+     - M6
+     - cells, wires and the grid on M1 to M5 below it, and M7 to M9 above
+       it
 
-The contents were read from the routed DEF of the layout. The abstract
-(``bfs_tile.lef``) leaves M1 to M4 and the threshold-voltage layers open over
-the keep-out, so that you can place the sensor there, and ``make
-views-check-lef`` holds it to that. The tile reserves no track above the
-keep-out and no channel out of it, so the sensor's own wiring cannot leave
-the keep-out on M1 to M4 inside the tile. Connecting the sensor is open in
-this release: it needs tracks kept free from the keep-out to an edge, which
-the specification does not ask for.
+The M6 opening runs without a break from the west edge of the landing to
+the east edge. Your wires cross the channel on M6 alone, because the tile
+uses M5 under it and M7 over it. Counted from the abstract, with the centre
+of a 0.032 um wire kept half its width plus the 0.072 um spacing of wide
+metal from each edge of the opening, the channel holds 66 usable tracks on
+the tile's own M6 grid (y = 0.016 + 0.064k um, from 197.904 to 202.064 um)
+and 65 at the worst offset of another grid. The tile guarantees 64.
+
+The tile assumes that the sensor needs no more than 49 of those tracks: up
+to 16 signal wires at minimum width with a free track between neighbours
+(32 tracks), one VDD and one VSS wire, each 0.288 um wide and 0.072 um apart
+(13 tracks), and two free guard tracks at each edge of the channel (4
+tracks). Your sensor's wiring must stay within this. A sensor that needs
+more does not fit the channel of this release, so raise it with the
+designers of the tile before you integrate it.
+
+As a condition of integration, your floorplan must keep M6 free beside the
+east edge of the tile in the band y 197.816 to 202.168 um at x = 250 um,
+12.3 um south of the lowest network pin (y 214.5 um). The network router
+adjoins that edge, so neither its outline nor its blockages may close M6 in
+that band where the sensor's wires leave the tile. Without that band the
+sensor can be neither wired nor powered. Move the band with the copy when
+you mirror or turn it.
+
+``make check_channel`` fails when the routed layout has a shape of the tile
+on M6 in the channel, on M5 or M6 in the landing, or on M1 to M4 in the
+keep-out. ``make views-check-lef`` holds the abstract to exactly the
+openings above, counts the usable M6 tracks of the channel with the spacing
+rule and fails below 64.
+
+Release 1.1 has neither the landing nor the channel. Its abstract opens only
+the keep-out, on M1 to M4 and the threshold-voltage layers, so the sensor's
+wiring cannot leave the keep-out inside that release. The figures elsewhere
+in these notes are those of release 1.1.
 
 Memory BIST
 -----------
@@ -827,8 +872,10 @@ depend on the chip and are left to you.
      - the package and bump drop stays within what remains after the tile's
        2.4%, and the bump map follows each copy's orientation
    * - sensor
-     - the sensor and its wiring stay inside the keep-out on M1 to M4, and
-       their way out is agreed (see Sensor keep-out)
+     - the sensor stays inside the keep-out on M1 to M4, its wiring leaves
+       through the landing and the channel within the tile's offer, and your
+       floorplan keeps M6 free in the channel's band beside the east edge
+       (see Sensor keep-out)
    * - DRC and LVS
      - the whole die is checked, because the tile's sign-off DRC ran on 150
        of its 750 windows (release sign-off drc), and the macros entered DRC and LVS

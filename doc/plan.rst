@@ -542,11 +542,114 @@ freeze).
 - Keep-out: 25 x 25 um with its centre a third of the way in from the north
   and east edges (at 166.7, 200 um on the 250 x 300 um die). It has a hard
   placement blockage and routing blockages on M1 to M4, and the lower grid
-  layers are cut around it. M5 to M7 may cross it.
+  layers are cut around it. M5 to M7 cross it, apart from M5 and M6 over
+  the landing at its east side, which release 1.2 opens (see Sensor
+  channel).
 
 Rows beside a macro narrower than 14 um get no taps from the stock tap step,
 so they are given taps by script or blocked. Rows along the macros' pin edges
 are kept clear enough for their hold buffers.
+
+Sensor channel
+~~~~~~~~~~~~~~
+
+The keep-out is x 154.167 to 179.167 um and y 187.500 to 212.500 um. The
+abstract of release 1.1 blocks M1 to M8 all around it, so the wires of the
+sensor cannot leave. Release 1.2 gives them a way out: a landing inside the
+east side of the keep-out, open on M5 and M6, and a channel on M6 from the
+landing straight east to the east edge of the tile.
+
+The channel is on M6 because M4 cannot hold one. Every M1 and M2 rail is
+joined to each M5 strap of its own net by a via stack with M3 and M4 pads, so
+a band on M4 east of the keep-out would be crossed by power pads every 2.7 um
+on every rail, and removing the pads would leave those rows without supply.
+Clock routing starts at M4, so a clock pin under an M4 band
+could not be reached either. On M6 the grid has shapes only at its own
+straps, 0.288 um wide, in pairs 0.096 um apart with a pair every 5.4 um, and
+every cell under the channel keeps M1 to M5 for its pins.
+
+The channel lies in the gap between the two M6 strap pairs nearest the
+keep-out's centre. The south pair ends at y 197.601 um and the north pair
+starts at 202.329 um, which leaves 4.728 um. The opening is 68 M6 pitches
+(4.352 um), y 197.816 to 202.168 um. It keeps 0.215 um from the south pair
+and 0.161 um from the north pair, more than the 0.072 um that wide metal
+needs.
+
+The router of the chip counts the tracks of the channel from the abstract,
+where both edges of the opening are obstructions. It keeps the centre of a
+wire half the wire width plus the spacing rule from an obstruction edge, and
+an obstruction is a wide shape, so the rule is 0.072 um and not the minimum
+of 0.032 um. For a 0.032 um wire the usable span is
+
+   4.352 - 2 x (0.016 + 0.072) = 4.176 um, or 65.25 pitches
+
+which holds 66 tracks on the tile's own M6 grid (y = 0.016 + 0.064k um, from
+197.904 to 202.064 um) and 65 at the worst offset of another grid. An opening
+of exactly 64 pitches would hold 61 or 62 tracks (62 or 63 with the minimum
+spacing), and 67 pitches is the narrowest opening that holds 64 at every
+offset. The channel guarantees at least 64 usable tracks, and ``make
+views-check-lef`` counts them from the abstract with the spacing rule.
+
+The tile is laid out for a sensor that needs no more than the following
+tracks in the channel. The integration notes give this as the tile's
+assumption about the sensor (Integration notes for bfs_tile, section Sensor
+keep-out).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wires
+     - Tracks
+   * - up to 16 signal wires at minimum width, with a free track between
+       neighbours
+     - 32
+   * - one VDD and one VSS wire, 0.288 um wide and 0.072 um apart
+     - 13
+   * - guard tracks, two at each edge of the channel
+     - 4
+   * - total, of the 64 guaranteed
+     - 49
+
+The supply pair is 0.648 um across, and a signal wire's centre must stay
+0.088 um from its outer edges, so it takes 0.824 um, or 12.9 pitches. That
+costs 12 or 13 tracks depending on the offset, and 13 are budgeted. That
+leaves 15 tracks spare.
+
+The landing is where the wires of the sensor climb from M4 to M6. It spans
+x 175.167 to 179.167 um (4.0 um, against the east side of the keep-out) and
+the band of the channel, y 197.816 to 202.168 um, and it is open on M5, M6
+and the vias V4 and V5. Each of the 16 signal wires and the two supply wires
+climbs through an M5 segment in a column of its own, with a free M5 column
+between neighbours. The signal segments take 32 columns at the 0.048 um M5
+pitch (1.54 um), and the supply segments, as wide as their M6 wires, about
+1 um more, so the climb needs about 2.5 um. The landing is rounded up to
+4.0 um. The M5 straps of the tile are cut over the landing (see Power grid),
+and elsewhere over the keep-out the tile keeps M5 to M7 as in release 1.1.
+
+The channel leaves the tile on M6 at the east edge (x 250 um), 12.3 um south
+of the lowest network pin (y 214.5 um), so it crosses no pin. East of the
+keep-out it is 70.833 um long, and the M6 opening runs without a break from
+the west edge of the landing (x 175.167 um) to the east edge. The tile
+keeps M1 to M5 under the channel and M7 to M9 over it. The network router
+adjoins the east edge, so the integration notes make the band a condition of
+integration.
+
+The tile has no shape on M6 in the channel, none on M5 or M6 in the landing
+and none on M1 to M4 in the keep-out, and ``make check_channel`` fails on a
+routed layout that has one.
+
+Release 1.2 is a metal-only change on the routed layout of release 1.1
+(``make sensor-channel``). It places routing blockages on M6 over the channel
+and on M5 and M6 over the landing, cuts the three M5 straps at the landing,
+removes the wires of every net that has a shape in those regions and routes
+those nets again incrementally with the blockages in place. Cells, fill,
+pins, the outline, the cells of the clock tree, M8, M9 and their vias stay
+as in release 1.1. Hold at the fast corner had about 2 ps of margin in
+release 1.1 and no cell can be added, so every clock net that loses wires is
+timed again at both corners. The sign-off run of ``bfs_tile-channel``
+(``signoff/bfs_tile_channel.toml``) checks the routing, the grid, the drop
+and the slack of every mode and corner again, and its frozen check holds the
+cells to those of release 1.1.
 
 Power grid
 ----------
@@ -559,6 +662,43 @@ over each macro. Bumps sit on M9 at a 50 um pitch, alternating VDD and VSS
 over the whole outline (30 bumps on the 250 x 300 um die), and the sign-off
 sources are points on the M9 straps under each bump. The bump map is a
 hand-off view.
+
+Inside the keep-out the rows and their rails are cut, so no rail via stack
+stands there. Release 1.2 cuts the three M5 straps that cross the landing
+over the band of the landing (y 197.816 to 202.168 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strap
+     - Layer
+     - Net
+     - Position (um)
+   * - cut at the landing
+     - M5, 0.12 um wide
+     - VDD
+     - x 175.470 to 175.590
+   * - cut at the landing
+     - M5, 0.12 um wide
+     - VSS
+     - x 176.820 to 176.940
+   * - cut at the landing
+     - M5, 0.12 um wide
+     - VDD
+     - x 178.170 to 178.290
+   * - south pair
+     - M6, 0.288 um wide
+     - VSS, VDD
+     - y 196.929 to 197.217, 197.313 to 197.601
+   * - north pair
+     - M6, 0.288 um wide
+     - VSS, VDD
+     - y 202.329 to 202.617, 202.713 to 203.001
+
+The south piece of each cut strap stays joined to the south pair and its
+north piece to the north pair, so both pieces keep their supply through the
+M6 straps. The channel lies in the gap between the two pairs and holds no
+strap, and M7 to M9 keep their straps over it.
 
 The specification allows a static drop of 3% per rail at 1.25 times the
 workload's power. Static drop scales with power, so at the workload's own
