@@ -134,14 +134,25 @@ signoff-1.0: finish equiv equiv-final $(SOURCES_BUILT) macro-views
 	signoff run $(SIGNOFF_CONFIG_1_0) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Layout picture by unit
-# KLayout reads the DEF that the finish stage writes beside the database.
-.PHONY: unit_image
-unit_image: $(PNR_DIR)/units.png
+# KLayout reads the DEF that the layout stage writes beside the database, the
+# released layout unless IMAGE_DIR names another.
+IMAGE_DIR ?= $(CHANNEL_DIR)
+.PHONY: unit_image channel_image
+unit_image: $(IMAGE_DIR)/units.png
 
-$(PNR_DIR)/units.png: $(PNR_DIR)/final.odb flow/unit_image.py
-	RESULT_DIR=$(abspath $(PNR_DIR)) klayout -zz -r flow/unit_image.py > $(PNR_DIR)/unit_image.log 2>&1 || { tail -20 $(PNR_DIR)/unit_image.log; exit 1; }
-	grep '^unit_image: ' $(PNR_DIR)/unit_image.log
-	convert $(PNR_DIR)/units_full.png -resize 560x +dither -colors 32 $@
+$(IMAGE_DIR)/units.png: $(IMAGE_DIR)/final.odb flow/unit_image.py
+	RESULT_DIR=$(abspath $(IMAGE_DIR)) klayout -zz -r flow/unit_image.py > $(IMAGE_DIR)/unit_image.log 2>&1 || { tail -20 $(IMAGE_DIR)/unit_image.log; exit 1; }
+	grep '^unit_image: ' $(IMAGE_DIR)/unit_image.log
+	convert $(IMAGE_DIR)/units_full.png -resize 560x +dither -colors 32 $@
+
+# M5 and M6 around the sensor channel and the landing
+CHANNEL_IMAGE_AREA := 150 185 215 215
+channel_image: $(IMAGE_DIR)/channel.png
+
+$(IMAGE_DIR)/channel.png: $(IMAGE_DIR)/final.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=final IMAGE_AREA="$(CHANNEL_IMAGE_AREA)" RESULT_DIR=$(abspath $(IMAGE_DIR)) \
+		openroad -no_splash -exit flow/image.tcl > $(IMAGE_DIR)/image_area.log 2>&1 || { tail -20 $(IMAGE_DIR)/image_area.log; exit 1; }
+	convert $(IMAGE_DIR)/final_area.png -resize 800x -colors 32 $@
 
 # Continuous integration
 # Every step runs even after another failed, and the last line counts them.

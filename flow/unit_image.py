@@ -50,6 +50,7 @@ top = layout.create_cell("bfs_tile")
 unit_layers = [layout.layer(index + 1, 0) for index in range(len(units))]
 macro_layer = layout.layer(20, 0)
 keepout_layer = layout.layer(21, 0)
+channel_layer = layout.layer(25, 0)
 die_layer = layout.layer(22, 0)
 label_layer = layout.layer(23, 0)
 legend_text_layer = layout.layer(24, 0)
@@ -58,6 +59,7 @@ legend_text_layer = layout.layer(24, 0)
 scale = 1
 die = None
 keepout = None
+openings = []
 macros = []
 counts = [0] * len(units)
 section = None
@@ -84,9 +86,11 @@ with open(def_file) as handle:
         words = statement.split()
         statement = ""
         if section == "BLOCKAGES":
+            numbers = [int(word) for word in words if word.lstrip("-").isdigit()]
             if words[1] == "PLACEMENT" and "SOFT" not in words and "PARTIAL" not in words:
-                numbers = [int(word) for word in words if word.lstrip("-").isdigit()]
                 keepout = pya.Box(*[round(number * scale) for number in numbers[:4]])
+            elif words[1] == "LAYER" and words[2] in ("M5", "M6"):
+                openings.append(pya.Box(*[round(number * scale) for number in numbers[:4]]))
             continue
         name = words[1].replace("\\", "")
         master = words[2]
@@ -113,6 +117,8 @@ if die is None or keepout is None or not macros:
 for (label, _, _), count in zip(units, counts):
     print(f"unit_image: {count:6d} cells, {label}")
 print(f"unit_image: {len(macros)} macros, keep-out {keepout}")
+for opening in openings:
+    print(f"unit_image: sensor opening {opening}")
 
 # Draw text as polygons, so that it scales with the picture
 font = pya.TextGenerator.default_generator()
@@ -152,11 +158,15 @@ for name, box in macros:
         label = f"{match.group(2)[0]}{match.group(1)}"
     draw_text(label, label_layer, box.center().x, box.center().y, height, length, upright, centred=True)
 top.shapes(keepout_layer).insert(keepout)
+for opening in openings:
+    top.shapes(channel_layer).insert(opening)
 top.shapes(die_layer).insert(die)
 
 # Draw the legend below the die, in two columns
 entries = [(label, unit_layers[index]) for index, (label, _, _) in enumerate(units)]
 entries += [("memory macros", macro_layer), ("sensor keep-out", keepout_layer)]
+if openings:
+    entries.append(("sensor channel and landing", channel_layer))
 swatch = 7000
 row_pitch = 10000
 column_width = die.width() // 2
@@ -197,6 +207,7 @@ for index, (_, _, colour) in enumerate(units):
     add_layer(unit_layers[index], colour, colour, solid)
 add_layer(macro_layer, 0xececec, 0x404040, solid)
 add_layer(keepout_layer, 0x000000, 0x000000, hatched)
+add_layer(channel_layer, 0x00a0a0, 0x000000, solid)
 add_layer(label_layer, 0x000000, 0x000000, solid)
 add_layer(legend_text_layer, 0x000000, 0x000000, solid)
 
