@@ -83,11 +83,13 @@ CHANNEL_CHECK_DIR ?= $(CHANNEL_DIR)
 check_channel: $(CHANNEL_CHECK_DIR)/final.odb scripts/check_channel.py
 	python3 scripts/check_channel.py $(CHANNEL_CHECK_DIR)/final.def
 
-# Global-route demand beside the crossbar, east of the keep-out where the
-# channel runs, before and after the sensor channel ECO
+# Global-route demand before and after the sensor channel ECO, east of the
+# keep-out where the channel crosses the crossbar's east end, and over the
+# crossbar's cells (x 68.9 to 221.4 um, y 186.6 to 254.3 um in release 1.1)
 channel-congestion: $(CHANNEL_DIR)/final.odb scripts/guide_congestion.py
 	python3 scripts/guide_congestion.py --tech $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-		--window 179.167 187.5 250 212.5 $(CHANNEL_DIR)/guides_before.txt $(CHANNEL_DIR)/guides_after.txt
+		--window 179.167 187.5 250 212.5 --window 68.9 186.6 221.4 254.3 \
+		$(CHANNEL_DIR)/guides_before.txt $(CHANNEL_DIR)/guides_after.txt
 
 # Compare the released layout with the one before it
 frozen: $(CHANNEL_DIR)/final.odb

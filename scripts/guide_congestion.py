@@ -58,7 +58,7 @@ def read_guides(path, window, dbu):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tech", required=True)
-    parser.add_argument("--window", nargs=4, type=float, required=True, metavar=("X0", "Y0", "X1", "Y1"))
+    parser.add_argument("--window", nargs=4, type=float, action="append", required=True, metavar=("X0", "Y0", "X1", "Y1"))
     parser.add_argument("--dbu", type=int, default=1000)
     parser.add_argument("guides", nargs="+")
     args = parser.parse_args()
@@ -68,28 +68,27 @@ def main():
     if missing:
         print(f"guide_congestion: FAIL no pitch for {', '.join(missing)} in {args.tech}")
         return 1
-    print("guide_congestion: window " + " ".join(f"{value:.3f}" for value in args.window) + " um")
+    for window in args.window:
+        print("guide_congestion: window " + " ".join(f"{value:.3f}" for value in window) + " um")
+        for path in args.guides:
+            try:
+                cells, size = read_guides(path, window, args.dbu)
+            except (OSError, ValueError) as error:
+                print(f"guide_congestion: FAIL {error}")
+                return 1
+            columns = int(round((window[2] - window[0]) * args.dbu / size))
+            rows = int(round((window[3] - window[1]) * args.dbu / size))
+            print(f"guide_congestion: {path}, gcell {size / args.dbu:.3f} um, about {columns} x {rows} gcells")
 
-    for path in args.guides:
-        try:
-            cells, size = read_guides(path, args.window, args.dbu)
-        except (OSError, ValueError) as error:
-            print(f"guide_congestion: FAIL {error}")
-            return 1
-        columns = int(round((args.window[2] - args.window[0]) * args.dbu / size))
-        rows = int(round((args.window[3] - args.window[1]) * args.dbu / size))
-        print(f"guide_congestion: {path}, gcell {size / args.dbu:.3f} um, about {columns} x {rows} gcells")
-
-        # Count the nets in each gcell against the tracks that cross it
-        for layer in LAYERS:
-            capacity = size / args.dbu / pitches[layer]
-            demands = [len(nets) for (cell_layer, _, _), nets in cells.items() if cell_layer == layer]
-            total = sum(demands)
-            full = sum(1 for demand in demands if demand > capacity)
-            mean = total / (columns * rows) / capacity
-            peak = max(demands, default=0) / capacity
-            print(f"guide_congestion: {layer} {capacity:5.1f} tracks a gcell, mean use {100 * mean:5.1f}%, "
-                  f"peak {100 * peak:5.1f}%, {full} gcells over capacity")
+            # Count the nets in each gcell against the tracks that cross it
+            for layer in LAYERS:
+                capacity = size / args.dbu / pitches[layer]
+                demands = [len(nets) for (cell_layer, _, _), nets in cells.items() if cell_layer == layer]
+                full = sum(1 for demand in demands if demand > capacity)
+                mean = sum(demands) / (columns * rows) / capacity
+                peak = max(demands, default=0) / capacity
+                print(f"guide_congestion: {layer} {capacity:5.1f} tracks a gcell, mean use {100 * mean:5.1f}%, "
+                      f"peak {100 * peak:5.1f}%, {full} gcells over capacity")
     return 0
 
 
