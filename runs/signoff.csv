@@ -15,6 +15,22 @@ bfs_tile,setup_slack_ns,0.008689
 bfs_tile,synth_cells,66213
 bfs_tile,timed_endpoints,171839
 bfs_tile,wire_length_um,742077
+bfs_tile-channel,bench_busy_end_ns,4132.06
+bfs_tile-channel,bench_busy_start_ns,1221.94
+bfs_tile-channel,bench_visit_rate,0.9383
+bfs_tile-channel,cell_area_um2,13308.9
+bfs_tile-channel,core_area_um2,73665.3
+bfs_tile-channel,die_area_um2,75000
+bfs_tile-channel,excepted_endpoints,288
+bfs_tile-channel,exceptions,32
+bfs_tile-channel,hold_slack_ns,0.002223
+bfs_tile-channel,max_delays_ns,0.66667
+bfs_tile-channel,period_ns,0.66667
+bfs_tile-channel,power_mw,80.3651
+bfs_tile-channel,setup_slack_ns,0.010038
+bfs_tile-channel,synth_cells,66213
+bfs_tile-channel,timed_endpoints,171839
+bfs_tile-channel,wire_length_um,742423
 bfs_tile-eco,bench_busy_end_ns,4132.06
 bfs_tile-eco,bench_busy_start_ns,1221.94
 bfs_tile-eco,bench_visit_rate,0.9383
