@@ -99,3 +99,16 @@ ten minutes. With the machine alone, where ``finish`` took 1,309 s at
 frozen check) comes to about 33 minutes; a run alone was not made.
 That clone rebuilt release 1.0's ``final.def`` and ``final.odb`` byte for
 byte.
+
+Release 1.2 adds three steps: ``sensor-channel`` (the sensor channel ECO
+and its GDS), ``check_channel`` and ``views-check-lef`` (the abstract and
+its check), and the netlist simulations, ``check_port_nets`` and ``frozen``
+now wait for release 1.2's layout. A fresh-clone run of ``bash .ci/run``
+at ``c7c6104``, with an empty ``HOME`` and nothing else running on the
+machine, passed all 23 steps in 613 s (10 min 13 s): ``finish`` 329 s,
+``ci-function`` 256 s, ``ci-early`` 254 s, ``sensor-channel`` 85 s,
+``port-eco`` 76 s, ``frozen`` 85 s. The steps took a fraction of their
+earlier times on this machine, ``finish`` 329 s against 1,309 s at
+``0ae7606``, with the same tool versions; the cause was not looked into.
+Its layouts equal those of the working build byte for byte (``final.def``
+and ``final.odb`` of releases 1.0, 1.1 and 1.2).

@@ -30,3 +30,11 @@ signoff --only parasitics slack electrical clocks (port net ECO; configuration a
 views (port net ECO layout with the stopped run's parasitics; abstract and eight view SDCs pass),,,,,,,3300b09
 gatesim own (scan-shift netlist-bist netlist-reset-x on the ECO netlist; pass),,,,,,,f277514
 check_port_nets (release 1.1 clone; 155 of 155 pass),,,,,,,f277514
+check_channel (release 1.1 layout; fails with 325 shapes in the channel and landing),,,,,,,7f55d49
+check_lef (release 1.1 abstract fails; 64-pitch M6 opening fails with 61 tracks; release 1.2 abstract 65 tracks at the worst offset),,,,,,,7f55d49
+sensor-channel (77 nets rerouted, 22 of them clock nets; 3 M5 straps cut; router timing),2,0,3,,0,,f365ff9
+signoff --only lock frozen routing grid structure (sensor channel ECO; 13 of 13 kept),,,,,0,,7345247
+signoff --record (whole run, sensor channel configuration; PASS 30),10,0,2,,0,13309,22cb7db
+signoff --only slack ir power (release 1.1 rebuilt; equal to its release figures),9,0,2,,,,22cb7db
+views-check (sensor channel layout; 20 of 20 Liberty arcs; abstract with 65 usable M6 tracks),,,,,,,c7c6104
+ci (23 steps alone in a fresh clone; 613 s),,,,,,,c7c6104
