@@ -28,13 +28,13 @@ if {$area eq ""} {
   exit
 }
 
-# Draw a window on M5 and M6 alone, with the supply straps and the routing
-# blockages, to show the sensor channel and the landing
+# Draw a window of M5 and M6 alone, with the supply straps, to show the
+# sensor channel and the landing free of the tile's wires
 save_image -width 1600 -area $area \
   -display_option {Layers/* false} \
   -display_option {Layers/M5 true} \
   -display_option {Layers/M6 true} \
   -display_option {Instances/* false} \
-  -display_option {Blockages/Routing true} \
+  -display_option {Blockages/Routing false} \
   $result_dir/${stage}_area.png
 puts "image: $result_dir/${stage}_area.png, window $area um"
