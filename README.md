@@ -9,7 +9,7 @@ with the other tiles over a 64-bit network port. Four edge walkers feed a
 configures the tile and reads back results, and a memory BIST tests all 24
 macros at once.
 
-![Placed cells by unit](runs/release_1_1_units.png)
+![Placed cells by unit](runs/release_1_2_units.png)
 
 The routed tile, 250 x 300 um, with its placed cells coloured by unit and
 routing left out: walkers (blue) under the AXI pins, the crossbar (orange)
@@ -17,21 +17,24 @@ beside the sensor keep-out (hatched), the banks (green) in the channels
 between the eight parent-and-depth SRAMs (Record n), the state and queue
 register files of each bank, the dispatcher (red), the network port (yellow)
 and the ring and test logic (pink). Grey cells are the clock tree and the
-buffers that timing repair added. The picture was drawn from release 1.1's
-layout in the release clone at `f277514` (`flow/unit_image.py`); the routed
-picture and the report excerpts are in the run records "Release 1.1: port
-net ECO" and "Release 1.1 report excerpts".
+buffers that timing repair added. The teal band is the sensor channel on M6,
+from its landing at the keep-out's east side to the east edge. The picture
+was drawn from release 1.2's layout in the release clone at `81a1472`
+(`flow/unit_image.py`); a window of M5 and M6 around the channel and the
+report excerpts are in the run record "Release 1.2: sensor channel".
 
-Release 1.1 is a metal-only ECO on release 1.0's routed layout. It moves the
-cell inputs that read an output port after its buffer (eleven, among them the
-gate of `net_out_valid` on `axi_rready`) ahead of the port buffers, so that
-the Liberty view times every output from its own load alone.
+Release 1.2 is a metal-only ECO on release 1.1's routed layout. It opens a
+channel on M6 and a landing on M5 and M6 through which the chip wires the
+thermal sensor in the tile's keep-out, and routes again the 77 nets that had
+wires there. Release 1.1 moved the internal loads of output port nets ahead
+of the port buffers, so that the Liberty view times every output from its
+own load alone. Release 1.0 is the layout as the flow builds it.
 
 ## Targets and results
 
-Figures come from the release 1.1 sign-off run (run record "Release 1.1: port
-net ECO": `make signoff SIGNOFF_ARGS=--release` in a fresh clone with an
-empty build folder, commit `f277514`), unless the row names another run.
+Figures come from the release 1.2 sign-off run (run record "Release 1.2:
+sensor channel": `make signoff SIGNOFF_ARGS=--release` in a fresh clone with
+an empty build folder, commit `81a1472`), unless the row names another run.
 "Release clone" names the own checks that the same `make signoff` ran first
 and the views and their check that it ran after the sign-off. Power and drop
 rest on the specification's figures for the uncharacterized SRAMs and are
@@ -39,48 +42,56 @@ estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock setup, SS 0.63 V 100 C | 666.67 ps, slack >= 0 | +8.7 ps (func, mbist) | release 1.1 sign-off slack |
-| Core clock hold, FF | slack >= 0 | +2.2 ps (every mode) | release 1.1 sign-off slack |
-| Ring and scan clocks | 10 ns | setup +1,608 ps (capture, shift, SS; 1.0: +1,546 ps) | release 1.1 sign-off slack |
-| Modes | func, shift, mbist, capture | all four, at SS, TT and FF | release 1.1 sign-off slack (72 items) |
-| Uncertainty and port budgets | 20/8 ps; AXI 330, network 270, ring and scan 4,000 ps | as specified | release 1.1 sign-off sdc |
-| Port-register skew, clock slew | 5% of the period; 60 ps | 20.1 ps; 28.0 ps | release 1.1 sign-off clocks |
-| Slew, capacitance | Liberty and SDC limits | met | release 1.1 sign-off electrical |
-| Output port nets | the port the only load | 155 of 155 (release 1.0: 144) | `make check_port_nets`, release clone |
-| Liberty view against flat timing | within 5 ps or 5%, whichever is larger | 20 of 20 arcs; `net_out_valid` late +2.3 ps SS (release 1.0: +294 ps) | `make views-check`, release clone |
-| Metal-only change from release 1.0 | no cell added, removed, moved or resized; ports, pins, outline, clock tree, logic, base layers, V7 to M9 unchanged | 0 cells changed, 22 nets rerouted, 12 of 12 kept | release 1.1 sign-off frozen, goals |
-| Visits per cycle per walker | goal >= 0.75 | 0.938 | release 1.1 sign-off bench `test=workload` |
-| Wait of a ready visit at a crossbar output | <= 135 cycles (interface specification) | at most 16 cycles measured | `make xbar-fairness`, `d042574` |
-| Visit to bank queue, no contention | <= 4 cycles | 4 cycles, all 45 source and output pairs | `make xbar-latency`, `d042574` |
-| Outline | goal <= 75,000 um2; near square, <= 1.2:1, from 56% | 250 x 300 um = 75,000 um2 (1.2:1), 57.2% at the floorplan | release 1.1 sign-off goals; `make check_floorplan`, release clone |
+| Core clock setup, SS 0.63 V 100 C | 666.67 ps, slack >= 0 | +10.0 ps (func, mbist; 1.1: +8.7 ps) | release 1.2 sign-off slack |
+| Core clock hold, FF | slack >= 0 | +2.2 ps (shift, capture; func and mbist +2.4 ps) | release 1.2 sign-off slack |
+| Ring and scan clocks | 10 ns | setup +1,608 ps (capture, shift, SS) | release 1.2 sign-off slack |
+| Modes | func, shift, mbist, capture | all four, at SS, TT and FF | release 1.2 sign-off slack (72 items) |
+| Uncertainty and port budgets | 20/8 ps; AXI 330, network 270, ring and scan 4,000 ps | as specified | release 1.2 sign-off sdc |
+| Port-register skew, clock slew | 5% of the period; 60 ps | 20.1 ps; 27.7 ps | release 1.2 sign-off clocks |
+| Slew, capacitance | Liberty and SDC limits | met | release 1.2 sign-off electrical |
+| Sensor channel and landing | no tile shape on M6 in the channel, on M5 or M6 in the landing, on M1 to M4 in the keep-out | none (release 1.1: 325 shapes) | `make check_channel`, release clone |
+| Usable M6 tracks in the channel | at least 64, counted from the abstract with the spacing rule | 65 at the worst offset, 66 on the tile's grid | `make views-check`, release clone |
+| Output port nets | the port the only load | 155 of 155 | `make check_port_nets`, release clone |
+| Liberty view against flat timing | within 5 ps or 5%, whichever is larger | 20 of 20 arcs, largest +2.7 ps (`ring_in_data[0]` hold, SS) | `make views-check`, release clone |
+| Metal-only change from release 1.1 | no cell added, removed, moved or resized; ports, netlist, pins, outline, clock tree, logic, base layers, V7 to M9 unchanged | 0 cells changed, 13 of 13 kept; 77 nets rerouted by the ECO, 92 nets with changed wires | release 1.2 sign-off frozen, goals |
+| Visits per cycle per walker | goal >= 0.75 | 0.938 | release 1.2 sign-off bench `test=workload` |
+| Wait of a ready visit at a crossbar output | <= 135 cycles (interface specification) | at most 16 cycles measured | `make xbar-fairness`, release clone |
+| Visit to bank queue, no contention | <= 4 cycles | 4 cycles, all 45 source and output pairs | `make xbar-latency`, release clone |
+| Outline | goal <= 75,000 um2; near square, <= 1.2:1, from 56% | 250 x 300 um = 75,000 um2 (1.2:1), 57.2% at the floorplan | release 1.2 sign-off goals; `make check_floorplan`, release clone |
 | Edges, keep-out | AXI N, network E, ring and test S; 25 x 25 um | as specified, keep-out empty | `make check_floorplan`, release clone |
-| Signal layers | M1 to M7 | M1 to M7 | release 1.1 sign-off routing |
+| Signal layers | M1 to M7 | M1 to M7 | release 1.2 sign-off routing |
 | SLVT share | < 25% of cells | 11.1% | `make check_vt_share`, release clone |
-| Power at the workload, TT | (estimate) | 80.4 mW, of which 34.7 mW the macros at the specification's figures | release 1.1 sign-off power |
-| Static drop at workload power | <= 2.4% per rail (3% at 1.25 x) | 1.08% VDD, 1.10% VSS (estimate) | release 1.1 sign-off ir |
-| Placed cells | about 80,000 | 78,578; synthesized: 66,106 (`logic_cells`, buffers and ties aside), 66,213 in all (`synth_cells`) | release 1.1 sign-off placement and size |
-| DRC, LVS | stock block's classes only | 0 violations on 150 of 750 windows; LVS passes | release 1.1 sign-off drc and lvs |
-| Memory BIST, final netlist | passes | passes, and fails on an injected fault | `make netlist-bist`, release clone |
-| Scan | full scan, 16 chains | 20,576 flops, 16 chains of 1,286, all shift | `make scan-shift`, release clone |
-| Equivalence | routed netlist = RTL | proved by `make equiv-final`; sign-off's rtl check rests 314 of 64,315 compare points on 20,000 random cycles | `make equiv-final`, release clone; release 1.1 sign-off equiv and rtl |
-| Testbench | all runs pass, coverage 90%, mutants 85%/70% | 12 runs pass in 23.6 s; 99.9% lines, 99.7% branches; 28/30, 18/20 | release 1.1 sign-off bench, coverage, mutants |
-| CI | about 30 minutes | 20 of 20 steps in 44 min beside a whole sign-off run; about 33 min estimated alone | run record CI with steps side by side, `54ceea0` |
+| Power at the workload, TT | (estimate) | 80.4 mW, of which 34.7 mW the macros at the specification's figures | release 1.2 sign-off power |
+| Static drop at workload power | <= 2.4% per rail (3% at 1.25 x) | 1.08% VDD, 1.10% VSS (estimate) | release 1.2 sign-off ir |
+| Placed cells | about 80,000 | 78,578; synthesized: 66,106 (`logic_cells`, buffers and ties aside), 66,213 in all (`synth_cells`) | release 1.2 sign-off placement and size |
+| DRC, LVS | stock block's classes only | 0 violations on 150 of 750 windows; LVS passes | release 1.2 sign-off drc and lvs |
+| Memory BIST, final netlist | passes | passes on release 1.2's netlist, and fails on an injected fault | `make netlist-bist`, release clone |
+| Scan | full scan, 16 chains | 20,576 flops, 16 chains of 1,286, all shift on release 1.2's netlist | `make scan-shift`, release clone |
+| Equivalence | routed netlist = RTL | proved by `make equiv-final` (release 1.0's netlist); sign-off's rtl check on release 1.2's rests 280 of 64,315 compare points on 20,000 random cycles | `make equiv-final`, release clone; release 1.2 sign-off equiv and rtl |
+| Testbench | all runs pass, coverage 90%, mutants 85%/70% | 12 runs pass in 7.9 s of simulation; 99.9% lines, 99.7% branches; 28/30, 18/20 | release 1.2 sign-off bench, coverage, mutants |
+| CI | about 30 minutes | 23 of 23 steps in 10 min 13 s, alone in a fresh clone | run record CI with steps side by side, `c7c6104` |
 
 ## Releases
 
-Release 1.1 is **signed off** (run record "Release 1.1: port net ECO"). The
-release run, `make signoff SIGNOFF_ARGS=--release` in a fresh clone with an
-empty build folder at `f277514`, rebuilt release 1.0's layout, ran the
-port net ECO on it, passed the project's own checks (`make checks`), ended in
-`SIGNOFF PASS bfs_tile-eco: 31 passed; not applicable: antenna, levels, faults` on the configuration `signoff/bfs_tile_eco.toml`, and then
-wrote the hand-off views and passed their checks (`make views-check`, all 20
-Liberty arcs within the bar). `signoff/pending` holds no sign-off item. It
-lists the project's own misses below, a row each.
+Release 1.2 is **signed off** (run record "Release 1.2: sensor channel").
+The release run, `make signoff SIGNOFF_ARGS=--release` in a fresh clone with
+an empty build folder at `81a1472`, rebuilt releases 1.0 and 1.1, ran the
+sensor channel ECO on release 1.1's layout, passed the project's own checks
+(`make checks`, now on release 1.2's layout and netlist), ended in
+`SIGNOFF PASS bfs_tile-channel: 31 passed; not applicable: antenna, levels, faults`
+on the configuration `signoff/bfs_tile_channel.toml`, and then wrote the
+hand-off views and passed their checks (`make views-check`: the abstract
+with 65 usable channel tracks at the worst offset, the eight view SDCs and
+all 20 Liberty arcs). `signoff/pending` holds no sign-off item. It lists the project's own
+misses below, a row each.
 
-Release 1.0 (run record "Release 1.0 sign-off", flow of `526a023`, RTL of
-`d042574`) was signed off on the same limits and stays buildable: `make
-finish` rebuilds its layout byte for byte and `make signoff-1.0` runs its
-configuration, `signoff/bfs_tile.toml`. Its Liberty view timed
+Release 1.1 (run record "Release 1.1: port net ECO", `f277514`) was signed
+off as `bfs_tile-eco` and stays buildable: `make port-eco` rebuilds its
+layout, whose slack, power and drop came out equal to the release's at
+`22cb7db`, and `make signoff-1.1` runs its configuration,
+`signoff/bfs_tile_eco.toml`. Release 1.0 (run record "Release 1.0 sign-off",
+flow of `526a023`, RTL of `d042574`) is rebuilt by `make finish` and signed
+off by `make signoff-1.0` (`signoff/bfs_tile.toml`). Its Liberty view timed
 `net_out_valid` 294 ps late, which release 1.1 mends.
 
 Closed: the specification and its reviews, the protocol models, the RTL (the
@@ -90,8 +101,9 @@ and mutant bars, synthesis and its equivalence, constraints for all four
 modes, the floorplan and power grid, scan, the clock tree, routing with no
 router violation, timing at three corners in every mode, clocks, slew and
 capacitance, power and static drop, DRC, LVS, the memory BIST and scan shift
-on the final netlist, output port nets that feed their port alone, and the
-hand-off views with the checks of their abstract, SDC and Liberty.
+on the released netlist, output port nets that feed their port alone, the
+sensor channel and landing in the layout and the abstract, and the hand-off
+views with the checks of their abstract, SDC and Liberty.
 
 Open, estimated or not checked:
 
@@ -110,9 +122,10 @@ Open, estimated or not checked:
   Surviving mutants.
 - The crossbar's wait bound of 135 cycles is derived from the allocation
   rules, not proved; the longest wait measured is 16 cycles.
-- The abstract opens M1 to M4 over the sensor keep-out, but the tile keeps no
-  tracks for the sensor's wiring to leave it (Integration notes for bfs_tile,
-  section Sensor keep-out).
+- The sensor channel's fitness rests on track counts from the abstract; no
+  sensor wiring was routed into it. The chip must keep the channel's M6 band
+  open beside the east edge (Integration notes for bfs_tile, section Sensor
+  keep-out).
 - The Liberty views cover the functional mode at SS and FF only.
 - The mbist_en port net's slew repair is in the routed ECO stage only, and
   the clock tree and routing stages' repair still pass that net by.
@@ -135,28 +148,32 @@ Link `build/` to a folder with room for about 10 GB before you start.
 | `make synth` | synthesis at the slow corner |
 | `make finish` | release 1.0's layout: floorplan, placement, clock tree, routing, ECO and the GDS |
 | `make port-eco` | release 1.1: the port net ECO on release 1.0's routed layout, and its GDS |
-| `make checks` | the project's own checks of what sign-off does not measure, the port nets of the ECO's layout among them |
+| `make sensor-channel` | release 1.2: the sensor channel ECO on release 1.1's routed layout, and its GDS |
+| `make checks` | the project's own checks of what sign-off does not measure, on release 1.2's layout and netlist |
 | `make check_port_nets` | every output port's net has the port as its only load (`PORT_CHECK_DIR=build/pnr` checks release 1.0, which fails) |
-| `make frozen` | sign-off's frozen check of the ECO's layout against release 1.0's |
+| `make check_channel` | no tile shape in the sensor channel, the landing or the keep-out (`CHANNEL_CHECK_DIR=build/port-eco` checks release 1.1, which fails) |
+| `make channel-congestion` | global-route demand beside the crossbar before and after the sensor channel ECO |
+| `make frozen` | sign-off's frozen check of release 1.2's layout against release 1.1's |
 | `make macro-views` | the memory views for sign-off, without power of their own |
-| `make signoff` | every stage from a clean checkout, the whole sign-off of release 1.1 (`SIGNOFF_ARGS=--release` for the release bars), then the views and their checks |
-| `make signoff-1.0` | the whole sign-off of release 1.0's configuration |
-| `make views` | the hand-off views, from the ECO's database and its last sign-off run |
+| `make signoff` | every stage from a clean checkout, the whole sign-off of release 1.2 (`SIGNOFF_ARGS=--release` for the release bars), then the views and their checks |
+| `make signoff-1.1`, `make signoff-1.0` | the checks of that release's layout and the whole sign-off of its configuration |
+| `make views` | the hand-off views, from release 1.2's database and its last sign-off run |
 | `make views-check` | the checks of the abstract, the view SDC and the Liberty against flat timing |
-| `make unit_image` | the layout picture by unit |
+| `make unit_image`, `make channel_image` | the layout picture by unit, and a window of M5 and M6 around the sensor channel |
 
 `make ci` runs the lock comparison, the testbench with coverage and mutants,
 synthesis and its equivalence proof, the layout flow through detailed
 routing, the equivalence proof of the routed netlist, the early sign-off on
 the placed layout, the floorplan, SLVT, bump and routed-layout checks, the
-scan shift, memory BIST and four-state reset simulations of the final
-netlist, and the port net ECO with its port net and frozen checks.
+port net ECO, the sensor channel ECO with its routed-layout and abstract
+checks, the port net and frozen checks of release 1.2's layout, and the scan
+shift, memory BIST and four-state reset simulations of its netlist.
 Independent steps run side by side, four at a time. It prints
 `N passed, N failed` as its last line.
 
 ## Hand-off views
 
-`make views` writes them into `build/views/` from release 1.1's layout
+`make views` writes them into `build/views/` from release 1.2's layout
 (Integration notes for bfs_tile, section Views):
 
 | View | File |
@@ -164,7 +181,7 @@ Independent steps run side by side, four at a time. It prints
 | GDS, merged with the cells | `bfs_tile.gds` |
 | Netlist for LVS, with fill, decap and taps | `bfs_tile.lvs.v` |
 | Netlist for simulation | `bfs_tile.v` |
-| Abstract: pins on their edges, supply pins on M9, M1 to M8 blocked, keep-out open on M1 to M4 | `bfs_tile.lef` |
+| Abstract: pins on their edges, supply pins on M9, M1 to M8 blocked, keep-out open on M1 to M4, landing on M5 and M6, channel on M6 | `bfs_tile.lef` |
 | Liberty, functional mode, SS 0.63 V 100 C and FF | `bfs_tile_slow.lib`, `bfs_tile_fast.lib` |
 | SPEF at SS, TT and FF | `bfs_tile.SS.spef`, `bfs_tile.TT.spef`, `bfs_tile.FF.spef` |
 | Standalone SDC per mode and corner | `bfs_tile.{func,shift,mbist,capture}.{slow,fast}.sdc` |
