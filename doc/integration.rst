@@ -10,25 +10,29 @@ check it alone. The pins, registers and protocols are specified in the
 interface specification (Interface of bfs_tile), and the floorplan and budgets
 are derived in the plan (Plan of bfs_tile).
 
-Figures from the layout and from sign-off come from release 1.1: release
-1.0's layout, which the flow of ``526a023`` builds from the RTL of
-``d042574``, with the port net ECO on it, and its release sign-off run in a
-fresh clone (run record "Release 1.1: port net ECO"), unless a figure names
-another source. Release 1.1 has the same cells in the same places as 1.0 and
-differs in the wiring of 22 nets.
+Figures from the layout and from sign-off come from release 1.2 and its
+release sign-off run in a fresh clone at ``81a1472`` (run record "Release
+1.2: sensor channel"), unless a figure names another source. Release 1.2 is
+the sensor channel ECO on release 1.1's layout, which is the port net ECO on
+release 1.0's, and release 1.0's layout is the one that the flow of
+``526a023`` builds from the RTL of ``d042574``. Releases 1.0, 1.1 and 1.2
+have the same cells in the same places. Release 1.1 differs from 1.0 in the
+wiring of 22 nets. Release 1.2 routes 77 nets of release 1.1 again (22 of
+them clock nets), and sign-off counts 92 nets whose wires differ from
+release 1.1's, because the router also moves wires of neighbouring nets.
 
 Views
 -----
 
 ``make views`` writes every hand-off view of the tile into one folder,
 ``build/views/`` unless you set ``VIEWS_DIR``. Everything comes from the
-port net ECO's routed database (``build/port-eco/final.odb``), its netlist
-and bump map. The parasitics and the reports come from the last whole
-sign-off run of its configuration in ``build/signoff/bfs_tile-eco/``
+sensor channel ECO's routed database (``build/sensor-channel/final.odb``),
+its netlist and bump map. The parasitics and the reports come from the last
+whole sign-off run of its configuration in ``build/signoff/bfs_tile-channel/``
 (``SIGNOFF_DIR``), which extracted that same layout. Each timing session
 reads one corner alone. ``make signoff`` writes and checks the views after
 its sign-off run. The make rules do not rebuild the layout when you give them
-``-o build/port-eco/final.odb -o build/port-eco/final.gds``.
+``-o build/sensor-channel/final.odb -o build/sensor-channel/final.gds``.
 
 .. list-table::
    :header-rows: 1
@@ -38,12 +42,13 @@ its sign-off run. The make rules do not rebuild the layout when you give them
      - How it is made
    * - Layout
      - ``bfs_tile.gds``
-     - copy of ``build/pnr/final.gds``, which the flow has already merged
-       with the cells' layouts
+     - copy of ``build/sensor-channel/final.gds``, which the flow has
+       already merged with the cells' layouts
    * - Abstract
      - ``bfs_tile.lef``
      - ``write_abstract_lef -bloat_occupied_layers``. The M1 to M8 and
-       threshold-voltage layers are blocked over the whole die. The M9
+       threshold-voltage layers are blocked over the whole die, apart from
+       the openings for the sensor (see Sensor keep-out). The M9
        blockage is taken out again, because the supply pins ``VDD`` and
        ``VSS`` are the M9 straps under the bumps
    * - Netlist for LVS
@@ -104,10 +109,9 @@ The abstract keeps every signal pin on its planned edge and layer.
 
 ``VDD`` has 47 and ``VSS`` 48 straps on M9. M1 to M4 and the
 threshold-voltage layers are open over the sensor keep-out, where you place
-the sensor, and blocked around it. In release 1.1, M5 to M8 are blocked over
-the whole die, the keep-out included. Release 1.2 also opens M5 and M6 over
-a landing in the keep-out and M6 over a channel from there to the east edge
-(see Sensor keep-out).
+the sensor, M5 and M6 over a landing in the keep-out, and M6 over a channel
+from there to the east edge (see Sensor keep-out). M1 to M8 are blocked
+everywhere else.
 
 The folder ``reports/`` holds the sign-off run's worst setup and hold paths
 for each mode and corner (``timing/MODE.CORNER.setup.rpt`` and
@@ -128,9 +132,9 @@ PASS):
      - Setup slack FF
      - Hold slack FF
    * - ``func``, ``mbist``
-     - 8.7 ps
+     - 10.0 ps
      - 17.9 ps
-     - 159.5 ps
+     - 158.7 ps
      - 2.4 ps
    * - ``shift``, ``capture``
      - 1607.8 ps
@@ -145,7 +149,7 @@ Three checks cover the views:
 
 * ``make views-check-lef`` runs ``scripts/check_lef.py``, which fails when
   a signal pin is off its planned edge or layer, a supply pin is missing or
-  not on M9 alone, M1 to M7 are not blocked over the die outside the
+  not on M9 alone, M1 to M8 are not blocked over the die outside the
   openings for the sensor, those openings differ from the keep-out on M1 to
   M4, the landing on M5 and M6 and the channel on M6 (see Sensor keep-out),
   the channel holds fewer than 64 usable M6 tracks counted with the spacing
@@ -237,7 +241,7 @@ selected. ``scan_clk`` stays low in func and mbist, and ``core_clk`` and
 ``ring_clk`` stay low in shift and capture, because each mode was timed with
 the unused clocks held at 0. On the layout, the port-register skew is at
 most 20.1 ps, against the 33.3 ps allowed on ``core_clk``, and the clock
-slew at most 28.0 ps (release sign-off clocks).
+slew at most 27.7 ps (release sign-off clocks).
 
 Resets
 ------
@@ -377,9 +381,9 @@ following (the other modes are listed in the head of each view SDC).
      - Late
    * - slow
      - ``core_clk``
-     - ``g_walker[0].u_walker.g_slot[4].data[69]$_DFF_P_``
-     - 440.64 ps
-     - 516.29 ps
+     - ``u_xbar.g_input[3].u_input.head[26]$_DFFE_PP_``
+     - 442.07 ps
+     - 514.90 ps
    * - slow
      - ``ring_clk``
      - ``u_ring_node.ring_out_data[13]$_SDFF_PP0_``
@@ -387,18 +391,18 @@ following (the other modes are listed in the head of each view SDC).
      - 313.95 ps
    * - fast
      - ``core_clk``
-     - ``g_bank[7].u_bank.stage4_word[63]$_DFF_P_``
-     - 276.03 ps
-     - 318.51 ps
+     - ``u_xbar.g_input[3].u_input.g_entry[11].stored[39]$_DFF_P_``
+     - 275.33 ps
+     - 319.25 ps
    * - fast
      - ``ring_clk``
      - ``u_ring_node.result_data[9]$_SDFFE_PP0P_``
      - 156.89 ps
      - 186.50 ps
 
-At the slow corner, for example, the AXI inputs get 846.29 ps (330 + 516.29)
-for setup and 440.64 ps for hold, and the AXI outputs -186.29 ps and
--440.64 ps. The midpoint of the slow ``core_clk`` pair, 478.47 ps, is the
+At the slow corner, for example, the AXI inputs get 844.90 ps (330 + 514.90)
+for setup and 442.07 ps for hold, and the AXI outputs -184.90 ps and
+-442.07 ps. The midpoint of the slow ``core_clk`` pair, 478.48 ps, is the
 mean arrival that the release sign-off run reports
 (``clock_arrival_core_clk_func_SS_ns``).
 
@@ -423,8 +427,8 @@ Liberty against flat timing
 
 ``scripts/check_views_timing.py`` (``make views-check``) times a small
 wrapper that holds the tile as one Liberty cell, and the flat routed netlist
-(``build/port-eco/final.v``) with the sign-off parasitics of the same corner,
-both in OpenSTA (``sta``). Both read the functional view SDC with every port
+(``build/sensor-channel/final.v``) with the sign-off parasitics of the same
+corner, both in OpenSTA (``sta``). Both read the functional view SDC with every port
 delay at 0 ps from the clock at the port, no uncertainty and no driving
 cell. The wrapper keeps the design's derates and drops those on the
 memories. For an input the table gives the setup value (period minus slack)
@@ -433,8 +437,8 @@ after the clock edge at the pin. An arc passes when the two lie within 5 ps
 or within 5% of the flat value, whichever is larger.
 
 The table below comes from ``make views`` and ``make views-check``, which
-``make signoff`` ran in the release clone at ``f277514`` after the release
-sign-off run, on release 1.1's layout and that run's parasitics. All 20 arcs
+``make signoff`` ran in the release clone at ``81a1472`` after the release
+sign-off run, on release 1.2's layout and that run's parasitics. All 20 arcs
 pass. In the same views
 ``make views-check-sdc`` passed all eight view SDCs and ``make
 views-check-lef`` passed the abstract.
@@ -449,44 +453,44 @@ views-check-lef`` passed the abstract.
      - Difference (ps)
    * - slow
      - ``axi_rdata[0]`` setup
-     - -210.52
-     - -210.78
+     - -210.45
+     - -210.71
      - -0.26
    * - slow
      - ``axi_rdata[0]`` hold
-     - 348.14
-     - 350.50
+     - 348.06
+     - 350.42
      - 2.36
    * - slow
      - ``axi_arvalid`` clock to output, late
-     - 735.89
-     - 738.41
+     - 735.82
+     - 738.34
      - 2.52
    * - slow
      - ``axi_arvalid`` clock to output, early
-     - 577.99
-     - 578.26
-     - 0.27
+     - 577.92
+     - 578.18
+     - 0.26
    * - slow
      - ``net_out_valid`` clock to output, late
-     - 731.45
-     - 733.70
+     - 731.37
+     - 733.63
      - 2.25
    * - slow
      - ``net_out_valid`` clock to output, early
-     - 611.22
-     - 611.49
+     - 612.45
+     - 612.72
      - 0.27
    * - slow
      - ``net_in_flit[0]`` setup
-     - -195.41
-     - -195.70
+     - -195.69
+     - -195.98
      - -0.29
    * - slow
      - ``net_in_flit[0]`` hold
-     - 348.11
-     - 350.56
-     - 2.45
+     - 348.38
+     - 350.82
+     - 2.44
    * - slow
      - ``ring_in_data[0]`` setup
      - 188.59
@@ -499,43 +503,43 @@ views-check-lef`` passed the abstract.
      - 2.70
    * - fast
      - ``axi_rdata[0]`` setup
-     - -171.29
-     - -171.36
+     - -171.25
+     - -171.32
      - -0.07
    * - fast
      - ``axi_rdata[0]`` hold
-     - 240.94
-     - 242.79
-     - 1.85
+     - 240.90
+     - 242.74
+     - 1.84
    * - fast
      - ``axi_arvalid`` clock to output, late
-     - 448.93
-     - 450.84
+     - 448.88
+     - 450.79
      - 1.91
    * - fast
      - ``axi_arvalid`` clock to output, early
-     - 349.60
-     - 349.60
-     - 0.01
+     - 349.55
+     - 349.56
+     - 0.00
    * - fast
      - ``net_out_valid`` clock to output, late
-     - 447.80
-     - 449.92
+     - 447.76
+     - 449.87
      - 2.12
    * - fast
      - ``net_out_valid`` clock to output, early
-     - 370.55
-     - 370.62
+     - 371.47
+     - 371.54
      - 0.07
    * - fast
      - ``net_in_flit[0]`` setup
-     - -156.43
-     - -156.47
-     - -0.04
+     - -156.66
+     - -156.71
+     - -0.05
    * - fast
      - ``net_in_flit[0]`` hold
-     - 243.42
-     - 245.45
+     - 243.69
+     - 245.72
      - 2.03
    * - fast
      - ``ring_in_data[0]`` setup
@@ -548,7 +552,7 @@ views-check-lef`` passed the abstract.
      - 22.80
      - 2.00
 
-The Liberty asks 1.9 to 2.7 ps more hold than flat timing on every input,
+The Liberty asks 1.8 to 2.7 ps more hold than flat timing on every input,
 which is on the safe side.
 
 In release 1.0 the late arc of ``net_out_valid`` was 294 ps (slow) and
@@ -558,9 +562,9 @@ net, after that port's buffer. A Liberty arc is indexed by the load on its
 own pin only, and the timing model took the path through ``axi_rready`` at
 that port's largest load. The release 1.0 tables show it: the second arc of
 ``net_out_valid`` started at 1,012.6 ps (slow, smallest slew and load), where
-release 1.1's starts at 677.1 ps, and ``axi_rready``'s own arc grows by
-318.9 ps from its smallest load (1.26 fF) to its largest (184.32 fF, its
-``max_capacitance``). Flat timing saw the 10 fF of the constraints on
+that of release 1.1, like that of release 1.2, starts at 677.1 ps, and
+``axi_rready``'s own arc grew by 318.9 ps from its smallest load (1.26 fF) to
+its largest (184.32 fF, its ``max_capacitance``). Flat timing saw the 10 fF of the constraints on
 ``axi_rready``. Release 1.1 moves that input, and ten address-increment
 inputs that read ``axi_araddr`` bits the same way, ahead of the port buffers,
 and every output port's net now holds its buffer and the port alone
@@ -723,7 +727,7 @@ rule and fails below 64.
 Release 1.1 has neither the landing nor the channel. Its abstract opens only
 the keep-out, on M1 to M4 and the threshold-voltage layers, so the sensor's
 wiring cannot leave the keep-out inside that release. The figures elsewhere
-in these notes are those of release 1.1.
+in these notes are those of release 1.2.
 
 Memory BIST
 -----------
