@@ -36,6 +36,13 @@ the working build byte for byte, and its record check found every figure
 equal to the one that the recording run at ``22cb7db`` wrote. Excerpts of
 its reports are in the run record "Release 1.2 report excerpts".
 
+The earlier configurations still run: in the working build at
+``ed4dca2``, ``make signoff-1.1 SIGNOFF_JOBS=12`` ran release 1.1's own
+checks on its layout and netlist and ended in ``SIGNOFF PASS bfs_tile-eco:
+31 passed; not applicable: antenna, levels, faults`` (24 minutes), and
+``make signoff-1.0 SIGNOFF_JOBS=12`` ended in ``SIGNOFF PASS bfs_tile: 30
+passed; not applicable: frozen, antenna, levels, faults`` (29 minutes).
+
 .. image:: release_1_2_routed.png
    :width: 420
 

@@ -38,3 +38,7 @@ signoff --record (whole run, sensor channel configuration; PASS 30),10,0,2,,0,13
 signoff --only slack ir power (release 1.1 rebuilt; equal to its release figures),9,0,2,,,,22cb7db
 views-check (sensor channel layout; 20 of 20 Liberty arcs; abstract with 65 usable M6 tracks),,,,,,,c7c6104
 ci (23 steps alone in a fresh clone; 613 s),,,,,,,c7c6104
+signoff --release (whole run, release 1.2, sensor channel; make signoff in a fresh clone; 36 min),10,0,2,,0,13309,81a1472
+views-check (release 1.2 clone; 20 of 20 Liberty arcs, 8 view SDCs, abstract with 65 usable channel tracks),,,,,,,81a1472
+make signoff-1.1 (working build; release 1.1's checks on its layout and netlist; SIGNOFF PASS bfs_tile-eco 31),9,0,2,,0,13309,ed4dca2
+make signoff-1.0 (working build; release 1.0's checks on its layout and netlist; SIGNOFF PASS bfs_tile 30),9,0,2,,0,13309,ed4dca2
