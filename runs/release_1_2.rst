@@ -333,6 +333,32 @@ it. All 20 Liberty arcs lie within the bar (5 ps or 5%, whichever is
 larger); the largest differences are ``ring_in_data[0]`` hold, +2.70 ps at
 SS and +2.00 ps at FF, and ``axi_arvalid`` late, +2.52 ps at SS.
 
+Failed and stopped runs
+-----------------------
+
+Four runs failed or were stopped on the way, each in the working build:
+
+- The first run of the ECO stage stopped before any edit. It measured
+  congestion with the router's routability check, which refuses a routed
+  design (GRT-9044). The stage now writes the route guides before and after
+  the change, and ``make channel-congestion`` counts them.
+- The second run stopped at the strap cut: ``a VDD via at 243.080 197.360
+  lies in the channel``. The test took a via's whole outline, and an M8 to
+  M9 via array on the strap pair south of the channel reaches into the band
+  on M8 and M9 alone. The stage now tests each via's shapes on M5 and M6
+  only. The third run gave the layout of release 1.2.
+- The first whole sign-off run of ``bfs_tile-channel`` failed at once,
+  ``ERROR rebuilt ... there is no file build/signoff-sources/power_sources.toml``,
+  because the bump sources had not been written in the new build folder
+  (``make signoff`` writes them first). It was stopped, the file was made,
+  and the recording run followed.
+- The first window of M5 and M6 drew the routing blockages, and the keep-out's
+  M1 to M4 obstruction hid the wiring over it. ``c467878`` leaves the
+  blockages out.
+
+``scripts/guide_congestion.py`` was seen to fail on a missing guide file
+and on a technology LEF without the routing layers' pitches (exit 1 each).
+
 Not checked
 -----------
 

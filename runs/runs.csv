@@ -42,3 +42,7 @@ signoff --release (whole run, release 1.2, sensor channel; make signoff in a fre
 views-check (release 1.2 clone; 20 of 20 Liberty arcs, 8 view SDCs, abstract with 65 usable channel tracks),,,,,,,81a1472
 make signoff-1.1 (working build; release 1.1's checks on its layout and netlist; SIGNOFF PASS bfs_tile-eco 31),9,0,2,,0,13309,ed4dca2
 make signoff-1.0 (working build; release 1.0's checks on its layout and netlist; SIGNOFF PASS bfs_tile 30),9,0,2,,0,13309,ed4dca2
+sensor-channel (first run; stopped: the routability check refuses a routed design),,,,,,,40c6633
+sensor-channel (second run; stopped: an M8 to M9 via outline reached into the channel band),,,,,,,40c6633
+signoff (whole run, sensor channel; failed at once: rebuilt found no bump sources in the new build; stopped),,,,,,,22cb7db
+channel_image (first window; the keep-out obstruction hid the M6 wiring; blockages left out after),,,,,,,a1e168d

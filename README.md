@@ -126,6 +126,10 @@ Open, estimated or not checked:
   sensor wiring was routed into it. The chip must keep the channel's M6 band
   open beside the east edge (Integration notes for bfs_tile, section Sensor
   keep-out).
+- Global-route demand beside the crossbar before and after the channel is a
+  count of route guides against full gcell capacity (M6 over the crossbar's
+  cells 24.3% and 24.1% mean use, run record "Release 1.2: sensor
+  channel"), not the router's overflow.
 - The Liberty views cover the functional mode at SS and FF only.
 - The mbist_en port net's slew repair is in the routed ECO stage only, and
   the clock tree and routing stages' repair still pass that net by.
