@@ -39,6 +39,11 @@ source $flow_dir/pins.tcl
 source $flow_dir/pdn.tcl
 source $flow_dir/bumps.tcl
 
+# Open the sensor channel and its landing where the layout keeps them from the start
+if {$sensor_channel_at_floorplan} {
+  source $flow_dir/channel_blockages.tcl
+}
+
 # Save the floorplan
 write_db $result_dir/floorplan.odb
 write_def $result_dir/floorplan.def

@@ -81,6 +81,9 @@ set pin_edge_strip 3.0
 set keepout_size 25.0
 set keepout_layers {M1 M2 M3 M4}
 set keepout_clearance 5.0
+# Release 1.2 opens the sensor channel by an ECO on the routed layout, and
+# later layouts open it at the floorplan.
+set sensor_channel_at_floorplan [setting_from_env SENSOR_CHANNEL 0]
 
 # Pins
 set pin_layer_horizontal M4
