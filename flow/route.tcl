@@ -20,6 +20,12 @@ proc report_entries {report} {
   return [regexp -all {violation type} $text]
 }
 
+# Keep a designed clock trunk on its layers
+set trunk_nets [get_nets -quiet {clock_spine_net* clock_branch_net*}]
+if {[llength $trunk_nets]} {
+  set_net_routing -layers $trunk_layer_range $trunk_nets
+}
+
 # Route globally
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $global_route_adjustment
 global_route -congestion_report_file $result_dir/congestion.rpt -verbose

@@ -146,6 +146,37 @@ set macro_clock_pins {clk rclk wclk}
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 set clock_ports {core_clk ring_clk scan_clk}
 
+# Designed core clock tree of release 2.0
+# A root buffer beside the clock mux drives the spine along the top of the
+# macro row, and a branch buffer for each bank channel and for the column of
+# the north band above it leaves the spine at the channel's x. Each branch
+# drives fan-out buffers placed at the centres of groups of sinks, and the
+# tree builder builds the tree below each fan-out buffer and each clock gate.
+set core_clock_port core_clk
+set bank_memory_master fakeram7_2048x39
+set bank_channel_count 4
+set min_channel_width 10.0
+set spine_clearance 4.0
+set clock_root_buffer_designed BUFx24_ASAP7_75t_SL
+set branch_buffer BUFx16f_ASAP7_75t_SL
+set fanout_buffer BUFx12f_ASAP7_75t_SL
+set fanout_group_size 600
+set fanout_group_span 60.0
+set gate_copy_span 40.0
+set balance_buffer BUFx12f_ASAP7_75t_L
+set balance_step 25.0
+set balance_rounds 6
+set clock_leaf_layers {M4 M5}
+set trunk_layers M6:M7
+set trunk_layer_range M6-M7
+set trunk_width 0.16
+set trunk_spacing 0.072
+# Resistance in kOhm/um and capacitance in fF/um of a 0.16 um wire on M6
+# and M7, for the estimates before extraction. The resistance scales the
+# default wire's by width, and the capacitance adds an area term to it.
+set trunk_resistance 0.0025
+set trunk_capacitance 0.25
+
 # Ports
 set port_buffer BUFx4_ASAP7_75t_R
 
