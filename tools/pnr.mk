@@ -12,8 +12,11 @@ VIEWS_DIR ?= build/views
 # Parasitics that a sign-off run extracted, for the ECO stage to time with
 ECO_SPEF ?=
 
+# Release 1.2 opens the sensor channel by an ECO, and later layouts at the floorplan
+SENSOR_CHANNEL ?= 0
+
 PNR_ENV = NETLIST=$(abspath $(PNR_NETLIST)) RESULT_DIR=$(abspath $(PNR_DIR)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
-	ECO_SPEF=$(if $(ECO_SPEF),$(abspath $(ECO_SPEF)))
+	ECO_SPEF=$(if $(ECO_SPEF),$(abspath $(ECO_SPEF))) SENSOR_CHANNEL=$(SENSOR_CHANNEL)
 PNR_PROGRESS = '^(\[ERROR|Error)|^[a-z_ ]+: '
 
 PNR_COMMON = flow/settings.tcl flow/libraries.tcl
@@ -135,10 +138,55 @@ $(CHANNEL_DIR)/final.gds: $(CHANNEL_DIR)/final.odb flow/stream.py
 		grep -E $(PNR_PROGRESS) $(CHANNEL_DIR)/stream.log; \
 		exit $$status
 
+# Release 2.0: the designed core clock tree
+# A new layout of the same netlist in a folder of its own. The floorplan
+# keeps the sensor channel's blockages and cut straps from the start, and the
+# clock tree stage builds the designed trunk with the tree builder below it.
+# The routing, ECO and final stages are those of release 1.0.
+CLOCK_DIR ?= build/clock
+CLOCK_STAGES = floorplan place cts route eco final
+.PHONY: clock-floorplan clock-place clock-cts clock-route clock-finish clock-tree-report
+
+$(foreach stage,$(CLOCK_STAGES),$(CLOCK_DIR)/$(stage).odb): PNR_DIR = $(CLOCK_DIR)
+$(CLOCK_DIR)/floorplan.odb: SENSOR_CHANNEL = 1
+
+clock-floorplan: $(CLOCK_DIR)/floorplan.odb
+clock-place: $(CLOCK_DIR)/place.odb
+clock-cts: $(CLOCK_DIR)/cts.odb
+clock-route: $(CLOCK_DIR)/route.odb
+clock-finish: $(CLOCK_DIR)/final.gds
+
+$(CLOCK_DIR)/floorplan.odb: $(PNR_NETLIST) $(PNR_FLOORPLAN) flow/channel_blockages.tcl
+	$(call pnr_stage,$(PNR_SDC),flow/floorplan.tcl,floorplan)
+
+$(CLOCK_DIR)/place.odb: $(CLOCK_DIR)/floorplan.odb $(PNR_PLACE) $(PNR_SDC)
+	$(call pnr_stage,$(PNR_SDC),flow/place.tcl,place)
+
+$(CLOCK_DIR)/cts.odb: $(CLOCK_DIR)/place.odb $(PNR_SCENES) flow/clock_tree.tcl
+	$(call pnr_stage,$(PNR_SDC),flow/clock_tree.tcl,clock_tree)
+
+$(CLOCK_DIR)/route.odb: PNR_THREADS = $(PNR_ROUTE_THREADS)
+$(CLOCK_DIR)/route.odb: $(CLOCK_DIR)/cts.odb $(PNR_SCENES) flow/route.tcl
+	$(call pnr_stage,$(PNR_SDC),flow/route.tcl,route)
+
+$(CLOCK_DIR)/eco.odb: PNR_THREADS = $(PNR_ROUTE_THREADS)
+$(CLOCK_DIR)/eco.odb: $(CLOCK_DIR)/route.odb $(PNR_SCENES) flow/eco.tcl $(if $(ECO_SPEF),FORCE)
+	$(call pnr_stage,$(PNR_SDC),flow/eco.tcl,eco)
+
+$(CLOCK_DIR)/final.odb: $(CLOCK_DIR)/eco.odb flow/finish.tcl
+	$(call pnr_stage,$(PNR_SDC),flow/finish.tcl,finish)
+
+$(CLOCK_DIR)/final.gds: $(CLOCK_DIR)/final.odb flow/stream.py
+	@echo "pnr: stream, log in $(CLOCK_DIR)/stream.log"
+	@RESULT_DIR=$(abspath $(CLOCK_DIR)) klayout -zz -r flow/stream.py > $(CLOCK_DIR)/stream.log 2>&1; \
+		status=$$?; \
+		grep -E $(PNR_PROGRESS) $(CLOCK_DIR)/stream.log; \
+		exit $$status
+
 # Hand-off views, each timing view from a session with one corner alone
-# They are written from the sensor channel ECO's layout and its sign-off run.
-VIEW_LAYOUT_DIR ?= $(CHANNEL_DIR)
-SIGNOFF_DIR ?= build/signoff/bfs_tile-channel
+# They are written from release 2.0's layout and its sign-off run.
+VIEW_LAYOUT_DIR ?= $(CLOCK_DIR)
+SIGNOFF_DIR ?= build/signoff/bfs_tile-clock
 VIEW_CORNERS = slow fast
 VIEW_SPEFS = $(patsubst %.spef,$(VIEWS_DIR)/bfs_tile.%.spef,$(notdir $(wildcard $(SIGNOFF_DIR)/parasitics/*.spef)))
 VIEW_SDCS = $(foreach mode,$(PNR_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/bfs_tile.$(mode).$(corner).sdc))
@@ -189,6 +237,14 @@ views-reports: $(VIEWS_DIR)/reports/slack_summary.csv
 $(VIEWS_DIR)/reports/slack_summary.csv: $(SIGNOFF_DIR)/report.json scripts/copy_signoff_reports.py
 	python3 scripts/copy_signoff_reports.py $(SIGNOFF_DIR) $(VIEWS_DIR)/reports
 
+# Release 1.2's abstract, which release 2.0's must equal in pins, outline and obstructions
+VIEWS_1_2_DIR ?= build/views-1.2
+
+$(VIEWS_1_2_DIR)/bfs_tile.lef: VIEWS_DIR = $(VIEWS_1_2_DIR)
+$(VIEWS_1_2_DIR)/bfs_tile.lef: VIEW_LAYOUT_DIR = $(CHANNEL_DIR)
+$(VIEWS_1_2_DIR)/bfs_tile.lef: $(CHANNEL_DIR)/final.odb $(CHANNEL_DIR)/bumps.csv flow/views.tcl
+	$(call view_session,,,views_abstract)
+
 # Checks of the views
 views-check: views-check-lef views-check-sdc
 	python3 scripts/check_views_timing.py --views $(VIEWS_DIR) --netlist $(VIEW_LAYOUT_DIR)/final.v \
@@ -222,10 +278,13 @@ $(PNR_DIR)/final.png: $(PNR_DIR)/final.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=final RESULT_DIR=$(abspath $(PNR_DIR)) openroad -no_splash -exit flow/image.tcl > $(PNR_DIR)/image_final.log 2>&1
 	convert $(PNR_DIR)/final_full.png -resize 560x -colors 16 $@
 
-check_floorplan: $(PNR_DIR)/place.odb scripts/check_floorplan.tcl
+# Release 2.0's floorplan and placement, or those in FLOORPLAN_CHECK_DIR
+FLOORPLAN_CHECK_DIR ?= $(CLOCK_DIR)
+
+check_floorplan: $(FLOORPLAN_CHECK_DIR)/place.odb scripts/check_floorplan.tcl
 	@for stage in floorplan place; do \
-		CHECK_STAGE=$$stage RESULT_DIR=$(abspath $(PNR_DIR)) openroad -no_splash -exit scripts/check_floorplan.tcl > $(PNR_DIR)/check_$$stage.log 2>&1; \
+		CHECK_STAGE=$$stage RESULT_DIR=$(abspath $(FLOORPLAN_CHECK_DIR)) openroad -no_splash -exit scripts/check_floorplan.tcl > $(FLOORPLAN_CHECK_DIR)/check_$$stage.log 2>&1; \
 		status=$$?; \
-		grep '^check_floorplan' $(PNR_DIR)/check_$$stage.log; \
+		grep '^check_floorplan' $(FLOORPLAN_CHECK_DIR)/check_$$stage.log; \
 		[ $$status -eq 0 ] || exit $$status; \
 	done

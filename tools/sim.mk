@@ -117,9 +117,9 @@ reset-x-check: filelists
 	  test $$code -eq 0 && grep -q '^reset x check: PASS' $(BUILD)/reset_x/check.log
 
 # Routed netlist simulations
-ROUTED_NETLIST ?= build/sensor-channel/final.v
-SCAN_CHAINS ?= build/pnr/scan_chains.csv
-SCAN_PARITY ?= build/pnr/scan_chains_parity.csv
+ROUTED_NETLIST ?= build/clock/final.v
+SCAN_CHAINS ?= build/clock/scan_chains.csv
+SCAN_PARITY ?= build/clock/scan_chains_parity.csv
 MEMORY_FAULT ?= g_bank[2].u_bank.u_record
 GLS_BUILD := $(ROOT)/build/gls
 GLS_TIMEOUT ?= 900
