@@ -298,10 +298,17 @@ set root_buffer [sta::sta_to_db_inst $buffer]
 if {[llength [net_loads $root_net]] != 1} {
   error "clock_tree: [llength [net_loads $root_net]] loads left on the root net, expected the root buffer alone"
 }
-set trunk_insts [concat [list $mux $root_buffer] $branch_buffers $fanout_buffers]
+
+# Put a buffer between the clock pin and the mux, as on every other port
+set buffer [insert_buffer -buffer_cell $clock_port_buffer -net [$core_port_net getName] \
+  -location [list $pin_x [expr {$pin_y + 1.0}]] -buffer_name clock_port_buffer -net_name clock_port_net]
+set port_clock_buffer [sta::sta_to_db_inst $buffer]
+[output_net $port_clock_buffer] setSigType CLOCK
+
+set trunk_insts [concat [list $port_clock_buffer $mux $root_buffer] $branch_buffers $fanout_buffers]
 set trunk_nets [concat [list [output_net $root_buffer]] [lmap inst $branch_buffers {output_net $inst}]]
 set fanout_nets [lmap inst $fanout_buffers {output_net $inst}]
-puts "clock_tree: trunk of 1 root, [llength $branch_buffers] branch and [llength $fanout_buffers] fan-out buffers"
+puts "clock_tree: trunk of a port buffer, 1 root, [llength $branch_buffers] branch and [llength $fanout_buffers] fan-out buffers"
 
 # Legalize the trunk and keep it from later steps
 detailed_placement
@@ -399,9 +406,9 @@ foreach net $fanout_nets {
 }
 
 proc tree_means {} {
-  global fanout_registers trunk_nets result_dir
+  global fanout_registers trunk_nets result_dir trunk_resistance trunk_capacitance
   estimate_parasitics -placement
-  annotate_trunk $trunk_nets $result_dir/trunk.spef
+  annotate_trunk $trunk_nets $result_dir/trunk.spef $trunk_resistance $trunk_capacitance
   set means [dict create]
   dict for {name pins} $fanout_registers {
     dict set means $name [mean_arrival $pins]
@@ -442,7 +449,7 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
 }
 detailed_placement
 estimate_parasitics -placement
-annotate_trunk $trunk_nets $result_dir/trunk.spef
+annotate_trunk $trunk_nets $result_dir/trunk.spef $trunk_resistance $trunk_capacitance
 set means [lmap {name pins} $fanout_registers {mean_arrival $pins}]
 puts [format "clock_tree: %d balance buffers, fan-out trees end %.1f to %.1f ps" $balance_buffers \
   [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
@@ -528,12 +535,25 @@ foreach name $macro_insts {
 puts [format "clock_tree: %d memories clocked through their own buffers from %d nets above %d leaves" \
   [llength $macro_insts] [llength [lsort -unique [dict values $macro_parent]]] [llength $leaf_nets]]
 
+# Repair the long nets into the moved mux. Its selects are held by case
+# analysis in every mode, so repair would pass them by, while sign-off
+# judges their slew (322 ps against 320 at the mux's A1).
+foreach mode $timing_modes {
+  set_mode $mode
+  unset_case_analysis [get_ports scan_mode]
+}
+set_mode [lindex $timing_modes 0]
+estimate_parasitics -placement
+annotate_trunk $trunk_nets $result_dir/trunk.spef $trunk_resistance $trunk_capacitance
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+read_modes
+
 # Time the ports from the mean clock arrival of the built tree
 set ::clock_tree_built 1
 read_modes
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-annotate_trunk $trunk_nets $result_dir/trunk.spef
+annotate_trunk $trunk_nets $result_dir/trunk.spef $trunk_resistance $trunk_capacitance
 report_clock_skew
 report_clock_latency
 report_scenes "clock_tree built"
@@ -549,7 +569,7 @@ check_placement -verbose
 
 # Report
 estimate_parasitics -placement
-annotate_trunk $trunk_nets $result_dir/trunk.spef
+annotate_trunk $trunk_nets $result_dir/trunk.spef $trunk_resistance $trunk_capacitance
 report_clock_skew -hold
 report_design_area
 report_scenes clock_tree

@@ -17,6 +17,9 @@ if {$signoff_spef ne ""} {
 } else {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 }
+# Time a designed clock trunk as sign-off extracts it
+source $flow_dir/trunk_parasitics.tcl
+annotate_designed_trunk $result_dir/trunk.spef $trunk_signoff_resistance $trunk_signoff_capacitance
 report_scenes "eco before"
 
 # Count the failing checks of every kind, hold against its margin
@@ -81,5 +84,6 @@ puts "eco: written to $result_dir"
 # Time the result
 if {$failing > 0} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  annotate_designed_trunk $result_dir/trunk.spef $trunk_signoff_resistance $trunk_signoff_capacitance
   report_scenes eco
 }

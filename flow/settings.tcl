@@ -157,6 +157,7 @@ set bank_memory_master fakeram7_2048x39
 set bank_channel_count 4
 set min_channel_width 10.0
 set spine_clearance 4.0
+set clock_port_buffer BUFx6f_ASAP7_75t_SL
 set clock_root_buffer_designed BUFx24_ASAP7_75t_SL
 set branch_buffer BUFx16f_ASAP7_75t_SL
 set fanout_buffer BUFx12f_ASAP7_75t_SL
@@ -176,6 +177,12 @@ set trunk_spacing 0.072
 # default wire's by width, and the capacitance adds an area term to it.
 set trunk_resistance 0.0025
 set trunk_capacitance 0.25
+# Sign-off's parasitics of the first routed layout of release 2.0 gave the
+# spine 4,205 ohm and 40.8 fF for about 300 um, the resistance of the
+# default width. The ECO stage times the trunk with these, so that its last
+# hold repair sees the skew that sign-off sees.
+set trunk_signoff_resistance 0.0140
+set trunk_signoff_capacitance 0.135
 
 # Ports
 set port_buffer BUFx4_ASAP7_75t_R

@@ -1,13 +1,13 @@
 # Clock trunk parasitics before extraction
 
-# The estimates from placement and from global routes take every wire at
-# its layer's default width, which puts about five times the resistance of
-# the 0.16 um trunk wires on the spine and branches and makes the far branch
-# 150 ps late. Until the layout is extracted, each trunk net is annotated
-# with a rectilinear spanning tree over its pins, at the resistance and
-# capacitance per micron of the wide wire.
-proc annotate_trunk {nets spef_file} {
-  global trunk_resistance trunk_capacitance design
+# The estimates from placement take every wire at its layer's default
+# width, which puts about five times the resistance of the 0.16 um trunk
+# wires on the spine and branches and makes the far branch 150 ps late.
+# Until the layout is extracted, each trunk net is annotated with a
+# rectilinear spanning tree over its pins, at the resistance (kOhm/um) and
+# capacitance (fF/um) given.
+proc annotate_trunk {nets spef_file trunk_resistance trunk_capacitance} {
+  global design
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set spef [open $spef_file w]
   puts $spef "*SPEF \"IEEE 1481-1998\"\n*DESIGN \"$design\"\n*DATE \"\"\n*VENDOR \"\"\n*PROGRAM \"\"\n*VERSION \"\"\n*DESIGN_FLOW \"\""
@@ -88,4 +88,13 @@ proc annotate_trunk {nets spef_file} {
   close $spef
   read_spef $spef_file
   puts [format "trunk: %d nets annotated, %.0f um of wire" [llength $nets] $total_length]
+}
+
+# Annotate the trunk of a designed clock tree, found by its net names,
+# where the layout has one
+proc annotate_designed_trunk {spef_file trunk_resistance trunk_capacitance} {
+  set nets [lmap net [get_nets -quiet {clock_spine_net* clock_branch_net*}] {sta::sta_to_db_net $net}]
+  if {[llength $nets]} {
+    annotate_trunk $nets $spef_file $trunk_resistance $trunk_capacitance
+  }
 }
