@@ -136,8 +136,9 @@ if {[llength $memories]} {
 }
 
 # Find the clock input of a cell: a clock gate's CLK, a buffer's only
-# input, or else the input on a clock net that the clock reaches latest.
-# A clock gate's enable also carries the clock's arrival, so it never counts.
+# input, or else the input on a clock net that the clock reaches latest,
+# and failing that any input that it reaches latest. A clock gate's enable
+# also carries the clock's arrival, so it never counts.
 proc latest_input {inst} {
   set inputs [get_pins -of_objects $inst -filter "direction==input"]
   set master [get_property $inst ref_name]
@@ -147,24 +148,29 @@ proc latest_input {inst} {
   if {[llength $inputs] == 1} {
     return $inputs
   }
-  set best ""
-  set best_arrival -Inf
-  foreach pin $inputs {
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    if {[$net getSigType] ne "CLOCK" && [llength [$net getBTerms]] == 0} {
-      continue
+  foreach clock_nets_only {1 0} {
+    set best ""
+    set best_arrival -Inf
+    foreach pin $inputs {
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      if {$clock_nets_only && [$net getSigType] ne "CLOCK" && [llength [$net getBTerms]] == 0} {
+        continue
+      }
+      set domains [lmap clock [get_property $pin clock_domains] {get_name $clock}]
+      if {$::clock_name ni $domains} {
+        continue
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne "" && $arrival > $best_arrival} {
+        set best $pin
+        set best_arrival $arrival
+      }
     }
-    set domains [lmap clock [get_property $pin clock_domains] {get_name $clock}]
-    if {$::clock_name ni $domains} {
-      continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne "" && $arrival > $best_arrival} {
-      set best $pin
-      set best_arrival $arrival
+    if {$best ne ""} {
+      return $best
     }
   }
-  return $best
+  return ""
 }
 
 proc stage_kind {master pin_name} {
