@@ -23,11 +23,13 @@ include tools/pnr.mk
 include tools/equiv.mk
 
 # Sign-off
-# Release 1.2 is the sensor channel ECO on release 1.1's routed layout, which
-# is the port net ECO on release 1.0's. Release 1.2's configuration is the
-# default one. The earlier two stay buildable and can be run with make
-# signoff-1.1 and make signoff-1.0.
-SIGNOFF_CONFIG := signoff/bfs_tile_channel.toml
+# Release 2.0 is a new layout of the synthesized netlist with the designed
+# core clock tree, and its configuration is the default one. Release 1.2 is
+# the sensor channel ECO on release 1.1's routed layout, which is the port
+# net ECO on release 1.0's. The three stay buildable and can be run with
+# make signoff-1.2, signoff-1.1 and signoff-1.0.
+SIGNOFF_CONFIG := signoff/bfs_tile_clock.toml
+SIGNOFF_CONFIG_1_2 := signoff/bfs_tile_channel.toml
 SIGNOFF_CONFIG_1_1 := signoff/bfs_tile_eco.toml
 SIGNOFF_CONFIG_1_0 := signoff/bfs_tile.toml
 
@@ -48,26 +50,32 @@ $(MACRO_VIEWS_DIR)/%.lib: FORCE
 SIGNOFF_JOBS := 4
 PLACED_DEF := $(PNR_DIR)/place.def
 
-.PHONY: early checks checks-1.0 checks-1.1 check_routed check_port_nets check_channel check_vt_share check_bumps power-sources signoff signoff-1.1 signoff-1.0 frozen ci
+.PHONY: early checks checks-1.0 checks-1.1 checks-1.2 check_routed check_port_nets check_channel check_vt_share check_bumps \
+	check_abstract check_clock_targets clock-tree-report clock-budget power-sources signoff signoff-1.2 signoff-1.1 signoff-1.0 frozen ci
 
 # Judge the constraints of every mode and the taps on the placed layout
 early: $(PNR_DIR)/place.odb macro-views
 	signoff run $(SIGNOFF_CONFIG_1_0) --early $(PLACED_DEF) --out build/signoff-early -j $(SIGNOFF_JOBS)
 
 # Own checks of what sign-off does not measure
+# Each check reads release 2.0's layout unless a variable names another, and
+# make signoff-1.2, signoff-1.1 and signoff-1.0 name their own.
 checks-1.0: check_floorplan check_vt_share check_bumps check_routed reset-x-check xbar-latency xbar-fairness scan-shift netlist-bist netlist-reset-x
 checks-1.1: checks-1.0 check_port_nets
-checks: checks-1.1 check_channel
+checks-1.2: checks-1.1 check_channel
+checks: checks-1.2
 
-# Hold the three routed layouts to no router violation and no negative slack that signoff/pending doesn't list
-check_routed: $(PNR_DIR)/eco.odb $(PORT_ECO_DIR)/final.odb $(CHANNEL_DIR)/final.odb scripts/check_routed.py
-	python3 scripts/check_routed.py $(PNR_DIR)/eco.log
-	python3 scripts/check_routed.py $(PORT_ECO_DIR)/port_eco.log
-	python3 scripts/check_routed.py $(CHANNEL_DIR)/sensor_channel.log
+# Hold the routed layouts to no router violation and no negative slack that
+# signoff/pending doesn't list: release 2.0's flow, or the logs that
+# ROUTED_LOGS names
+ROUTED_LOGS ?= $(CLOCK_DIR)/eco.log
+
+check_routed: $(foreach log,$(ROUTED_LOGS),$(dir $(log))final.odb) scripts/check_routed.py
+	@for log in $(ROUTED_LOGS); do python3 scripts/check_routed.py $$log || exit 1; done
 
 # Hold every output port net to its port as the only load, on the released
 # layout. PORT_CHECK_DIR=build/pnr checks release 1.0's layout, which fails.
-PORT_CHECK_DIR ?= $(CHANNEL_DIR)
+PORT_CHECK_DIR ?= $(CLOCK_DIR)
 
 check_port_nets: $(PORT_CHECK_DIR)/final.odb scripts/check_port_nets.tcl
 	RESULT_DIR=$(abspath $(PORT_CHECK_DIR)) openroad -no_splash -exit scripts/check_port_nets.tcl > $(PORT_CHECK_DIR)/check_port_nets.log 2>&1; \
@@ -78,7 +86,7 @@ check_port_nets: $(PORT_CHECK_DIR)/final.odb scripts/check_port_nets.tcl
 # Hold the sensor channel, the landing and the keep-out free of the tile's
 # shapes on the released layout. CHANNEL_CHECK_DIR=build/port-eco checks
 # release 1.1's layout, which fails.
-CHANNEL_CHECK_DIR ?= $(CHANNEL_DIR)
+CHANNEL_CHECK_DIR ?= $(CLOCK_DIR)
 
 check_channel: $(CHANNEL_CHECK_DIR)/final.odb scripts/check_channel.py
 	python3 scripts/check_channel.py $(CHANNEL_CHECK_DIR)/final.def
@@ -92,16 +100,22 @@ channel-congestion: $(CHANNEL_DIR)/final.odb scripts/guide_congestion.py
 		$(CHANNEL_DIR)/guides_before.txt $(CHANNEL_DIR)/guides_after.txt
 
 # Compare the released layout with the one before it
-frozen: $(CHANNEL_DIR)/final.odb
+frozen: $(CLOCK_DIR)/final.odb $(CHANNEL_DIR)/final.odb
 	signoff run $(SIGNOFF_CONFIG) --only lock,frozen --out build/signoff-frozen -j $(SIGNOFF_JOBS)
 
-# Hold the SLVT share of the placed cells under the specification's 25%
-check_vt_share: $(PNR_DIR)/place.odb scripts/check_vt_share.tcl
-	tclsh scripts/check_vt_share.tcl $(PLACED_DEF)
+# Hold the SLVT share of the layout's cells under the specification's 25%:
+# release 2.0's routed cells, with its SLVT clock trunk and gates, or the
+# DEF that VT_CHECK_DEF names
+VT_CHECK_DEF ?= $(CLOCK_DIR)/final.def
+
+check_vt_share: $(VT_CHECK_DEF:.def=.odb) scripts/check_vt_share.tcl
+	tclsh scripts/check_vt_share.tcl $(VT_CHECK_DEF)
 
 # Hold the bump map to the pitch, the checkerboard and the outline, with an M9 strap of its own net under each bump
-check_bumps: $(PNR_DIR)/final.odb scripts/check_bumps.py
-	python3 scripts/check_bumps.py --bumps $(PNR_DIR)/bumps.csv --def $(PNR_DIR)/final.def
+BUMP_CHECK_DIR ?= $(CLOCK_DIR)
+
+check_bumps: $(BUMP_CHECK_DIR)/final.odb scripts/check_bumps.py
+	python3 scripts/check_bumps.py --bumps $(BUMP_CHECK_DIR)/bumps.csv --def $(BUMP_CHECK_DIR)/final.def
 
 # Bump source points for the static drop
 # The floorplan writes the points under each bump, and sign-off includes a committed copy that it compares with this one.
@@ -120,25 +134,67 @@ power-sources: $(SOURCES_BUILT)
 SIGNOFF_ARGS ?=
 
 # The hand-off views need the sign-off run's parasitics, so they are written
-# and checked against flat timing after it.
-signoff: finish port-eco sensor-channel equiv equiv-final checks $(SOURCES_BUILT) macro-views
+# and checked against flat timing after it, and so are the clock targets
+# that the Liberty view and the sign-off report carry.
+signoff: finish port-eco sensor-channel clock-finish equiv equiv-final checks $(SOURCES_BUILT) macro-views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory -j 4 views
-	$(MAKE) --no-print-directory views-check
+	$(MAKE) --no-print-directory views-check check_abstract check_clock_targets clock-tree-report
 
 # The earlier releases, each with the checks of its own layout
-signoff-1.1: finish port-eco equiv equiv-final $(SOURCES_BUILT) macro-views
-	$(MAKE) --no-print-directory checks-1.1 PORT_CHECK_DIR=$(PORT_ECO_DIR) ROUTED_NETLIST=$(PORT_ECO_DIR)/final.v
+RELEASE_1_0_CHECKS = FLOORPLAN_CHECK_DIR=$(PNR_DIR) VT_CHECK_DEF=$(PLACED_DEF) BUMP_CHECK_DIR=$(PNR_DIR) \
+	ROUTED_LOGS=$(PNR_DIR)/eco.log ROUTED_NETLIST=$(PNR_DIR)/final.v SCAN_CHAINS=$(PNR_DIR)/scan_chains.csv \
+	SCAN_PARITY=$(PNR_DIR)/scan_chains_parity.csv EQUIV_FINAL_LAYOUT=$(PNR_DIR)/final.odb
+
+signoff-1.2: finish port-eco sensor-channel $(SOURCES_BUILT) macro-views
+	$(MAKE) --no-print-directory equiv equiv-final checks-1.2 $(RELEASE_1_0_CHECKS) PORT_CHECK_DIR=$(CHANNEL_DIR) CHANNEL_CHECK_DIR=$(CHANNEL_DIR) \
+		ROUTED_LOGS="$(PNR_DIR)/eco.log $(PORT_ECO_DIR)/port_eco.log $(CHANNEL_DIR)/sensor_channel.log" ROUTED_NETLIST=$(CHANNEL_DIR)/final.v
+	signoff run $(SIGNOFF_CONFIG_1_2) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff-1.1: finish port-eco $(SOURCES_BUILT) macro-views
+	$(MAKE) --no-print-directory equiv equiv-final checks-1.1 $(RELEASE_1_0_CHECKS) PORT_CHECK_DIR=$(PORT_ECO_DIR) \
+		ROUTED_LOGS="$(PNR_DIR)/eco.log $(PORT_ECO_DIR)/port_eco.log" ROUTED_NETLIST=$(PORT_ECO_DIR)/final.v
 	signoff run $(SIGNOFF_CONFIG_1_1) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-signoff-1.0: finish equiv equiv-final $(SOURCES_BUILT) macro-views
-	$(MAKE) --no-print-directory checks-1.0 ROUTED_NETLIST=$(PNR_DIR)/final.v
+signoff-1.0: finish $(SOURCES_BUILT) macro-views
+	$(MAKE) --no-print-directory equiv equiv-final checks-1.0 $(RELEASE_1_0_CHECKS)
 	signoff run $(SIGNOFF_CONFIG_1_0) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# The designed core clock tree at both corners, from the sign-off parasitics
+# of the routed layout where a run left them, else extracted here, which
+# reads lower than sign-off. A layout that has no tree fails.
+CLOCK_REPORT_DIR ?= $(CLOCK_DIR)
+CLOCK_REPORT_SPEF_DIR ?= build/signoff/bfs_tile-clock/parasitics
+
+clock-tree-report: $(CLOCK_REPORT_DIR)/final.odb scripts/clock_tree_report.tcl
+	@for corner in slow fast; do \
+		spef=$(CLOCK_REPORT_SPEF_DIR)/$$( [ $$corner = slow ] && echo SS || echo FF ).spef; \
+		[ -f $$spef ] || spef=""; \
+		DEF=$(CLOCK_REPORT_DIR)/final.def CORNER=$$corner SPEF=$$spef REPORT=$(CLOCK_REPORT_DIR)/clock_tree_$$corner.txt \
+			openroad -no_splash -exit scripts/clock_tree_report.tcl > $(CLOCK_REPORT_DIR)/clock_tree_$$corner.log 2>&1; \
+		status=$$?; \
+		grep '^clock_tree_report' $(CLOCK_REPORT_DIR)/clock_tree_$$corner.log; \
+		[ $$status -eq 0 ] || exit $$status; \
+	done
+
+# Stage budget of the core clock tree from the Liberty and the layer RC,
+# written into the specification
+clock-budget: scripts/clock_budget.py
+	python3 scripts/clock_budget.py --output doc/clock_budget.rst
+
+# Hold release 2.0's abstract to release 1.2's pins, outline and obstructions
+check_abstract: $(VIEWS_DIR)/bfs_tile.lef $(VIEWS_1_2_DIR)/bfs_tile.lef scripts/compare_abstract.py
+	python3 scripts/compare_abstract.py --reference $(VIEWS_1_2_DIR)/bfs_tile.lef $(VIEWS_DIR)/bfs_tile.lef
+
+# Hold the late clock tree path of the Liberty view and the clock power of
+# the sign-off run to release 2.0's targets
+check_clock_targets: $(VIEWS_DIR)/bfs_tile_slow.lib scripts/check_clock_targets.py
+	python3 scripts/check_clock_targets.py --liberty $(VIEWS_DIR)/bfs_tile_slow.lib --report $(SIGNOFF_DIR)/report.json
 
 # Layout picture by unit
 # KLayout reads the DEF that the layout stage writes beside the database, the
 # released layout unless IMAGE_DIR names another.
-IMAGE_DIR ?= $(CHANNEL_DIR)
+IMAGE_DIR ?= $(CLOCK_DIR)
 .PHONY: unit_image channel_image
 unit_image: $(IMAGE_DIR)/units.png
 
@@ -161,12 +217,13 @@ $(IMAGE_DIR)/channel.png: $(IMAGE_DIR)/final.odb flow/image.tcl
 # Independent steps run side by side, at most CI_JOBS at a time, each with
 # the thread count that its own target pins, so the results equal a serial
 # run. Each step's output goes to build/ci/STEP.log.
-CI_STEPS := ci-lock ci-function synth equiv place equiv-layout ci-early ci-layout check_floorplan check_vt_share finish equiv-final check_bumps port-eco sensor-channel \
-	scan-shift netlist-bist netlist-reset-x check_routed check_port_nets check_channel views-check-lef frozen
+CI_STEPS := ci-lock ci-function synth equiv place equiv-layout ci-early ci-layout finish port-eco sensor-channel ci-checks-1.2 \
+	clock-finish check_floorplan check_vt_share check_bumps check_routed check_port_nets check_channel equiv-final \
+	scan-shift netlist-bist netlist-reset-x views-check-lef check_abstract frozen
 CI_JOBS ?= 4
 CI_DIR := build/ci
 
-.PHONY: ci-lock ci-function ci-early ci-layout ci-prepare ci-steps
+.PHONY: ci-lock ci-function ci-early ci-layout ci-checks-1.2 ci-prepare ci-steps
 
 ci-lock:
 	signoff lock
@@ -180,16 +237,26 @@ ci-early: early
 ci-layout: $(PNR_DIR)/place.odb macro-views
 	signoff run $(SIGNOFF_CONFIG_1_0) --only macros,grid -D layout=$(PNR_DIR)/place --out build/signoff-layout -j $(SIGNOFF_JOBS)
 
+# Release 1.2's layout checks, the earlier releases' layouts being built in CI too
+ci-checks-1.2: sensor-channel
+	$(MAKE) --no-print-directory check_floorplan check_vt_share check_bumps check_routed check_port_nets check_channel \
+		$(RELEASE_1_0_CHECKS) PORT_CHECK_DIR=$(CHANNEL_DIR) CHANNEL_CHECK_DIR=$(CHANNEL_DIR) \
+		ROUTED_LOGS="$(PNR_DIR)/eco.log $(PORT_ECO_DIR)/port_eco.log $(CHANNEL_DIR)/sensor_channel.log"
+
 # Order of the steps
-# The layout flow and the early sign-off start first once placement is done,
-# and the second sign-off step of the placed layout waits for the functional
-# one, to keep the cores in use near CI_JOBS times four.
-ci-step-equiv ci-step-place: ci-step-synth
-ci-step-finish ci-step-ci-early ci-step-equiv-layout ci-step-check_floorplan ci-step-check_vt_share: ci-step-place
+# Release 2.0's layout starts beside release 1.0's placement once synthesis
+# is done, the early sign-off starts once placement is done, and the second
+# sign-off step of the placed layout waits for the functional one, to keep
+# the cores in use near CI_JOBS times four.
+ci-step-equiv ci-step-place ci-step-clock-finish: ci-step-synth
+ci-step-finish ci-step-ci-early ci-step-equiv-layout: ci-step-place
 ci-step-ci-layout: ci-step-place ci-step-ci-function
-ci-step-equiv-final ci-step-check_bumps ci-step-port-eco: ci-step-finish
+ci-step-port-eco: ci-step-finish
 ci-step-sensor-channel: ci-step-port-eco
-ci-step-scan-shift ci-step-check_routed ci-step-check_port_nets ci-step-check_channel ci-step-views-check-lef ci-step-frozen: ci-step-sensor-channel
+ci-step-ci-checks-1.2: ci-step-sensor-channel
+ci-step-check_floorplan ci-step-check_vt_share ci-step-check_bumps ci-step-check_routed ci-step-check_port_nets ci-step-check_channel \
+	ci-step-equiv-final ci-step-scan-shift ci-step-views-check-lef: ci-step-clock-finish
+ci-step-check_abstract ci-step-frozen: ci-step-views-check-lef ci-step-sensor-channel
 ci-step-netlist-bist: ci-step-scan-shift
 ci-step-netlist-reset-x: ci-step-netlist-bist
 
@@ -216,8 +283,8 @@ ci-prepare:
 	@mkdir -p $(CI_DIR)
 	@$(MAKE) --no-print-directory macro-views
 
-ci-steps: ci-step-ci-lock ci-step-synth ci-step-ci-function ci-step-place ci-step-finish ci-step-port-eco ci-step-sensor-channel ci-step-ci-early \
-	$(foreach step,$(CI_STEPS),ci-step-$(step))
+ci-steps: ci-step-ci-lock ci-step-synth ci-step-ci-function ci-step-clock-finish ci-step-place ci-step-finish ci-step-port-eco \
+	ci-step-sensor-channel ci-step-ci-early $(foreach step,$(CI_STEPS),ci-step-$(step))
 
 ci:
 	@start=$$(date +%s); \
