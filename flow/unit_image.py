@@ -27,6 +27,11 @@ unit_patterns = [(index, re.compile(pattern)) for index, (_, pattern, _) in enum
 other_unit = len(units) - 1
 physical_masters = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
+# Clock trunk from release 2.0 on, absent before
+trunk_net = re.compile(r"clock_(spine|branch)_net")
+fanout_net = re.compile(r"clock_fanout_net")
+trunk_cell = re.compile(r"clock_(root|branch|fanout|port_buffer)")
+
 # Read cell sizes from the LEFs
 sizes = {}
 lef_dir = os.path.join(platform_dir, "lef")
@@ -43,7 +48,32 @@ for lef_file in lef_files:
                 sizes[master] = (float(words[1]), float(words[3]))
 print(f"unit_image: {len(sizes)} cell sizes from {len(lef_files)} LEFs")
 
-# Read the die, the hard placement blockage and the components from the DEF
+
+# Read the wire paths of a net's ROUTED statement, in nm
+def routed_wires(words):
+    wires = []
+    points = []
+    position = words.index("ROUTED") + 1 if "ROUTED" in words else len(words)
+    while position < len(words) and words[position] not in ("+", ";"):
+        word = words[position]
+        if word == "NEW":
+            wires.append(points)
+            points = []
+        elif word in ("RECT", "VIRTUAL"):
+            position = words.index(")", position)
+        elif word == "(":
+            close = words.index(")", position)
+            x, y = words[position + 1:position + 3]
+            x = points[-1].x if x == "*" else round(int(x) * scale)
+            y = points[-1].y if y == "*" else round(int(y) * scale)
+            points.append(pya.Point(x, y))
+            position = close
+        position += 1
+    wires.append(points)
+    return [wire for wire in wires if len(wire) > 1]
+
+
+# Read the die, the hard placement blockage, the components and the clock trunk from the DEF
 layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("bfs_tile")
@@ -62,8 +92,12 @@ keepout = None
 openings = []
 macros = []
 counts = [0] * len(units)
+trunk_cells = []
+trunk_nets = {}
+fanout_nets = {}
 section = None
 statement = ""
+net = None
 with open(def_file) as handle:
     for line in handle:
         words = line.split()
@@ -73,18 +107,30 @@ with open(def_file) as handle:
             scale = 1000 / int(words[3])
         elif words[0] == "DIEAREA":
             die = pya.Box(*[round(int(words[index]) * scale) for index in (2, 3, 6, 7)])
-        elif words[0] in ("COMPONENTS", "BLOCKAGES"):
+        elif words[0] in ("COMPONENTS", "BLOCKAGES", "NETS"):
             section = words[0]
             continue
         elif words[0] == "END" and len(words) > 1 and words[1] == section:
             section = None
         if section is None:
             continue
+
+        # Keep only the clock trunk and fan-out nets, which are a few dozen of many thousands
+        if section == "NETS":
+            if words[0] == "-":
+                net = words[1] if trunk_net.match(words[1]) or fanout_net.match(words[1]) else None
+            if net is None:
+                continue
         statement += " " + line.strip()
         if not statement.rstrip().endswith(";"):
             continue
         words = statement.split()
         statement = ""
+        if section == "NETS":
+            nets = trunk_nets if trunk_net.match(net) else fanout_nets
+            nets[net] = routed_wires(words)
+            net = None
+            continue
         if section == "BLOCKAGES":
             numbers = [int(word) for word in words if word.lstrip("-").isdigit()]
             if words[1] == "PLACEMENT" and "SOFT" not in words and "PARTIAL" not in words:
@@ -105,6 +151,8 @@ with open(def_file) as handle:
         if master.startswith("fake"):
             macros.append((name, box))
             continue
+        if trunk_cell.match(name):
+            trunk_cells.append(box)
         unit = other_unit
         for index, pattern in unit_patterns:
             if pattern.match(name):
@@ -119,6 +167,9 @@ for (label, _, _), count in zip(units, counts):
 print(f"unit_image: {len(macros)} macros, keep-out {keepout}")
 for opening in openings:
     print(f"unit_image: sensor opening {opening}")
+for name, wires in trunk_nets.items():
+    if not wires:
+        raise RuntimeError(f"unit_image: trunk net {name} has no routed segment in {def_file}")
 
 # Draw text as polygons, so that it scales with the picture
 font = pya.TextGenerator.default_generator()
@@ -162,11 +213,29 @@ for opening in openings:
     top.shapes(channel_layer).insert(opening)
 top.shapes(die_layer).insert(die)
 
+# Draw the clock trunk over the units, about 3 px wide at 560 px, with a square on each trunk buffer
+if trunk_nets:
+    fanout_layer = layout.layer(26, 0)
+    trunk_layer = layout.layer(27, 0)
+    trunk_cell_layer = layout.layer(28, 0)
+    for wires in fanout_nets.values():
+        for wire in wires:
+            top.shapes(fanout_layer).insert(pya.Path(wire, 500, 250, 250))
+    for wires in trunk_nets.values():
+        for wire in wires:
+            top.shapes(trunk_layer).insert(pya.Path(wire, 1400, 700, 700))
+    for box in trunk_cells:
+        top.shapes(trunk_cell_layer).insert(pya.Box(box.center(), box.center()).enlarged(1200, 1200))
+    print(f"unit_image: {len(trunk_nets)} trunk nets drawn, {len(trunk_cells)} trunk cells marked")
+    print(f"unit_image: {len(fanout_nets)} fan-out nets drawn")
+
 # Draw the legend below the die, in two columns
 entries = [(label, unit_layers[index]) for index, (label, _, _) in enumerate(units)]
 entries += [("memory macros", macro_layer), ("sensor keep-out", keepout_layer)]
 if openings:
     entries.append(("sensor channel and landing", channel_layer))
+if trunk_nets:
+    entries += [("clock trunk", trunk_layer), ("trunk buffers", trunk_cell_layer), ("clock fan-out nets", fanout_layer)]
 swatch = 7000
 row_pitch = 10000
 column_width = die.width() // 2
@@ -210,6 +279,10 @@ add_layer(keepout_layer, 0x000000, 0x000000, hatched)
 add_layer(channel_layer, 0x00a0a0, 0x000000, solid)
 add_layer(label_layer, 0x000000, 0x000000, solid)
 add_layer(legend_text_layer, 0x000000, 0x000000, solid)
+if trunk_nets:
+    add_layer(fanout_layer, 0x404040, 0x404040, solid)
+    add_layer(trunk_layer, 0x000000, 0x000000, solid)
+    add_layer(trunk_cell_layer, 0xffffff, 0x000000, solid)
 
 # Save the picture
 margin = 2000
