@@ -161,12 +161,14 @@ proc group_centre {sinks} {
   return [list [expr {double($sum_x) / $count / $::dbu}] [expr {double($sum_y) / $count / $::dbu}]]
 }
 
-# Copy each clock gate whose registers lie far apart.
+# Copy each clock gate until every copy drives its registers directly.
 # A gate of a walker's read slot clocks 160 data registers that follow their
 # read data pins along the whole north edge, and the tree behind one gate
-# took four levels and 200 ps. Each copy takes a group of the registers
-# about one span long, sorted along the wider side, and stands at the
-# group's centre, with the same clock, enable and test enable.
+# took four levels and 200 ps, for which the tree builder then delayed the
+# ungated registers too. Each copy takes at most a set count of registers
+# within about one span, sorted along the wider side, and stands at the
+# group's centre with the same clock, enable and test enable, so that the
+# gate takes the place of a leaf buffer.
 set gates_copied 0
 set gate_copies 0
 foreach gate [$block getInsts] {
@@ -182,7 +184,7 @@ foreach gate [$block getInsts] {
   set ys [lmap sink $sinks {lindex $sink 2}]
   set span_x [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
   set span_y [microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-  set copies [expr {int(ceil(max($span_x, $span_y) / $gate_copy_span))}]
+  set copies [expr {max(int(ceil(max($span_x, $span_y) / $gate_copy_span)), int(ceil(double([llength $sinks]) / $gate_fanout)))}]
   if {$copies < 2} {
     continue
   }
@@ -216,12 +218,12 @@ foreach gate [$block getInsts] {
   incr gates_copied
 }
 
-# Take the SLVT flavour of every clock gate, since each gated register's
+# Give every clock gate the leaf cell, SLVT since each gated register's
 # clock passes one
 foreach gate [$block getInsts] {
   set master [[$gate getMaster] getName]
-  if {[regexp {^(ICG.*)_[A-Z]+$} $master -> base] && $master ne "${base}_SL"} {
-    replace_cell [$gate getName] ${base}_SL
+  if {[regexp {^ICG} $master] && $master ne $clock_gate_cell} {
+    replace_cell [$gate getName] $clock_gate_cell
   }
 }
 source $flow_dir/supplies.tcl
@@ -290,14 +292,23 @@ foreach region [lsort [dict keys $branch_loads]] {
     $side $channel [$inst getName] $x $spine_y [llength [dict get $branch_loads $region]]]
 }
 
-# Drive the spine from one root buffer beside the mux
-set buffer [insert_buffer -buffer_cell $clock_root_buffer_designed \
+# Drive the branch buffers from a spine buffer at the middle of the
+# channels, and that from one root buffer beside the mux. Sign-off's
+# parasitics give the trunk wires about 14 ohm/um, so one net from the pin
+# to the far channel took 97 ps and its edge reached 292 ps.
+set spine_x [microns [expr {([lindex $channel_centres 0] + [lindex $channel_centres end]) / 2}]]
+set buffer [insert_buffer -buffer_cell $spine_buffer \
   -load_pins [lmap inst $branch_buffers {get_pins [$inst getName]/A}] \
+  -location [list $spine_x $spine_y] -buffer_name clock_spine -net_name clock_spine_net]
+set spine [sta::sta_to_db_inst $buffer]
+set buffer [insert_buffer -buffer_cell $clock_root_buffer_designed \
+  -load_pins [get_pins [$spine getName]/A] \
   -location [list [expr {$pin_x + 2.0}] $pin_y] -buffer_name clock_root -net_name clock_spine_net]
 set root_buffer [sta::sta_to_db_inst $buffer]
 if {[llength [net_loads $root_net]] != 1} {
   error "clock_tree: [llength [net_loads $root_net]] loads left on the root net, expected the root buffer alone"
 }
+puts [format "clock_tree: spine buffer %s at %.1f %.1f um" [$spine getName] $spine_x $spine_y]
 
 # Put a buffer between the clock pin and the mux, as on every other port
 set buffer [insert_buffer -buffer_cell $clock_port_buffer -net [$core_port_net getName] \
@@ -305,10 +316,10 @@ set buffer [insert_buffer -buffer_cell $clock_port_buffer -net [$core_port_net g
 set port_clock_buffer [sta::sta_to_db_inst $buffer]
 [output_net $port_clock_buffer] setSigType CLOCK
 
-set trunk_insts [concat [list $port_clock_buffer $mux $root_buffer] $branch_buffers $fanout_buffers]
-set trunk_nets [concat [list [output_net $root_buffer]] [lmap inst $branch_buffers {output_net $inst}]]
+set trunk_insts [concat [list $port_clock_buffer $mux $root_buffer $spine] $branch_buffers $fanout_buffers]
+set trunk_nets [concat [list [output_net $root_buffer] [output_net $spine]] [lmap inst $branch_buffers {output_net $inst}]]
 set fanout_nets [lmap inst $fanout_buffers {output_net $inst}]
-puts "clock_tree: trunk of a port buffer, 1 root, [llength $branch_buffers] branch and [llength $fanout_buffers] fan-out buffers"
+puts "clock_tree: trunk of a port buffer, a root, a spine, [llength $branch_buffers] branch and [llength $fanout_buffers] fan-out buffers"
 
 # Legalize the trunk and keep it from later steps
 detailed_placement
@@ -329,12 +340,16 @@ foreach net [concat $trunk_nets $fanout_nets] {
 }
 source $flow_dir/trunk_parasitics.tcl
 
-# List the nets for the tree builder: the fan-out nets, the nets behind the
-# clock gates, and the ring and scan clocks up to and behind their muxes
+# List the nets for the tree builder: the fan-out nets, the nets behind
+# clock gates that drive more registers than a gate should, and the ring and
+# scan clocks up to and behind their muxes
 set gated_nets {}
 foreach inst [$block getInsts] {
   if {[regexp {^ICG} [[$inst getMaster] getName]]} {
-    lappend gated_nets [[$inst findITerm GCLK] getNet]
+    set net [[$inst findITerm GCLK] getNet]
+    if {[llength [net_loads $net]] > $gate_fanout} {
+      lappend gated_nets $net
+    }
   }
 }
 set other_nets {}
@@ -353,12 +368,13 @@ foreach port_name $clock_ports {
 }
 puts "clock_tree: trees below [llength $fanout_nets] fan-out nets, [llength $gated_nets] gated nets and [llength [lsort -unique $other_nets]] ring and scan clock nets"
 
-# Build the trees behind the clock gates first, and then the trees below
-# the fan-out buffers, which are balanced against the time behind the gates
+# Build the trees behind any larger clock gates and the ring and scan trees
+# first, and then the trees below the fan-out buffers, which are balanced
+# against the time behind the gates
 clock_tree_synthesis -clk_nets [lmap net [lsort -unique [concat $gated_nets $other_nets]] {$net getName}] \
   -buf_list $clock_buffers -max_skew $clock_max_skew -apply_ndr none
 clock_tree_synthesis -clk_nets [lmap net $fanout_nets {$net getName}] \
-  -buf_list $clock_buffers -max_skew $clock_max_skew -apply_ndr none
+  -buf_list $clock_buffers -max_skew $clock_max_skew -max_slew $fanout_tree_slew -apply_ndr none
 
 # Collect the register clock pins below a net, through buffers and gates
 proc registers_below {net} {

@@ -159,11 +159,15 @@ set min_channel_width 10.0
 set spine_clearance 4.0
 set clock_port_buffer BUFx6f_ASAP7_75t_SL
 set clock_root_buffer_designed BUFx24_ASAP7_75t_SL
+set spine_buffer BUFx24_ASAP7_75t_SL
 set branch_buffer BUFx16f_ASAP7_75t_SL
 set fanout_buffer BUFx12f_ASAP7_75t_SL
 set fanout_group_size 600
 set fanout_group_span 60.0
-set gate_copy_span 40.0
+set gate_copy_span 20.0
+set gate_fanout 20
+set fanout_tree_slew 50
+set clock_gate_cell ICGx4_ASAP7_75t_SL
 set balance_buffer BUFx12f_ASAP7_75t_L
 set balance_step 25.0
 set balance_rounds 6
@@ -180,7 +184,9 @@ set trunk_capacitance 0.25
 # Sign-off's parasitics of the first routed layout of release 2.0 gave the
 # spine 4,205 ohm and 40.8 fF for about 300 um, the resistance of the
 # default width. The ECO stage times the trunk with these, so that its last
-# hold repair sees the skew that sign-off sees.
+# repair sees the skew that sign-off sees. Balanced and repaired with them
+# from the clock tree stage on, the layout kept 43 ps of setup misses that
+# no repair removed.
 set trunk_signoff_resistance 0.0140
 set trunk_signoff_capacitance 0.135
 
