@@ -81,13 +81,14 @@ $(EQUIV_LAYOUT_DIR)/passed: $(PNR_DIR)/place.odb tools/layout_netlist.tcl
 	@touch $@
 
 # Routed netlist, the last of the flow, with the clock tree, repair buffers
-# and fill: release 2.0's, or the layout that EQUIV_FINAL_LAYOUT names
+# and fill: release 2.0's, or the layout that EQUIV_FINAL_LAYOUT names.
+# Release 2.0 copies clock gates, which the proof pairs with their originals.
 EQUIV_FINAL_LAYOUT ?= $(CLOCK_DIR)/final.odb
 
 $(EQUIV_FINAL_DIR)/passed: $(EQUIV_FINAL_LAYOUT) tools/layout_netlist.tcl
 	@rm -rf $(EQUIV_FINAL_DIR)
 	@echo "equiv: writing the reference from $(words $(SYNTH_SOURCES)) sources, without the scan outputs"
-	$(call equiv_prepare,$(EQUIV_FINAL_DIR),--remove-port scan_out,echo "constants: {scan_en: 0}";)
+	$(call equiv_prepare,$(EQUIV_FINAL_DIR),--remove-port scan_out,echo "constants: {scan_en: 0}"; echo "cloned_gates: allow";)
 	@LAYOUT_DB=$(abspath $(EQUIV_FINAL_LAYOUT)) NETLIST_OUT=$(EQUIV_FINAL_DIR)/in/netlist.v \
 	  laypnr -threads 4 -no_splash -exit tools/layout_netlist.tcl > $(EQUIV_FINAL_DIR)/netlist.log 2>&1 \
 	  || { tail -5 $(EQUIV_FINAL_DIR)/netlist.log; exit 1; }
