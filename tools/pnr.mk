@@ -43,6 +43,10 @@ floorplan: $(PNR_DIR)/floorplan.odb
 $(PNR_DIR)/floorplan.odb: $(PNR_NETLIST) $(PNR_FLOORPLAN)
 	$(call pnr_stage,$(PNR_SDC),flow/floorplan.tcl,floorplan)
 
+# The floorplan writes the bump map beside its database, and each ECO
+# copies it from the layout that it starts from
+$(PNR_DIR)/bumps.csv: $(PNR_DIR)/floorplan.odb ;
+
 place: $(PNR_DIR)/place.odb place_timing
 
 $(PNR_DIR)/place.odb: $(PNR_DIR)/floorplan.odb $(PNR_PLACE) $(PNR_SDC)
@@ -131,6 +135,9 @@ $(CHANNEL_DIR)/final.odb: $(PORT_ECO_DIR)/final.odb $(PNR_SCENES) flow/sensor_ch
 		grep -E $(PNR_PROGRESS) $(CHANNEL_DIR)/sensor_channel.log; \
 		exit $$status
 
+$(PORT_ECO_DIR)/bumps.csv: $(PORT_ECO_DIR)/final.odb ;
+$(CHANNEL_DIR)/bumps.csv: $(CHANNEL_DIR)/final.odb ;
+
 $(CHANNEL_DIR)/final.gds: $(CHANNEL_DIR)/final.odb flow/stream.py
 	@echo "pnr: stream, log in $(CHANNEL_DIR)/stream.log"
 	@RESULT_DIR=$(abspath $(CHANNEL_DIR)) klayout -zz -r flow/stream.py > $(CHANNEL_DIR)/stream.log 2>&1; \
@@ -158,6 +165,8 @@ clock-finish: $(CLOCK_DIR)/final.gds
 
 $(CLOCK_DIR)/floorplan.odb: $(PNR_NETLIST) $(PNR_FLOORPLAN) flow/channel_blockages.tcl
 	$(call pnr_stage,$(PNR_SDC),flow/floorplan.tcl,floorplan)
+
+$(CLOCK_DIR)/bumps.csv: $(CLOCK_DIR)/floorplan.odb ;
 
 $(CLOCK_DIR)/place.odb: $(CLOCK_DIR)/floorplan.odb $(PNR_PLACE) $(PNR_SDC)
 	$(call pnr_stage,$(PNR_SDC),flow/place.tcl,place)
