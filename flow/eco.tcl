@@ -17,9 +17,13 @@ if {$signoff_spef ne ""} {
 } else {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 }
-# Time a designed clock trunk as sign-off extracts it
+# Time a designed clock trunk as sign-off extracts it. Such a layout keeps
+# a larger hold margin, because sign-off found a memory input 0.2 ps short
+# of hold where this stage saw its 5 ps of margin.
 source $flow_dir/trunk_parasitics.tcl
-annotate_designed_trunk $result_dir/trunk.spef $trunk_signoff_resistance $trunk_signoff_capacitance
+if {[annotate_designed_trunk $result_dir/trunk.spef $trunk_signoff_resistance $trunk_signoff_capacitance]} {
+  set hold_margin $designed_hold_margin
+}
 report_scenes "eco before"
 
 # Count the failing checks of every kind, hold against its margin
@@ -67,6 +71,39 @@ if {$failing > 0} {
   detailed_route -check_only -output_drc $result_dir/eco_drc.rpt
   set violations 0
   if {[file exists $result_dir/eco_drc.rpt]} {
+    set channel [open $result_dir/eco_drc.rpt]
+    set violations [regexp -all {violation type} [read $channel]]
+    close $channel
+  }
+
+  # Route the nets of any fault that the incremental route left again from
+  # scratch. On release 2.0 it left one spacing fault between the wide
+  # spine and branch wires at a branch buffer, which a second detailed
+  # route kept.
+  if {$violations > 0} {
+    set channel [open $result_dir/eco_drc.rpt]
+    set names [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
+    close $channel
+    puts "eco: $violations router violations, routing [llength $names] nets again"
+    global_route -start_incremental
+    foreach name $names {
+      set net [$block findNet [string range $name 4 end]]
+      set term [lindex [$net getITerms] 0]
+      set inst [$term getInst]
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $term disconnect
+      $term connect $net
+      $inst setDoNotTouch $kept
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $result_dir/eco_drc.rpt \
+      -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
+      -verbose 1
+    detailed_route -check_only -output_drc $result_dir/eco_drc.rpt
     set channel [open $result_dir/eco_drc.rpt]
     set violations [regexp -all {violation type} [read $channel]]
     close $channel

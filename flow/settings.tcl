@@ -164,8 +164,8 @@ set branch_buffer BUFx16f_ASAP7_75t_SL
 set fanout_buffer BUFx12f_ASAP7_75t_SL
 set fanout_group_size 600
 set fanout_group_span 60.0
-set gate_copy_span 20.0
-set gate_fanout 20
+set gate_copy_span 15.0
+set gate_fanout 10
 set fanout_tree_slew 50
 set clock_gate_cell ICGx4_ASAP7_75t_SL
 set balance_buffer BUFx12f_ASAP7_75t_L
@@ -189,6 +189,7 @@ set trunk_capacitance 0.25
 # no repair removed.
 set trunk_signoff_resistance 0.0140
 set trunk_signoff_capacitance 0.135
+set designed_hold_margin 10
 
 # Ports
 set port_buffer BUFx4_ASAP7_75t_R

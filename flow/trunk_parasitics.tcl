@@ -91,10 +91,11 @@ proc annotate_trunk {nets spef_file trunk_resistance trunk_capacitance} {
 }
 
 # Annotate the trunk of a designed clock tree, found by its net names,
-# where the layout has one
+# where the layout has one, and return the count of its nets
 proc annotate_designed_trunk {spef_file trunk_resistance trunk_capacitance} {
   set nets [lmap net [get_nets -quiet {clock_spine_net* clock_branch_net*}] {sta::sta_to_db_net $net}]
   if {[llength $nets]} {
     annotate_trunk $nets $spef_file $trunk_resistance $trunk_capacitance
   }
+  return [llength $nets]
 }
