@@ -21,8 +21,10 @@ if {$signoff_spef ne ""} {
 # a larger hold margin, because sign-off found a memory input 0.2 ps short
 # of hold where this stage saw its 5 ps of margin.
 source $flow_dir/trunk_parasitics.tcl
+set hold_setup_margin 0
 if {[annotate_designed_trunk $result_dir/trunk.spef $trunk_signoff_resistance $trunk_signoff_capacitance]} {
   set hold_margin $designed_hold_margin
+  set hold_setup_margin $designed_hold_setup_margin
 }
 report_scenes "eco before"
 
@@ -55,7 +57,7 @@ if {$failing > 0} {
   repair_all_nets
   repair_timing -setup
   unset_dont_use [get_lib_cells $hold_cells]
-  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -hold_missed_only
   set_dont_use [get_lib_cells $hold_cells]
   detailed_placement
   global_route -end_incremental

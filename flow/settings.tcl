@@ -190,6 +190,9 @@ set trunk_capacitance 0.25
 set trunk_signoff_resistance 0.0140
 set trunk_signoff_capacitance 0.135
 set designed_hold_margin 10
+# The hold repair keeps setup slack in hand on such a layout, since placing
+# and routing its 1,391 hold cells took an AXI input from +0.3 to -0.2 ps.
+set designed_hold_setup_margin 3
 
 # Ports
 set port_buffer BUFx4_ASAP7_75t_R
