@@ -136,10 +136,16 @@ SIGNOFF_ARGS ?=
 # The hand-off views need the sign-off run's parasitics, so they are written
 # and checked against flat timing after it, and so are the clock targets
 # that the Liberty view and the sign-off report carry.
-signoff: finish port-eco sensor-channel clock-finish equiv equiv-final checks $(SOURCES_BUILT) macro-views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory -j 4 views
-	$(MAKE) --no-print-directory views-check check_abstract check_clock_targets clock-tree-report
+# The project's own checks run first, and the sign-off runs whatever they
+# found, so that both verdicts are seen. The recipe fails at its end if any
+# step failed.
+signoff: finish port-eco sensor-channel clock-finish $(SOURCES_BUILT) macro-views
+	@failed=""; \
+	$(MAKE) --no-print-directory -k equiv equiv-final checks || failed="$$failed own-checks"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory -j 4 views || failed="$$failed views"; \
+	$(MAKE) --no-print-directory -k views-check check_abstract check_clock_targets clock-tree-report || failed="$$failed view-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # The earlier releases, each with the checks of its own layout
 RELEASE_1_0_CHECKS = FLOORPLAN_CHECK_DIR=$(PNR_DIR) VT_CHECK_DEF=$(PLACED_DEF) BUMP_CHECK_DIR=$(PNR_DIR) \
