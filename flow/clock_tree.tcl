@@ -161,14 +161,31 @@ proc group_centre {sinks} {
   return [list [expr {double($sum_x) / $count / $::dbu}] [expr {double($sum_y) / $count / $::dbu}]]
 }
 
+# Split {iterm x y} sinks in halves along the wider side of their spread
+# until each group holds at most the set count within the set span
+proc split_sinks {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set span_x [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
+  set span_y [microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  if {[llength $sinks] <= $::gate_fanout && max($span_x, $span_y) <= $::gate_copy_span} {
+    return [list $sinks]
+  }
+  set sinks [lsort -integer -index [expr {$span_x >= $span_y ? 1 : 2}] $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  return [concat [split_sinks [lrange $sinks 0 [expr {$half - 1}]]] [split_sinks [lrange $sinks $half end]]]
+}
+
 # Copy each clock gate until every copy drives its registers directly.
 # A gate of a walker's read slot clocks 160 data registers that follow their
 # read data pins along the whole north edge, and the tree behind one gate
 # took four levels and 200 ps, for which the tree builder then delayed the
 # ungated registers too. Each copy takes at most a set count of registers
-# within about one span, sorted along the wider side, and stands at the
-# group's centre with the same clock, enable and test enable, so that the
-# gate takes the place of a leaf buffer.
+# within about one span and stands at the group's centre with the same
+# clock, enable and test enable, so that the gate takes the place of a leaf
+# buffer. The groups are split in two dimensions, because a split along one
+# side alone gave a bank's result gate a copy with registers 166 um apart
+# and 84.6 ps of slew at them.
 set gates_copied 0
 set gate_copies 0
 foreach gate [$block getInsts] {
@@ -180,19 +197,15 @@ foreach gate [$block getInsts] {
     lassign [$iterm getAvgXY] found x y
     list $iterm $x $y
   }]
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set span_x [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
-  set span_y [microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-  set copies [expr {max(int(ceil(max($span_x, $span_y) / $gate_copy_span)), int(ceil(double([llength $sinks]) / $gate_fanout)))}]
-  if {$copies < 2} {
+  if {[llength $sinks] < 2} {
     continue
   }
-  set sinks [lsort -integer -index [expr {$span_x >= $span_y ? 1 : 2}] $sinks]
-  for {set copy 1} {$copy < $copies} {incr copy} {
-    set first [expr {$copy * [llength $sinks] / $copies}]
-    set last [expr {($copy + 1) * [llength $sinks] / $copies - 1}]
-    set members [lrange $sinks $first $last]
+  set groups [split_sinks $sinks]
+  if {[llength $groups] < 2} {
+    continue
+  }
+  for {set copy 1} {$copy < [llength $groups]} {incr copy} {
+    set members [lindex $groups $copy]
     set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$copy"]
     set clone_net [odb::dbNet_create $block "[$gated_net getName]_copy$copy"]
     foreach iterm [$gate getITerms] {
@@ -213,7 +226,7 @@ foreach gate [$block getInsts] {
     $clone setPlacementStatus PLACED
     incr gate_copies
   }
-  lassign [group_centre [lrange $sinks 0 [expr {[llength $sinks] / $copies - 1}]]] x y
+  lassign [group_centre [lindex $groups 0]] x y
   $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   incr gates_copied
 }
