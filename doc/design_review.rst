@@ -502,6 +502,119 @@ for each.
      - the Integration notes for bfs_tile, section Sensor keep-out, and
        ``make views-check-lef``
 
+Review of the core clock tree
+-----------------------------
+
+Release 2.0 replaces the core clock tree with a designed one (Plan of
+bfs_tile, section Core clock tree). The first draft of that plan took each
+branch straight to the clock gates and gave the trunk a double-width rule.
+The review read the specification and the draft and, as the plan's review
+did, reported only faults that it could show with concrete cases. It
+recomputed the draft's budget from the platform's layer RC, the Liberty
+tables and the technology LEF. It showed the four faults C1 to C4, and the
+plan was changed for each. It found no fault in the sensor channel, the
+straps beside the wider trunk wires, congestion beside the crossbar, clock
+power or the test modes. C5 and C6 were found during implementation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The draft gave the trunk 0.064 um wires at 0.064 um spacing. Only
+       the widths 0.032, 0.16, 0.288, 0.416 and 0.544 um are legal on M6
+       and M7, and any wire wider than 0.033 um needs 0.072 um spacing, so
+       every trunk wire would break the design rules.
+     - high
+     - The trunk rule is 0.16 um wide with 0.072 um spacing, which also
+       cuts the trunk's resistance to about a fifth of the default wire's.
+     - the router's violation count and sign-off's drc and routing checks
+       on release 2.0's layout (run record of release 2.0)
+   * - C2
+     - The draft went from each branch straight to the clock gates. The
+       north band holds about 72% of the cells, so about 70 gate and buffer
+       inputs, about 150 fF with their wire, hang on its branch, more than
+       a ``BUFx24`` drives within the 60 ps slew limit. With the missing
+       level added and the Liberty delays taken at the real loads, the
+       far-corner path came to about 414 ps with LVT cells and 356 ps with
+       SLVT on every stage, on default-width wire, against 350 ps.
+     - high
+     - A fan-out level between each branch and its sinks, 0.16 um wire on
+       the trunk, and SLVT cells on the root, branch and fan-out buffers.
+       Each stage is confirmed from the Liberty at its real load for the
+       far-corner path and a north-band path before layout, and if either
+       does not close under 350 ps with margin, the structure changes and
+       not the target.
+     - the budget (Plan of bfs_tile, section Core clock tree), the stage
+       report of ``scripts/clock_tree_report.tcl`` at both corners (``make
+       clock-tree-report``), and sign-off's figure
+       ``clock_arrival_core_clk_func_SS_ns`` against its goal in
+       ``signoff/bfs_tile_clock.toml``
+   * - C3
+     - A memory's clock buffer hung below a register leaf net delays the
+       memory clock by about 16 ps at FF and 28 ps at SS. Hold at each of
+       the 2,000 driven memory inputs rises from about 55 to 71 ps, which
+       takes about 2,900 more hold cells in rows kept for 10,000, and the
+       memory read paths lose 28 ps of setup. A nearest leaf taken from
+       another group of registers could also put the memory behind that
+       group's clock gate.
+     - medium
+     - Each memory's buffer is driven from the net one level above the
+       nearest ungated register leaf, so that it stands in for a leaf
+       buffer.
+     - the driver of the memory clock buffers in ``flow/clock_tree.tcl``,
+       the hold cell count and the memory paths in the run record of
+       release 2.0, and the equivalence proof of the routed netlist
+       (``make equiv-final``)
+   * - C4
+     - A chip whose clock tree is balanced to release 1.2's 478 ps and
+       that takes only release 2.0's new views delivers the clock early to
+       the tile's registers, by 128 ps at the 350 ps target and by
+       151 ps at release 2.0's measured 327.9 ps. The AXI
+       inputs (330 ps budget) and network inputs (270 ps) lose that much
+       setup at SS, and the outputs that much hold.
+     - medium
+     - The integration notes state that you must rebalance your clock taps
+       to release 2.0's clock tree paths in the Liberty view, and give
+       those figures.
+     - the Integration notes for bfs_tile, sections Clocks and Port
+       budgets, and the check of the Liberty view against flat timing
+       (``make views-check``)
+   * - C5
+     - The tree builder balances each net that it is given alone, so the
+       trees below fan-out buffers that need few levels ended up to 114 ps
+       before the others (clock tree stage of the layout at ``9473d51``,
+       trees ending 373.8 to 488.2 ps on the estimate). The clock gate of a walker read slot clocks 160
+       data registers that follow their read data pins along the whole
+       north edge, so the tree behind it spans the die.
+     - high
+     - Balance buffers go between a fan-out buffer and its tree where that
+       tree ends early. Every clock gate is copied until each copy drives
+       at most 10 registers within 15 um, split in two dimensions, and
+       stands at the centre of its registers with no tree behind it.
+     - for the balance, the stage report of ``make clock-tree-report`` and
+       sign-off's port skew; for the copies, sign-off's clock slew and its
+       equiv and rtl checks. The proof of the routed netlist (``make
+       equiv-final``) ends inconclusive on release 2.0's netlist, so it
+       does not cover the copies (run record of release 2.0, Open items).
+   * - C6
+     - Sign-off's parasitics of the first routed layout gave the 0.16 um
+       spine 4,205 ohm for about 300 um, the resistance of the default
+       width, where the router's extraction and the flow's estimate took a
+       fifth. The flow's last hold repair saw too little skew, and sign-off
+       found hold 37.1 ps short at FF.
+     - high
+     - The ECO stage times the trunk at sign-off's resistance and
+       capacitance per micron. Whether the wide wire's resistance or
+       sign-off's is the true one was not settled (signoff/pending).
+     - sign-off's slack on release 2.0's layout (run record of release
+       2.0)
+
 Surviving mutants
 -----------------
 

@@ -457,6 +457,204 @@ Scan is full: every flop but those of the reset synchronizers is a scan flop,
 in 16 chains stitched by placement. Every clock gate is an ICG behind
 ``clock_gate``, with its test enable tied to ``scan_en``.
 
+Core clock tree
+~~~~~~~~~~~~~~~
+
+Release 2.0 replaces the core clock tree with a designed one and lays the
+tile out again from the same synthesized netlist, floorplan, pins and
+outline. In release 1.2 the tree builder grew the whole core tree from a root
+buffer at the west pin. The clock reached the registers 478 ps after the pin
+at SS on average, 72% of the period (run record "Release 1.2 report
+excerpts"), and the tile's Liberty view gave 439 ps early and 514 ps late at
+the pin (Integration notes for bfs_tile, section Timing model). Your chip
+must deliver the clock that much earlier at every tile than at its own
+registers. No common path takes back the 5% derates on that part of every
+AXI and network path, so they cost about 24 ps on each side of the path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target of release 2.0
+     - Limit
+   * - mean core clock arrival at the registers, SS
+     - at most 350 ps
+   * - late clock tree path of ``core_clk`` in the Liberty view, SS
+     - at most 400 ps
+   * - clock tree power at the workload, TT (estimate)
+     - at most 12.9 mW
+   * - port-register skew
+     - within 5% of the period (33.3 ps)
+   * - clock slew
+     - at most 60 ps
+
+The power limit is that of release 1.2's tree, whose cells are those of
+release 1.1 (run record "Release 1.1: port net ECO"). Every other target of
+the specification stays met in every mode and at every corner. Sign-off
+holds the mean arrival (``clock_arrival_core_clk_func_SS_ns``) and the clock
+power to their limits as goals of ``signoff/bfs_tile_clock.toml``, and
+checks the port skew and the slew. ``make check_clock_targets`` reads the
+late path from the slow Liberty view.
+
+The ``clock_mux`` at the domain root is moved beside the west pin (x about
+1, y 233.4 um) and takes its SLVT flavour. An SLVT port buffer (``BUFx6f``)
+stands between the pin and the mux, as on every other port. One SLVT root
+buffer (``BUFx24``) stands beside the mux. It drives a 0.16 um wire on M6
+and M7 down to just above the macro row, 4 um above its top at 168.76 um,
+and east along the row to an SLVT spine buffer (``BUFx24``) at the middle
+of the bank channels (x 125 um), which drives the spine along the row to
+the branch buffers on both sides.
+
+The bank channels are found by query from the facing parent-and-depth
+memories. At each channel's x two SLVT branch buffers (``BUFx16f``) stand on
+the spine, one for the channel below and one for the column of the north
+band above it. The columns are split halfway between channels, and a sink
+below the top of the macro row belongs to the nearest channel.
+
+Each branch drives SLVT fan-out buffers (``BUFx12f``), each placed at the
+centre of a group of sinks, which are register clock pins and clock gates.
+A region is split along y into groups of equal count. The number of groups
+is the larger of the region's sinks divided by 600 and its height divided by
+60 um, so a group holds about 600 sinks where the region is short and fewer
+where it is tall.
+
+Every clock gate takes the place of a leaf buffer. A gate is copied until
+each copy drives at most 10 registers within 15 um. The registers are split
+in halves along the wider side of their spread, and each half again along
+its own wider side, until every group is small enough. Each copy takes a
+group and stands at its centre, with the same clock, enable and test
+enable. A split along one side alone can put registers from opposite ends
+of a bank channel into one narrow group. A walker read slot's gate clocks 160 data registers
+that follow their read data pins along the whole north edge. A tree behind
+one such gate took four levels and 200 ps, and the tree builder delayed the
+ungated registers to match. Every gate is an SLVT ``ICGx4``, because the
+clock of every gated register passes one, and no tree is built behind it.
+
+Next, the tree builder builds the ring and scan clock trees and then a tree
+below every fan-out buffer, with the LVT buffers ``BUFx4`` to ``BUFx16f``,
+a skew bound of 25 ps, a register slew aim of 50 ps and the wire estimate of
+M4 and M5. Its leaves are leaf buffers and clock gates. The tree builder balances each tree alone, so
+a tree of few levels ends early. Balance buffers (LVT ``BUFx12f``) are put
+between a fan-out buffer and its tree where that tree ends more than half a
+buffer's delay before the latest tree, one buffer a round for up to six
+rounds.
+
+Each memory has a clock buffer of its own (LVT ``BUFx8``), driven from the
+net one level above the nearest ungated register leaf. The buffer then
+stands in for a leaf buffer, and the memory is clocked with the registers.
+Hung from the leaf net itself, it would arrive one buffer late (Design
+review of bfs_tile, section Review of the core clock tree, C3).
+
+From the pin to the registers the tree has the following levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Placed by
+     - Count
+   * - port buffer
+     - ``BUFx6f``, SLVT
+     - flow, beside ``core_clk``
+     - 1
+   * - clock mux
+     - ``OA222x2``, SLVT
+     - flow, beside ``core_clk``
+     - 1
+   * - root buffer
+     - ``BUFx24``, SLVT
+     - flow, beside the mux
+     - 1
+   * - spine buffer
+     - ``BUFx24``, SLVT
+     - flow, on the macro row at the channels' middle
+     - 1
+   * - branch buffers
+     - ``BUFx16f``, SLVT
+     - flow, on the spine at each bank channel's x
+     - 8
+   * - fan-out buffers
+     - ``BUFx12f``, SLVT
+     - flow, at the centre of each group of sinks
+     - 29
+   * - balance buffers
+     - ``BUFx12f``, LVT
+     - flow, after a fan-out buffer
+     - 66
+   * - trees below the fan-out buffers
+     - ``BUFx4`` to ``BUFx16f``, LVT
+     - tree builder
+     - 1,111, the ring and scan clock trees included
+   * - clock gates, as leaves
+     - ``ICGx4``, SLVT
+     - placer, copies by the flow at the centre of their registers
+     - 165 gates and 1,730 copies
+   * - memory clock buffers
+     - ``BUFx8``, LVT
+     - flow, from the net above the nearest register leaf
+     - 24
+
+The counts are those of release 2.0's routed layout (release run at
+``2bc09ee``).
+
+The SLVT cells of the tree are the port buffer, the mux, the root, spine,
+branch and fan-out buffers and the clock gates. With them and the
+timing repair's cells the layout has 18.1% SLVT cells, under the
+specification's limit of 25% (``make check_vt_share``).
+
+The spine and the branches are routed on M6 and M7 with a non-default rule
+of 0.16 um width and 0.072 um spacing. Every other clock net is routed at
+default width on M4 to M7. Only the widths 0.032, 0.16, 0.288, 0.416 and
+0.544 um are legal on M6 and M7, and any wire wider than 0.033 um needs
+0.072 um spacing, so a double-width rule of 0.064 um is illegal. A 0.16 um
+wire has about a fifth of the default wire's resistance. The M6 strap pairs
+leave 4.7 um between them and the M7 straps 10.3 um, so the wide wires fit
+between the straps.
+
+The estimates made before extraction take every wire at its layer's default
+width, which would put about five times the wide wire's resistance on the
+spine and the branches. Until the layout is extracted, the flow therefore
+annotates those nets with the wide wire's resistance (0.0025 kOhm/um) and
+capacitance (0.25 fF/um) along a rectilinear spanning tree over their pins.
+Sign-off's parasitics of the routed trunk, however, carry the resistance of
+the default width (4,205 ohm and 40.8 fF over about 300 um of spine, run
+record "Release 2.0: designed core clock tree"), so sign-off times the spine
+and branches about five times as resistive as the router's extraction does.
+The ECO stage, which makes the last hold and setup repair on the routed
+layout, therefore times the trunk at sign-off's 0.014 kOhm/um and
+0.135 fF/um.
+
+The mux's select inputs are held by case analysis in every mode, so repair
+passes them by. Once the tree is built, the flow lifts ``scan_mode``'s case
+analysis and repairs their nets, since the mux now stands far from the test
+logic that drives them.
+
+The spine stays south of the sensor channel (y 197.8 to 202.2 um), and no
+clock wire enters the channel or the landing. The floorplan of release 2.0
+carries their routing blockages, so placement and every route see them. A
+north branch that climbs past the channel's band crosses it on M7, which the
+tile keeps over the channel.
+
+On release 2.0's routed layout the mean core clock arrival at the registers
+is the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean arrival
+   * - SS
+     - 327.9 ps (release run at ``2bc09ee``)
+   * - FF
+     - 225.4 ps (release run at ``2bc09ee``)
+
+The budget below was derived before layout from the kit's Liberty at each
+stage's real load and the platform's layer RC, for the far-corner path and
+a north-band path. ``scripts/clock_budget.py`` generates it (``make
+clock-budget``).
+
+.. include:: clock_budget.rst
+
 Ports
 -----
 
@@ -549,6 +747,11 @@ freeze).
 Rows beside a macro narrower than 14 um get no taps from the stock tap step,
 so they are given taps by script or blocked. Rows along the macros' pin edges
 are kept clear enough for their hold buffers.
+
+The core clock trunk lies along the top of the macro row, under the
+keep-out and the crossbar. Its spine runs there from the root beside
+``core_clk``, and its branches leave the spine at the channel mouths, down
+into each bank channel and up into the north band (see Core clock tree).
 
 Sensor channel
 ~~~~~~~~~~~~~~
