@@ -569,8 +569,9 @@ power or the test modes. C5 and C6 were found during implementation.
        buffer.
      - the driver of the memory clock buffers in ``flow/clock_tree.tcl``,
        the hold cell count and the memory paths in the run record of
-       release 2.0, and the equivalence proof of the routed netlist
-       (``make equiv-final``)
+       release 2.0, and sign-off's rtl check of the routed netlist (its
+       clocks item proves every register's clock and edge; ``make
+       equiv-final`` is inconclusive on this netlist)
    * - C4
      - A chip whose clock tree is balanced to release 1.2's 478 ps and
        that takes only release 2.0's new views delivers the clock early to
