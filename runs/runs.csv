@@ -46,3 +46,32 @@ sensor-channel (first run; stopped: the routability check refuses a routed desig
 sensor-channel (second run; stopped: an M8 to M9 via outline reached into the channel band),,,,,,,40c6633
 signoff (whole run, sensor channel; failed at once: rebuilt found no bump sources in the new build; stopped),,,,,,,22cb7db
 channel_image (first window; the keep-out obstruction hid the M6 wiring; blockages left out after),,,,,,,a1e168d
+clock-cts 1 (designed trunk, one tree-builder call; trunk estimated at default width; mean 508.7 ps latest 726.5 ps at SS from the placement estimate),-176,-21336,-174,,,,09b71e6 + working tree
+clock-cts 2 (trunk annotated, SLVT mux, channel groups of at most 60 um; mean 287.9 ps latest 385.5 ps; fan-out trees 200 ps apart),-119,-39289,13,,,,09b71e6 + working tree
+clock-cts 3 (gate copies and balance buffers; failed: a balance buffer cannot follow a dont_touch fan-out buffer),,,,,,,09b71e6 + working tree
+clock-cts 4 (balance buffers after the fan-out net's loads; stopped: BUFx4 balance buffers took 59 ps where 25 were assumed and the rounds chased the overshoot),,,,,,,09b71e6 + working tree
+clock-cts 5 (SLVT clock gates; stopped: same overshoot),,,,,,,09b71e6 + working tree
+clock-cts 6 (one balance buffer a round with its delay measured; mean 306.2 ps latest 382.5 ps; a BUFx4 balance buffer took 89 ps at 162 ps slew),-69,-9471,6,,,,09b71e6 + working tree
+clock-finish 7 (BUFx12f balance buffers; clock tree stage mean 292.0 ps latest 339.7 ps),4,0,5,0,0,,9473d51
+signoff bfs_tile-clock 7 (whole run; SIGNOFF FAIL: hold -37.1 ps at FF; slew 322.5 ps at the mux select; core_clk without a port buffer; clock power 17.51 mW; no record row; arrival 339.6 ps SS 246.9 ps FF),4,,-37,,,,9473d51
+clock-cts 8 (spine buffer, port buffer, trunk at sign-off's extracted resistance; failed: dont_touch on the fan-out nets kept the tree builder off them),,,,,,,de47d2f + working tree
+clock-finish 9 (as 8 without dont_touch nets; clock tree stage mean 352.1 ps; ECO left setup -41.9 ps at SS on 509 ends and 1 router violation; abandoned),-42,-7830,12,2,1,,de47d2f + working tree
+clock-cts 10 (run 7's trunk with the port buffer and the mux select repair; failed: a procedure missed the trunk resistance),,,,,,,de47d2f + working tree
+clock-finish 11 (run 7's trunk with the core_clk port buffer and the mux select repair; trunk at sign-off's resistance in the ECO stage),-2,-4,2,,0,,284e5b9
+signoff bfs_tile-clock 11 (whole run with --record; SIGNOFF FAIL: setup -6.2 ps on 2 ends at SS; hold -7.3 ps on 45 to 50 ends at FF; 326.7 ps slew at the far branch inputs; port skew 33.7 ps at FF; arrival 358.5 ps SS 260.9 ps FF; clock power 17.53 mW; record row not kept),-6,-8,-7,,,,284e5b9
+equiv-final 11 (undecided after 1800 s: 152 copied clock gates without a partner),,,,,,,284e5b9
+clock-finish 12 (build/clock-try: gates copied to at most 24 registers within 20 um and left without a tree; clock tree stage mean 281.7 ps on the wide-wire estimate),,,,,,,284e5b9 + working tree
+clock-finish 13 (build/clock-try: spine buffer; trunk at sign-off's resistance in every stage; mean 325.1 ps at the clock tree stage; setup -43.4 ps at SS on 462 ends after the ECO; dropped),-43,-7175,13,,0,,284e5b9 + working tree
+clock-finish 14 (build/clock-try: as 13 with the wide-wire estimate before the ECO; 540 gate copies; 55 balance buffers; mean 323.5 ps at the clock tree stage),-1,-1,5,,0,,f65c18e
+clock-finish 15 (build/clock by make equiv-final; the same as run 14 in every figure),-1,-1,5,,0,,f65c18e
+signoff bfs_tile-clock 15 (whole run with --record; SIGNOFF FAIL: hold -0.2 ps on 1 memory input at FF; clock slew 73.9 ps at TT on 102 register pins behind gates driving 20; clock power 17.34 mW; arrival 319.4 ps SS 218.8 ps FF; setup +0.8 ps; port skew within 5%; record row not kept),1,,0,,,,f65c18e
+clock-finish 16 (build/clock-try: ECO hold margin 10 ps on a designed trunk; stopped for run 17),,,,,,,f65c18e + working tree
+clock-finish 17 (build/clock-try: gates drive at most 10 registers within 15 um; 1031 gate copies; 83 balance buffers; ECO hold margin 10 ps; one M6 spacing fault between the spine and a branch wire at 95 173 um),-0.2,,10.0,,1,,f65c18e + working tree
+clock-finish 18 (build/clock-try: run 17's ECO stage with a second detailed route; the spacing fault stayed),-0.2,,10.0,,1,,f65c18e + working tree
+clock-finish 19 (build/clock on a new machine from an empty build folder: as run 17; the ECO's reroute of the faulted nets stopped on a dont_touch branch buffer and was mended; then 0 router violations; 1391 hold cells; setup -0.2 ps at SS on one AXI input in the router's timer),-0.2,-0.2,8.0,0,0,,98e3317
+signoff bfs_tile-clock 19 (whole run with --record on run 19's layout; SIGNOFF FAIL: setup -0.09 ps at axi_rdata[175]; clock slew 84.6 ps at TT on 11 register pins behind a gate copy with registers 166 um apart; clock power 21.04 mW; gate-level runs of the routed netlist stop with seed 1; arrival 339.1 ps SS 231.5 ps FF; hold +4.4 ps; record rows not kept),-0.09,-0.09,4.4,,,,98e3317
+clock-finish 20 (build/clock-try: run 19's routed layout through the ECO again with 3 ps of setup kept in hand by the hold repair; 1371 hold cells; setup +0.3 ps; hold +4.1 ps),0.3,0,4.1,0,0,,c9b9f54
+signoff bfs_tile-channel (make signoff-1.2 in the working build; its own checks passed; the sign-off run was killed by the kernel for want of memory after its equiv check, beside run 21 and an equivalence trial),,,,,,,f79a663
+clock-finish 21 (build/clock-try from run 19's placement: gate registers split in two dimensions; 1730 gate copies; 66 balance buffers; 29 fan-out buffers; 2 router faults on trunk nets routed again in the ECO; 1432 hold cells; setup +2.5 ps; hold -3.2 ps at FF in shift and capture on 11 ends within the 3 ps setup margin),2.5,0,-3.2,1,0,,2bc09ee
+release 2.0 (fresh clone at 2bc09ee; make -j3 signoff built releases 1.0 to 1.2 byte for byte and run 21's layout byte for byte, own checks: equiv-final inconclusive and check_routed failed on hold -3.2 ps, the rest passed; the sign-off step refused --release with --record),5.1,0,-4.0,,0,,2bc09ee
+signoff bfs_tile-clock release (signoff run --release in the release clone; SIGNOFF FAIL: hold -4.0 ps at FF in shift and capture on 6 ends; clock power 25.26 mW; no record row; arrival 327.9 ps SS 225.4 ps FF; clock slew 24.3 ps; port skew 13.7 ps; 72 minutes),5.1,0,-4.0,,0,,2bc09ee
