@@ -10,29 +10,35 @@ check it alone. The pins, registers and protocols are specified in the
 interface specification (Interface of bfs_tile), and the floorplan and budgets
 are derived in the plan (Plan of bfs_tile).
 
-Figures from the layout and from sign-off come from release 1.2 and its
-release sign-off run in a fresh clone at ``81a1472`` (run record "Release
-1.2: sensor channel"), unless a figure names another source. Release 1.2 is
-the sensor channel ECO on release 1.1's layout, which is the port net ECO on
-release 1.0's, and release 1.0's layout is the one that the flow of
-``526a023`` builds from the RTL of ``d042574``. Releases 1.0, 1.1 and 1.2
-have the same cells in the same places. Release 1.1 differs from 1.0 in the
-wiring of 22 nets. Release 1.2 routes 77 nets of release 1.1 again (22 of
-them clock nets), and sign-off counts 92 nets whose wires differ from
-release 1.1's, because the router also moves wires of neighbouring nets.
+Figures from the layout and from sign-off come from release 2.0 and its
+release sign-off run in a fresh clone at ``2bc09ee`` (run record "Release
+2.0: designed core clock tree"), unless a figure names another source.
+Release 2.0 is a new layout of release 1.0's synthesized netlist on release
+1.2's floorplan, with a designed core clock tree (Plan of bfs_tile, section
+Core clock tree). Its ports, pins, pin order and outline are those of
+release 1.2, and so are the abstract's obstructions, the sensor channel and
+the landing, so a top level built for release 1.2 keeps its floorplan and
+wiring to the tile. It must rebalance its core clock taps, because the
+tile's clock now reaches its registers about 151 ps sooner after the pin
+(see Clock latency at the pins).
+
+Releases 1.0 to 1.2 stay buildable. Release 1.2 is the sensor channel ECO on
+release 1.1's layout, which is the port net ECO on release 1.0's, and
+release 1.0's layout is the one that the flow builds from the RTL of
+``d042574``. Their figures are in the run records of those releases.
 
 Views
 -----
 
 ``make views`` writes every hand-off view of the tile into one folder,
 ``build/views/`` unless you set ``VIEWS_DIR``. Everything comes from the
-sensor channel ECO's routed database (``build/sensor-channel/final.odb``),
-its netlist and bump map. The parasitics and the reports come from the last
-whole sign-off run of its configuration in ``build/signoff/bfs_tile-channel/``
+release 2.0 layout's routed database (``build/clock/final.odb``), its
+netlist and bump map. The parasitics and the reports come from the last
+whole sign-off run of its configuration in ``build/signoff/bfs_tile-clock/``
 (``SIGNOFF_DIR``), which extracted that same layout. Each timing session
 reads one corner alone. ``make signoff`` writes and checks the views after
 its sign-off run. The make rules do not rebuild the layout when you give them
-``-o build/sensor-channel/final.odb -o build/sensor-channel/final.gds``.
+``-o build/clock/final.odb -o build/clock/final.gds``.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +48,7 @@ its sign-off run. The make rules do not rebuild the layout when you give them
      - How it is made
    * - Layout
      - ``bfs_tile.gds``
-     - copy of ``build/sensor-channel/final.gds``, which the flow has
+     - copy of ``build/clock/final.gds``, which the flow has
        already merged with the cells' layouts
    * - Abstract
      - ``bfs_tile.lef``
@@ -121,7 +127,8 @@ analysis log (``ir/RAIL.log``), the drop figures (``ir_summary.csv``), and
 the run's verdict and layout checksums (``signoff_run.txt``). The rule
 reads the run folder again whenever its ``report.json`` changes, so it
 follows a repeated sign-off run. From the release sign-off run (verdict
-PASS):
+FAIL, on the hold misses below, the clock power goal and the missing
+record):
 
 .. list-table::
    :header-rows: 1
@@ -132,18 +139,21 @@ PASS):
      - Setup slack FF
      - Hold slack FF
    * - ``func``, ``mbist``
-     - 10.0 ps
-     - 17.9 ps
-     - 158.7 ps
-     - 2.4 ps
+     - 5.1 ps
+     - 19.7 ps
+     - 163.8 ps
+     - 2.9 ps
    * - ``shift``, ``capture``
-     - 1607.8 ps
-     - 17.9 ps
-     - 1785.8 ps
-     - 2.2 ps
+     - 1557.9 ps
+     - 19.7 ps
+     - 1767.0 ps
+     - -4.0 ps
 
-The worst static drop is 7.59 mV (1.08%) on ``VDD`` and 7.69 mV (1.10%) on
-``VSS``.
+In shift and capture at FF, hold misses by 4.0 ps on six registers of the
+AXI reader fed from ``axi_arready``. Those modes run on ``scan_clk``, and
+a hold miss does not depend on the period, so a value captured from that
+pin at test can be wrong. The functional modes meet hold. The worst
+static drop is 8.71 mV (1.24%) on ``VDD`` and 8.02 mV (1.15%) on ``VSS``.
 
 Three checks cover the views:
 
@@ -240,8 +250,9 @@ clock (``constraints/*.sdc``). Each clock must be held low while it is not
 selected. ``scan_clk`` stays low in func and mbist, and ``core_clk`` and
 ``ring_clk`` stay low in shift and capture, because each mode was timed with
 the unused clocks held at 0. On the layout, the port-register skew is at
-most 20.1 ps, against the 33.3 ps allowed on ``core_clk``, and the clock
-slew at most 27.7 ps (release sign-off clocks).
+most 13.7 ps, against the 33.3 ps allowed on ``core_clk``, and the clock
+slew at most 24.3 ps (release sign-off clocks). The core clock reaches the
+registers 327.9 ps after the pin on average at SS and 225.4 ps at FF.
 
 Resets
 ------
@@ -381,30 +392,31 @@ following (the other modes are listed in the head of each view SDC).
      - Late
    * - slow
      - ``core_clk``
-     - ``u_xbar.g_input[3].u_input.head[26]$_DFFE_PP_``
-     - 442.07 ps
-     - 514.90 ps
+     - ``g_bank[4].u_bank.access_depth[7]$_DFF_P_``
+     - 302.01 ps
+     - 353.79 ps
    * - slow
      - ``ring_clk``
-     - ``u_ring_node.ring_out_data[13]$_SDFF_PP0_``
-     - 262.71 ps
-     - 313.95 ps
+     - ``u_ring_node.ring_out_data[9]$_SDFF_PP0_``
+     - 246.61 ps
+     - 287.07 ps
    * - fast
      - ``core_clk``
-     - ``u_xbar.g_input[3].u_input.g_entry[11].stored[39]$_DFF_P_``
-     - 275.33 ps
-     - 319.25 ps
+     - ``g_walker[1].u_walker.g_slot[0].data[121]$_DFF_P_``
+     - 207.68 ps
+     - 243.08 ps
    * - fast
      - ``ring_clk``
-     - ``u_ring_node.result_data[9]$_SDFFE_PP0P_``
-     - 156.89 ps
-     - 186.50 ps
+     - ``u_ring_node.result_data[5]$_SDFFE_PP0P_``
+     - 146.39 ps
+     - 169.09 ps
 
-At the slow corner, for example, the AXI inputs get 844.90 ps (330 + 514.90)
-for setup and 442.07 ps for hold, and the AXI outputs -184.90 ps and
--442.07 ps. The midpoint of the slow ``core_clk`` pair, 478.48 ps, is the
+At the slow corner, for example, the AXI inputs get 683.79 ps (330 + 353.79)
+for setup and 302.01 ps for hold, and the AXI outputs -23.79 ps and
+-302.01 ps. The midpoint of the slow ``core_clk`` pair, 327.90 ps, is the
 mean arrival that the release sign-off run reports
-(``clock_arrival_core_clk_func_SS_ns``).
+(``clock_arrival_core_clk_func_SS_ns``). In release 1.2 the slow pair was
+442.07 and 514.90 ps.
 
 Clock latency at the pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -413,10 +425,26 @@ The Liberty views are written from the functional view SDC without
 ``set_driving_cell``, since a driving cell on the clock port would be added
 into every arc. Each clock pin carries its insertion delay as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` tables. With an ideal
-transition at the pin, ``core_clk`` gives 439 ps early and 514 ps late (rise)
-at the slow corner, and 277 and 322 ps at the fast corner. Your clock tree
-must arrive that much earlier at the tile's clock pins than at the top's
-own registers on the same ports. The setup and hold arcs hold the tile's
+transition at the pin, ``core_clk`` gives 291.0 ps early and
+387.2 ps late (rise) at the slow corner, and 198.9 and
+257.8 ps at the fast corner. Your clock tree must arrive that much
+earlier at the tile's clock pins than at the top's own registers on the same
+ports.
+
+Release 2.0's core clock tree is shorter than release 1.2's, whose Liberty
+view gave 439 ps early and 514 ps late at the slow corner (277 and 322 ps at
+the fast corner). If your clock tree was balanced to release 1.2, you must
+rebalance your core clock taps to the figures above when you take release
+2.0. If you do not, every tile's registers take the clock about 151 ps
+earlier than your own registers at the slow corner. Paths from your
+registers into the tile (``axi_rdata``, ``axi_rvalid``, ``axi_arready`` and
+the network inputs) then lose that much setup, more than their 330 and
+270 ps budgets leave, and paths from the tile to your registers lose that
+much hold. Paths between two tiles, such as the network links, keep their
+timing, since both ends move together. The tree builder still builds the
+ring and scan clock trees, so their insertion delays moved only a little
+(``ring_clk`` 266.8 ps mean arrival at SS, against 288.3 ps in release
+1.2), but take their figures from the new views too. The setup and hold arcs hold the tile's
 derates (0.95 early and 1.05 late, 0.90 and 1.10 on the memories). The
 clock-to-output arcs are underated, so apply the design's
 ``set_timing_derate -cell_delay`` to the tile as to any cell, but no extra
@@ -427,7 +455,7 @@ Liberty against flat timing
 
 ``scripts/check_views_timing.py`` (``make views-check``) times a small
 wrapper that holds the tile as one Liberty cell, and the flat routed netlist
-(``build/sensor-channel/final.v``) with the sign-off parasitics of the same
+(``build/clock/final.v``) with the sign-off parasitics of the same
 corner, both in OpenSTA (``sta``). Both read the functional view SDC with every port
 delay at 0 ps from the clock at the port, no uncertainty and no driving
 cell. The wrapper keeps the design's derates and drops those on the
@@ -436,10 +464,9 @@ and the hold value (minus the hold slack), and for an output the arrival
 after the clock edge at the pin. An arc passes when the two lie within 5 ps
 or within 5% of the flat value, whichever is larger.
 
-The table below comes from ``make views`` and ``make views-check``, which
-``make signoff`` ran in the release clone at ``81a1472`` after the release
-sign-off run, on release 1.2's layout and that run's parasitics. All 20 arcs
-pass. In the same views
+The table below comes from ``make views`` and ``make views-check``, run in
+the release clone at ``2bc09ee`` after the release sign-off run, on release
+2.0's layout and that run's parasitics. All 20 arcs pass, the largest difference 3.99 ps (``ring_in_data[0]`` hold at the slow corner). In the same views
 ``make views-check-sdc`` passed all eight view SDCs and ``make
 views-check-lef`` passed the abstract.
 
@@ -453,104 +480,104 @@ views-check-lef`` passed the abstract.
      - Difference (ps)
    * - slow
      - ``axi_rdata[0]`` setup
-     - -210.45
-     - -210.71
-     - -0.26
+     - -46.96
+     - -47.18
+     - -0.22
    * - slow
      - ``axi_rdata[0]`` hold
-     - 348.06
-     - 350.42
-     - 2.36
+     - 183.11
+     - 185.46
+     - 2.35
    * - slow
      - ``axi_arvalid`` clock to output, late
-     - 735.82
-     - 738.34
-     - 2.52
+     - 613.94
+     - 616.01
+     - 2.08
    * - slow
      - ``axi_arvalid`` clock to output, early
-     - 577.92
-     - 578.18
-     - 0.26
+     - 466.94
+     - 467.14
+     - 0.20
    * - slow
      - ``net_out_valid`` clock to output, late
-     - 731.37
-     - 733.63
-     - 2.25
+     - 608.90
+     - 611.28
+     - 2.38
    * - slow
      - ``net_out_valid`` clock to output, early
-     - 612.45
-     - 612.72
-     - 0.27
+     - 501.37
+     - 501.52
+     - 0.15
    * - slow
      - ``net_in_flit[0]`` setup
-     - -195.69
-     - -195.98
-     - -0.29
+     - -26.42
+     - -26.58
+     - -0.16
    * - slow
      - ``net_in_flit[0]`` hold
-     - 348.38
-     - 350.82
-     - 2.44
+     - 181.51
+     - 183.99
+     - 2.48
    * - slow
      - ``ring_in_data[0]`` setup
-     - 188.59
-     - 188.51
-     - -0.08
+     - 74.64
+     - 74.40
+     - -0.24
    * - slow
      - ``ring_in_data[0]`` hold
-     - -45.78
-     - -43.08
-     - 2.70
+     - 45.82
+     - 49.81
+     - 3.99
    * - fast
      - ``axi_rdata[0]`` setup
-     - -171.25
-     - -171.32
+     - -96.56
+     - -96.63
      - -0.07
    * - fast
      - ``axi_rdata[0]`` hold
-     - 240.90
-     - 242.74
-     - 1.84
+     - 161.35
+     - 163.03
+     - 1.68
    * - fast
      - ``axi_arvalid`` clock to output, late
-     - 448.88
-     - 450.79
-     - 1.91
+     - 389.91
+     - 392.24
+     - 2.33
    * - fast
      - ``axi_arvalid`` clock to output, early
-     - 349.55
-     - 349.56
-     - 0.00
+     - 293.54
+     - 293.63
+     - 0.08
    * - fast
      - ``net_out_valid`` clock to output, late
-     - 447.76
-     - 449.87
-     - 2.12
+     - 391.67
+     - 393.88
+     - 2.21
    * - fast
      - ``net_out_valid`` clock to output, early
-     - 371.47
-     - 371.54
-     - 0.07
+     - 315.65
+     - 315.69
+     - 0.04
    * - fast
      - ``net_in_flit[0]`` setup
-     - -156.66
-     - -156.71
-     - -0.05
+     - -80.09
+     - -80.17
+     - -0.08
    * - fast
      - ``net_in_flit[0]`` hold
-     - 243.69
-     - 245.72
-     - 2.03
+     - 162.93
+     - 164.91
+     - 1.98
    * - fast
      - ``ring_in_data[0]`` setup
-     - 54.39
-     - 54.25
-     - -0.14
+     - 18.47
+     - 18.36
+     - -0.11
    * - fast
      - ``ring_in_data[0]`` hold
-     - 20.80
-     - 22.80
-     - 2.00
+     - 43.73
+     - 45.82
+     - 2.09
 
 The Liberty asks 1.8 to 2.7 ps more hold than flat timing on every input,
 which is on the safe side.
