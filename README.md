@@ -9,104 +9,137 @@ with the other tiles over a 64-bit network port. Four edge walkers feed a
 configures the tile and reads back results, and a memory BIST tests all 24
 macros at once.
 
-![Placed cells by unit](runs/release_1_2_units.png)
+![Placed cells by unit, with the core clock trunk](runs/release_2_0_units.png)
 
-The routed tile, 250 x 300 um, with its placed cells coloured by unit and
-routing left out: walkers (blue) under the AXI pins, the crossbar (orange)
-beside the sensor keep-out (hatched), the banks (green) in the channels
-between the eight parent-and-depth SRAMs (Record n), the state and queue
-register files of each bank, the dispatcher (red), the network port (yellow)
-and the ring and test logic (pink). Grey cells are the clock tree and the
-buffers that timing repair added. The teal band is the sensor channel on M6,
-from its landing at the keep-out's east side to the east edge. The picture
-was drawn from release 1.2's layout in the release clone at `81a1472`
-(`flow/unit_image.py`); a window of M5 and M6 around the channel and the
-report excerpts are in the run record "Release 1.2: sensor channel".
+The routed tile of release 2.0, 250 x 300 um, with its placed cells coloured
+by unit and routing left out: walkers (blue) under the AXI pins, the
+crossbar (orange) beside the sensor keep-out (hatched), the banks (green) in
+the channels between the eight parent-and-depth SRAMs (Record n), the state
+and queue register files of each bank, the dispatcher (red), the network port
+(yellow) and the ring and test logic (pink). Grey cells are the clock tree
+and the buffers that timing repair added. The teal band is the sensor channel
+on M6. The black lines are the designed core clock trunk, from the root
+buffer beside the west clock pin to the spine above the macro row and the
+branches into each bank channel and column of the north band, with the
+fan-out nets below them. The picture was drawn from release 2.0's layout
+(`flow/unit_image.py`), which the release clone at `2bc09ee` rebuilt byte for
+byte.
 
-Release 1.2 is a metal-only ECO on release 1.1's routed layout. It opens a
-channel on M6 and a landing on M5 and M6 through which the chip wires the
-thermal sensor in the tile's keep-out, and routes again the 77 nets that had
-wires there. Release 1.1 moved the internal loads of output port nets ahead
-of the port buffers, so that the Liberty view times every output from its
-own load alone. Release 1.0 is the layout as the flow builds it.
+Release 2.0 lays the tile out again from the same synthesized netlist, on
+release 1.2's floorplan, pins and outline, with a designed core clock tree
+(Plan of bfs_tile, section Core clock tree): a root buffer at the west pin,
+a spine on 0.16 um M6 and M7 wires above the macro row, a branch into each
+bank channel and each column of the north band, fan-out buffers at the
+centres of groups of sinks, every clock gate copied to stand in for a leaf
+buffer, and the tree builder only below the fan-out buffers. Releases 1.0 to
+1.2 stay buildable and unchanged.
 
 ## Targets and results
 
-Figures come from the release 1.2 sign-off run (run record "Release 1.2:
-sensor channel": `make signoff SIGNOFF_ARGS=--release` in a fresh clone with
-an empty build folder, commit `81a1472`), unless the row names another run.
-"Release clone" names the own checks that the same `make signoff` ran first
-and the views and their check that it ran after the sign-off. Power and drop
-rest on the specification's figures for the uncharacterized SRAMs and are
-estimates.
+Figures come from the release 2.0 sign-off run (run record "Release 2.0:
+designed core clock tree": `make signoff` in a fresh clone with an empty
+build folder at `2bc09ee`, its sign-off with the release bars), unless the
+row names another run. "Release clone" names the own checks that the same
+clone ran before the sign-off, and the views and their checks after it.
+Power and drop rest on the specification's figures for the uncharacterized
+SRAMs and are estimates. Release 1.2's figures are in its run record.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock setup, SS 0.63 V 100 C | 666.67 ps, slack >= 0 | +10.0 ps (func, mbist; 1.1: +8.7 ps) | release 1.2 sign-off slack |
-| Core clock hold, FF | slack >= 0 | +2.2 ps (shift, capture; func and mbist +2.4 ps) | release 1.2 sign-off slack |
-| Ring and scan clocks | 10 ns | setup +1,608 ps (capture, shift, SS) | release 1.2 sign-off slack |
-| Modes | func, shift, mbist, capture | all four, at SS, TT and FF | release 1.2 sign-off slack (72 items) |
-| Uncertainty and port budgets | 20/8 ps; AXI 330, network 270, ring and scan 4,000 ps | as specified | release 1.2 sign-off sdc |
-| Port-register skew, clock slew | 5% of the period; 60 ps | 20.1 ps; 27.7 ps | release 1.2 sign-off clocks |
-| Slew, capacitance | Liberty and SDC limits | met | release 1.2 sign-off electrical |
-| Sensor channel and landing | no tile shape on M6 in the channel, on M5 or M6 in the landing, on M1 to M4 in the keep-out | none (release 1.1: 325 shapes) | `make check_channel`, release clone |
-| Usable M6 tracks in the channel | at least 64, counted from the abstract with the spacing rule | 65 at the worst offset, 66 on the tile's grid | `make views-check`, release clone |
+| Mean core clock arrival at the registers, SS | <= 350 ps | 327.9 ps (release 1.2: 478.5 ps); FF 225.4 ps | release 2.0 sign-off goals and clocks |
+| Late clock tree path of `core_clk` in the slow Liberty view | <= 400 ps | 387.2 ps (release 1.2: 514.2 ps) | `make check_clock_targets`, release clone |
+| Clock tree power at the workload, TT | <= 12.9 mW (estimate) | 25.26 mW, **missed** (release 1.2: 12.9 mW) | release 2.0 sign-off goals |
+| Port-register skew, clock slew | 5% of the period; 60 ps | 13.7 ps; 24.3 ps | release 2.0 sign-off clocks |
+| Core clock setup, SS 0.63 V 100 C | 666.67 ps, slack >= 0 | +5.1 ps (func, mbist) | release 2.0 sign-off slack |
+| Core clock hold, FF | slack >= 0 | func and mbist +2.9 ps; shift and capture **-4.0 ps** on 6 ends | release 2.0 sign-off slack |
+| Ring and scan clocks | 10 ns | setup +1,557.9 ps (capture, shift, SS) | release 2.0 sign-off slack |
+| Modes | func, shift, mbist, capture | all four, at SS, TT and FF | release 2.0 sign-off slack (72 items) |
+| Uncertainty and port budgets | 20/8 ps; AXI 330, network 270, ring and scan 4,000 ps | as specified | release 2.0 sign-off sdc |
+| Slew, capacitance | Liberty and SDC limits | met | release 2.0 sign-off electrical |
+| Sensor channel and landing | no tile shape on M6 in the channel, on M5 or M6 in the landing, on M1 to M4 in the keep-out | none | `make check_channel`, release clone |
+| Usable M6 tracks in the channel | at least 64, counted from the abstract with the spacing rule | 65 at the worst offset, 66 on the tile's grid | `make views-check-lef`, release clone |
+| Abstract against release 1.2's | pins, outline and obstructions equal | equal | `make check_abstract`, release clone |
 | Output port nets | the port the only load | 155 of 155 | `make check_port_nets`, release clone |
-| Liberty view against flat timing | within 5 ps or 5%, whichever is larger | 20 of 20 arcs, largest +2.7 ps (`ring_in_data[0]` hold, SS) | `make views-check`, release clone |
-| Metal-only change from release 1.1 | no cell added, removed, moved or resized; ports, netlist, pins, outline, clock tree, logic, base layers, V7 to M9 unchanged | 0 cells changed, 13 of 13 kept; 77 nets rerouted by the ECO, 92 nets with changed wires | release 1.2 sign-off frozen, goals |
-| Visits per cycle per walker | goal >= 0.75 | 0.938 | release 1.2 sign-off bench `test=workload` |
+| Liberty view against flat timing | within 5 ps or 5%, whichever is larger | 20 of 20 arcs, largest +3.99 ps (`ring_in_data[0]` hold, SS) | `make views-check`, release clone |
+| New layout of release 1.2's netlist and floorplan | ports, pins, pin order and outline unchanged | 4 of 4 kept | release 2.0 sign-off frozen |
+| Visits per cycle per walker | goal >= 0.75 | 0.938 | release 2.0 sign-off bench `test=workload` |
 | Wait of a ready visit at a crossbar output | <= 135 cycles (interface specification) | at most 16 cycles measured | `make xbar-fairness`, release clone |
 | Visit to bank queue, no contention | <= 4 cycles | 4 cycles, all 45 source and output pairs | `make xbar-latency`, release clone |
-| Outline | goal <= 75,000 um2; near square, <= 1.2:1, from 56% | 250 x 300 um = 75,000 um2 (1.2:1), 57.2% at the floorplan | release 1.2 sign-off goals; `make check_floorplan`, release clone |
+| Outline | goal <= 75,000 um2; near square, <= 1.2:1, from 56% | 250 x 300 um = 75,000 um2 (1.2:1), 57.2% at the floorplan | release 2.0 sign-off goals; `make check_floorplan`, release clone |
 | Edges, keep-out | AXI N, network E, ring and test S; 25 x 25 um | as specified, keep-out empty | `make check_floorplan`, release clone |
-| Signal layers | M1 to M7 | M1 to M7 | release 1.2 sign-off routing |
-| SLVT share | < 25% of cells | 11.1% | `make check_vt_share`, release clone |
-| Power at the workload, TT | (estimate) | 80.4 mW, of which 34.7 mW the macros at the specification's figures | release 1.2 sign-off power |
-| Static drop at workload power | <= 2.4% per rail (3% at 1.25 x) | 1.08% VDD, 1.10% VSS (estimate) | release 1.2 sign-off ir |
-| Placed cells | about 80,000 | 78,578; synthesized: 66,106 (`logic_cells`, buffers and ties aside), 66,213 in all (`synth_cells`) | release 1.2 sign-off placement and size |
-| DRC, LVS | stock block's classes only | 0 violations on 150 of 750 windows; LVS passes | release 1.2 sign-off drc and lvs |
-| Memory BIST, final netlist | passes | passes on release 1.2's netlist, and fails on an injected fault | `make netlist-bist`, release clone |
-| Scan | full scan, 16 chains | 20,576 flops, 16 chains of 1,286, all shift on release 1.2's netlist | `make scan-shift`, release clone |
-| Equivalence | routed netlist = RTL | proved by `make equiv-final` (release 1.0's netlist); sign-off's rtl check on release 1.2's rests 280 of 64,315 compare points on 20,000 random cycles | `make equiv-final`, release clone; release 1.2 sign-off equiv and rtl |
-| Testbench | all runs pass, coverage 90%, mutants 85%/70% | 12 runs pass in 7.9 s of simulation; 99.9% lines, 99.7% branches; 28/30, 18/20 | release 1.2 sign-off bench, coverage, mutants |
-| CI | about 30 minutes | 23 of 23 steps in 10 min 13 s, alone in a fresh clone | run record CI with steps side by side, `c7c6104` |
+| Signal layers | M1 to M7 | M1 to M7 | release 2.0 sign-off routing |
+| SLVT share | < 25% of cells | 18.1% (release 1.2: 11.1%) | `make check_vt_share`, release clone |
+| Power at the workload, TT | (estimate) | 93.3 mW, of which 34.7 mW the macros at the specification's figures | release 2.0 sign-off power |
+| Static drop at workload power | <= 2.4% per rail (3% at 1.25 x) | 1.24% VDD, 1.15% VSS (estimate) | release 2.0 sign-off ir |
+| Placed cells | about 80,000 | 82,193; synthesized: 66,106 (`logic_cells`, buffers and ties aside), 66,213 in all (`synth_cells`) | release 2.0 sign-off placement and size |
+| DRC, LVS | stock block's classes only | 0 violations on 150 of 750 windows; LVS passes | release 2.0 sign-off drc and lvs |
+| Memory BIST, final netlist | passes | passes on release 2.0's netlist, and fails on an injected fault | `make netlist-bist`, release clone |
+| Scan | full scan, 16 chains | 20,576 flops, 16 chains of 1,286, all shift on release 2.0's netlist | `make scan-shift`, release clone |
+| Equivalence | routed netlist = RTL | synthesized netlist proved by `make equiv`; release 2.0's routed netlist **not proved** (`make equiv-final` inconclusive); sign-off's rtl check rests 325 of 64,315 compare points on 20,000 random cycles | `make equiv`, `make equiv-final`, release clone; release 2.0 sign-off equiv and rtl |
+| Testbench | all runs pass, coverage 90%, mutants 85%/70% | 12 runs pass; gate-level runs 24 of 24; mutants 28/30, 18/20 | release 2.0 sign-off bench, gatesim, coverage, mutants |
+| CI | about 30 minutes | not run with release 2.0's flow (release 1.2: 23 of 23 steps in 10 min 13 s) | run record CI with steps side by side, `c7c6104` |
 
 ## Releases
 
-Release 1.2 is **signed off** (run record "Release 1.2: sensor channel").
-The release run, `make signoff SIGNOFF_ARGS=--release` in a fresh clone with
-an empty build folder at `81a1472`, rebuilt releases 1.0 and 1.1, ran the
-sensor channel ECO on release 1.1's layout, passed the project's own checks
-(`make checks`, now on release 1.2's layout and netlist), ended in
-`SIGNOFF PASS bfs_tile-channel: 31 passed; not applicable: antenna, levels, faults`
-on the configuration `signoff/bfs_tile_channel.toml`, and then wrote the
-hand-off views and passed their checks (`make views-check`: the abstract
-with 65 usable channel tracks at the worst offset, the eight view SDCs and
-all 20 Liberty arcs). `signoff/pending` holds no sign-off item. It lists the project's own
-misses below, a row each.
+Release 2.0 is **not signed off**. Its release run (run record "Release 2.0:
+designed core clock tree") built releases 1.0 to 1.2 and release 2.0 in a
+fresh clone at `2bc09ee` with an empty build folder, ran the own checks, and
+signed release 2.0 off with the release bars
+(`signoff run signoff/bfs_tile_clock.toml --release`, after `make signoff`
+had been refused for asking `--release` and `--record` together):
+`SIGNOFF FAIL bfs_tile-clock (not signed off): 28 passed; failed: slack, goals, record; not applicable: antenna, levels, faults`.
+It met the arrival target (327.9 ps against 350 ps, from 478.5 ps), the
+clock slew, the port skew and every other check of the specification. It
+failed on:
 
-Release 1.1 (run record "Release 1.1: port net ECO", `f277514`) was signed
-off as `bfs_tile-eco` and stays buildable: `make port-eco` rebuilds its
-layout, whose slack, power and drop came out equal to the release's at
-`22cb7db`, and `make signoff-1.1` runs its configuration,
-`signoff/bfs_tile_eco.toml`. Release 1.0 (run record "Release 1.0 sign-off",
-flow of `526a023`, RTL of `d042574`) is rebuilt by `make finish` and signed
-off by `make signoff-1.0` (`signoff/bfs_tile.toml`). Its Liberty view timed
-`net_out_valid` 294 ps late, which release 1.1 mends.
+- hold at FF in shift and capture, -4.0 ps on 6 ends from `axi_arready`,
+  where the ECO's hold repair stopped to keep 3 ps of setup in hand;
+- the clock power goal, 25.26 mW against 12.9 mW, because every clock gate
+  is now a leaf and every buffer above the 1,895 gates toggles on every
+  cycle, where release 1.2's gates shut whole subtrees off;
+- the record, since no recording run of this layout was made (a whole run
+  takes 72 minutes).
 
-Closed: the specification and its reviews, the protocol models, the RTL (the
-crossbar's wait bound added after the freeze, Design review of bfs_tile,
-section Review of the crossbar reservation), the testbench and its coverage
-and mutant bars, synthesis and its equivalence, constraints for all four
-modes, the floorplan and power grid, scan, the clock tree, routing with no
-router violation, timing at three corners in every mode, clocks, slew and
-capacitance, power and static drop, DRC, LVS, the memory BIST and scan shift
-on the released netlist, output port nets that feed their port alone, the
-sensor channel and landing in the layout and the abstract, and the hand-off
-views with the checks of their abstract, SDC and Liberty.
+The views were then written from release 2.0's layout and that run's
+parasitics, and passed the abstract check (65 usable channel tracks at the worst offset), all eight view SDCs, all 20 Liberty arcs and the abstract comparison with release 1.2; `make check_clock_targets` found the late clock tree path met (387.2 ps against 400 ps) and the clock power missed. The layouts of releases 1.0, 1.1 and 1.2
+in that clone equal byte for byte those built before release 2.0's work
+began.
 
-Open, estimated or not checked:
+Release 1.2 (run record "Release 1.2: sensor channel", `81a1472`) stays the
+last signed-off release, with `SIGNOFF PASS bfs_tile-channel: 31 passed;
+not applicable: antenna, levels, faults`. `make sensor-channel` rebuilds its
+layout unchanged. Its configuration was run again once on this code (`signoff run signoff/bfs_tile_channel.toml` after `make signoff-1.2`'s own checks, which passed); it was still running when this was written, and its verdict is not recorded here. Releases 1.1 (`signoff/bfs_tile_eco.toml`,
+`make signoff-1.1`) and 1.0 (`signoff/bfs_tile.toml`, `make signoff-1.0`)
+are rebuilt unchanged too, but their sign-off was not run again on this
+code.
 
+Closed: the specification and its reviews, the protocol models, the RTL,
+the testbench and its coverage and mutant bars, synthesis and its
+equivalence, constraints for all four modes, the floorplan and power grid,
+scan, routing with no router violation, setup in every mode at every corner,
+clocks, slew and capacitance, static drop, DRC, LVS, the memory BIST and
+scan shift on release 2.0's netlist, output port nets, the sensor channel
+and landing, release 2.0's arrival target and its abstract equal to release
+1.2's.
+
+Open (each a row in `signoff/pending`):
+
+- Release 2.0's hold at FF in shift and capture, and its clock power, as
+  above. The router's timer sees the same hold miss (`make check_routed`
+  fails, -3.2 ps).
+- `make equiv-final` ends inconclusive on release 2.0's routed netlist with
+  every job tried (tools/README.rst, Equivalence), so the copied clock gates
+  rest on sign-off's equiv and rtl checks, which pass, and on the gate-level
+  runs.
+- No recording run of release 2.0, and `make ci` was not run with release
+  2.0's flow, so its time alone is not measured.
+- `make signoff-1.1` and `make signoff-1.0` were not run on this code.
+- Sign-off's parasitics give the 0.16 um trunk the resistance of a
+  default-width wire, five times what its width gives; which is right was
+  not settled, and the flow follows sign-off.
+- The bench's memory model stops on an AR handshake in the first core
+  cycles after power-up, before the reset synchronizer has closed the port;
+  one random start state of run 19's netlist hit it. The bench is locked.
 - Power and drop are estimates. The memory macros are uncharacterized, and
   sign-off takes them at the specification's 2.5, 1.0 and 0.8 mW each from
   the limits. The views that sign-off reads carry no power of their own
@@ -116,23 +149,15 @@ Open, estimated or not checked:
   abstracts.
 - Four mutants survive the testbench in sign-off's mutant runs (28 of 30
   and 18 of 20 are caught, above the bars). Assertions in the RTL catch 12
-  and 103, but sign-off builds its mutants
-  without them, and neither fault reaches a pin; 20 and 90 cannot be seen at
-  the pins either. Each reason is in Design review of bfs_tile, section
-  Surviving mutants.
+  and 103, but sign-off builds its mutants without them, and neither fault
+  reaches a pin; 20 and 90 cannot be seen at the pins either. Each reason is
+  in Design review of bfs_tile, section Surviving mutants.
 - The crossbar's wait bound of 135 cycles is derived from the allocation
   rules, not proved; the longest wait measured is 16 cycles.
 - The sensor channel's fitness rests on track counts from the abstract; no
-  sensor wiring was routed into it. The chip must keep the channel's M6 band
-  open beside the east edge (Integration notes for bfs_tile, section Sensor
-  keep-out).
-- Global-route demand beside the crossbar before and after the channel is a
-  count of route guides against full gcell capacity (M6 over the crossbar's
-  cells 24.3% and 24.1% mean use, run record "Release 1.2: sensor
-  channel"), not the router's overflow.
+  sensor wiring was routed into it.
 - The Liberty views cover the functional mode at SS and FF only.
-- The mbist_en port net's slew repair is in the routed ECO stage only, and
-  the clock tree and routing stages' repair still pass that net by.
+- The mbist_en port net's slew repair is in the routed ECO stage only.
 - `make xbar-fairness` runs only in the four-state simulator; Verilator
   stops it at cycle 6 with an order error whose cause was not found.
 
@@ -153,31 +178,37 @@ Link `build/` to a folder with room for about 10 GB before you start.
 | `make finish` | release 1.0's layout: floorplan, placement, clock tree, routing, ECO and the GDS |
 | `make port-eco` | release 1.1: the port net ECO on release 1.0's routed layout, and its GDS |
 | `make sensor-channel` | release 1.2: the sensor channel ECO on release 1.1's routed layout, and its GDS |
-| `make checks` | the project's own checks of what sign-off does not measure, on release 1.2's layout and netlist |
+| `make clock-finish` | release 2.0: the same netlist laid out again with the designed core clock tree, in `build/clock/` |
+| `make clock-tree-report` | the core clock tree stage by stage at SS and FF, from the last sign-off run's parasitics |
+| `make clock-budget` | the stage budget of the core clock tree from the kit's Liberty, written into `doc/clock_budget.rst` |
+| `make checks` | the project's own checks of what sign-off does not measure, on release 2.0's layout and netlist |
 | `make check_port_nets` | every output port's net has the port as its only load (`PORT_CHECK_DIR=build/pnr` checks release 1.0, which fails) |
 | `make check_channel` | no tile shape in the sensor channel, the landing or the keep-out (`CHANNEL_CHECK_DIR=build/port-eco` checks release 1.1, which fails) |
 | `make channel-congestion` | global-route demand beside the crossbar before and after the sensor channel ECO |
-| `make frozen` | sign-off's frozen check of release 1.2's layout against release 1.1's |
+| `make frozen` | sign-off's frozen check of release 2.0's layout against release 1.2's |
+| `make check_abstract` | release 2.0's abstract against release 1.2's: pins, outline and obstructions |
+| `make check_clock_targets` | the late clock tree path of the slow Liberty view and the clock power against release 2.0's targets |
 | `make macro-views` | the memory views for sign-off, without power of their own |
-| `make signoff` | every stage from a clean checkout, the whole sign-off of release 1.2 (`SIGNOFF_ARGS=--release` for the release bars), then the views and their checks |
-| `make signoff-1.1`, `make signoff-1.0` | the checks of that release's layout and the whole sign-off of its configuration |
-| `make views` | the hand-off views, from release 1.2's database and its last sign-off run |
+| `make signoff` | every stage from a clean checkout, the own checks, the whole sign-off of release 2.0 (`SIGNOFF_ARGS=--release` for the release bars, `--record` to write the record), then the views and their checks |
+| `make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0` | the checks of that release's layout and the whole sign-off of its configuration |
+| `make views` | the hand-off views, from release 2.0's database and its last sign-off run |
 | `make views-check` | the checks of the abstract, the view SDC and the Liberty against flat timing |
 | `make unit_image`, `make channel_image` | the layout picture by unit, and a window of M5 and M6 around the sensor channel |
 
 `make ci` runs the lock comparison, the testbench with coverage and mutants,
-synthesis and its equivalence proof, the layout flow through detailed
-routing, the equivalence proof of the routed netlist, the early sign-off on
-the placed layout, the floorplan, SLVT, bump and routed-layout checks, the
-port net ECO, the sensor channel ECO with its routed-layout and abstract
-checks, the port net and frozen checks of release 1.2's layout, and the scan
-shift, memory BIST and four-state reset simulations of its netlist.
-Independent steps run side by side, four at a time. It prints
-`N passed, N failed` as its last line.
+synthesis and its equivalence proof, release 1.0's layout flow through
+detailed routing with the proof of its placed netlist, the early sign-off on
+the placed layout, the port net and sensor channel ECOs with release 1.2's
+layout checks, and release 2.0's layout flow through detailed routing with
+its floorplan, SLVT, bump, routed-layout, port net, channel, abstract and
+frozen checks, the proof of its routed netlist, and the scan shift, memory
+BIST and four-state reset simulations of that netlist. Independent steps run
+side by side, four at a time. It prints `N passed, N failed` as its last
+line.
 
 ## Hand-off views
 
-`make views` writes them into `build/views/` from release 1.2's layout
+`make views` writes them into `build/views/` from release 2.0's layout
 (Integration notes for bfs_tile, section Views):
 
 | View | File |
