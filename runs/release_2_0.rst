@@ -368,7 +368,7 @@ Open items
   measured.
 - ``make signoff-1.2`` was run once and killed by the kernel for want of
   memory inside its sign-off, beside run 21 and an equivalence trial.
-  Its own checks were then run alone and passed, and the sign-off of its configuration was started again; it had passed every check up to DRC when this was written, and its verdict is not recorded here. ``make signoff-1.1`` and ``make signoff-1.0`` were
+  Its own checks were then run alone and passed, and the sign-off of its configuration, run again at ``2bc09ee``, ended in ``SIGNOFF PASS bfs_tile-channel: 31 passed; not applicable: antenna, levels, faults`` (76 minutes). ``make signoff-1.1`` and ``make signoff-1.0`` were
   not run on this code.
 - Sign-off's parasitics give the trunk the resistance of a default-width
   wire (Design review of bfs_tile, C6). ``make clock-tree-report`` without

@@ -75,3 +75,4 @@ signoff bfs_tile-channel (make signoff-1.2 in the working build; its own checks 
 clock-finish 21 (build/clock-try from run 19's placement: gate registers split in two dimensions; 1730 gate copies; 66 balance buffers; 29 fan-out buffers; 2 router faults on trunk nets routed again in the ECO; 1432 hold cells; setup +2.5 ps; hold -3.2 ps at FF in shift and capture on 11 ends within the 3 ps setup margin),2.5,0,-3.2,1,0,,2bc09ee
 release 2.0 (fresh clone at 2bc09ee; make -j3 signoff built releases 1.0 to 1.2 byte for byte and run 21's layout byte for byte, own checks: equiv-final inconclusive and check_routed failed on hold -3.2 ps, the rest passed; the sign-off step refused --release with --record),5.1,0,-4.0,,0,,2bc09ee
 signoff bfs_tile-clock release (signoff run --release in the release clone; SIGNOFF FAIL: hold -4.0 ps at FF in shift and capture on 6 ends; clock power 25.26 mW; no record row; arrival 327.9 ps SS 225.4 ps FF; clock slew 24.3 ps; port skew 13.7 ps; 72 minutes),5.1,0,-4.0,,0,,2bc09ee
+signoff bfs_tile-channel (make signoff-1.2's own checks, then signoff run signoff/bfs_tile_channel.toml in the working build; SIGNOFF PASS: 31 passed; 76 minutes),10.0,0,2.2,,0,,2bc09ee

@@ -108,7 +108,7 @@ began.
 Release 1.2 (run record "Release 1.2: sensor channel", `81a1472`) stays the
 last signed-off release, with `SIGNOFF PASS bfs_tile-channel: 31 passed;
 not applicable: antenna, levels, faults`. `make sensor-channel` rebuilds its
-layout unchanged. Its configuration was run again once on this code (`signoff run signoff/bfs_tile_channel.toml` after `make signoff-1.2`'s own checks, which passed); it was still running when this was written, and its verdict is not recorded here. Releases 1.1 (`signoff/bfs_tile_eco.toml`,
+layout unchanged. On this code (`2bc09ee`, working build) `make signoff-1.2`'s own checks passed and its configuration ended in `SIGNOFF PASS bfs_tile-channel: 31 passed; not applicable: antenna, levels, faults` (76 minutes). Releases 1.1 (`signoff/bfs_tile_eco.toml`,
 `make signoff-1.1`) and 1.0 (`signoff/bfs_tile.toml`, `make signoff-1.0`)
 are rebuilt unchanged too, but their sign-off was not run again on this
 code.
@@ -133,7 +133,7 @@ Open (each a row in `signoff/pending`):
   runs.
 - No recording run of release 2.0, and `make ci` was not run with release
   2.0's flow, so its time alone is not measured.
-- `make signoff-1.1` and `make signoff-1.0` were not run on this code.
+- `make signoff-1.1` and `make signoff-1.0` were not run on this code; `make signoff-1.2` passed.
 - Sign-off's parasitics give the 0.16 um trunk the resistance of a
   default-width wire, five times what its width gives; which is right was
   not settled, and the flow follows sign-off.
