@@ -86,12 +86,10 @@ From the log of ``make signoff`` in the clone::
    check_routed: FAIL shift_fast hold wns -3.2 ps
    check_routed: FAIL capture_fast hold wns -3.2 ps
    compare_abstract: PASS the abstracts agree
-   equiv: eqcheck exit 0
-   [eqcheck] Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
-   equiv: eqcheck exit 2
 
-The first ``eqcheck exit 0`` is the synthesized netlist (``make equiv``), the
-second verdict that of release 2.0's routed netlist (``make equiv-final``).
+The proof of the synthesized netlist (``make equiv``) passed, and that of
+release 2.0's routed netlist (``make equiv-final``) ended inconclusive with
+exit 2. Its verdict lines are in tools/README.rst, section Equivalence.
 
 Views and their checks
 ----------------------

@@ -76,3 +76,9 @@ clock-finish 21 (build/clock-try from run 19's placement: gate registers split i
 release 2.0 (fresh clone at 2bc09ee; make -j3 signoff built releases 1.0 to 1.2 byte for byte and run 21's layout byte for byte, own checks: equiv-final inconclusive and check_routed failed on hold -3.2 ps, the rest passed; the sign-off step refused --release with --record),5.1,0,-4.0,,0,,2bc09ee
 signoff bfs_tile-clock release (signoff run --release in the release clone; SIGNOFF FAIL: hold -4.0 ps at FF in shift and capture on 6 ends; clock power 25.26 mW; no record row; arrival 327.9 ps SS 225.4 ps FF; clock slew 24.3 ps; port skew 13.7 ps; 72 minutes),5.1,0,-4.0,,0,,2bc09ee
 signoff bfs_tile-channel (make signoff-1.2's own checks, then signoff run signoff/bfs_tile_channel.toml in the working build; SIGNOFF PASS: 31 passed; 76 minutes),10.0,0,2.2,,0,,2bc09ee
+build c908b99 (a clone at the last commit before release 2.0's work, on this machine: make finish port-eco sensor-channel; its final.def and final.odb of releases 1.0 to 1.2 are the reference of the byte comparison),,,,,,,c908b99
+equiv-final 2.0 job 1 (the routed netlist of run 20; mode replace with cloned_gates allow; INCONCLUSIVE exit 2: no relation between the registers found),,,,,,,c9b9f54
+equiv-final 2.0 job 2 (as job 1 with registers paired: refused with golden_x dont_care, exit 4; with golden_x free INCONCLUSIVE exit 2: 34388 registers without a partner),,,,,,,c9b9f54
+equiv-final 2.0 job 3 (mode settled; INCONCLUSIVE exit 2),,,,,,,c9b9f54
+equiv-final 2.0 job 4 (mode replace with core_rst_n and ring_rst_n held 0 for 6 cycles; INCONCLUSIVE exit 2),,,,,,,2bc09ee
+signoff bfs_tile-channel parasitics (signoff run --only parasitics in the working build for release 1.2's sign-off parasitics; stopped once the SPEFs were written; make clock-tree-report on release 1.2 then gave mean 478.5 ps SS 297.3 ps FF),,,,,,,2bc09ee
