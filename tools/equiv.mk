@@ -43,9 +43,9 @@ define equiv_prepare
 } > $(1)/job.yaml
 endef
 
-# Run the job in folder $(1); only exit 0 passes
+# Run the job in folder $(1), against the RTL or what $(2) names; only exit 0 passes
 define equiv_run
-@echo "equiv: proving $(1)/in/netlist.v against the RTL, log in $(1)/eqcheck.log"
+@echo "equiv: proving $(1)/in/netlist.v against $(if $(2),$(2),the RTL), log in $(1)/eqcheck.log"
 @cd $(1) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 status=$$?; \
 tail -5 eqcheck.log; \
@@ -82,15 +82,45 @@ $(EQUIV_LAYOUT_DIR)/passed: $(PNR_DIR)/place.odb tools/layout_netlist.tcl
 
 # Routed netlist, the last of the flow, with the clock tree, repair buffers
 # and fill: release 2.0's, or the layout that EQUIV_FINAL_LAYOUT names.
-# Release 2.0 copies clock gates, which the proof pairs with their originals.
+# It is proved in two steps that chain into one claim. First the placed
+# netlist of the same flow against the RTL, as equiv-layout does (scan_en
+# held at 0, scan outputs off). Then the routed netlist against the placed
+# one, register by register (mode strict), with the scan chains, scan_en and
+# the scan outputs in both, and copies of a clock gate taken as their
+# original: release 2.0 copies every clock gate. A direct proof of the routed
+# netlist against the RTL ended INCONCLUSIVE (README.rst, Equivalence).
 EQUIV_FINAL_LAYOUT ?= $(CLOCK_DIR)/final.odb
+EQUIV_PLACED_LAYOUT ?= $(dir $(EQUIV_FINAL_LAYOUT))place.odb
 
-$(EQUIV_FINAL_DIR)/passed: $(EQUIV_FINAL_LAYOUT) tools/layout_netlist.tcl
+$(EQUIV_FINAL_DIR)/passed: $(EQUIV_FINAL_LAYOUT) $(EQUIV_PLACED_LAYOUT) tools/layout_netlist.tcl
 	@rm -rf $(EQUIV_FINAL_DIR)
-	@echo "equiv: writing the reference from $(words $(SYNTH_SOURCES)) sources, without the scan outputs"
-	$(call equiv_prepare,$(EQUIV_FINAL_DIR),--remove-port scan_out,echo "constants: {scan_en: 0}"; echo "cloned_gates: allow";)
-	@LAYOUT_DB=$(abspath $(EQUIV_FINAL_LAYOUT)) NETLIST_OUT=$(EQUIV_FINAL_DIR)/in/netlist.v \
-	  laypnr -threads 4 -no_splash -exit tools/layout_netlist.tcl > $(EQUIV_FINAL_DIR)/netlist.log 2>&1 \
-	  || { tail -5 $(EQUIV_FINAL_DIR)/netlist.log; exit 1; }
-	$(call equiv_run,$(EQUIV_FINAL_DIR))
+	@echo "equiv: step 1, $(EQUIV_PLACED_LAYOUT) against the RTL; the reference from $(words $(SYNTH_SOURCES)) sources, without the scan outputs"
+	$(call equiv_prepare,$(EQUIV_FINAL_DIR)/placed,--remove-port scan_out,echo "constants: {scan_en: 0}";)
+	@LAYOUT_DB=$(abspath $(EQUIV_PLACED_LAYOUT)) NETLIST_OUT=$(EQUIV_FINAL_DIR)/placed/in/netlist.v \
+	  laypnr -threads 4 -no_splash -exit tools/layout_netlist.tcl > $(EQUIV_FINAL_DIR)/placed/netlist.log 2>&1 \
+	  || { tail -5 $(EQUIV_FINAL_DIR)/placed/netlist.log; exit 1; }
+	$(call equiv_run,$(EQUIV_FINAL_DIR)/placed)
+	@echo "equiv: step 2, $(EQUIV_FINAL_LAYOUT) against $(EQUIV_PLACED_LAYOUT), register by register, scan chains included"
+	@mkdir -p $(EQUIV_FINAL_DIR)/routed/in
+	@LAYOUT_KEEP_SCAN_OUT=1 LAYOUT_DB=$(abspath $(EQUIV_PLACED_LAYOUT)) NETLIST_OUT=$(EQUIV_FINAL_DIR)/routed/in/placed.v \
+	  laypnr -threads 4 -no_splash -exit tools/layout_netlist.tcl > $(EQUIV_FINAL_DIR)/routed/placed.log 2>&1 \
+	  || { tail -5 $(EQUIV_FINAL_DIR)/routed/placed.log; exit 1; }
+	@LAYOUT_KEEP_SCAN_OUT=1 LAYOUT_DB=$(abspath $(EQUIV_FINAL_LAYOUT)) NETLIST_OUT=$(EQUIV_FINAL_DIR)/routed/in/netlist.v \
+	  laypnr -threads 4 -no_splash -exit tools/layout_netlist.tcl > $(EQUIV_FINAL_DIR)/routed/netlist.log 2>&1 \
+	  || { tail -5 $(EQUIV_FINAL_DIR)/routed/netlist.log; exit 1; }
+	@{ \
+	  echo "input_paths: ['in/placed.v', 'in/netlist.v']"; \
+	  echo "verilog_design1_top: 'bfs_tile'"; \
+	  echo "verilog_design2_top: 'bfs_tile'"; \
+	  echo "liberty_files: $(EQUIV_LIB_LIST)"; \
+	  echo "mode: strict"; \
+	  echo "registers: paired"; \
+	  echo "cloned_gates: allow"; \
+	  echo "clock: $(EQUIV_CLOCK_LIST)"; \
+	  echo "control_rule: off"; \
+	  echo "budget_wall_s: $(EQUIV_SECONDS)"; \
+	  echo "threads: 4"; \
+	  echo "report_json: 'report.json'"; \
+	} > $(EQUIV_FINAL_DIR)/routed/job.yaml
+	$(call equiv_run,$(EQUIV_FINAL_DIR)/routed,the placed netlist)
 	@touch $@

@@ -2,13 +2,16 @@
 
 read_db $::env(LAYOUT_DB)
 
-# Drop the scan outputs, which the RTL ties low and the chains drive
+# Drop the scan outputs, which the RTL ties low and the chains drive,
+# unless the netlist is compared with another layout's (LAYOUT_KEEP_SCAN_OUT=1)
 set block [ord::get_db_block]
 set removed 0
-foreach bterm [$block getBTerms] {
-    if {[string match {scan_out*} [$bterm getName]]} {
-        odb::dbBTerm_destroy $bterm
-        incr removed
+if {![info exists ::env(LAYOUT_KEEP_SCAN_OUT)] || $::env(LAYOUT_KEEP_SCAN_OUT) ne "1"} {
+    foreach bterm [$block getBTerms] {
+        if {[string match {scan_out*} [$bterm getName]]} {
+            odb::dbBTerm_destroy $bterm
+            incr removed
+        }
     }
 }
 puts "layout netlist: $removed scan outputs removed"
