@@ -22,9 +22,13 @@ if {$signoff_spef ne ""} {
 # of hold where this stage saw its 5 ps of margin.
 source $flow_dir/trunk_parasitics.tcl
 set hold_setup_margin 0
+set hold_mend_rounds 0
+set join_scan_clock_pins 0
 if {[annotate_designed_trunk $result_dir/trunk.spef $trunk_signoff_resistance $trunk_signoff_capacitance]} {
   set hold_margin $designed_hold_margin
   set hold_setup_margin $designed_hold_setup_margin
+  set hold_mend_rounds $designed_hold_mend_rounds
+  set join_scan_clock_pins 1
 }
 report_scenes "eco before"
 
@@ -37,6 +41,127 @@ proc failing_checks {} {
   return $count
 }
 
+# The worst setup slack at a pin over every scene, in ps
+proc pin_setup_slack {pin} {
+  set worst 1e9
+  foreach scene [get_scenes] {
+    foreach path [find_timing_paths -path_delay max -to $pin -scenes [get_name $scene] -group_path_count 1 -endpoint_path_count 1] {
+      set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}]
+    }
+  }
+  return $worst
+}
+
+# Mend the hold misses that the repair leaves. It stopped short of ends
+# that it could not mend within its own setup rules: on release 2.0's first
+# layout, 11 ends from axi_arready 3.2 ps short at FF in shift and capture,
+# where the pins still had over 80 ps of setup at SS. Each
+# round puts one delay cell ahead of each data pin still under the hold
+# margin, if that pin's setup slack in every scene stays above the setup
+# margin plus the room that the cell takes (hold_mend_setup_room).
+proc mend_hold_endpoints {cell rounds} {
+  global hold_margin hold_setup_margin hold_mend_setup_room
+  set master [lindex [get_lib_cells $cell] 0]
+  set mended 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set pins {}
+    foreach scene [get_scenes] {
+      foreach path [find_timing_paths -path_delay min -scenes [get_name $scene] -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin] {
+        dict set pins [get_full_name [$path pin]] [$path pin]
+      }
+    }
+    if {[dict size $pins] == 0} {
+      break
+    }
+    set inserted 0
+    dict for {name pin} $pins {
+      set setup [pin_setup_slack $pin]
+      if {$setup < $hold_setup_margin + $hold_mend_setup_room} {
+        puts [format "eco: hold at %s left, setup slack %.1f ps" $name $setup]
+        continue
+      }
+      insert_buffer -buffer_cell $master -load_pins [list $pin] -buffer_name hold_mend -net_name hold_mend_net
+      incr inserted
+    }
+    puts "eco: hold mending round $round, [dict size $pins] ends under the margin, $inserted delay cells"
+    incr mended $inserted
+    if {$inserted == 0} {
+      break
+    }
+  }
+  puts "eco: $mended delay cells mend hold"
+}
+
+# Drive every pin that a clock reaches at one cell from one net. The tree
+# builder gave the scan clock's two pins at the core clock mux (its select
+# term and its consensus term) leaves of their own, a BUFx4 and a BUFx12f,
+# 20 ps apart at SS. Hold of a port path in shift and capture then takes the
+# early leaf for the register that the port's delay counts from and the late
+# one for the capturing register, with no common path to credit, and missed
+# by 4 ps at FF. Each such pin moves to the net of the strongest leaf, and a
+# leaf buffer left without loads goes.
+proc clock_buffer {inst} {
+  return [regexp {^BUF} [[$inst getMaster] getName]]
+}
+proc drive_strength {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal] && [regexp {x(\d+)} [[[$term getInst] getMaster] getName] -> size]} {
+      return $size
+    }
+  }
+  return 0
+}
+proc join_clock_pins {port_name} {
+  set block [ord::get_db_block]
+  set nets [list [[$block findBTerm $port_name] getNet]]
+  set sinks {}
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach term [[lindex $nets $index] getITerms] {
+      if {[$term isOutputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      if {[clock_buffer $inst]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        dict lappend sinks [$inst getName] $term
+      }
+    }
+  }
+  set moved 0
+  dict for {name terms} $sinks {
+    set targets [lsort -unique [lmap term $terms {[$term getNet] getName}]]
+    if {[llength $targets] < 2} {
+      continue
+    }
+    set target [lindex [lsort -integer -decreasing -index 1 [lmap net_name $targets {list $net_name [drive_strength [$block findNet $net_name]]}]] 0 0]
+    set target [$block findNet $target]
+    foreach term $terms {
+      set old [$term getNet]
+      if {[$old getName] eq [$target getName]} {
+        continue
+      }
+      set kept [[$term getInst] isDoNotTouch]
+      [$term getInst] setDoNotTouch 0
+      $term disconnect
+      $term connect $target
+      [$term getInst] setDoNotTouch $kept
+      incr moved
+      puts "eco: $name/[[$term getMTerm] getName] moved from [$old getName] to [$target getName]"
+      if {[llength [$old getITerms]] == 1} {
+        set driver [[lindex [$old getITerms] 0] getInst]
+        puts "eco: [$driver getName] removed, it drove nothing else"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $old
+      }
+    }
+    if {[$target getWire] ne "NULL"} {
+      odb::dbWire_destroy [$target getWire]
+    }
+  }
+  puts "eco: $moved $port_name pins moved to a common net"
+}
+
 set block [ord::get_db_block]
 set failing [failing_checks]
 puts "eco: $failing failing checks"
@@ -45,6 +170,9 @@ if {$failing > 0} {
   remove_fillers
   set cells_before [llength [$block getInsts]]
   global_route -start_incremental
+  if {$join_scan_clock_pins} {
+    join_clock_pins scan_clk
+  }
 
   # Lift the memory test enable's case analysis as well. Every mode holds
   # mbist_en constant, so repair passed its port net by, while sign-off
@@ -58,6 +186,7 @@ if {$failing > 0} {
   repair_timing -setup
   unset_dont_use [get_lib_cells $hold_cells]
   repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -hold_missed_only
+  mend_hold_endpoints $hold_mend_cell $hold_mend_rounds
   set_dont_use [get_lib_cells $hold_cells]
   detailed_placement
   global_route -end_incremental

@@ -193,6 +193,14 @@ set designed_hold_margin 10
 # The hold repair keeps setup slack in hand on such a layout, since placing
 # and routing its 1,391 hold cells took an AXI input from +0.3 to -0.2 ps.
 set designed_hold_setup_margin 3
+# Delay cells that mend the hold misses that the repair leaves on such a
+# layout, one a round ahead of each data pin, and the setup slack beyond the
+# margin that a pin must keep for one (an HB1xp67 in RVT takes about 25 ps
+# at SS). Other layouts take no mending, so that their databases stay as
+# they were.
+set designed_hold_mend_rounds 3
+set hold_mend_cell HB1xp67_ASAP7_75t_R
+set hold_mend_setup_room 40
 
 # Ports
 set port_buffer BUFx4_ASAP7_75t_R
