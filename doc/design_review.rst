@@ -514,7 +514,7 @@ recomputed the draft's budget from the platform's layer RC, the Liberty
 tables and the technology LEF. It showed the four faults C1 to C4, and the
 plan was changed for each. It found no fault in the sensor channel, the
 straps beside the wider trunk wires, congestion beside the crossbar, clock
-power or the test modes. C5 and C6 were found during implementation.
+power or the test modes. C5 to C7 were found during implementation.
 
 .. list-table::
    :header-rows: 1
@@ -570,8 +570,9 @@ power or the test modes. C5 and C6 were found during implementation.
      - the driver of the memory clock buffers in ``flow/clock_tree.tcl``,
        the hold cell count and the memory paths in the run record of
        release 2.0, and sign-off's rtl check of the routed netlist (its
-       clocks item proves every register's clock and edge; ``make
-       equiv-final`` is inconclusive on this netlist)
+       clocks item proves every register's clock and edge), and ``make
+       equiv-final`` (the routed netlist against the placed one, register
+       by register, after the placed one against the RTL)
    * - C4
      - A chip whose clock tree is balanced to release 1.2's 478 ps and
        that takes only release 2.0's new views delivers the clock early to
@@ -599,10 +600,10 @@ power or the test modes. C5 and C6 were found during implementation.
        at most 10 registers within 15 um, split in two dimensions, and
        stands at the centre of its registers with no tree behind it.
      - for the balance, the stage report of ``make clock-tree-report`` and
-       sign-off's port skew; for the copies, sign-off's clock slew and its
-       equiv and rtl checks. The proof of the routed netlist (``make
-       equiv-final``) ends inconclusive on release 2.0's netlist, so it
-       does not cover the copies (run record of release 2.0, Open items).
+       sign-off's port skew; for the copies, sign-off's clock slew, its
+       equiv and rtl checks, and ``make equiv-final``, whose second step
+       pairs every register of the routed netlist with the placed one's and
+       takes each copy of a clock gate as its original.
    * - C6
      - Sign-off's parasitics of the first routed layout gave the 0.16 um
        spine 4,205 ohm for about 300 um, the resistance of the default
@@ -615,6 +616,24 @@ power or the test modes. C5 and C6 were found during implementation.
        sign-off's is the true one was not settled (signoff/pending).
      - sign-off's slack on release 2.0's layout (run record of release
        2.0)
+   * - C7
+     - The scan clock reaches the core clock mux (an OA222 cell) at two
+       pins, its select term and its consensus term. The tree builder gave
+       each pin a leaf of its own, a ``BUFx4`` and a ``BUFx12f``, 20 ps
+       apart at SS. A port's input delay counts from a register's clock, and
+       such a path has no common clock path to credit: in shift and capture
+       its launch took the early leaf and its capture the late one, and the
+       release run missed hold by 4.0 ps at FF on 6 ends from
+       ``axi_arready``. The flow's hold repair stopped there, to keep its
+       setup margin.
+     - medium
+     - The ECO stage moves the mux's scan clock pins onto the stronger
+       leaf's net and removes the leaf buffer left without loads (the
+       design's only such cell; the ring clock mux had both pins on one
+       net already).
+     - sign-off's slack in shift and capture at FF, and the ECO log's lines
+       ``moved from`` (run record of release 2.0, section Hold in shift and
+       capture)
 
 Surviving mutants
 -----------------

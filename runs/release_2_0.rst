@@ -344,32 +344,159 @@ opposite ways: a gate high in the tree puts a whole subtree behind one gate
 delay and builds a tree after it, which is what made release 1.2's tree
 deep. No attempt at the power goal was made in this release.
 
+After the release run: hold in shift and capture
+-----------------------------------------------
+
+The release run's hold misses (6 ends at FF in shift and capture, -4.0 ps,
+from ``axi_arready`` to ``u_axi_reader.skid_request[3]`` and its neighbours)
+were read from its hold report of shift at FF. The port's input delay counts
+from a register's clock, so the path has no common clock path to credit.
+Its launch clock arrived at 291.1 ps, its capture clock at 354.2 ps:
+
+- 19.7 ps of the 63.1 ps came before the core clock mux. The scan clock
+  reaches the mux (``_3469_``, an OA222 cell: select term and consensus
+  term) at two pins, ``A2`` from ``clkbuf_leaf_0_scan_clk`` (a ``BUFx4``) and
+  ``C1`` from ``clkbuf_leaf_2_scan_clk`` (a ``BUFx12f``). The launch took
+  the early one (93.7 ps at the mux input), the capture the late one
+  (113.4 ps). The ring clock mux has both pins on one net.
+- The rest was the 5% derate on the common trunk, which a port path is not
+  credited, and the two registers' own branches.
+- The pin ``skid_request[3]/D`` had 87 ps of setup at SS in func, so a delay
+  cell was affordable, but the ECO's hold repair stopped with its warning
+  that not every hold check could be repaired within margin.
+
+Two ECO trials from release 2.0's routed database, each judged on the ECO
+stage's own timing report before any sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change to ``flow/eco.tcl``
+     - Result (the router's timer, sign-off's trunk parasitics)
+   * - 1, ``build/clock-try``
+     - after the hold repair, up to three rounds of one ``HB1xp67`` delay
+       cell ahead of each data pin still under the 10 ps hold margin, where
+       the pin keeps 40 ps of setup beyond the 3 ps margin in every scene
+     - 87 delay cells (85 and 2). Hold at FF in shift and capture -0.5 ps
+       on 1 end; 13 ends stayed under the margin, their setup slack 16 to
+       43 ps (``capture_data``, ``address_request``, ``address_valid``,
+       ``skid_request[41]``). Not taken alone.
+   * - 2, ``build/clock-try2``
+     - trial 1, and before the repairs the mux's scan clock pins move onto
+       the stronger leaf's net; the leaf buffer left without loads goes
+     - ``_3469_/A2`` moved to ``clknet_leaf_2_scan_clk``,
+       ``clkbuf_leaf_0_scan_clk`` removed. The hold repair then mended
+       every end, and the delay-cell pass added none. Hold +9.7 ps at FF in
+       every mode, setup +3.6 ps at SS in func and mbist, 1,313 cells added
+       by the repair (1,432 in the release run), 0 router violations.
+       Taken (``c83c372``).
+
+Both steps act only on a layout with a designed trunk, as the ECO stage's
+hold margins already did.
+
+The recording run
+~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12`` in the working build
+at ``c83c372`` (the layout of trial 2, its stage outputs copied into
+``build/clock``); the sign-off took 66 minutes. Its last line::
+
+   SIGNOFF FAIL bfs_tile-clock (not signed off): 28 passed; failed: slack, record; open: goals; not applicable: antenna, levels, faults
+
+Every timing item passed. Slack and record failed only on their pending
+rows, which had nothing left under them (``nothing fails under the pending
+row bfs_tile-clock:slack: remove the row``, the same for record, where 16
+figures were written to ``runs/signoff.csv``). Both rows are removed, so the
+next run of this layout ends with the clock power goal open. From its
+report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release run (``2bc09ee``)
+     - Recording run (``c83c372``)
+   * - setup, SS, func and mbist
+     - +5.1 ps
+     - +8.8 ps (``axi_rdata[42]`` to ``capture_data[42]``)
+   * - hold, FF, func and mbist
+     - +2.9 ps
+     - +2.9 ps (a crossbar entry's scan input)
+   * - hold, FF, shift and capture
+     - -4.0 ps on 6 ends
+     - +2.9 ps (the same scan input)
+   * - mean core clock arrival, SS; FF
+     - 327.9 ps; 225.4 ps
+     - 327.9 ps; 225.4 ps
+   * - port skew (func, SS); clock slew (TT)
+     - 13.7 ps; 24.3 ps
+     - 13.7 ps; 24.3 ps
+   * - clock power; total power (TT, workload)
+     - 25.26 mW; 93.3 mW
+     - 25.26 mW; 93.3 mW
+   * - drop, VDD; VSS
+     - 1.24%; 1.15%
+     - 1.24%; 1.14%
+   * - placed cells; wire length
+     - 82,193; 753,890 um
+     - 82,074; 753,823 um
+   * - hold cells (``hold*`` instances in ``final.v``)
+     - 3,337
+     - 3,219
+   * - SLVT share
+     - 18.1%
+     - 18.1%
+
+The own checks of the same call passed, ``make equiv-final`` included
+(below); ``make check_routed`` passed every scene. The views were written
+again from this layout and its parasitics: the abstract check, all eight
+view SDCs, all 20 Liberty arcs (largest difference 2.21 ps,
+``net_out_valid`` clock to output, FF) and the abstract comparison with
+release 1.2 passed; ``make check_clock_targets`` found the late clock tree
+path met (387.18 ps against 400 ps) and the clock power missed.
+
+Proof of the routed netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make equiv-final`` now proves the routed netlist in two steps that chain
+into one claim (tools/README.rst, Equivalence): the placed netlist of the
+same flow against the RTL, then the routed netlist against the placed one,
+register by register, with the scan chains and the copied clock gates. On
+the release layout (``2bc09ee``) and on the recording run's layout both
+steps passed in about a minute. Two damaged copies of the routed netlist
+(an AND2 made an OR2; two scan inputs swapped) failed the second step. A
+direct proof with clock gates read as enables passed on the routed netlist
+of an earlier run but ended inconclusive on the release layout's after 15
+minutes, and was not taken.
+
 Open items
 ----------
 
-- Hold at FF in shift and capture misses by 4.0 ps on 6 ends, from
-  ``axi_arready`` to ``u_axi_reader.skid_request[3]`` and its neighbours. The
-  input delay is taken from the register nearest the mean arrival, whose
-  scan clock arrives at 291 ps at FF, and ``skid_request``'s clock arrives
-  at 354 ps behind two balance buffers. The ECO's hold repair left it to
-  keep 3 ps of func setup in hand, which run 19 had shown to be needed. A
-  fix must shorten that register's clock path or give the repair a setup
-  figure nearer sign-off's.
-- The clock power goal, as above.
-- ``make equiv-final`` ends inconclusive on release 2.0's routed netlist
-  with every job tried (tools/README.rst, Equivalence). Sign-off's equiv
-  and rtl checks of the same netlist pass, the rtl check with 325 of 64,315
-  compare points resting on 20,000 random cycles, and the gate-level runs
-  pass.
-- No recording run of release 2.0 was made, so the release run's record
-  check had nothing to compare. ``make signoff`` asked for ``--release`` and
-  ``--record`` together, which sign-off refuses.
-- ``make ci`` was not run with release 2.0's flow, and its time alone is not
-  measured.
-- ``make signoff-1.2`` was run once and killed by the kernel for want of
-  memory inside its sign-off, beside run 21 and an equivalence trial.
-  Its own checks were then run alone and passed, and the sign-off of its configuration, run again at ``2bc09ee``, ended in ``SIGNOFF PASS bfs_tile-channel: 31 passed; not applicable: antenna, levels, faults`` (76 minutes). ``make signoff-1.1`` and ``make signoff-1.0`` were
-  not run on this code.
+These are the items left after the recording run (``c83c372``). The hold
+misses of the release run, the proof of the routed netlist, the routed
+check and the missing record are closed above.
+
+- The clock power goal: 25.26 mW against 12.9 mW, as above. Release 2.0 is
+  not signed off while it stands; a run of this layout ends in
+  ``SIGNOFF OPEN`` with it, and a release run fails on it. No attempt at it
+  was made. From the Liberty tables and sign-off's per-instance power, a ``BUFx6f`` in place of each
+  ``BUFx12f`` and ``BUFx16f`` tree buffer would halve their internal power
+  and input load, about 6 mW in all, at about 5 ps more delay a level,
+  against 22 ps of room under the arrival target and 13 ps under the
+  Liberty target; it would not reach 12.9 mW while every gate is a leaf.
+- No release run of this layout: ``make signoff SIGNOFF_ARGS=--release`` in
+  a fresh clone was not made after the recording run, so the README's
+  figures come from the recording run in the working build.
+- ``make ci`` with release 2.0's flow took 2,489 s for its steps in the
+  project's CI on the last submission (``d0d634e``), 903 s of them in the
+  old, inconclusive ``make equiv-final``; with the two-step proof about 27
+  minutes are estimated, not measured alone.
+- ``make signoff-1.1`` and ``make signoff-1.0`` were not run on this code.
+  ``make signoff-1.2`` ended in ``SIGNOFF PASS bfs_tile-channel: 31 passed;
+  not applicable: antenna, levels, faults`` at ``2bc09ee`` (76 minutes),
+  after a first run was killed by the kernel for want of memory beside run
+  21 and an equivalence trial.
 - Sign-off's parasitics give the trunk the resistance of a default-width
   wire (Design review of bfs_tile, C6). ``make clock-tree-report`` without
   them reads far lower (221.3 ps mean at SS on release 2.0's layout), so only
@@ -378,8 +505,8 @@ Open items
   state in the bench's memory model, which takes an AR handshake in the
   first core cycles after power-up, before the tile's reset synchronizer
   has closed the port (Interface of bfs_tile, section Clocks and resets,
-  allows it), and then finds no graph. The release netlist passed all 24
-  runs. The bench is locked for this release.
+  allows it), and then finds no graph. The release netlist and the
+  recording run's passed all 24 runs. The bench is locked for this release.
 
 .. image:: release_2_0_routed.png
    :width: 420
@@ -387,7 +514,8 @@ Open items
 The routed layout of release 2.0 (``flow/image.tcl``), and below it the
 placed cells by unit with the designed trunk and the fan-out nets drawn over
 them (``flow/unit_image.py``). Both were drawn from run 21's layout in the
-working build, which the release clone rebuilt byte for byte.
+working build, which the release clone rebuilt byte for byte. The recording
+run's layout differs from it only in the cells and wires of the ECO stage.
 
 .. image:: release_2_0_units.png
    :width: 420

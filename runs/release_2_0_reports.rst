@@ -136,3 +136,53 @@ check_clock_targets clock-tree-report`` in the clone::
    check_clock_targets: FAIL 1 of 2 targets missed
    clock_tree_report: registers 20500: mean arrival 327.9 ps (early 300.7, late 355.1), earliest 281.6 ps, latest 372.0 ps
    clock_tree_report: registers 20500: mean arrival 225.4 ps (early 207.8, late 243.0), earliest 191.4 ps, latest 260.7 ps
+
+Recording run, after the scan clock fix
+---------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12`` in the working build
+at ``c83c372`` (run record of release 2.0, section After the release run).
+Verdict, and the two items that failed, both on pending rows that had
+nothing left under them (removed since)::
+
+   SIGNOFF FAIL bfs_tile-clock (not signed off): 28 passed; failed: slack, record; open: goals; not applicable: antenna, levels, faults
+   slack   pending/*: nothing fails under the pending row bfs_tile-clock:slack: remove the row
+   record  pending/*: nothing fails under the pending row bfs_tile-clock:record: remove the row
+   goals   clock_power_mw: 25.258 (at most 12.9) [open]
+
+``reports/slack_summary.csv``, in ps::
+
+   mode,corner,setup_slack_ps,hold_slack_ps
+   capture,FF,1767.0,2.9
+   capture,SS,1557.9,19.7
+   capture,TT,1692.6,13.8
+   func,FF,150.9,2.9
+   func,SS,8.8,19.7
+   func,TT,103.1,13.8
+   mbist,FF,150.9,2.9
+   mbist,SS,8.8,19.7
+   mbist,TT,103.1,13.8
+   shift,FF,1767.0,2.9
+   shift,SS,1557.9,19.7
+   shift,TT,1692.6,13.8
+
+Slack items at FF in shift, from ``report.json``::
+
+   hold/shift/FF     pass 0.0029 ns (at least 0), u_xbar.g_input[2].u_input.g_entry[2].stored[30]$_DFF_P_/QN to u_xbar.g_input[2].u_input.g_entry[4].stored[28]$_DFF_P_/SI
+   output_hold/shift/FF pass 0.049407 ns (at least 0), u_ring_node.ring_out_data[4]$_SDFF_PP0_/QN to ring_out_data[4]
+
+Own checks and views, from the log of the same call::
+
+   check_routed: ok   shift_fast hold wns 9.7 ps
+   check_routed: ok   capture_fast hold wns 9.7 ps
+   check_routed: all checks passed
+   scan shift: PASS, 16 chains
+   netlist bist: PASS, mbist_fail 1 after 20607 core cycles
+   netlist reset x: PASS, 678 core and 39 ring samples
+   check_views_timing: PASS 20 arcs within 5.0 ps or 5.0%, whichever is larger
+   compare_abstract: PASS the abstracts agree
+   check_clock_targets: core_clk max_clock_tree_path cell_rise at 0 ps input transition: 387.18 ps, limit 400 ps, met (build/views/bfs_tile_slow.lib)
+   check_clock_targets: clock tree power 25.258 mW, limit 12.9 mW, MISSED (build/signoff/bfs_tile-clock/report.json)
+
+Both steps of ``make equiv-final`` passed on this layout (their verdict
+lines are in tools/README.rst, Equivalence).

@@ -82,3 +82,13 @@ equiv-final 2.0 job 2 (as job 1 with registers paired: refused with golden_x don
 equiv-final 2.0 job 3 (mode settled; INCONCLUSIVE exit 2),,,,,,,c9b9f54
 equiv-final 2.0 job 4 (mode replace with core_rst_n and ring_rst_n held 0 for 6 cycles; INCONCLUSIVE exit 2),,,,,,,2bc09ee
 signoff bfs_tile-channel parasitics (signoff run --only parasitics in the working build for release 1.2's sign-off parasitics; stopped once the SPEFs were written; make clock-tree-report on release 1.2 then gave mean 478.5 ps SS 297.3 ps FF),,,,,,,2bc09ee
+equiv-final trial (mode replace with clock_gates as_enables; routed netlist of an earlier run left in the working build; EQUIVALENT exit 0 in about a minute),,,,,,,d0d634e
+equiv-final trial (mode replace with clock_gates as_enables; release layout's routed netlist; INCONCLUSIVE exit 2 after 15 minutes; not taken),,,,,,,d0d634e
+equiv-final trial (placed against routed netlist of two different runs, registers paired, scan_en free; NOT-EQUIVALENT exit 1 on 19432 points: chains stitched in other orders),,,,,,,d0d634e
+equiv-final step 1 (release layout's placed netlist against the RTL; EQUIVALENT exit 0 in 36 s),,,,,,,d0d634e
+equiv-final step 2 (release layout's routed netlist against its placed netlist, mode strict, registers paired, scan chains in; EQUIVALENT exit 0 in about a minute),,,,,,,d0d634e
+equiv-final step 2 on damaged netlists (one AND2 made OR2; two scan inputs swapped; both INCONCLUSIVE exit 2 after about 1100 s: fails),,,,,,,54b9b57
+eco trial 1 (delay-cell pass after the hold repair; 87 cells; router hold -0.5 ps at FF in shift and capture on 1 end),2.5,0,-0.5,,0,,54b9b57
+eco trial 2 (scan clock pins of the core clock mux on one leaf and the delay-cell pass; 0 delay cells; 1313 cells added; router hold +9.7 ps at FF in every mode; taken),3.6,0,9.7,,0,,c83c372
+signoff --record (whole run in the working build via make signoff; FAIL only on the stale slack and record pending rows; clock power goal open; 66 min),8.8,0,2.9,,0,13929,c83c372
+views and view checks (recording run's layout and parasitics; 20 of 20 Liberty arcs, 8 view SDCs, abstract, abstract comparison pass; clock power target missed),,,,,,,c83c372
