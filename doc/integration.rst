@@ -10,9 +10,11 @@ check it alone. The pins, registers and protocols are specified in the
 interface specification (Interface of bfs_tile), and the floorplan and budgets
 are derived in the plan (Plan of bfs_tile).
 
-Figures from the layout and from sign-off come from release 2.0 and its
-release sign-off run in a fresh clone at ``2bc09ee`` (run record "Release
-2.0: designed core clock tree"), unless a figure names another source.
+Figures from the layout and from sign-off come from release 2.0's layout
+after the scan clock fix and its recording sign-off run in the working build
+at ``c83c372`` (run record "Release 2.0: designed core clock tree", section
+After the release run), unless a figure names another source. Release 2.0 is
+not signed off: its clock tree power misses its target.
 Release 2.0 is a new layout of release 1.0's synthesized netlist on release
 1.2's floorplan, with a designed core clock tree (Plan of bfs_tile, section
 Core clock tree). Its ports, pins, pin order and outline are those of
@@ -126,9 +128,8 @@ each rail (``ir/VDD.voltage.csv``, ``ir/VSS.voltage.csv``) with the
 analysis log (``ir/RAIL.log``), the drop figures (``ir_summary.csv``), and
 the run's verdict and layout checksums (``signoff_run.txt``). The rule
 reads the run folder again whenever its ``report.json`` changes, so it
-follows a repeated sign-off run. From the release sign-off run (verdict
-FAIL, on the hold misses below, the clock power goal and the missing
-record):
+follows a repeated sign-off run. From the recording sign-off run (every
+timing item passed; the clock power goal open):
 
 .. list-table::
    :header-rows: 1
@@ -139,21 +140,22 @@ record):
      - Setup slack FF
      - Hold slack FF
    * - ``func``, ``mbist``
-     - 5.1 ps
+     - 8.8 ps
      - 19.7 ps
-     - 163.8 ps
+     - 150.9 ps
      - 2.9 ps
    * - ``shift``, ``capture``
      - 1557.9 ps
      - 19.7 ps
      - 1767.0 ps
-     - -4.0 ps
+     - 2.9 ps
 
-In shift and capture at FF, hold misses by 4.0 ps on six registers of the
-AXI reader fed from ``axi_arready``. Those modes run on ``scan_clk``, and
-a hold miss does not depend on the period, so a value captured from that
-pin at test can be wrong. The functional modes meet hold. The worst
-static drop is 8.71 mV (1.24%) on ``VDD`` and 8.02 mV (1.15%) on ``VSS``.
+Every mode meets hold. The release run of 2.0 had missed it by 4.0 ps at FF
+in shift and capture on six registers of the AXI reader fed from
+``axi_arready``, because the scan clock reached the core clock mux through
+two leaves 20 ps apart; the ECO now drives both pins from one (Design
+review of bfs_tile, C7). The worst static drop is 8.70 mV (1.24%) on
+``VDD`` and 8.01 mV (1.14%) on ``VSS``.
 
 Three checks cover the views:
 
@@ -465,8 +467,10 @@ after the clock edge at the pin. An arc passes when the two lie within 5 ps
 or within 5% of the flat value, whichever is larger.
 
 The table below comes from ``make views`` and ``make views-check``, run in
-the release clone at ``2bc09ee`` after the release sign-off run, on release
-2.0's layout and that run's parasitics. All 20 arcs pass, the largest difference 3.99 ps (``ring_in_data[0]`` hold at the slow corner). In the same views
+the working build at ``c83c372`` after the recording sign-off run, on release
+2.0's layout after the scan clock fix and that run's parasitics. All 20 arcs
+pass, the largest difference 3.98 ps (``ring_in_data[0]`` hold at the slow
+corner). In the same views
 ``make views-check-sdc`` passed all eight view SDCs and ``make
 views-check-lef`` passed the abstract.
 
@@ -480,94 +484,94 @@ views-check-lef`` passed the abstract.
      - Difference (ps)
    * - slow
      - ``axi_rdata[0]`` setup
-     - -46.96
-     - -47.18
-     - -0.22
+     - -75.64
+     - -75.87
+     - -0.23
    * - slow
      - ``axi_rdata[0]`` hold
-     - 183.11
-     - 185.46
+     - 204.60
+     - 206.95
      - 2.35
    * - slow
      - ``axi_arvalid`` clock to output, late
-     - 613.94
-     - 616.01
-     - 2.08
+     - 614.08
+     - 616.15
+     - 2.07
    * - slow
      - ``axi_arvalid`` clock to output, early
-     - 466.94
-     - 467.14
-     - 0.20
+     - 467.05
+     - 467.26
+     - 0.21
    * - slow
      - ``net_out_valid`` clock to output, late
-     - 608.90
-     - 611.28
+     - 608.88
+     - 611.26
      - 2.38
    * - slow
      - ``net_out_valid`` clock to output, early
-     - 501.37
-     - 501.52
-     - 0.15
+     - 501.35
+     - 501.51
+     - 0.16
    * - slow
      - ``net_in_flit[0]`` setup
-     - -26.42
-     - -26.58
-     - -0.16
+     - -26.52
+     - -26.69
+     - -0.17
    * - slow
      - ``net_in_flit[0]`` hold
-     - 181.51
-     - 183.99
-     - 2.48
+     - 205.64
+     - 208.07
+     - 2.43
    * - slow
      - ``ring_in_data[0]`` setup
-     - 74.64
-     - 74.40
+     - 74.65
+     - 74.41
      - -0.24
    * - slow
      - ``ring_in_data[0]`` hold
      - 45.82
-     - 49.81
-     - 3.99
+     - 49.80
+     - 3.98
    * - fast
      - ``axi_rdata[0]`` setup
-     - -96.56
-     - -96.63
+     - -109.56
+     - -109.63
      - -0.07
    * - fast
      - ``axi_rdata[0]`` hold
-     - 161.35
-     - 163.03
-     - 1.68
+     - 172.19
+     - 173.86
+     - 1.67
    * - fast
      - ``axi_arvalid`` clock to output, late
-     - 389.91
-     - 392.24
+     - 390.00
+     - 392.33
      - 2.33
    * - fast
      - ``axi_arvalid`` clock to output, early
-     - 293.54
-     - 293.63
-     - 0.08
+     - 293.58
+     - 293.67
+     - 0.09
    * - fast
      - ``net_out_valid`` clock to output, late
      - 391.67
-     - 393.88
+     - 393.87
      - 2.21
    * - fast
      - ``net_out_valid`` clock to output, early
-     - 315.65
-     - 315.69
+     - 315.64
+     - 315.68
      - 0.04
    * - fast
      - ``net_in_flit[0]`` setup
-     - -80.09
-     - -80.17
+     - -80.14
+     - -80.22
      - -0.08
    * - fast
      - ``net_in_flit[0]`` hold
-     - 162.93
-     - 164.91
-     - 1.98
+     - 174.90
+     - 176.73
+     - 1.83
    * - fast
      - ``ring_in_data[0]`` setup
      - 18.47
@@ -579,7 +583,7 @@ views-check-lef`` passed the abstract.
      - 45.82
      - 2.09
 
-The Liberty asks 1.8 to 2.7 ps more hold than flat timing on every input,
+The Liberty asks 1.7 to 4.0 ps more hold than flat timing on every input,
 which is on the safe side.
 
 In release 1.0 the late arc of ``net_out_valid`` was 294 ps (slow) and

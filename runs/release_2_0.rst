@@ -451,8 +451,8 @@ report:
 The own checks of the same call passed, ``make equiv-final`` included
 (below); ``make check_routed`` passed every scene. The views were written
 again from this layout and its parasitics: the abstract check, all eight
-view SDCs, all 20 Liberty arcs (largest difference 2.21 ps,
-``net_out_valid`` clock to output, FF) and the abstract comparison with
+view SDCs, all 20 Liberty arcs (largest difference 3.98 ps,
+``ring_in_data[0]`` hold, SS) and the abstract comparison with
 release 1.2 passed; ``make check_clock_targets`` found the late clock tree
 path met (387.18 ps against 400 ps) and the clock power missed.
 
