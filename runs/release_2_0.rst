@@ -470,6 +470,42 @@ direct proof with clock gates read as enables passed on the routed netlist
 of an earlier run but ended inconclusive on the release layout's after 15
 minutes, and was not taken.
 
+CI alone
+~~~~~~~~
+
+``bash .ci/run`` with an empty ``HOME`` in a fresh clone at ``1cc3903`` with
+an empty build folder, nothing else running on the machine, ended
+``26 passed, 0 failed`` with ``ci: all steps in 2066 s`` (34 minutes). The
+project's CI had run the same steps on ``d0d634e`` in 2,489 s and failed on
+the routed check and on the old proof of the routed netlist (903 s,
+inconclusive); the two-step proof took 43 s. The longest steps were release
+2.0's layout (1,549 s), release 1.0's (1,203 s, beside it) and the early
+sign-off (985 s). The clone's four layouts equal the working build's byte
+for byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - ``final.def`` (SHA-256, first 16)
+     - ``final.odb`` (SHA-256, first 16)
+   * - release 1.0, ``build/pnr``
+     - ``3652d85d88967df3``
+     - ``77072fe550c8eda4``
+   * - release 1.1, ``build/port-eco``
+     - ``969e438d92957538``
+     - ``bcec22a43a1ed0a8``
+   * - release 1.2, ``build/sensor-channel``
+     - ``14c64071c18122e5``
+     - ``9930207576786758``
+   * - release 2.0 after the scan clock fix, ``build/clock``
+     - ``890e9edeaa202cab``
+     - ``362056466df3f215``
+
+Releases 1.0 to 1.2 thus still equal the layouts built before release 2.0's
+work began (the release run's table above): the two new ECO steps do not
+act on them.
+
 Open items
 ----------
 
@@ -487,11 +523,8 @@ check and the missing record are closed above.
   Liberty target; it would not reach 12.9 mW while every gate is a leaf.
 - No release run of this layout: ``make signoff SIGNOFF_ARGS=--release`` in
   a fresh clone was not made after the recording run, so the README's
-  figures come from the recording run in the working build.
-- ``make ci`` with release 2.0's flow took 2,489 s for its steps in the
-  project's CI on the last submission (``d0d634e``), 903 s of them in the
-  old, inconclusive ``make equiv-final``; with the two-step proof about 27
-  minutes are estimated, not measured alone.
+  figures come from the recording run in the working build. The clone of
+  ``bash .ci/run`` rebuilt that layout byte for byte.
 - ``make signoff-1.1`` and ``make signoff-1.0`` were not run on this code.
   ``make signoff-1.2`` ended in ``SIGNOFF PASS bfs_tile-channel: 31 passed;
   not applicable: antenna, levels, faults`` at ``2bc09ee`` (76 minutes),

@@ -92,3 +92,4 @@ eco trial 1 (delay-cell pass after the hold repair; 87 cells; router hold -0.5 p
 eco trial 2 (scan clock pins of the core clock mux on one leaf and the delay-cell pass; 0 delay cells; 1313 cells added; router hold +9.7 ps at FF in every mode; taken),3.6,0,9.7,,0,,c83c372
 signoff --record (whole run in the working build via make signoff; FAIL only on the stale slack and record pending rows; clock power goal open; 66 min),8.8,0,2.9,,0,13929,c83c372
 views and view checks (recording run's layout and parasitics; 20 of 20 Liberty arcs, 8 view SDCs, abstract, abstract comparison pass; clock power target missed),,,,,,,c83c372
+ci (bash .ci/run alone in a fresh clone with an empty build folder and HOME; 26 passed 0 failed; 2066 s; four layouts equal the working build's),,,,,,,1cc3903

@@ -23,7 +23,8 @@ buffer beside the west clock pin to the spine above the macro row and the
 branches into each bank channel and column of the north band, with the
 fan-out nets below them. The picture was drawn from release 2.0's layout
 (`flow/unit_image.py`), which the release clone at `2bc09ee` rebuilt byte for
-byte.
+byte; the current layout differs from it only in the cells and wires of the
+ECO stage.
 
 Release 2.0 lays the tile out again from the same synthesized netlist, on
 release 1.2's floorplan, pins and outline, with a designed core clock tree
@@ -36,103 +37,102 @@ buffer, and the tree builder only below the fan-out buffers. Releases 1.0 to
 
 ## Targets and results
 
-Figures come from the release 2.0 sign-off run (run record "Release 2.0:
-designed core clock tree": `make signoff` in a fresh clone with an empty
-build folder at `2bc09ee`, its sign-off with the release bars), unless the
-row names another run. "Release clone" names the own checks that the same
-clone ran before the sign-off, and the views and their checks after it.
-Power and drop rest on the specification's figures for the uncharacterized
-SRAMs and are estimates. Release 1.2's figures are in its run record.
+Release 2.0 is **not signed off**: its clock tree power misses its target.
+Figures come from the recording sign-off run of release 2.0's current layout
+(run record "Release 2.0: designed core clock tree", section After the
+release run: `make signoff SIGNOFF_ARGS=--record` in the working build at
+`c83c372`), and "recording call" names the own checks, views and view checks
+that the same `make signoff` ran, unless the row names another run. That
+layout is release 2.0's release-run layout (`2bc09ee`) with the ECO's scan
+clock fix. Power and drop rest on the specification's figures for the
+uncharacterized SRAMs and are estimates. Release 1.2's figures are in its
+run record.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Mean core clock arrival at the registers, SS | <= 350 ps | 327.9 ps (release 1.2: 478.5 ps); FF 225.4 ps | release 2.0 sign-off goals and clocks |
-| Late clock tree path of `core_clk` in the slow Liberty view | <= 400 ps | 387.2 ps (release 1.2: 514.2 ps) | `make check_clock_targets`, release clone |
-| Clock tree power at the workload, TT | <= 12.9 mW (estimate) | 25.26 mW, **missed** (release 1.2: 12.9 mW) | release 2.0 sign-off goals |
-| Port-register skew, clock slew | 5% of the period; 60 ps | 13.7 ps; 24.3 ps | release 2.0 sign-off clocks |
-| Core clock setup, SS 0.63 V 100 C | 666.67 ps, slack >= 0 | +5.1 ps (func, mbist) | release 2.0 sign-off slack |
-| Core clock hold, FF | slack >= 0 | func and mbist +2.9 ps; shift and capture **-4.0 ps** on 6 ends | release 2.0 sign-off slack |
-| Ring and scan clocks | 10 ns | setup +1,557.9 ps (capture, shift, SS) | release 2.0 sign-off slack |
-| Modes | func, shift, mbist, capture | all four, at SS, TT and FF | release 2.0 sign-off slack (72 items) |
-| Uncertainty and port budgets | 20/8 ps; AXI 330, network 270, ring and scan 4,000 ps | as specified | release 2.0 sign-off sdc |
-| Slew, capacitance | Liberty and SDC limits | met | release 2.0 sign-off electrical |
-| Sensor channel and landing | no tile shape on M6 in the channel, on M5 or M6 in the landing, on M1 to M4 in the keep-out | none | `make check_channel`, release clone |
-| Usable M6 tracks in the channel | at least 64, counted from the abstract with the spacing rule | 65 at the worst offset, 66 on the tile's grid | `make views-check-lef`, release clone |
-| Abstract against release 1.2's | pins, outline and obstructions equal | equal | `make check_abstract`, release clone |
-| Output port nets | the port the only load | 155 of 155 | `make check_port_nets`, release clone |
-| Liberty view against flat timing | within 5 ps or 5%, whichever is larger | 20 of 20 arcs, largest +3.99 ps (`ring_in_data[0]` hold, SS) | `make views-check`, release clone |
-| New layout of release 1.2's netlist and floorplan | ports, pins, pin order and outline unchanged | 4 of 4 kept | release 2.0 sign-off frozen |
-| Visits per cycle per walker | goal >= 0.75 | 0.938 | release 2.0 sign-off bench `test=workload` |
-| Wait of a ready visit at a crossbar output | <= 135 cycles (interface specification) | at most 16 cycles measured | `make xbar-fairness`, release clone |
-| Visit to bank queue, no contention | <= 4 cycles | 4 cycles, all 45 source and output pairs | `make xbar-latency`, release clone |
-| Outline | goal <= 75,000 um2; near square, <= 1.2:1, from 56% | 250 x 300 um = 75,000 um2 (1.2:1), 57.2% at the floorplan | release 2.0 sign-off goals; `make check_floorplan`, release clone |
-| Edges, keep-out | AXI N, network E, ring and test S; 25 x 25 um | as specified, keep-out empty | `make check_floorplan`, release clone |
-| Signal layers | M1 to M7 | M1 to M7 | release 2.0 sign-off routing |
-| SLVT share | < 25% of cells | 18.1% (release 1.2: 11.1%) | `make check_vt_share`, release clone |
-| Power at the workload, TT | (estimate) | 93.3 mW, of which 34.7 mW the macros at the specification's figures | release 2.0 sign-off power |
-| Static drop at workload power | <= 2.4% per rail (3% at 1.25 x) | 1.24% VDD, 1.15% VSS (estimate) | release 2.0 sign-off ir |
-| Placed cells | about 80,000 | 82,193; synthesized: 66,106 (`logic_cells`, buffers and ties aside), 66,213 in all (`synth_cells`) | release 2.0 sign-off placement and size |
-| DRC, LVS | stock block's classes only | 0 violations on 150 of 750 windows; LVS passes | release 2.0 sign-off drc and lvs |
-| Memory BIST, final netlist | passes | passes on release 2.0's netlist, and fails on an injected fault | `make netlist-bist`, release clone |
-| Scan | full scan, 16 chains | 20,576 flops, 16 chains of 1,286, all shift on release 2.0's netlist | `make scan-shift`, release clone |
-| Equivalence | routed netlist = RTL | synthesized netlist proved by `make equiv`; release 2.0's routed netlist **not proved** (`make equiv-final` inconclusive); sign-off's rtl check rests 325 of 64,315 compare points on 20,000 random cycles | `make equiv`, `make equiv-final`, release clone; release 2.0 sign-off equiv and rtl |
-| Testbench | all runs pass, coverage 90%, mutants 85%/70% | 12 runs pass; gate-level runs 24 of 24; mutants 28/30, 18/20 | release 2.0 sign-off bench, gatesim, coverage, mutants |
-| CI | about 30 minutes | not run with release 2.0's flow (release 1.2: 23 of 23 steps in 10 min 13 s) | run record CI with steps side by side, `c7c6104` |
+| Mean core clock arrival at the registers, SS | <= 350 ps | 327.9 ps (release 1.2: 478.5 ps); FF 225.4 ps | recording run goals and clocks, `c83c372` |
+| Late clock tree path of `core_clk` in the slow Liberty view | <= 400 ps | 387.2 ps (release 1.2: 514.2 ps) | `make check_clock_targets`, recording call, `c83c372` |
+| Clock tree power at the workload, TT | <= 12.9 mW (estimate) | 25.26 mW, **missed** (release 1.2: 12.9 mW) | recording run goals, `c83c372` |
+| Port-register skew, clock slew | 5% of the period; 60 ps | 13.7 ps; 24.3 ps | recording run clocks, `c83c372` |
+| Core clock setup, SS 0.63 V 100 C | 666.67 ps, slack >= 0 | +8.8 ps (func, mbist) | recording run slack, `c83c372` |
+| Core clock hold, FF | slack >= 0 | +2.9 ps in every mode (release run at `2bc09ee`: -4.0 ps in shift and capture) | recording run slack, `c83c372` |
+| Ring and scan clocks | 10 ns | setup +1,557.9 ps (capture, shift, SS) | recording run slack, `c83c372` |
+| Modes | func, shift, mbist, capture | all four, at SS, TT and FF | recording run slack (72 items), `c83c372` |
+| Uncertainty and port budgets | 20/8 ps; AXI 330, network 270, ring and scan 4,000 ps | as specified | recording run sdc, `c83c372` |
+| Slew, capacitance | Liberty and SDC limits | met | recording run electrical, `c83c372` |
+| Sensor channel and landing | no tile shape on M6 in the channel, on M5 or M6 in the landing, on M1 to M4 in the keep-out | none | `make check_channel`, recording call, `c83c372` |
+| Usable M6 tracks in the channel | at least 64, counted from the abstract with the spacing rule | 65 at the worst offset, 66 on the tile's grid | `make views-check-lef`, recording call, `c83c372` |
+| Abstract against release 1.2's | pins, outline and obstructions equal | equal | `make check_abstract`, recording call, `c83c372` |
+| Output port nets | the port the only load | 155 of 155 | `make check_port_nets`, recording call, `c83c372` |
+| Liberty view against flat timing | within 5 ps or 5%, whichever is larger | 20 of 20 arcs, largest +3.98 ps (`ring_in_data[0]` hold, SS) | `make views-check`, recording call, `c83c372` |
+| New layout of release 1.2's netlist and floorplan | ports, pins, pin order and outline unchanged | 4 of 4 kept | recording run frozen, `c83c372` |
+| Visits per cycle per walker | goal >= 0.75 | 0.938 | recording run bench `test=workload`, `c83c372` |
+| Wait of a ready visit at a crossbar output | <= 135 cycles (interface specification) | at most 16 cycles measured | `make xbar-fairness`, recording call, `c83c372` |
+| Visit to bank queue, no contention | <= 4 cycles | 4 cycles, all 45 source and output pairs | `make xbar-latency`, recording call, `c83c372` |
+| Outline | goal <= 75,000 um2; near square, <= 1.2:1, from 56% | 250 x 300 um = 75,000 um2 (1.2:1), 57.2% at the floorplan | recording run goals; `make check_floorplan`, recording call, `c83c372` |
+| Edges, keep-out | AXI N, network E, ring and test S; 25 x 25 um | as specified, keep-out empty | `make check_floorplan`, recording call, `c83c372` |
+| Signal layers | M1 to M7 | M1 to M7 | recording run routing, `c83c372` |
+| SLVT share | < 25% of cells | 18.1% (release 1.2: 11.1%) | `make check_vt_share`, recording call, `c83c372` |
+| Power at the workload, TT | (estimate) | 93.3 mW, of which 34.7 mW the macros at the specification's figures | recording run power, `c83c372` |
+| Static drop at workload power | <= 2.4% per rail (3% at 1.25 x) | 1.24% VDD, 1.14% VSS (estimate) | recording run ir, `c83c372` |
+| Placed cells | about 80,000 | 82,074; synthesized: 66,106 (`logic_cells`, buffers and ties aside), 66,213 in all (`synth_cells`) | recording run placement and size, `c83c372` |
+| DRC, LVS | stock block's classes only | 0 violations on 150 of 750 windows; LVS passes | recording run drc and lvs, `c83c372` |
+| Memory BIST, final netlist | passes | passes on release 2.0's netlist, and fails on an injected fault | `make netlist-bist`, recording call, `c83c372` |
+| Scan | full scan, 16 chains | 20,576 flops, 16 chains of 1,286, all shift on release 2.0's netlist | `make scan-shift`, recording call, `c83c372` |
+| Equivalence | routed netlist = RTL | synthesized netlist proved by `make equiv`; routed netlist proved by `make equiv-final` in two steps (placed netlist against the RTL with `scan_en` at 0, routed against placed register by register with the scan chains); sign-off's equiv and rtl checks pass | `make equiv`, `make equiv-final`, recording call; recording run equiv and rtl, `c83c372` |
+| Testbench | all runs pass, coverage 90%, mutants 85%/70% | 12 runs pass; gate-level runs 24 of 24; mutants 28/30, 18/20 | recording run bench, gatesim, coverage, mutants, `c83c372` |
+| CI | about 30 minutes | 26 of 26 steps pass in 2,066 s (34 min), alone, in a fresh clone with an empty build folder and an empty HOME (`bash .ci/run`); the four layouts it built equal the working build's byte for byte | run record of release 2.0, section After the release run, `1cc3903` |
 
 ## Releases
 
-Release 2.0 is **not signed off**. Its release run (run record "Release 2.0:
-designed core clock tree") built releases 1.0 to 1.2 and release 2.0 in a
-fresh clone at `2bc09ee` with an empty build folder, ran the own checks, and
-signed release 2.0 off with the release bars
-(`signoff run signoff/bfs_tile_clock.toml --release`, after `make signoff`
-had been refused for asking `--release` and `--record` together):
+Release 2.0's release run (run record "Release 2.0: designed core clock
+tree") built releases 1.0 to 1.2 and release 2.0 in a fresh clone at
+`2bc09ee` with an empty build folder and signed release 2.0 off with the
+release bars:
 `SIGNOFF FAIL bfs_tile-clock (not signed off): 28 passed; failed: slack, goals, record; not applicable: antenna, levels, faults`.
-It met the arrival target (327.9 ps against 350 ps, from 478.5 ps), the
-clock slew, the port skew and every other check of the specification. It
-failed on:
+It met the arrival target (327.9 ps against 350 ps, from 478.5 ps) and
+failed on hold in shift and capture (-4.0 ps), the clock power goal and the
+missing record.
 
-- hold at FF in shift and capture, -4.0 ps on 6 ends from `axi_arready`,
-  where the ECO's hold repair stopped to keep 3 ps of setup in hand;
-- the clock power goal, 25.26 mW against 12.9 mW, because every clock gate
-  is now a leaf and every buffer above the 1,895 gates toggles on every
-  cycle, where release 1.2's gates shut whole subtrees off;
-- the record, since no recording run of this layout was made (a whole run
-  takes 72 minutes).
-
-The views were then written from release 2.0's layout and that run's
-parasitics, and passed the abstract check (65 usable channel tracks at the worst offset), all eight view SDCs, all 20 Liberty arcs and the abstract comparison with release 1.2; `make check_clock_targets` found the late clock tree path met (387.2 ps against 400 ps) and the clock power missed. The layouts of releases 1.0, 1.1 and 1.2
-in that clone equal byte for byte those built before release 2.0's work
-began.
+Since then the ECO stage drives both scan clock pins of the core clock mux
+from one leaf (Design review of bfs_tile, C7), and `make equiv-final`
+proves the routed netlist in two steps. The recording run of that layout
+(`c83c372`) passed every timing item and wrote the record:
+`SIGNOFF FAIL bfs_tile-clock (not signed off): 28 passed; failed: slack, record; open: goals; not applicable: antenna, levels, faults`,
+where slack and record failed only on pending rows with nothing left under
+them, since removed. With them gone a run of this layout leaves the clock
+power goal open, and a release run fails on it. No release run was made of
+this layout.
 
 Release 1.2 (run record "Release 1.2: sensor channel", `81a1472`) stays the
 last signed-off release, with `SIGNOFF PASS bfs_tile-channel: 31 passed;
 not applicable: antenna, levels, faults`. `make sensor-channel` rebuilds its
-layout unchanged. On this code (`2bc09ee`, working build) `make signoff-1.2`'s own checks passed and its configuration ended in `SIGNOFF PASS bfs_tile-channel: 31 passed; not applicable: antenna, levels, faults` (76 minutes). Releases 1.1 (`signoff/bfs_tile_eco.toml`,
-`make signoff-1.1`) and 1.0 (`signoff/bfs_tile.toml`, `make signoff-1.0`)
-are rebuilt unchanged too, but their sign-off was not run again on this
-code.
+layout unchanged. On `2bc09ee` (working build) `make signoff-1.2`'s own
+checks passed and its configuration ended in `SIGNOFF PASS bfs_tile-channel:
+31 passed; not applicable: antenna, levels, faults` (76 minutes). Releases
+1.1 (`signoff/bfs_tile_eco.toml`, `make signoff-1.1`) and 1.0
+(`signoff/bfs_tile.toml`, `make signoff-1.0`) are rebuilt unchanged too, but
+their sign-off was not run again on this code.
 
 Closed: the specification and its reviews, the protocol models, the RTL,
 the testbench and its coverage and mutant bars, synthesis and its
-equivalence, constraints for all four modes, the floorplan and power grid,
-scan, routing with no router violation, setup in every mode at every corner,
-clocks, slew and capacitance, static drop, DRC, LVS, the memory BIST and
-scan shift on release 2.0's netlist, output port nets, the sensor channel
-and landing, release 2.0's arrival target and its abstract equal to release
-1.2's.
+equivalence, the routed netlist's equivalence, constraints for all four
+modes, the floorplan and power grid, scan, routing with no router
+violation, setup and hold in every mode at every corner, clocks, slew and
+capacitance, static drop, DRC, LVS, the memory BIST and scan shift on
+release 2.0's netlist, output port nets, the sensor channel and landing,
+release 2.0's arrival targets and its abstract equal to release 1.2's.
 
 Open (each a row in `signoff/pending`):
 
-- Release 2.0's hold at FF in shift and capture, and its clock power, as
-  above. The router's timer sees the same hold miss (`make check_routed`
-  fails, -3.2 ps).
-- `make equiv-final` ends inconclusive on release 2.0's routed netlist with
-  every job tried (tools/README.rst, Equivalence), so the copied clock gates
-  rest on sign-off's equiv and rtl checks, which pass, and on the gate-level
-  runs.
-- No recording run of release 2.0, and `make ci` was not run with release
-  2.0's flow, so its time alone is not measured.
+- Release 2.0's clock tree power, 25.26 mW against 12.9 mW: every clock gate
+  is a leaf, so every buffer above the 1,895 gates toggles on every cycle.
+  No attempt at it was made; smaller tree buffers alone would save about
+  6 mW (run record, Open items).
+- No release run of the current layout (`make signoff SIGNOFF_ARGS=--release`
+  in a fresh clone); its figures come from the recording run in the working
+  build, and a fresh clone's `bash .ci/run` rebuilt the same layout byte for
+  byte.
 - `make signoff-1.1` and `make signoff-1.0` were not run on this code; `make signoff-1.2` passed.
 - Sign-off's parasitics give the 0.16 um trunk the resistance of a
   default-width wire, five times what its width gives; which is right was
@@ -201,7 +201,7 @@ detailed routing with the proof of its placed netlist, the early sign-off on
 the placed layout, the port net and sensor channel ECOs with release 1.2's
 layout checks, and release 2.0's layout flow through detailed routing with
 its floorplan, SLVT, bump, routed-layout, port net, channel, abstract and
-frozen checks, the proof of its routed netlist, and the scan shift, memory
+frozen checks, the two-step proof of its routed netlist, and the scan shift, memory
 BIST and four-state reset simulations of that netlist. Independent steps run
 side by side, four at a time. It prints `N passed, N failed` as its last
 line.
