@@ -5,7 +5,13 @@
 EQUIV_BUILD := $(shell mkdir -p build && realpath build)
 EQUIV_DIR := $(EQUIV_BUILD)/equiv
 EQUIV_LAYOUT_DIR := $(EQUIV_BUILD)/equiv-layout
-EQUIV_FINAL_DIR := $(EQUIV_BUILD)/equiv-final
+# The routed netlist of release 2.0, or the layout that EQUIV_FINAL_LAYOUT
+# names. Each layout folder gets a proof folder of its own, so that a proof
+# of one layout never stands for another's (build/equiv-final/clock for
+# release 2.0, build/equiv-final/pnr for release 1.0).
+EQUIV_FINAL_LAYOUT ?= $(CLOCK_DIR)/final.odb
+EQUIV_PLACED_LAYOUT ?= $(dir $(EQUIV_FINAL_LAYOUT))place.odb
+EQUIV_FINAL_DIR := $(EQUIV_BUILD)/equiv-final/$(notdir $(patsubst %/,%,$(dir $(EQUIV_FINAL_LAYOUT))))
 EQUIV_CLOCKS := core_clk ring_clk scan_clk
 EQUIV_SECONDS := 1800
 
@@ -89,8 +95,6 @@ $(EQUIV_LAYOUT_DIR)/passed: $(PNR_DIR)/place.odb tools/layout_netlist.tcl
 # the scan outputs in both, and copies of a clock gate taken as their
 # original: release 2.0 copies every clock gate. A direct proof of the routed
 # netlist against the RTL ended INCONCLUSIVE (README.rst, Equivalence).
-EQUIV_FINAL_LAYOUT ?= $(CLOCK_DIR)/final.odb
-EQUIV_PLACED_LAYOUT ?= $(dir $(EQUIV_FINAL_LAYOUT))place.odb
 
 $(EQUIV_FINAL_DIR)/passed: $(EQUIV_FINAL_LAYOUT) $(EQUIV_PLACED_LAYOUT) tools/layout_netlist.tcl
 	@rm -rf $(EQUIV_FINAL_DIR)
