@@ -515,12 +515,25 @@ check and the missing record are closed above.
 
 - The clock power goal: 25.26 mW against 12.9 mW, as above. Release 2.0 is
   not signed off while it stands; a run of this layout ends in
-  ``SIGNOFF OPEN`` with it, and a release run fails on it. No attempt at it
-  was made. From the Liberty tables and sign-off's per-instance power, a ``BUFx6f`` in place of each
-  ``BUFx12f`` and ``BUFx16f`` tree buffer would halve their internal power
-  and input load, about 6 mW in all, at about 5 ps more delay a level,
-  against 22 ps of room under the arrival target and 13 ps under the
-  Liberty target; it would not reach 12.9 mW while every gate is a leaf.
+  ``SIGNOFF OPEN`` with it, and a release run fails on it. One trial was
+  made, at the clock tree stage only. Sign-off's per-instance power puts
+  19.7 of the 25.26 mW in the tree buffers below the fan-out level, 994 of
+  them ``BUFx12f`` and ``BUFx16f`` with 8.6 to 11.1 uW of internal power
+  each while they drive about 12 fF; the Liberty gives a ``BUFx6f`` about
+  half the internal energy and half the input load of a ``BUFx12f``, for
+  about 5 ps more delay a level at that load. The trial built the trees
+  below the fan-out buffers and behind the gates from ``BUFx4f`` and
+  ``BUFx6f`` and took ``BUFx6f`` for the balance buffers
+  (``/var/cache`` scratch copy of the flow, release 2.0's placement). On
+  the placement's estimate at SS, with the default activities, the clock
+  group's power fell from 14.6 to 12.4 mW (15%), with 3,469 clock cells
+  against 3,112; the fan-out trees ended 487.7 to 518.6 ps against 486.7
+  to 504.7 ps, and func setup at the stage fell from -25.8 to -41.2 ps.
+  Scaled to sign-off's figure, that is about 21 mW, far from 12.9 mW, for
+  about 14 ps of the 22 ps left under the arrival target and more than the
+  13 ps left under the Liberty target. It was not taken. The goal needs
+  gates higher in the tree, which the arrival target pulls against
+  (section Where the power went).
 - No release run of this layout: ``make signoff SIGNOFF_ARGS=--release`` in
   a fresh clone was not made after the recording run, so the README's
   figures come from the recording run in the working build. The clone of

@@ -93,3 +93,5 @@ eco trial 2 (scan clock pins of the core clock mux on one leaf and the delay-cel
 signoff --record (whole run in the working build via make signoff; FAIL only on the stale slack and record pending rows; clock power goal open; 66 min),8.8,0,2.9,,0,13929,c83c372
 views and view checks (recording run's layout and parasitics; 20 of 20 Liberty arcs, 8 view SDCs, abstract, abstract comparison pass; clock power target missed),,,,,,,c83c372
 ci (bash .ci/run alone in a fresh clone with an empty build folder and HOME; 26 passed 0 failed; 2066 s; four layouts equal the working build's),,,,,,,1cc3903
+clock tree power trial (trees below the fan-out buffers and balance buffers from BUFx4f and BUFx6f; clock tree stage only; clock group 12.4 mW against 14.6 mW on the placement estimate at SS; trees end up to 518.6 ps against 504.7; not taken),-41.2,-11616.7,16.7,,,,1cc3903
+equiv-final (two steps on release 1.0's routed netlist, build/equiv-final/pnr; both pass),,,,,,,12837c5

@@ -127,8 +127,10 @@ Open (each a row in `signoff/pending`):
 
 - Release 2.0's clock tree power, 25.26 mW against 12.9 mW: every clock gate
   is a leaf, so every buffer above the 1,895 gates toggles on every cycle.
-  No attempt at it was made; smaller tree buffers alone would save about
-  6 mW (run record, Open items).
+  A trial with smaller tree buffers at the clock tree stage cut the clock
+  group's power by 15% on the placement's estimate, about 21 mW at
+  sign-off's scale, for 14 ps of arrival; it was not taken (run record,
+  Open items).
 - No release run of the current layout (`make signoff SIGNOFF_ARGS=--release`
   in a fresh clone); its figures come from the recording run in the working
   build, and a fresh clone's `bash .ci/run` rebuilt the same layout byte for
