@@ -342,7 +342,8 @@ for the slew, 1,730 in run 21 for the spread) added sinks and so tree
 buffers, and the clock power rose from 17.3 to 21.0 and 25.3 mW. The power goal and the arrival target pull the structure
 opposite ways: a gate high in the tree puts a whole subtree behind one gate
 delay and builds a tree after it, which is what made release 1.2's tree
-deep. No attempt at the power goal was made in this release.
+deep. The one trial at the power goal, smaller tree buffers at the clock
+tree stage, is under Open items.
 
 After the release run: hold in shift and capture
 -----------------------------------------------
