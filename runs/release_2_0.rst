@@ -539,8 +539,13 @@ check and the missing record are closed above.
   a fresh clone was not made after the recording run, so the README's
   figures come from the recording run in the working build. The clone of
   ``bash .ci/run`` rebuilt that layout byte for byte.
-- ``make signoff-1.1`` and ``make signoff-1.0`` were not run on this code.
-  ``make signoff-1.2`` ended in ``SIGNOFF PASS bfs_tile-channel: 31 passed;
+- ``make signoff-1.0`` was not run on this code. ``make signoff-1.1`` at
+  ``32196a7`` passed its own checks and ended in ``SIGNOFF PASS
+  bfs_tile-eco: 31 passed; not applicable: antenna, levels, faults``, its
+  record check 18 of 18 (76 minutes; its own checks found the old shared
+  proof stamp of release 2.0 and skipped ``make equiv-final``, whose two
+  steps passed on release 1.0's routed netlist in a run of their own
+  beside it). ``make signoff-1.2`` ended in ``SIGNOFF PASS bfs_tile-channel: 31 passed;
   not applicable: antenna, levels, faults`` at ``2bc09ee`` (76 minutes),
   after a first run was killed by the kernel for want of memory beside run
   21 and an equivalence trial.

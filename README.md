@@ -109,10 +109,12 @@ last signed-off release, with `SIGNOFF PASS bfs_tile-channel: 31 passed;
 not applicable: antenna, levels, faults`. `make sensor-channel` rebuilds its
 layout unchanged. On `2bc09ee` (working build) `make signoff-1.2`'s own
 checks passed and its configuration ended in `SIGNOFF PASS bfs_tile-channel:
-31 passed; not applicable: antenna, levels, faults` (76 minutes). Releases
-1.1 (`signoff/bfs_tile_eco.toml`, `make signoff-1.1`) and 1.0
-(`signoff/bfs_tile.toml`, `make signoff-1.0`) are rebuilt unchanged too, but
-their sign-off was not run again on this code.
+31 passed; not applicable: antenna, levels, faults` (76 minutes). On
+`32196a7` (working build) `make signoff-1.1`'s own checks passed and its
+configuration (`signoff/bfs_tile_eco.toml`) ended in `SIGNOFF PASS
+bfs_tile-eco: 31 passed; not applicable: antenna, levels, faults`. Release
+1.0 (`signoff/bfs_tile.toml`, `make signoff-1.0`) is rebuilt unchanged too,
+but its sign-off was not run again on this code.
 
 Closed: the specification and its reviews, the protocol models, the RTL,
 the testbench and its coverage and mutant bars, synthesis and its
@@ -135,7 +137,7 @@ Open (each a row in `signoff/pending`):
   in a fresh clone); its figures come from the recording run in the working
   build, and a fresh clone's `bash .ci/run` rebuilt the same layout byte for
   byte.
-- `make signoff-1.1` and `make signoff-1.0` were not run on this code; `make signoff-1.2` passed.
+- `make signoff-1.0` was not run on this code; `make signoff-1.1` and `make signoff-1.2` passed.
 - Sign-off's parasitics give the 0.16 um trunk the resistance of a
   default-width wire, five times what its width gives; which is right was
   not settled, and the flow follows sign-off.
