@@ -408,8 +408,14 @@ at ``c83c372`` (the layout of trial 2, its stage outputs copied into
 Every timing item passed. Slack and record failed only on their pending
 rows, which had nothing left under them (``nothing fails under the pending
 row bfs_tile-clock:slack: remove the row``, the same for record, where 16
-figures were written to ``runs/signoff.csv``). Both rows are removed, so the
-next run of this layout ends with the clock power goal open. From its
+figures were written to ``runs/signoff.csv``). Both rows are removed. A
+later ``signoff run signoff/bfs_tile_clock.toml --only slack,goals,record
+--out build/signoff-confirm -j 12`` at ``d1da4f0`` passed slack (72 of 72
+items, no pending row left) and record (4 of 4 figures within 2% of the
+record). Its goals ended as errors, because their figures come from checks
+that ``--only`` left out, so that run's verdict was ``SIGNOFF FAIL ...
+2 passed; failed: goals``; it says nothing of the goals, and the clock
+power goal stays open as in the recording run. From its
 report:
 
 .. list-table::

@@ -96,3 +96,4 @@ ci (bash .ci/run alone in a fresh clone with an empty build folder and HOME; 26 
 clock tree power trial (trees below the fan-out buffers and balance buffers from BUFx4f and BUFx6f; clock tree stage only; clock group 12.4 mW against 14.6 mW on the placement estimate at SS; trees end up to 518.6 ps against 504.7; not taken),-41.2,-11616.7,16.7,,,,1cc3903
 equiv-final (two steps on release 1.0's routed netlist, build/equiv-final/pnr; both pass),,,,,,,12837c5
 signoff-1.1 (make signoff-1.1 in the working build; own checks pass; SIGNOFF PASS bfs_tile-eco 31 passed; record 18 of 18),9,0,2,,0,13309,32196a7
+signoff --only slack goals record (release 2.0 after the scan clock fix; slack 72 of 72 with no pending row; record 4 of 4; goals unjudged as errors since their figures come from checks left out),8.8,0,2.9,,,,d1da4f0
