@@ -100,8 +100,9 @@ proves the routed netlist in two steps. The recording run of that layout
 (`c83c372`) passed every timing item and wrote the record:
 `SIGNOFF FAIL bfs_tile-clock (not signed off): 28 passed; failed: slack, record; open: goals; not applicable: antenna, levels, faults`,
 where slack and record failed only on pending rows with nothing left under
-them, since removed. With them gone a run of this layout leaves the clock
-power goal open, and a release run fails on it. No release run was made of
+them, since removed; a later run of slack and record alone (`d1da4f0`)
+passed 72 of 72 slack items and 4 of 4 record figures. The clock power goal
+stays open, and a release run would fail on it. No release run was made of
 this layout.
 
 Release 1.2 (run record "Release 1.2: sensor channel", `81a1472`) stays the
