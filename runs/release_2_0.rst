@@ -548,7 +548,7 @@ check and the missing record are closed above.
 - ``make signoff-1.0`` was not run on this code. ``make signoff-1.1`` at
   ``32196a7`` passed its own checks and ended in ``SIGNOFF PASS
   bfs_tile-eco: 31 passed; not applicable: antenna, levels, faults``, its
-  record check 18 of 18 (76 minutes; its own checks found the old shared
+  record check 18 of 18 (76 minutes; its own checks found the old common
   proof stamp of release 2.0 and skipped ``make equiv-final``, whose two
   steps passed on release 1.0's routed netlist in a run of their own
   beside it). ``make signoff-1.2`` ended in ``SIGNOFF PASS bfs_tile-channel: 31 passed;
