@@ -571,9 +571,10 @@ check and the missing record are closed above.
 
 The routed layout of release 2.0 (``flow/image.tcl``), and below it the
 placed cells by unit with the designed trunk and the fan-out nets drawn over
-them (``flow/unit_image.py``). Both were drawn from run 21's layout in the
-working build, which the release clone rebuilt byte for byte. The recording
-run's layout differs from it only in the cells and wires of the ECO stage.
+them (``flow/unit_image.py``). Both were drawn again at ``3c134fb`` from
+the recording run's layout (release 2.0 after the scan clock fix, the one
+that ``bash .ci/run`` rebuilt byte for byte); the release run's layout
+differed from it only in the cells and wires of the ECO stage.
 
 .. image:: release_2_0_units.png
    :width: 420

@@ -97,3 +97,5 @@ clock tree power trial (trees below the fan-out buffers and balance buffers from
 equiv-final (two steps on release 1.0's routed netlist, build/equiv-final/pnr; both pass),,,,,,,12837c5
 signoff-1.1 (make signoff-1.1 in the working build; own checks pass; SIGNOFF PASS bfs_tile-eco 31 passed; record 18 of 18),9,0,2,,0,13309,32196a7
 signoff --only slack goals record (release 2.0 after the scan clock fix; slack 72 of 72 with no pending row; record 4 of 4; goals unjudged as errors since their figures come from checks left out),8.8,0,2.9,,,,d1da4f0
+ci (the project's CI on the previous submission; failed check_routed: router hold -3.2 ps at FF in shift and capture; failed equiv-final: inconclusive after 903 s; 24 passed 2 failed; 2489 s for the steps),,,,,,,d0d634e
+images (routed and unit pictures of release 2.0 after the scan clock fix: make unit_image and the routed picture from build/clock/final.odb),,,,,,,3c134fb

@@ -21,10 +21,10 @@ and the buffers that timing repair added. The teal band is the sensor channel
 on M6. The black lines are the designed core clock trunk, from the root
 buffer beside the west clock pin to the spine above the macro row and the
 branches into each bank channel and column of the north band, with the
-fan-out nets below them. The picture was drawn from release 2.0's layout
-(`flow/unit_image.py`), which the release clone at `2bc09ee` rebuilt byte for
-byte; the current layout differs from it only in the cells and wires of the
-ECO stage.
+fan-out nets below them. The picture was drawn (`flow/unit_image.py`,
+`make unit_image`) at `3c134fb` from release 2.0's current layout, that of
+the recording run at `c83c372`, which a fresh clone's `bash .ci/run` at
+`1cc3903` rebuilt byte for byte.
 
 Release 2.0 lays the tile out again from the same synthesized netlist, on
 release 1.2's floorplan, pins and outline, with a designed core clock tree
