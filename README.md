@@ -134,6 +134,8 @@ Open (each a row in `signoff/pending`):
   group's power by 15% on the placement's estimate, about 21 mW at
   sign-off's scale, for 14 ps of arrival; it was not taken (run record,
   Open items).
+- CI took 34 minutes alone in a fresh clone against about 30 asked; the two
+  layout flows, run side by side, set its length.
 - No release run of the current layout (`make signoff SIGNOFF_ARGS=--release`
   in a fresh clone); its figures come from the recording run in the working
   build, and a fresh clone's `bash .ci/run` rebuilt the same layout byte for
