@@ -5,10 +5,10 @@
 EQUIV_BUILD := $(shell mkdir -p build && realpath build)
 EQUIV_DIR := $(EQUIV_BUILD)/equiv
 EQUIV_LAYOUT_DIR := $(EQUIV_BUILD)/equiv-layout
-# The routed netlist of release 2.0, or the layout that EQUIV_FINAL_LAYOUT
+# The routed netlist of the layout, or of the one that EQUIV_FINAL_LAYOUT
 # names. Each layout folder gets a proof folder of its own, so that a proof
-# of one layout never stands for another's (build/equiv-final/clock for
-# release 2.0, build/equiv-final/pnr for release 1.0).
+# of one layout never stands for another's (build/equiv-final/clock for the
+# layout in build/clock).
 EQUIV_FINAL_LAYOUT ?= $(CLOCK_DIR)/final.odb
 EQUIV_PLACED_LAYOUT ?= $(dir $(EQUIV_FINAL_LAYOUT))place.odb
 EQUIV_FINAL_DIR := $(EQUIV_BUILD)/equiv-final/$(notdir $(patsubst %/,%,$(dir $(EQUIV_FINAL_LAYOUT))))
@@ -87,13 +87,13 @@ $(EQUIV_LAYOUT_DIR)/passed: $(PNR_DIR)/place.odb tools/layout_netlist.tcl
 	@touch $@
 
 # Routed netlist, the last of the flow, with the clock tree, repair buffers
-# and fill: release 2.0's, or the layout that EQUIV_FINAL_LAYOUT names.
+# and fill: the layout's, or that of the layout that EQUIV_FINAL_LAYOUT names.
 # It is proved in two steps that chain into one claim. First the placed
 # netlist of the same flow against the RTL, as equiv-layout does (scan_en
 # held at 0, scan outputs off). Then the routed netlist against the placed
 # one, register by register (mode strict), with the scan chains, scan_en and
 # the scan outputs in both, and copies of a clock gate taken as their
-# original: release 2.0 copies every clock gate. A direct proof of the routed
+# original: the clock tree stage copies every clock gate. A direct proof of the routed
 # netlist against the RTL ended INCONCLUSIVE (README.rst, Equivalence).
 
 $(EQUIV_FINAL_DIR)/passed: $(EQUIV_FINAL_LAYOUT) $(EQUIV_PLACED_LAYOUT) tools/layout_netlist.tcl
