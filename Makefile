@@ -23,15 +23,12 @@ include tools/pnr.mk
 include tools/equiv.mk
 
 # Sign-off
-# Release 2.0 is a new layout of the synthesized netlist with the designed
-# core clock tree, and its configuration is the default one. Release 1.2 is
-# the sensor channel ECO on release 1.1's routed layout, which is the port
-# net ECO on release 1.0's. The three stay buildable and can be run with
-# make signoff-1.2, signoff-1.1 and signoff-1.0.
+# The layout in build/clock is release 2.1, from the RTL of this commit.
+# Releases 1.0 to 2.0 were laid out from the RTL before its mends and are
+# built by make at commit cc1d844, with the stages and ECO scripts that this
+# layout no longer runs (flow/cts.tcl, flow/port_eco.tcl and
+# flow/sensor_channel.tcl).
 SIGNOFF_CONFIG := signoff/bfs_tile_clock.toml
-SIGNOFF_CONFIG_1_2 := signoff/bfs_tile_channel.toml
-SIGNOFF_CONFIG_1_1 := signoff/bfs_tile_eco.toml
-SIGNOFF_CONFIG_1_0 := signoff/bfs_tile.toml
 
 # Memory views for sign-off without power of their own, since sign-off adds
 # the specification's power to each macro instance from the limits. Each is
@@ -48,33 +45,29 @@ $(MACRO_VIEWS_DIR)/%.lib: FORCE
 	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 SIGNOFF_JOBS := 4
-PLACED_DEF := $(PNR_DIR)/place.def
+PLACED_DEF := $(CLOCK_DIR)/place.def
 
-.PHONY: early checks checks-1.0 checks-1.1 checks-1.2 check_routed check_port_nets check_channel check_vt_share check_bumps \
-	check_abstract check_clock_targets clock-tree-report clock-budget power-sources signoff signoff-1.2 signoff-1.1 signoff-1.0 frozen ci
+.PHONY: early checks check_routed check_port_nets check_channel check_vt_share check_bumps \
+	check_abstract check_clock_targets clock-tree-report clock-budget power-sources signoff previous-release frozen ci
 
 # Judge the constraints of every mode and the taps on the placed layout
-early: $(PNR_DIR)/place.odb macro-views
-	signoff run $(SIGNOFF_CONFIG_1_0) --early $(PLACED_DEF) --out build/signoff-early -j $(SIGNOFF_JOBS)
+early: $(CLOCK_DIR)/place.odb macro-views
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early -j $(SIGNOFF_JOBS)
 
 # Own checks of what sign-off does not measure
-# Each check reads release 2.0's layout unless a variable names another, and
-# make signoff-1.2, signoff-1.1 and signoff-1.0 name their own.
-checks-1.0: check_floorplan check_vt_share check_bumps check_routed reset-x-check xbar-latency xbar-fairness scan-shift netlist-bist netlist-reset-x
-checks-1.1: checks-1.0 check_port_nets
-checks-1.2: checks-1.1 check_channel
-checks: checks-1.2
+# Each check reads the layout in build/clock unless a variable names another.
+checks: check_floorplan check_vt_share check_bumps check_routed reset-x-check xbar-latency xbar-fairness scan-shift netlist-bist netlist-reset-x \
+	check_port_nets check_channel
 
-# Hold the routed layouts to no router violation and no negative slack that
-# signoff/pending doesn't list: release 2.0's flow, or the logs that
+# Hold the routed layout to no router violation and no negative slack that
+# signoff/pending doesn't list: the ECO stage's log, or the logs that
 # ROUTED_LOGS names
 ROUTED_LOGS ?= $(CLOCK_DIR)/eco.log
 
 check_routed: $(foreach log,$(ROUTED_LOGS),$(dir $(log))final.odb) scripts/check_routed.py
 	@for log in $(ROUTED_LOGS); do python3 scripts/check_routed.py $$log || exit 1; done
 
-# Hold every output port net to its port as the only load, on the released
-# layout. PORT_CHECK_DIR=build/pnr checks release 1.0's layout, which fails.
+# Hold every output port net to its port as the only load
 PORT_CHECK_DIR ?= $(CLOCK_DIR)
 
 check_port_nets: $(PORT_CHECK_DIR)/final.odb scripts/check_port_nets.tcl
@@ -83,29 +76,40 @@ check_port_nets: $(PORT_CHECK_DIR)/final.odb scripts/check_port_nets.tcl
 	grep '^check_port_nets' $(PORT_CHECK_DIR)/check_port_nets.log; \
 	exit $$status
 
-# Hold the sensor channel, the landing and the keep-out free of the tile's
-# shapes on the released layout. CHANNEL_CHECK_DIR=build/port-eco checks
-# release 1.1's layout, which fails.
+# Hold the sensor channel, the landing and the keep-out free of the tile's shapes
 CHANNEL_CHECK_DIR ?= $(CLOCK_DIR)
 
 check_channel: $(CHANNEL_CHECK_DIR)/final.odb scripts/check_channel.py
 	python3 scripts/check_channel.py $(CHANNEL_CHECK_DIR)/final.def
 
-# Global-route demand before and after the sensor channel ECO, east of the
-# keep-out where the channel crosses the crossbar's east end, and over the
-# crossbar's cells (x 68.9 to 221.4 um, y 186.6 to 254.3 um in release 1.1)
-channel-congestion: $(CHANNEL_DIR)/final.odb scripts/guide_congestion.py
-	python3 scripts/guide_congestion.py --tech $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-		--window 179.167 187.5 250 212.5 --window 68.9 186.6 221.4 254.3 \
-		$(CHANNEL_DIR)/guides_before.txt $(CHANNEL_DIR)/guides_after.txt
+# Release 2.0, rebuilt at its own commit
+# The chip keeps the tile's ports, pins and outline, so the layout and its
+# abstract are compared with release 2.0's. Its layout and abstract are built
+# from that commit's files in a folder of their own, outside CI.
+PREVIOUS_RELEASE := cc1d844
+PREVIOUS_DIR := build/release-2.0
 
-# Compare the released layout with the one before it
-frozen: $(CLOCK_DIR)/final.odb $(CHANNEL_DIR)/final.odb
+previous-release: $(PREVIOUS_DIR)/final.def $(PREVIOUS_DIR)/bfs_tile.lef
+
+$(PREVIOUS_DIR)/source/build/views/bfs_tile.lef:
+	@rm -rf $(PREVIOUS_DIR)/source
+	@mkdir -p $(PREVIOUS_DIR)/source
+	git archive $(PREVIOUS_RELEASE) | tar -x -C $(PREVIOUS_DIR)/source
+	$(MAKE) --no-print-directory -C $(PREVIOUS_DIR)/source clock-finish build/views/bfs_tile.lef
+
+$(PREVIOUS_DIR)/final.def: $(PREVIOUS_DIR)/source/build/views/bfs_tile.lef
+	cp $(PREVIOUS_DIR)/source/build/clock/final.def $@
+
+$(PREVIOUS_DIR)/bfs_tile.lef: $(PREVIOUS_DIR)/source/build/views/bfs_tile.lef
+	cp $< $@
+
+# Compare the layout with release 2.0's
+frozen: $(CLOCK_DIR)/final.odb $(PREVIOUS_DIR)/final.def
 	signoff run $(SIGNOFF_CONFIG) --only lock,frozen --out build/signoff-frozen -j $(SIGNOFF_JOBS)
 
 # Hold the SLVT share of the layout's cells under the specification's 25%:
-# release 2.0's routed cells, with its SLVT clock trunk and gates, or the
-# DEF that VT_CHECK_DEF names
+# the routed cells, with the SLVT clock trunk and gates, or the DEF that
+# VT_CHECK_DEF names
 VT_CHECK_DEF ?= $(CLOCK_DIR)/final.def
 
 check_vt_share: $(VT_CHECK_DEF:.def=.odb) scripts/check_vt_share.tcl
@@ -121,9 +125,9 @@ check_bumps: $(BUMP_CHECK_DIR)/final.odb scripts/check_bumps.py
 # The floorplan writes the points under each bump, and sign-off includes a committed copy that it compares with this one.
 SOURCES_BUILT := build/signoff-sources/power_sources.toml
 
-$(SOURCES_BUILT): $(PNR_DIR)/floorplan.odb
+$(SOURCES_BUILT): $(CLOCK_DIR)/floorplan.odb
 	@mkdir -p $(@D)
-	@{ echo "# Bump source points, written by make power-sources"; echo "[power]"; cat $(PNR_DIR)/power_sources.toml; } > $@
+	@{ echo "# Bump source points, written by make power-sources"; echo "[power]"; cat $(CLOCK_DIR)/power_sources.toml; } > $@
 
 # Refresh the committed copy after the outline or the grid changes
 power-sources: $(SOURCES_BUILT)
@@ -139,32 +143,13 @@ SIGNOFF_ARGS ?=
 # The project's own checks run first, and the sign-off runs whatever they
 # found, so that both verdicts are seen. The recipe fails at its end if any
 # step failed.
-signoff: finish port-eco sensor-channel clock-finish $(SOURCES_BUILT) macro-views
+signoff: clock-finish previous-release $(SOURCES_BUILT) macro-views
 	@failed=""; \
 	$(MAKE) --no-print-directory -k equiv equiv-final checks || failed="$$failed own-checks"; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory -j 4 views || failed="$$failed views"; \
 	$(MAKE) --no-print-directory -k views-check check_abstract check_clock_targets clock-tree-report || failed="$$failed view-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
-
-# The earlier releases, each with the checks of its own layout
-RELEASE_1_0_CHECKS = FLOORPLAN_CHECK_DIR=$(PNR_DIR) VT_CHECK_DEF=$(PLACED_DEF) BUMP_CHECK_DIR=$(PNR_DIR) \
-	ROUTED_LOGS=$(PNR_DIR)/eco.log ROUTED_NETLIST=$(PNR_DIR)/final.v SCAN_CHAINS=$(PNR_DIR)/scan_chains.csv \
-	SCAN_PARITY=$(PNR_DIR)/scan_chains_parity.csv EQUIV_FINAL_LAYOUT=$(PNR_DIR)/final.odb
-
-signoff-1.2: finish port-eco sensor-channel $(SOURCES_BUILT) macro-views
-	$(MAKE) --no-print-directory equiv equiv-final checks-1.2 $(RELEASE_1_0_CHECKS) PORT_CHECK_DIR=$(CHANNEL_DIR) CHANNEL_CHECK_DIR=$(CHANNEL_DIR) \
-		ROUTED_LOGS="$(PNR_DIR)/eco.log $(PORT_ECO_DIR)/port_eco.log $(CHANNEL_DIR)/sensor_channel.log" ROUTED_NETLIST=$(CHANNEL_DIR)/final.v
-	signoff run $(SIGNOFF_CONFIG_1_2) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-
-signoff-1.1: finish port-eco $(SOURCES_BUILT) macro-views
-	$(MAKE) --no-print-directory equiv equiv-final checks-1.1 $(RELEASE_1_0_CHECKS) PORT_CHECK_DIR=$(PORT_ECO_DIR) \
-		ROUTED_LOGS="$(PNR_DIR)/eco.log $(PORT_ECO_DIR)/port_eco.log" ROUTED_NETLIST=$(PORT_ECO_DIR)/final.v
-	signoff run $(SIGNOFF_CONFIG_1_1) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-
-signoff-1.0: finish $(SOURCES_BUILT) macro-views
-	$(MAKE) --no-print-directory equiv equiv-final checks-1.0 $(RELEASE_1_0_CHECKS)
-	signoff run $(SIGNOFF_CONFIG_1_0) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # The designed core clock tree at both corners, from the sign-off parasitics
 # of the routed layout where a run left them, else extracted here, which
@@ -188,12 +173,12 @@ clock-tree-report: $(CLOCK_REPORT_DIR)/final.odb scripts/clock_tree_report.tcl
 clock-budget: scripts/clock_budget.py
 	python3 scripts/clock_budget.py --output doc/clock_budget.rst
 
-# Hold release 2.0's abstract to release 1.2's pins, outline and obstructions
-check_abstract: $(VIEWS_DIR)/bfs_tile.lef $(VIEWS_1_2_DIR)/bfs_tile.lef scripts/compare_abstract.py
-	python3 scripts/compare_abstract.py --reference $(VIEWS_1_2_DIR)/bfs_tile.lef $(VIEWS_DIR)/bfs_tile.lef
+# Hold the abstract to release 2.0's pins, outline and obstructions
+check_abstract: $(VIEWS_DIR)/bfs_tile.lef $(PREVIOUS_DIR)/bfs_tile.lef scripts/compare_abstract.py
+	python3 scripts/compare_abstract.py --reference $(PREVIOUS_DIR)/bfs_tile.lef $(VIEWS_DIR)/bfs_tile.lef
 
 # Hold the late clock tree path of the Liberty view and the clock power of
-# the sign-off run to release 2.0's targets
+# the sign-off run to the clock tree's targets
 check_clock_targets: $(VIEWS_DIR)/bfs_tile_slow.lib scripts/check_clock_targets.py
 	python3 scripts/check_clock_targets.py --liberty $(VIEWS_DIR)/bfs_tile_slow.lib --report $(SIGNOFF_DIR)/report.json
 
@@ -223,46 +208,35 @@ $(IMAGE_DIR)/channel.png: $(IMAGE_DIR)/final.odb flow/image.tcl
 # Independent steps run side by side, at most CI_JOBS at a time, each with
 # the thread count that its own target pins, so the results equal a serial
 # run. Each step's output goes to build/ci/STEP.log.
-CI_STEPS := ci-lock ci-function synth equiv place equiv-layout ci-early ci-layout finish port-eco sensor-channel ci-checks-1.2 \
-	clock-finish check_floorplan check_vt_share check_bumps check_routed check_port_nets check_channel equiv-final \
-	scan-shift netlist-bist netlist-reset-x views-check-lef check_abstract frozen
+CI_STEPS := ci-lock ci-function synth equiv clock-place ci-early ci-layout clock-finish \
+	check_floorplan check_vt_share check_bumps check_routed check_port_nets check_channel equiv-final \
+	scan-shift netlist-bist netlist-reset-x views-check-lef
 CI_JOBS ?= 4
 CI_DIR := build/ci
 
-.PHONY: ci-lock ci-function ci-early ci-layout ci-checks-1.2 ci-prepare ci-steps
+.PHONY: ci-lock ci-function ci-early ci-layout ci-prepare ci-steps
 
 ci-lock:
 	signoff lock
 
 ci-function: macro-views
-	signoff run $(SIGNOFF_CONFIG_1_0) --only lock,design,bench,coverage,mutants --out build/signoff-function -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function -j $(SIGNOFF_JOBS)
 
 ci-early: early
 
 # Judge the macros and the supply connections of the placed layout
-ci-layout: $(PNR_DIR)/place.odb macro-views
-	signoff run $(SIGNOFF_CONFIG_1_0) --only macros,grid -D layout=$(PNR_DIR)/place --out build/signoff-layout -j $(SIGNOFF_JOBS)
-
-# Release 1.2's layout checks, the earlier releases' layouts being built in CI too
-ci-checks-1.2: sensor-channel
-	$(MAKE) --no-print-directory check_floorplan check_vt_share check_bumps check_routed check_port_nets check_channel \
-		$(RELEASE_1_0_CHECKS) PORT_CHECK_DIR=$(CHANNEL_DIR) CHANNEL_CHECK_DIR=$(CHANNEL_DIR) \
-		ROUTED_LOGS="$(PNR_DIR)/eco.log $(PORT_ECO_DIR)/port_eco.log $(CHANNEL_DIR)/sensor_channel.log"
+ci-layout: $(CLOCK_DIR)/place.odb macro-views
+	signoff run $(SIGNOFF_CONFIG) --only macros,grid -D layout=$(CLOCK_DIR)/place --out build/signoff-layout -j $(SIGNOFF_JOBS)
 
 # Order of the steps
-# Release 2.0's layout starts beside release 1.0's placement once synthesis
-# is done, the early sign-off starts once placement is done, and the second
-# sign-off step of the placed layout waits for the functional one, to keep
-# the cores in use near CI_JOBS times four.
-ci-step-equiv ci-step-place ci-step-clock-finish: ci-step-synth
-ci-step-finish ci-step-ci-early ci-step-equiv-layout: ci-step-place
-ci-step-ci-layout: ci-step-place ci-step-ci-function
-ci-step-port-eco: ci-step-finish
-ci-step-sensor-channel: ci-step-port-eco
-ci-step-ci-checks-1.2: ci-step-sensor-channel
+# The early sign-off starts once placement is done, and the second sign-off
+# step of the placed layout waits for the functional one, to keep the cores
+# in use near CI_JOBS times four.
+ci-step-equiv ci-step-clock-place: ci-step-synth
+ci-step-clock-finish ci-step-ci-early: ci-step-clock-place
+ci-step-ci-layout: ci-step-clock-place ci-step-ci-function
 ci-step-check_floorplan ci-step-check_vt_share ci-step-check_bumps ci-step-check_routed ci-step-check_port_nets ci-step-check_channel \
 	ci-step-equiv-final ci-step-scan-shift ci-step-views-check-lef: ci-step-clock-finish
-ci-step-check_abstract ci-step-frozen: ci-step-views-check-lef ci-step-sensor-channel
 ci-step-netlist-bist: ci-step-scan-shift
 ci-step-netlist-reset-x: ci-step-netlist-bist
 
@@ -289,8 +263,8 @@ ci-prepare:
 	@mkdir -p $(CI_DIR)
 	@$(MAKE) --no-print-directory macro-views
 
-ci-steps: ci-step-ci-lock ci-step-synth ci-step-ci-function ci-step-clock-finish ci-step-place ci-step-finish ci-step-port-eco \
-	ci-step-sensor-channel ci-step-ci-early $(foreach step,$(CI_STEPS),ci-step-$(step))
+ci-steps: ci-step-ci-lock ci-step-synth ci-step-ci-function ci-step-clock-place ci-step-clock-finish ci-step-ci-early \
+	$(foreach step,$(CI_STEPS),ci-step-$(step))
 
 ci:
 	@start=$$(date +%s); \

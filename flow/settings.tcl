@@ -81,9 +81,9 @@ set pin_edge_strip 3.0
 set keepout_size 25.0
 set keepout_layers {M1 M2 M3 M4}
 set keepout_clearance 5.0
-# Release 1.2 opens the sensor channel by an ECO on the routed layout, and
-# later layouts open it at the floorplan.
-set sensor_channel_at_floorplan [setting_from_env SENSOR_CHANNEL 0]
+# The floorplan opens the sensor channel. With SENSOR_CHANNEL at 0 it is left
+# to the ECO of flow/sensor_channel.tcl on the routed layout instead.
+set sensor_channel_at_floorplan [setting_from_env SENSOR_CHANNEL 1]
 
 # Pins
 set pin_layer_horizontal M4
@@ -146,7 +146,7 @@ set macro_clock_pins {clk rclk wclk}
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 set clock_ports {core_clk ring_clk scan_clk}
 
-# Designed core clock tree of release 2.0
+# Designed core clock tree
 # A root buffer beside the clock mux drives the spine along the top of the
 # macro row, and a branch buffer for each bank channel and for the column of
 # the north band above it leaves the spine at the channel's x. Each branch

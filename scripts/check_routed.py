@@ -27,7 +27,7 @@ def listed(keys, key):
 
 
 def main():
-    log_path = Path(sys.argv[1] if len(sys.argv) > 1 else "build/pnr/eco.log")
+    log_path = Path(sys.argv[1] if len(sys.argv) > 1 else "build/clock/eco.log")
     keys = pending_keys(Path("signoff/pending"))
     failures = 0
 

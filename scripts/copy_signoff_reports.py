@@ -81,7 +81,7 @@ def main():
     (out / "signoff_run.txt").write_text(
         f"run {run}\nverdict {report.get('verdict')}\nsignoff {report.get('version')}\n"
         + "".join(f"input {name} sha256 {digest}\n" for name, digest in sorted(report.get("inputs", {}).items())
-                  if name.startswith("build/pnr/")))
+                  if name.startswith("build/clock/")))
     print(f"copy_signoff_reports: slack summary of a run with verdict {report.get('verdict')} in {out}")
 
 

@@ -1,4 +1,4 @@
-# Design, modes and checks shared by release 1.0 and its port net ECO
+# Design, modes and checks
 
 design = "design.json"
 
