@@ -263,20 +263,27 @@ Resets
 M5) are active low and asynchronous. Each enters a synchronizer that
 synchronizes assertion and release, so you need not time them to any clock.
 Hold each one low for at least four cycles of its own clock, with that clock
-running. A reset takes effect two to three cycles after the pin falls, and the
-first transfer can take place on the fourth rising edge after it rises
+running. A port can take part in a transfer up to the third rising edge
+after the pin falls and in none from the fourth, and the first transfer after
+the reset can take place on the fifth rising edge after the pin rises
 (Interface of bfs_tile, section Clocks and resets).
 
 At power-up, use this order:
 
-1. Start ``core_clk`` and ``ring_clk``, with ``scan_mode``, ``scan_en`` and
-   ``scan_clk`` low.
-2. Drive both resets low, and set ``mbist_en`` to the value you want (see
-   Memory BIST).
+1. Drive both resets low before or as ``core_clk`` and ``ring_clk`` start,
+   with ``scan_mode``, ``scan_en`` and ``scan_clk`` low, and set ``mbist_en``
+   to the value you want (see Memory BIST).
+2. Keep ``axi_arready``, ``axi_rvalid``, ``net_out_ready`` and
+   ``net_in_valid`` low until the fourth rising edge of ``core_clk``, for
+   example by holding the memory fabric and the router in reset that long,
+   and ignore ``ring_out_valid`` until the fourth rising edge of
+   ``ring_clk``. The tile's outputs are undefined until the low reset has
+   passed its synchronizer.
 3. Release the resets, in either order.
 4. Send the first ring request no sooner than eight ring cycles after
-   ``core_rst_n`` rises and three after ``ring_rst_n`` rises. An earlier
-   request can come back busy, or be taken and then dropped.
+   ``core_rst_n`` rises and no sooner than the fifth ring edge after
+   ``ring_rst_n`` rises. An earlier request can come back busy, or be taken
+   and then dropped.
 
 The two domains can also be reset one at a time.
 
@@ -898,8 +905,8 @@ depend on the chip and are left to you.
      - ``scan_clk`` is low outside the scan modes, and ``core_clk`` and
        ``ring_clk`` are low in them
    * - resets
-     - each reset is held low for four cycles of its own clock, with the
-       clock running
+     - each reset is low when its clock starts and is held low for four
+       cycles of its own clock, with the clock running
    * - tile numbers
      - the router's port numbering matches the TILE_ID that the host writes
        into each copy

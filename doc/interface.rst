@@ -183,10 +183,9 @@ Clocks and resets
 ``core_clk`` and ``ring_clk`` are asynchronous to each other. Each domain has
 its own active-low reset. You can assert either reset at any time, for at
 least four cycles of that domain's clock, with the clock running. Assertion and
-release are both synchronized inside the tile, so a reset takes effect two to
-three cycles after the pin falls.
-
-While a domain is in reset its ports take no part in any transfer.
+release are both synchronized inside the tile. A port can take part in a
+transfer up to the third rising edge after the reset pin falls and in none
+from the fourth. It then holds its pins as below until it opens again.
 
 .. list-table::
    :header-rows: 1
@@ -199,28 +198,36 @@ While a domain is in reset its ports take no part in any transfer.
      - ``ring_out_valid`` low, ``ring_in_valid`` ignored
 
 A port closes one cycle before the logic behind it is reset, and opens one
-cycle after that logic leaves reset. The first transfer can therefore take
-place on the fourth rising edge after the reset pin rises, and you can present
-a flit, a beat or a ring word from that edge on.
+cycle after that logic leaves reset. The first transfer after the reset can
+take place on the fifth rising edge after the pin rises, and you can present a
+flit, a beat or a ring word from that edge on.
+
+At power-up the handshake outputs, ``ring_out_valid``, ``mbist_done`` and
+``mbist_fail`` are undefined until the third rising edge of their clock with
+the reset pin low. Your partners must not complete a transfer before the
+fourth.
 
 A core reset alone clears every core register: configuration, status, error
 flags and the search. The memories keep their contents, but a new search clears
 the state memory before it uses it. A ring request that reaches the tile while
 the core is in reset is answered with the error bit set. Before a core reset
 you must halt the search and wait until STATUS.READS_OUTSTANDING is 0, because
-the memory fabric is not reset with the tile. A beat that arrives for a walker
-with no read outstanding is dropped and sets ERRORS.STALE_BEAT.
+the memory fabric is not reset with the tile. A read is outstanding from its
+address handshake (``axi_arvalid`` and ``axi_arready`` both high) until its
+last beat. A beat for a walker with no read outstanding, including one whose
+address has not yet had its handshake, is dropped and sets ERRORS.STALE_BEAT.
 
 A ring reset alone clears only the ring node. The search goes on, and no core
 register changes. A request that was crossing to the core when the ring reset
 came is either completed or dropped as a whole, and it is never executed twice.
-The same holds for a core reset, and a fetch after a dropped request returns
-the error bit. The ring node takes no request until both sides of its crossing
-have been cleared, which can take up to three ring cycles after the ring reset
-ends, and until then it passes packets on with the busy bit set. A core reset
-clears the crossing in the same way. A request that you send within eight ring
-cycles of the start or end of a core reset can come back busy, or can be taken
-and then dropped, which the next fetch shows with the error bit.
+The same holds for a core reset. Every fetch after a dropped request returns
+the error bit without valid, until the node takes a new request. The ring node
+takes no request until both sides of its crossing have been cleared, which can
+take up to three ring cycles after the port opens, and until then it passes
+packets on with the busy bit set. A core reset clears the crossing in the same
+way. A request that you send within eight ring cycles of the start or end of a
+core reset can come back busy, or can be taken and then dropped, which the
+next fetch shows with the error bit.
 
 Graph in memory
 ---------------
@@ -311,17 +318,18 @@ the OR of all other tiles' expanded bits, after every visit of that level
 addressed to the tile. It may reorder visits among themselves. It can send
 visits of the next level as soon as it has delivered the marker.
 
-The ingress accepts flits while a search runs and the state clear has
-finished, and while the tile is halted. At other times ``net_in_ready`` is low,
-so a tile that starts later than its neighbours holds their first visits back
-and loses none. An accepted flit is handled as follows:
+The ingress accepts flits while a search runs and its state clear has
+finished. While the tile is halted it accepts only the flits that carry the
+halted search's tag. At other times ``net_in_ready`` is low, so a tile that
+starts later than its neighbours, or is still halted when they start, holds
+their first flits back and loses none. An accepted flit is handled as follows:
 
 .. list-table::
    :header-rows: 1
 
    * - Flit
      - Action
-   * - any flit while halted
+   * - flit with the halted search's tag, while halted
      - discarded
    * - tag differs from SEARCH_TAG
      - discarded, sets ERRORS.STALE_FLIT
@@ -333,6 +341,8 @@ and loses none. An accepted flit is handled as follows:
      - written into its bank's queue
    * - marker of the current level
      - written into all eight bank queues
+
+The first row that matches decides, and only its flag is set.
 
 The ingress counts the network's levels by the markers it has taken, so the
 marker of the next level is taken even if it arrives before the tile has
@@ -362,13 +372,13 @@ header.
      - the packet is for the node that receives it with hops equal to 0
    * - 9:8
      - op
-     - 0 write, 1 read request, 2 fetch, 3 reserved (passed on unchanged)
+     - 0 write, 1 read request, 2 fetch, 3 reserved (passed on with only hops decremented)
    * - 7
      - busy
      - set by the node: it was still working on an earlier request
    * - 6
      - error
-     - set by the node: its core is in reset, or the request was lost to a reset
+     - set by the node on a write or read request while its core is in reset, or on a fetch after a request was lost to a reset
    * - 5
      - valid
      - set by the node on a fetch: the data word holds the result of the last read
@@ -386,9 +396,10 @@ node that receives hops equal to 0 acts on the packet:
   and is not taken. You retry it.
 - A write or read request that finds the core in reset is passed on with error
   set and is not taken.
-- A fetch replaces the data word with the result of the last read and sets
-  valid, if no request is in flight. While one is, it sets busy and leaves the
-  data word alone. A fetch is not a request, so it never makes the node busy.
+- A fetch, also while the core is in reset, replaces the data word with the
+  result of the last read and sets valid, if no request is in flight. While
+  one is, it sets busy and leaves the data word alone. A fetch is not a
+  request, so it never makes the node busy.
 - A fetch that finds no completed read since the ring reset passes on with
   neither flag set.
 
@@ -417,7 +428,7 @@ bits 15:8 are ignored.
    * - 0x01
      - STATUS
      - R
-     - 0 RUNNING, 1 DONE, 2 HALTED, 3 READS_OUTSTANDING, 4 WALKERS_IDLE, 5 EGRESS_IDLE, 6 MBIST_DONE, 7 MBIST_FAIL, 8 ERROR (OR of ERRORS)
+     - 0 RUNNING, 1 DONE, 2 HALTED, 3 READS_OUTSTANDING (a read counts from the moment its walker is granted the address port, so an address that waits at the pins counts too), 4 WALKERS_IDLE (no walker holds a vertex, a read or a visit), 5 EGRESS_IDLE (the egress holds no flit and no part of a level's marker), 6 MBIST_DONE, 7 MBIST_FAIL, 8 ERROR (OR of ERRORS)
    * - 0x02
      - LEVEL
      - R
@@ -464,7 +475,9 @@ bits 15:8 are ignored.
      - fail bit 3b+k for bank b, macro k (0 parent and depth, 1 state, 2 queue)
 
 Configuration registers (TILE to ECC_INJECT) can be written only while no
-search runs. A write to them while RUNNING is dropped. All registers reset to 0.
+search runs. A write to them while RUNNING is dropped. All registers reset to
+0, apart from STATUS.WALKERS_IDLE and EGRESS_IDLE, which read 1 while those
+units are idle.
 
 .. list-table::
    :header-rows: 1
@@ -536,9 +549,10 @@ that last level, and a vertex that was never reached reads state 0.
 
 HALT while RUNNING clears RUNNING and sets HALTED. Walkers stop issuing reads,
 the beats of reads already issued are still taken and then dropped, and the
-ingress discards every flit. The egress sends the flit already at its pins and
-drops the visits it still holds. Halt every tile before you reset any of them
-or start a new search, and wait until READS_OUTSTANDING is 0.
+ingress discards the halted search's flits. The egress sends the flit already
+at its pins and drops the visits it still holds. HALT while no search runs is
+ignored. Halt every tile before you reset any of them or start a new search,
+and wait until READS_OUTSTANDING is 0.
 
 Readback
 --------
@@ -567,7 +581,9 @@ A vertex at depth d is frontier with the parity of d until its level is
 expanded. After DONE every reached vertex reads 3, and the parent and depth
 are valid for every vertex whose state is not 0. A vertex in state 0
 reads parent 0 and depth 0 and never sets an ECC flag, because its record was
-not written in this search.
+not written in this search. Before the first search after power-up or a memory
+BIST, a readback returns undefined values and can set ECC_CORRECTED or
+ECC_UNCORRECTABLE.
 
 ECC_INJECT flips the named bits of the 39-bit code word in every parent and
 depth write while its enables are set. Bits 31:0 of the code word are
@@ -614,4 +630,7 @@ one holds off a request, and an input asks for none while one of its lists
 waits behind a reservation. A source with a visit ready for an output (its
 list for the output is not empty and the output holds a credit) therefore
 waits at most 135 core cycles (3 x 5 sources x 9 outputs) before the visit
-is accepted. Which of several waiting sources goes first is free.
+is accepted. A visit that the ingress takes enters its crossbar list two edges
+later, once the flits ahead of it have gone and the ingress's crossbar input
+has room, and the bound counts from then. Which of several waiting sources
+goes first is free.
