@@ -155,7 +155,8 @@ module tile_regs
   assign configuration_write = write_strobe && !running;
 
   // Configuration registers
-  logic [14:0] ecc_inject;
+  logic [6:0] ecc_first;
+  logic [6:0] ecc_second;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -164,7 +165,8 @@ module tile_regs
       root_vertex <= '0;
       offsets_base <= '0;
       neighbors_base <= '0;
-      ecc_inject <= '0;
+      ecc_first <= '0;
+      ecc_second <= '0;
     end else if (configuration_write) begin
       case (captured_address)
         ADDRESS_TILE: begin
@@ -179,7 +181,10 @@ module tile_regs
         ADDRESS_NEIGHBORS_LOW: neighbors_base[15:0] <= captured_data;
         ADDRESS_NEIGHBORS_MIDDLE: neighbors_base[31:16] <= captured_data;
         ADDRESS_NEIGHBORS_HIGH: neighbors_base[39:32] <= captured_data[7:0];
-        ADDRESS_ECC_INJECT: ecc_inject <= captured_data[14:0];
+        ADDRESS_ECC_INJECT: begin
+          ecc_first <= captured_data[6:0];
+          ecc_second <= captured_data[14:8];
+        end
         default: ;
       endcase
     end
@@ -191,7 +196,7 @@ module tile_regs
       ecc_flip <= '0;
     end else begin
       for (int i = 0; i < RECORD_BITS; i++) begin
-        ecc_flip[i] <= (ecc_inject[6] && ecc_inject[5:0] == 6'(i)) || (ecc_inject[14] && ecc_inject[13:8] == 6'(i));
+        ecc_flip[i] <= (ecc_first[6] && ecc_first[5:0] == 6'(i)) || (ecc_second[6] && ecc_second[5:0] == 6'(i));
       end
     end
   end
@@ -341,7 +346,7 @@ module tile_regs
       ADDRESS_NEIGHBORS_LOW: read_data = neighbors_base[15:0];
       ADDRESS_NEIGHBORS_MIDDLE: read_data = neighbors_base[31:16];
       ADDRESS_NEIGHBORS_HIGH: read_data = 16'(neighbors_base[39:32]);
-      ADDRESS_ECC_INJECT: read_data = {1'b0, ecc_inject};
+      ADDRESS_ECC_INJECT: read_data = {1'b0, ecc_second, 1'b0, ecc_first};
       ADDRESS_READ_VERTEX: read_data = {result_valid, 1'b0, read_vertex};
       ADDRESS_PARENT_LOW: read_data = result_parent[15:0];
       ADDRESS_PARENT_HIGH: read_data = 16'(result_parent[19:16]);
