@@ -185,7 +185,25 @@ module axi_reader
     capture_last <= axi_rlast;
   end
 
-  // Count bursts outstanding per ID from the grant
+  // Register the address handshake, which keeps axi_arready off the counters.
+  // A beat is captured a cycle after it is taken, so its read is counted by then.
+  logic handshake;
+  logic [WALKER_BITS-1:0] handshake_walker;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      handshake <= 1'b0;
+    end
+    else begin
+      handshake <= address_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    handshake_walker <= address_request.walker;
+  end
+
+  // Count bursts outstanding per ID from the address handshake
   logic [NUM_WALKERS-1:0][COUNT_BITS-1:0] bursts;
   logic [NUM_WALKERS-1:0] busy;
   logic known_id;
@@ -199,7 +217,7 @@ module axi_reader
     logic finished;
 
     assign busy[w] = bursts[w] != '0;
-    assign issued = any_grant && grant[w];
+    assign issued = handshake && handshake_walker == WALKER_BITS'(w);
     assign finished = capture_valid && known_id && capture_last && capture_walker == WALKER_BITS'(w);
 
     always_ff @(posedge clk) begin
@@ -224,7 +242,7 @@ module axi_reader
         beat_valid[w] <= capture_valid && known_id && capture_walker == WALKER_BITS'(w);
       end
       stale_beat <= capture_valid && !known_id;
-      reads_outstanding <= |busy || |read_valid;
+      reads_outstanding <= |busy || |read_valid || skid_valid || address_valid || handshake;
     end
   end
 
