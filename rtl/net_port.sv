@@ -236,6 +236,7 @@ module net_port
   logic [WALKER_COUNT_BITS-1:0] walker_markers;
   logic walkers_expanded;
   logic marker_pending;
+  logic marker_queued;
   logic marker_expanded;
   logic marker_parity;
   logic walker_marker_pop;
@@ -251,7 +252,7 @@ module net_port
   assign out_head_valid = out_write_pointer != out_read_pointer;
   assign out_head_marker = entry_marker[out_read_pointer[EGRESS_POINTER_BITS-1:0]];
   assign flit_free = !out_valid || net_out_ready;
-  assign marker_ready = !halted && marker_pending && &queued_seen;
+  assign marker_ready = !halted && marker_pending && marker_queued;
   assign visit_ready = !halted && !marker_pending && out_head_valid && !out_head_marker;
   assign send_visit = visit_ready && flit_free;
 
@@ -292,18 +293,24 @@ module net_port
     end
   end
 
-  // Hold the tile's marker from the last walker marker until it leaves
+  // Hold the tile's marker from the last walker marker until it leaves.
+  // Keep the banks' queued markers with it, because the next level_start clears queued_seen while the flit register can still hold the marker back.
   always_ff @(posedge clk) begin
     if (reset || halted) begin
       marker_pending <= 1'b0;
+      marker_queued <= 1'b0;
       marker_expanded <= 1'b0;
       marker_parity <= 1'b0;
     end else if (walker_marker_pop && last_walker_marker) begin
       marker_pending <= 1'b1;
+      marker_queued <= &queued_seen;
       marker_expanded <= walkers_expanded || out_head.vertex[0];
       marker_parity <= out_head.parity;
     end else if (marker_ready && flit_free) begin
       marker_pending <= 1'b0;
+      marker_queued <= 1'b0;
+    end else if (marker_pending && &queued_seen) begin
+      marker_queued <= 1'b1;
     end
   end
 
