@@ -144,7 +144,7 @@ module level_control
     end else if (halt_accept) begin
       running <= 1'b0;
       halted <= 1'b1;
-      ingress_enable <= 1'b1;
+      ingress_enable <= 1'b0;
     end else if (finish) begin
       running <= 1'b0;
       done <= 1'b1;

@@ -94,14 +94,25 @@ module net_port
       head_valid <= !head_take || skid_valid || in_push;
       skid_valid <= skid_valid_next;
       skid_select <= skid_valid_next;
-      in_ready <= ingress_enable && !skid_valid_next;
+      in_ready <= (ingress_enable || halted) && !skid_valid_next;
     end
   end
 
-  // Classify the oldest flit
+  // Remember the tag of a halted search, which a TILE write can change while halted
+  logic [SEARCH_TAG_BITS-1:0] halted_tag;
+
+  always_ff @(posedge clk) begin
+    if (!halted) begin
+      halted_tag <= search_tag;
+    end
+  end
+
+  // Classify the oldest flit.
+  // A halted tile drops only the halted search's flits, and holds any other flit, like an idle tile, until the ingress is enabled.
   logic head_marker;
   logic head_parity;
   logic [VERTEX_BITS-1:0] head_vertex;
+  logic head_halted;
   logic head_stale;
   logic head_misroute;
   logic head_out_of_order;
@@ -115,14 +126,15 @@ module net_port
   assign head_parity = head_flit[FLIT_PARITY];
   assign head_vertex = head_flit[FLIT_VERTEX+:VERTEX_BITS];
 
+  assign head_halted = halted && head_flit[FLIT_TAG+:SEARCH_TAG_BITS] == halted_tag;
   assign head_stale = head_flit[FLIT_TAG+:SEARCH_TAG_BITS] != search_tag;
   assign head_misroute = !head_marker && vertex_tile(head_vertex) != tile_id;
   assign head_out_of_order = head_parity != expected_parity;
-  assign head_discard = halted || head_stale || head_misroute || head_out_of_order;
+  assign head_discard = head_halted || (ingress_enable && (head_stale || head_misroute || head_out_of_order));
 
   assign slot_free = !ingress_valid || ingress_ready;
   assign marker_last = marker_bank == BANK_BITS'(NUM_BANKS - 1);
-  assign in_pop = head_valid && (head_discard || (slot_free && (!head_marker || marker_last)));
+  assign in_pop = head_valid && (head_discard || (ingress_enable && slot_free && (!head_marker || marker_last)));
 
   // Flag discarded flits, highest reason first
   always_ff @(posedge clk) begin
@@ -131,9 +143,9 @@ module net_port
       misroute_error <= 1'b0;
       order_error <= 1'b0;
     end else begin
-      stale_flit <= head_valid && !halted && head_stale;
-      misroute_error <= head_valid && !halted && !head_stale && head_misroute;
-      order_error <= head_valid && !halted && !head_stale && !head_misroute && head_out_of_order;
+      stale_flit <= head_valid && ingress_enable && head_stale;
+      misroute_error <= head_valid && ingress_enable && !head_stale && head_misroute;
+      order_error <= head_valid && ingress_enable && !head_stale && !head_misroute && head_out_of_order;
     end
   end
 
@@ -156,7 +168,7 @@ module net_port
     if (reset) begin
       ingress_valid <= 1'b0;
     end else if (slot_free) begin
-      ingress_valid <= head_valid && !head_discard;
+      ingress_valid <= head_valid && ingress_enable && !head_discard;
     end
   end
 
