@@ -428,7 +428,7 @@ bits 15:8 are ignored.
    * - 0x01
      - STATUS
      - R
-     - 0 RUNNING, 1 DONE, 2 HALTED, 3 READS_OUTSTANDING (a read counts from the moment its walker is granted the address port, so an address that waits at the pins counts too), 4 WALKERS_IDLE (no walker holds a vertex, a read or a visit), 5 EGRESS_IDLE (the egress holds no flit and no part of a level's marker), 6 MBIST_DONE, 7 MBIST_FAIL, 8 ERROR (OR of ERRORS)
+     - 0 RUNNING, 1 DONE, 2 HALTED, 3 READS_OUTSTANDING (a read counts from its walker's request until its last beat, so an address that waits at the pins counts too), 4 WALKERS_IDLE (no walker holds a vertex, a read or a visit), 5 EGRESS_IDLE (the egress holds no flit and no part of a level's marker), 6 MBIST_DONE, 7 MBIST_FAIL, 8 ERROR (OR of ERRORS)
    * - 0x02
      - LEVEL
      - R
