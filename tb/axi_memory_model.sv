@@ -35,6 +35,7 @@ module axi_memory_model
   graph_model graph;
   burst_t bursts[$];
   longint cycle = 0;
+  int edges = 0;
   int serial_next = 0;
   int current_serial = -1;
 
@@ -201,10 +202,13 @@ module axi_memory_model
   logic [1:0] next_rresp = '0;
   logic next_rlast = 1'b0;
 
+  // Keep the handshake inputs low for the first three core edges, because the tile's outputs are undefined until
+  // its reset synchronizer has passed the low reset pin
   always @(posedge clk) begin
+    edges = edges < 3 ? edges + 1 : edges;
     #(DRIVE_DELAY);
-    axi_arready = next_arready;
-    axi_rvalid = next_rvalid;
+    axi_arready = next_arready && edges >= 3;
+    axi_rvalid = next_rvalid && edges >= 3;
     axi_rid = next_rid;
     axi_rdata = next_rdata;
     axi_rresp = next_rresp;

@@ -48,6 +48,7 @@ module network_model
   int egress_visits_seen = 0;
   bit egress_held = 0;
   realtime hold_end_time = 0.0;
+  int edges = 0;
 
   initial begin
     net_in_valid = 1'b0;
@@ -67,6 +68,10 @@ module network_model
   // Ready is judged at the falling edge, where it holds what the next rising edge takes.
   task automatic send_flit(input logic [63:0] flit);
     #(DRIVE_DELAY);
+    while (edges < 3) begin
+      @(posedge clk);
+      #(DRIVE_DELAY);
+    end
     while (random_percent(in_gap_percent)) begin
       net_in_valid = 1'b0;
       @(posedge clk);
@@ -222,9 +227,11 @@ module network_model
     return count;
   endfunction
 
+  // Keep the handshake inputs low for the first three core edges, as the memory model does
   always @(posedge clk) begin
+    edges = edges < 3 ? edges + 1 : edges;
     #(DRIVE_DELAY);
-    net_out_ready = !egress_held && !random_percent(out_stall_percent);
+    net_out_ready = !egress_held && !random_percent(out_stall_percent) && edges >= 3;
   end
 
   // Check every egress flit against the reference, at the falling edge before its transfer
