@@ -30,6 +30,7 @@ module axi_memory_model
     longint ready_cycle;
     bit offsets;
     bit stale;
+    bit early;
   } burst_t;
 
   graph_model graph;
@@ -46,6 +47,8 @@ module axi_memory_model
   longint unsigned error_address = 64'hFFFF_FFFF_FFFF_FFFF;
   int offset_burst_limit = 2;
   int list_beat_limit = 8;
+  int early_beat_percent = 0;
+  int early_beat_limit = 400;
 
   // Counts the runs read
   longint ar_count = 0;
@@ -57,6 +60,14 @@ module axi_memory_model
   int stale_beats_sent = 0;
   int boundary_bursts = 0;
   int two_beat_bursts = 0;
+  int early_beats_idle = 0;
+  int early_beats_waiting = 0;
+
+  // Beats offered to walkers whose read has not had its address handshake
+  longint idle_since[4] = '{default: -1000};
+  int train_id = -1;
+  int train_left = 0;
+  int offered_stale_id = -1;
 
   initial begin
     axi_arready = 1'b0;
@@ -112,6 +123,7 @@ module axi_memory_model
     burst.ready_cycle = cycle;
     burst.offsets = 1;
     burst.stale = 1;
+    burst.early = 0;
     bursts.push_back(burst);
     stale_beats_sent++;
   endtask
@@ -162,6 +174,7 @@ module axi_memory_model
     burst.ready_cycle = cycle + latency;
     burst.offsets = offsets;
     burst.stale = 0;
+    burst.early = 0;
     bursts.push_back(burst);
     ar_count++;
     ids_seen[id] = 1;
@@ -203,17 +216,45 @@ module axi_memory_model
   logic next_rlast = 1'b0;
 
   // Keep the handshake inputs low for the first three core edges, because the tile's outputs are undefined until
-  // its reset synchronizer has passed the low reset pin
+  // its reset synchronizer has passed the low reset pin.
+  // Refuse the address of a walker while a beat for it with no read behind it is offered, so that its read never
+  // becomes outstanding in the edge that takes the beat.
   always @(posedge clk) begin
     edges = edges < 3 ? edges + 1 : edges;
     #(DRIVE_DELAY);
-    axi_arready = next_arready && edges >= 3;
     axi_rvalid = next_rvalid && edges >= 3;
     axi_rid = next_rid;
     axi_rdata = next_rdata;
     axi_rresp = next_rresp;
     axi_rlast = next_rlast;
+    axi_arready = next_arready && edges >= 3 && !(next_rvalid && offered_stale_id >= 0 && axi_arvalid === 1'b1
+                                                  && axi_arid == 4'(offered_stale_id));
   end
+
+  // Pick a walker for a beat ahead of its read: the rest of a train, a walker whose address waits at the pins, or one
+  // that has just received its last beat and is about to issue its next read
+  function automatic int early_walker(input bit ar_waiting);
+    if (train_id >= 0 && train_left > 0 && !id_outstanding(train_id)) begin
+      train_left--;
+      if (axi_arvalid === 1'b1 && axi_arid == 4'(train_id)) begin
+        train_left = 0;
+      end
+      return train_id;
+    end
+    train_id = -1;
+    if (ar_waiting && axi_arid < 4 && !id_outstanding(int'(axi_arid)) && random_percent(early_beat_percent)) begin
+      return int'(axi_arid);
+    end
+    for (int id = 0; id < 4; id++) begin
+      if (cycle - idle_since[id] <= 2 && !id_outstanding(id) && !(axi_arvalid === 1'b1 && axi_arid == 4'(id))
+          && random_percent(early_beat_percent)) begin
+        train_id = id;
+        train_left = random_below(12);
+        return id;
+      end
+    end
+    return -1;
+  endfunction
 
   // Judge the handshakes at the falling edge, where the pins hold what the next rising edge takes,
   // and prepare what to drive after that edge
@@ -227,6 +268,14 @@ module axi_memory_model
     // Retire the beat just taken
     if (r_taken) begin
       index = find_serial(current_serial);
+      if (bursts[index].early) begin
+        if (axi_arvalid === 1'b1 && axi_arid == 4'(bursts[index].id)) begin
+          early_beats_waiting++;
+        end
+        else begin
+          early_beats_idle++;
+        end
+      end
       if (bursts[index].offsets) begin
         offset_beats++;
       end
@@ -235,9 +284,15 @@ module axi_memory_model
       end
       bursts[index].sent++;
       if (bursts[index].sent == bursts[index].beats) begin
+        int id;
+        id = bursts[index].id;
         bursts.delete(index);
+        if (id < 4 && !id_outstanding(id)) begin
+          idle_since[id] = cycle;
+        end
       end
       current_serial = -1;
+      offered_stale_id = -1;
     end
 
     if (ar_taken) begin
@@ -246,6 +301,35 @@ module axi_memory_model
     cycle++;
 
     next_arready = !random_percent(ar_stall_percent);
+
+    // Offer a beat of random data to a walker with no read outstanding, which the tile must drop
+    if (current_serial < 0 && early_beat_percent > 0 && stale_beats_sent < early_beat_limit) begin
+      int id;
+      id = early_walker(axi_arvalid === 1'b1 && !ar_taken);
+      if (id >= 0) begin
+        burst_t burst;
+        burst.serial = serial_next++;
+        burst.address = 0;
+        burst.id = id;
+        burst.beats = 1;
+        burst.sent = 0;
+        burst.ready_cycle = cycle;
+        burst.offsets = 0;
+        burst.stale = 1;
+        burst.early = 1;
+        bursts.push_back(burst);
+        stale_beats_sent++;
+        current_serial = burst.serial;
+        offered_stale_id = id;
+        next_rvalid = 1'b1;
+        next_rid = 4'(id);
+        for (int w = 0; w < 8; w++) begin
+          next_rdata[32*w +: 32] = random_word();
+        end
+        next_rresp = 2'd0;
+        next_rlast = 1'b1;
+      end
+    end
 
     // Hold an offered beat until it is taken
     if (current_serial < 0) begin
@@ -256,6 +340,7 @@ module axi_memory_model
       if (index >= 0) begin
         longint unsigned beat_address;
         current_serial = bursts[index].serial;
+        offered_stale_id = bursts[index].stale ? bursts[index].id : -1;
         beat_address = bursts[index].address + 32 * bursts[index].sent;
         next_rvalid = 1'b1;
         next_rid = 4'(bursts[index].id);

@@ -1381,6 +1381,366 @@ module bfs_tile_tb;
     note("errors: one flipped bit swept over the 39-bit code word");
   endtask
 
+  // Wait for DONE, and tell the network model which levels have ended, so that it can judge when each of the tile's
+  // markers is due. Stop early at a search that has hung or whose egress owes a marker.
+  task automatic wait_done_or_hang(input realtime timeout_ns);
+    int status;
+    int level;
+    realtime limit;
+    limit = $realtime + timeout_ns;
+    forever begin
+      read_register(STATUS, status);
+      if ((status & (DONE | RUNNING)) == DONE || u_network.marker_overdue || $realtime > limit) begin
+        break;
+      end
+      read_register(LEVEL, level);
+      if (level - 1 > u_network.closed_level) begin
+        u_network.closed_level = level - 1;
+      end
+    end
+    if ((status & (DONE | RUNNING)) != DONE) begin
+      string outcome;
+      outcome = u_network.marker_overdue ? "stopped" : "hung";
+      read_register(LEVEL, level);
+      fail($sformatf("search %s with STATUS %h and LEVEL %0d, the tile's last marker of level %0d", outcome, status,
+                     level, u_network.egress_level - 1));
+      return;
+    end
+
+    // The network's last marker can come first, so the tile's own can still wait at the egress
+    u_network.closed_level = reference.last_level;
+    for (int i = 0; i < 4000 && u_network.egress_level <= reference.last_level; i++) begin
+      if (u_network.marker_overdue) begin
+        break;
+      end
+      @(posedge core_clk);
+    end
+    if (u_network.egress_level <= reference.last_level) begin
+      if (!u_network.marker_overdue) begin
+        fail($sformatf("egress: no marker of level %0d within 4000 cycles of DONE", u_network.egress_level));
+      end
+      return;
+    end
+    wait_done(1000.0);
+  endtask
+
+  // The network's marker of every level arrives before the tile's, and the egress falls behind, so that the banks
+  // close a level before the egress reaches its walkers' markers. Two searches hold the egress for 400 cycles from
+  // each of the tile's markers and then the last visit of each level at the pins for up to 12 cycles. Two have the
+  // egress ready one cycle in ten, over lists long enough to keep it behind. The tile's marker of every level must
+  // follow its last visit.
+  task automatic run_egress_marker();
+    graph_model g;
+    u_network.early_markers = 1;
+    u_network.marker_limit = 32;
+    u_network.in_gap_percent = 0;
+    for (int round = 0; round < 4 && error_count == 0; round++) begin
+      g = small_graph(21, run_seed + round);
+      if (round < 2) begin
+        u_network.out_stall_percent = 0;
+        u_network.level_hold_cycles = 400;
+        u_network.last_visit_hold = 12;
+      end
+      else begin
+        g.degree_base = 6;
+        g.degree_jitter = 4;
+        u_network.out_stall_percent = 90;
+        u_network.level_hold_cycles = 0;
+        u_network.last_visit_hold = 0;
+      end
+      g.build();
+      g.root = pick_root_reaching(g, round % 2, 40);
+      u_network.last_visits_held = 0;
+      start_search(g, 4095, 0);
+      wait_done_or_hang(60000.0);
+      if (error_count > 0) begin
+        break;
+      end
+      if (u_network.egress_level != reference.last_level + 1) begin
+        fail($sformatf("egress: %0d markers sent in a search of %0d levels", u_network.egress_level,
+                       reference.last_level + 1));
+      end
+      if (round < 2) begin
+        if (u_network.last_visits_held == 0) begin
+          fail("egress marker: no level's last visit was held");
+        end
+        note($sformatf("egress marker: last visit held in %0d of %0d levels", u_network.last_visits_held,
+                       reference.last_level + 1));
+      end
+      check_results(4, 0, 0);
+      expect_errors(0);
+    end
+    u_network.early_markers = 0;
+    u_network.marker_limit = 0;
+    u_network.level_hold_cycles = 0;
+    u_network.last_visit_hold = 0;
+    u_network.out_stall_percent = 0;
+  endtask
+
+  // Watch the ingress for flits of the next search while this tile is still halted
+  int next_search_tag = -1;
+  int next_flit_cycles = 0;
+
+  always @(negedge core_clk) begin
+    if (next_search_tag >= 0 && net_in_valid === 1'b1 && net_in_flit[60:57] == 4'(next_search_tag)) begin
+      next_flit_cycles++;
+      if (net_in_ready === 1'b1) begin
+        fail($sformatf("ingress: the halted tile took flit %h of the next search before its START", net_in_flit));
+      end
+    end
+  end
+
+  // Offer a flit of the halted search, which the halted tile must take and discard
+  task automatic offer_halted_flit(input logic [63:0] flit);
+    int sent;
+    bit refused;
+    sent = u_network.flits_sent;
+    refused = 0;
+    fork
+      begin
+        repeat (200) @(posedge core_clk);
+        if (u_network.flits_sent == sent) begin
+          refused = 1;
+          u_network.stop_request = 1;
+        end
+      end
+    join_none
+    u_network.send_flit(flit);
+    if (refused) begin
+      fail($sformatf("ingress: the halted tile held back flit %h of the halted search for 200 cycles", flit));
+      u_network.stop_request = 0;
+    end
+  endtask
+
+  // A halted tile gets the next search's level-0 visits and marker from a tile that started first.
+  // It must discard flits of the halted search, hold the others back until its own START, and lose none.
+  task automatic run_halted_ingress();
+    graph_model g;
+    int old_tag;
+    int old_parity;
+    int old_root;
+    int status;
+    int probe;
+    longint remote[$];
+    u_network.in_gap_percent = 0;
+    for (int round = 0; round < 2 && error_count == 0; round++) begin
+      // Halt a search in its second or third level
+      g = small_graph(37, run_seed + 10 * round);
+      g.build();
+      g.root = pick_root_reaching(g, 0, 20);
+      start_search(g, 4095, 0);
+      wait (u_network.egress_level >= 1 + round);
+      halt_search();
+      old_tag = search_tag;
+      old_parity = u_network.level & 1;
+      old_root = g.root;
+      repeat (20) @(posedge core_clk);
+      expect_errors(0);
+
+      // Start the next search from a root in another tile with at least two neighbours in this one
+      for (int attempt = 0; attempt < 20; attempt++) begin
+        g = small_graph(37, run_seed + 10 * round + 1 + attempt);
+        g.build();
+        g.root = pick_root_reaching(g, 1, 20);
+        prepare_search(g, 4095);
+        reference.remote_visits(0, remote);
+        if (remote.size() >= 2) begin
+          break;
+        end
+      end
+      if (remote.size() < 2) begin
+        fail("halted ingress: no root sends two level-0 visits to this tile");
+        return;
+      end
+      probe_vertices.delete();
+
+      // Flits of the halted search, before and after the next search's configuration
+      u_network.stop_request = 0;
+      for (int i = 0; i < 5; i++) begin
+        do begin
+          probe = 37 * TILE_VERTICES + random_below(TILE_VERTICES);
+        end while (reference.depth.exists(probe));
+        probe_vertices.push_back(probe);
+        if (i == 3) begin
+          u_memory.graph = graph;
+          search_tag = (search_tag + 1) % 16;
+          configure(graph, search_tag, 0);
+        end
+        offer_halted_flit(u_network.visit_flit(probe, old_root, old_parity, old_tag));
+        if (i == 2 || i == 4) begin
+          offer_halted_flit(u_network.marker_flit(old_parity, 1'b1, old_tag));
+        end
+      end
+
+      // The next search's flits wait at net_in until the START
+      u_network.early_markers = 1;
+      u_network.begin_search(reference, graph.tile_id, search_tag);
+      next_flit_cycles = 0;
+      next_search_tag = search_tag;
+      fork
+        u_network.run_search();
+      join_none
+      repeat (300) @(posedge core_clk);
+      read_register(STATUS, status);
+      if ((status & (HALTED | RUNNING)) != HALTED) begin
+        fail($sformatf("halted ingress: STATUS %h before the START", status));
+      end
+      next_search_tag = -1;
+      note($sformatf("halted ingress: tag %0d halted, next search's flits offered for %0d cycles with tag %0d",
+                     old_tag, next_flit_cycles, search_tag));
+      if (next_flit_cycles == 0) begin
+        fail("halted ingress: no flit of the next search was offered before the START");
+      end
+      write_register(CONTROL, START);
+      wait_done_or_hang(30000.0);
+      if (error_count > 0) begin
+        break;
+      end
+      check_results(4, 0, 0);
+      expect_errors(0);
+      u_network.early_markers = 0;
+    end
+    u_network.early_markers = 0;
+  endtask
+
+  // Beats of random data for walkers whose read has had no address handshake: with the address not yet at the pins,
+  // and with it waiting at the pins while axi_arready is low. The tile must drop each and keep the search unchanged.
+  task automatic run_early_beat();
+    graph_model g;
+    for (int round = 0; round < 2 && error_count == 0; round++) begin
+      g = small_graph(29, run_seed + round);
+      g.build();
+      g.root = pick_root_reaching(g, 0, 40);
+      u_memory.ar_stall_percent = 40;
+      u_memory.early_beats_idle = 0;
+      u_memory.early_beats_waiting = 0;
+      u_memory.stale_beats_sent = 0;
+      u_memory.early_beat_percent = 25;
+      start_search(g, 4095, 0);
+      wait_done_or_hang(60000.0);
+      u_memory.early_beat_percent = 0;
+      note($sformatf("early beat: %0d beats before the address, %0d with the address waiting at the pins",
+                     u_memory.early_beats_idle, u_memory.early_beats_waiting));
+      if (error_count > 0) begin
+        break;
+      end
+      if (u_memory.early_beats_idle == 0 || u_memory.early_beats_waiting == 0) begin
+        fail("early beat: a case was not driven");
+      end
+      check_results(4, 0, STALE_BEAT);
+      expect_errors(0);
+    end
+  endtask
+
+  // Keep only a writable register's own bits
+  task automatic check_writable_bits(input int address, input int mask, input string name);
+    int patterns[3];
+    patterns = '{16'hFFFF, random_below(1 << 16), 0};
+    foreach (patterns[i]) begin
+      write_register(address, patterns[i]);
+      expect_register(address, patterns[i] & mask, $sformatf("%s after writing %h", name, patterns[i]));
+    end
+  endtask
+
+  // A read-only register reads 0 in its unused bits and ignores writes
+  task automatic check_read_only_bits(input int address, input int mask, input string name);
+    int previous;
+    read_register(address, previous);
+    if ((previous & ~mask) != 0) begin
+      fail($sformatf("register %h (%s) reads %h, with unused bits set", address, name, previous));
+    end
+    write_register(address, 16'hFFFF);
+    expect_register(address, previous, $sformatf("%s after writing FFFF", name));
+  endtask
+
+  // Unused bits of every register read 0 and ignore writes. ECC_INJECT has no bit 7 and no bit 15.
+  task automatic run_register_bits();
+    graph_model g;
+    int vertices[$];
+    int vertex;
+    int value;
+    int status;
+
+    // Search first, so that a readback finds written records
+    g = small_graph(13, run_seed);
+    g.build();
+    g.root = pick_root_reaching(g, 0, 20);
+    start_search(g, 4095, 0);
+    wait_done(60000.0);
+    check_results(4, 0, 0);
+
+    note("register bits: ECC_INJECT");
+    write_register(ECC_INJECT, 16'h8080);
+    expect_register(ECC_INJECT, 16'h0000, "ECC_INJECT after writing 8080");
+    write_register(ECC_INJECT, 16'hFFFF);
+    expect_register(ECC_INJECT, 16'h7F7F, "ECC_INJECT after writing FFFF");
+
+    note("register bits: configuration registers");
+    check_writable_bits(ECC_INJECT, 16'h7F7F, "ECC_INJECT");
+    check_writable_bits(TILE, 16'h0F3F, "TILE");
+    check_writable_bits(ROOT_LOW, 16'hFFFF, "ROOT_LOW");
+    check_writable_bits(ROOT_HIGH, 16'h000F, "ROOT_HIGH");
+    for (int i = 0; i < 3; i++) begin
+      check_writable_bits(OFFSETS_BASE + i, i == 2 ? 16'h00FF : 16'hFFFF, "OFFSETS_BASE");
+      check_writable_bits(NEIGHBORS_BASE + i, i == 2 ? 16'h00FF : 16'hFFFF, "NEIGHBORS_BASE");
+    end
+
+    // READ_VERTEX takes bits 13:0 of a write and reads RESULT_VALID in bit 15
+    note("register bits: readback and read-only registers");
+    reference.local_reached(vertices);
+    vertex = vertex_local(vertices[random_below(vertices.size())]);
+    write_register(READ_VERTEX, 16'hC000 | vertex);
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      read_register(READ_VERTEX, value);
+      if (value[15]) begin
+        break;
+      end
+    end
+    if (value != (16'h8000 | vertex)) begin
+      fail($sformatf("READ_VERTEX reads %h after writing %h", value, 16'hC000 | vertex));
+    end
+    check_read_only_bits(RESULT_PARENT_LOW, 16'hFFFF, "RESULT_PARENT_LOW");
+    check_read_only_bits(RESULT_PARENT_HIGH, 16'h000F, "RESULT_PARENT_HIGH");
+    check_read_only_bits(RESULT_DEPTH, 16'hFFFF, "RESULT_DEPTH");
+    check_read_only_bits(STATUS, 16'h01FF, "STATUS");
+    check_read_only_bits(LEVEL, 16'h0FFF, "LEVEL");
+    check_read_only_bits(ERRORS, 16'h01FF, "ERRORS");
+    check_read_only_bits(MBIST_FAIL_LOW, 16'hFFFF, "MBIST_FAIL_LOW");
+    check_read_only_bits(MBIST_FAIL_HIGH, 16'h00FF, "MBIST_FAIL_HIGH");
+
+    // Addresses without a register read 0, and writes to them change no register
+    begin
+      int saved[$];
+      int unused[12];
+      unused = '{8'h07, 8'h0B, 8'h0F, 8'h15, 8'h16, 8'h17, 8'h1A, 8'h1F, 8'h20, 8'h40, 8'h80, 8'hFF};
+      snapshot_registers(saved);
+      foreach (unused[i]) begin
+        write_register(unused[i], 16'hFFFF);
+        expect_register(unused[i], 0, "an address without a register");
+      end
+      compare_registers(saved, "writes to addresses without a register");
+    end
+
+    // CONTROL reads 0, and its unused bits start nothing
+    read_register(STATUS, status);
+    expect_register(CONTROL, 0, "CONTROL");
+    write_register(CONTROL, 16'hFFF8);
+    expect_register(CONTROL, 0, "CONTROL after writing FFF8");
+    expect_register(STATUS, status, "STATUS after writing FFF8 to CONTROL");
+
+    // A written bit 7 changes no flip: bit 5 alone is flipped, so every record needs one correction
+    write_register(ECC_INJECT, 16'h80C5);
+    expect_register(ECC_INJECT, 16'h0045, "ECC_INJECT after writing 80C5");
+    g = small_graph(13, run_seed + 1);
+    g.build();
+    g.root = pick_root_reaching(g, 0, 20);
+    start_search(g, 4095, 0);
+    wait_done(60000.0);
+    check_results(4, 1, ECC_CORRECTED);
+    write_register(ECC_INJECT, 0);
+    expect_errors(0);
+  endtask
+
   // Memory BIST through core reset, then a search on the tested memories
   task automatic run_mbist();
     graph_model g;
@@ -1537,6 +1897,10 @@ module bfs_tile_tb;
       "errors": run_errors();
       "mbist": run_mbist();
       "deep": run_deep();
+      "egress_marker": run_egress_marker();
+      "halted_ingress": run_halted_ingress();
+      "early_beat": run_early_beat();
+      "register_bits": run_register_bits();
       default: fail($sformatf("unknown test %s", test));
     endcase
   endtask

@@ -32,6 +32,10 @@ module network_model
   bit hold_preload = 0;
   int hold_level = -1;
   int hold_cycles = 0;
+  bit early_markers = 0;
+  int last_visit_hold = 0;
+  int level_hold_cycles = 0;
+  int marker_limit = 0;
 
   // Search progress
   int level = 0;
@@ -49,6 +53,14 @@ module network_model
   bit egress_held = 0;
   realtime hold_end_time = 0.0;
   int edges = 0;
+  int closed_level = -1;
+  bit visits_done = 0;
+  int ready_cycles_due = 0;
+  int last_visits_held = 0;
+  int held_egress_level = -1;
+  int hold_left = 0;
+  int hold_from_level = 0;
+  bit marker_overdue = 0;
 
   initial begin
     net_in_valid = 1'b0;
@@ -114,7 +126,14 @@ module network_model
     marker_sent_time.delete();
     probe_vertices.delete();
     egress_held = 0;
+    closed_level = -1;
+    ready_cycles_due = 0;
+    held_egress_level = -1;
+    hold_left = 0;
+    hold_from_level = 0;
+    marker_overdue = 0;
     reference.egress_visits(0, expected);
+    visits_done = missing_visits() == 0;
     egress_checked = 1;
   endtask
 
@@ -137,6 +156,7 @@ module network_model
   // At hold_level the egress is held from the tile's marker of the level before, and the network's marker comes
   // without waiting for the tile's, because the other tiles' markers do not depend on it. The visits of the level
   // after still wait for the tile's marker, which the other tiles need before they can send them.
+  // With early_markers set every level's marker comes that way.
   task automatic run_search();
     longint remote[$];
     visit_t visits[$];
@@ -147,8 +167,11 @@ module network_model
       send_flit(preload_flits.pop_front());
     end
     forever begin
-      if (level == hold_level + 1) begin
-        wait (egress_level > hold_level || stop_request);
+      if (level == hold_level + 1 || (early_markers && level > 0)) begin
+        wait (egress_level >= level || stop_request);
+        if (stop_request) begin
+          return;
+        end
       end
       reference.remote_visits(level, remote);
       visits.delete();
@@ -194,7 +217,7 @@ module network_model
       end
 
       // Send the marker once this tile's own egress marker is out
-      wait (egress_level > level || level == hold_level || stop_request);
+      wait (egress_level > level || level == hold_level || early_markers || stop_request);
       if (stop_request || level == stop_level) begin
         return;
       end
@@ -227,17 +250,57 @@ module network_model
     return count;
   endfunction
 
-  // Keep the handshake inputs low for the first three core edges, as the memory model does
+  // Whether a flit at the pins is the last visit of the egress level
+  function automatic bit last_visit(input logic [63:0] flit);
+    longint key;
+    key = {longint'(flit[39:20]), 20'(flit[19:0])};
+    return !flit[63] && expected.exists(key) && expected[key] == 1 && missing_visits() == 1;
+  endfunction
+
+  // Drive net_out_ready, low for the first three core edges as in the memory model
   always @(posedge clk) begin
     edges = edges < 3 ? edges + 1 : edges;
     #(DRIVE_DELAY);
-    net_out_ready = !egress_held && !random_percent(out_stall_percent) && edges >= 3;
+
+    // Hold the egress for level_hold_cycles from each of the tile's markers
+    if (level_hold_cycles > 0 && egress_checked && hold_from_level != egress_level) begin
+      hold_from_level = egress_level;
+      hold_left = level_hold_cycles;
+    end
+
+    // Hold the last visit of each level at the pins for 1 to last_visit_hold cycles
+    if (last_visit_hold > 0 && hold_left == 0 && egress_checked && held_egress_level != egress_level
+        && net_out_valid === 1'b1 && last_visit(net_out_flit)) begin
+      hold_left = 1 + random_below(last_visit_hold);
+      held_egress_level = egress_level;
+      last_visits_held++;
+    end
+    if (hold_left > 0) begin
+      hold_left--;
+      net_out_ready = 1'b0;
+    end
+    else begin
+      net_out_ready = !egress_held && !random_percent(out_stall_percent) && edges >= 3;
+    end
   end
 
   // Check every egress flit against the reference, at the falling edge before its transfer
   always @(negedge clk) begin
     logic [63:0] flit;
     flit = net_out_flit;
+
+    // Once the level has ended in the tile and its last visit has left, its marker is due.
+    // Count the cycles in which it could have left.
+    if (marker_limit > 0 && egress_checked && visits_done && closed_level >= egress_level && !marker_overdue
+        && net_out_ready === 1'b1) begin
+      ready_cycles_due++;
+      if (ready_cycles_due == marker_limit) begin
+        marker_overdue = 1;
+        fail($sformatf("egress: no marker of level %0d in %0d ready cycles after its last visit and the level's end",
+                       egress_level, marker_limit));
+      end
+    end
+
     if (checks_enabled && net_out_valid && net_out_ready && egress_checked) begin
       int vertex;
       int parent;
@@ -264,6 +327,7 @@ module network_model
         end
         if (expected.exists(key) && expected[key] > 0) begin
           expected[key]--;
+          visits_done = missing_visits() == 0;
         end
         else begin
           fail($sformatf("egress: unexpected visit of %h from %h in level %0d", vertex, parent, egress_level));
@@ -282,8 +346,10 @@ module network_model
           fail($sformatf("egress: marker of level %0d came before %0d of its visits", egress_level, missing_visits()));
         end
         egress_marker_time[egress_level] = $realtime;
+        ready_cycles_due = 0;
         egress_level++;
         reference.egress_visits(egress_level, expected);
+        visits_done = missing_visits() == 0;
       end
     end
   end
