@@ -319,10 +319,13 @@ addressed to the tile. It may reorder visits among themselves. It can send
 visits of the next level as soon as it has delivered the marker.
 
 The ingress accepts flits while a search runs and its state clear has
-finished. While the tile is halted it accepts only the flits that carry the
-halted search's tag. At other times ``net_in_ready`` is low, so a tile that
-starts later than its neighbours, or is still halted when they start, holds
-their first flits back and loses none. An accepted flit is handled as follows:
+finished, and while the tile is halted. At other times ``net_in_ready`` is
+low, so a tile that starts later than its neighbours holds their first flits
+back and loses none. A halted tile discards the flits that carry the halted
+search's tag. The first flit with another tag stops it: that flit and at most
+one behind it wait inside the tile, with ``net_in_ready`` low, until the next
+search's state clear has finished, and are then handled as below. An accepted
+flit is handled as follows:
 
 .. list-table::
    :header-rows: 1

@@ -282,12 +282,14 @@ and the egress. The protocol follows level-end markers:
 
 Every flit carries the search tag, and the host gives each search a tag
 different from the one before. The ingress discards a flit with another tag
-and sets STALE_FLIT. A halted tile takes and discards only the flits that
-carry the halted search's tag. Every other flit is accepted only while a
-search runs and its state clear has finished, so a tile that starts later
-than its neighbours, or is still halted, holds their first flits back. The
-ingress follows the network's levels by their markers. It discards a visit of the next level that arrives before the
-current level's marker, and a second marker in one level, and sets ORDER. A
+and sets STALE_FLIT. A halted tile discards the flits that carry the halted
+search's tag and holds the first flit with another tag, and one behind it,
+until the next search's state clear has finished. Otherwise flits are
+accepted only while a search runs and its state clear has finished, so a
+tile that starts later than its neighbours holds their first flits back.
+The ingress follows the network's levels by their markers. It discards a
+visit of the next level that arrives before the current level's marker, and
+a second marker in one level, and sets ORDER. A
 bank that meets a visit of the next level before it has closed the current
 one, or a second marker from one source, drops it and sets PROTOCOL.
 

@@ -1477,15 +1477,21 @@ module bfs_tile_tb;
     u_network.out_stall_percent = 0;
   endtask
 
-  // Watch the ingress for flits of the next search while this tile is still halted
+  // Watch the ingress for flits of the next search while this tile is still halted.
+  // The tile sees a flit's tag only once it has taken it, so it may take two (head and skid register) and hold them.
   int next_search_tag = -1;
   int next_flit_cycles = 0;
+  int next_flits_taken = 0;
 
   always @(negedge core_clk) begin
     if (next_search_tag >= 0 && net_in_valid === 1'b1 && net_in_flit[60:57] == 4'(next_search_tag)) begin
       next_flit_cycles++;
       if (net_in_ready === 1'b1) begin
-        fail($sformatf("ingress: the halted tile took flit %h of the next search before its START", net_in_flit));
+        next_flits_taken++;
+        if (next_flits_taken > 2) begin
+          fail($sformatf("ingress: the halted tile took flit %h, its flit %0d of the next search, before its START",
+                         net_in_flit, next_flits_taken));
+        end
       end
     end
   end
@@ -1576,6 +1582,7 @@ module bfs_tile_tb;
       u_network.early_markers = 1;
       u_network.begin_search(reference, graph.tile_id, search_tag);
       next_flit_cycles = 0;
+      next_flits_taken = 0;
       next_search_tag = search_tag;
       fork
         u_network.run_search();
@@ -1586,8 +1593,8 @@ module bfs_tile_tb;
         fail($sformatf("halted ingress: STATUS %h before the START", status));
       end
       next_search_tag = -1;
-      note($sformatf("halted ingress: tag %0d halted, next search's flits offered for %0d cycles with tag %0d",
-                     old_tag, next_flit_cycles, search_tag));
+      note($sformatf("halted ingress: tag %0d halted, next search's flits offered for %0d cycles with tag %0d, %0d taken",
+                     old_tag, next_flit_cycles, search_tag, next_flits_taken));
       if (next_flit_cycles == 0) begin
         fail("halted ingress: no flit of the next search was offered before the START");
       end
