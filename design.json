@@ -55,11 +55,7 @@
       "+test=errors +seed=8 +ring_ns=1.37",
       "+test=mbist +seed=9 +ring_ns=1.37",
       "+test=mbist +seed=10 +ring_ns=1.37 +memory_fault=g_bank[2].u_bank.u_record +fault_bit=6",
-      "+test=mbist +seed=12 +ring_ns=1.37 +memory_fault=u_bank.u_ +fault_mask=16777215",
-      "+test=egress_marker +seed=13 +ring_ns=1.37",
-      "+test=halted_ingress +seed=14 +ring_ns=1.37",
-      "+test=early_beat +seed=15 +ring_ns=1.37",
-      "+test=register_bits +seed=16 +ring_ns=1.37"
+      "+test=mbist +seed=12 +ring_ns=1.37 +memory_fault=u_bank.u_ +fault_mask=16777215"
     ]
   },
   "spec": "doc/interface.rst",

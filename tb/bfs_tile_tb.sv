@@ -1889,18 +1889,28 @@ module bfs_tile_tb;
 
     case (test)
       "workload": run_workload();
-      "search": run_search();
+      "search": begin
+        run_search();
+        run_early_beat();
+      end
       "congested": begin
         run_congested();
         run_egress_backlog(61);
         run_repeat();
+        run_egress_marker();
       end
       "heavy": run_heavy();
       "dense": run_dense();
       "repeat": run_repeat();
-      "reset_core": run_reset_core();
+      "reset_core": begin
+        run_reset_core();
+        run_register_bits();
+      end
       "reset_ring": run_reset_ring();
-      "restart": run_restart();
+      "restart": begin
+        run_restart();
+        run_halted_ingress();
+      end
       "errors": run_errors();
       "mbist": run_mbist();
       "deep": run_deep();
