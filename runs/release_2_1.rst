@@ -1,0 +1,124 @@
+Release 2.1: four RTL faults mended, one new layout
+===================================================
+
+Release 2.1 mends four faults of the RTL that broke the interface
+specification at the pins, two of them by hanging every tile of a search,
+and lays the mended RTL out once with release 2.0's flow, on release 2.0's
+floorplan, pins and outline. CI now judges this layout. Releases 1.0 to 2.0
+were laid out from the RTL before the mends; their stages and ECO scripts
+run at commit ``cc1d844``.
+
+Faults and their tests
+----------------------
+
+Each fault has a check in the testbench that fails on the RTL of
+``cc1d844`` and passes on the mended RTL of ``5977189``. Sign-off takes at
+most twelve bench runs, so each check follows the older checks of an
+existing run: ``early_beat`` in ``search``, ``egress_marker`` in
+``congested``, ``register_bits`` in ``reset_core`` and ``halted_ingress`` in
+``restart``. ``make bench`` with the testbench of ``d09a201`` on both::
+
+   RTL of cc1d844
+   FAIL test=search,seed=1,ring_ns=1.37,ecc_random      BENCH FAIL 31549.767 ns: egress: marker of level 2 came before 1 of its visits
+   FAIL test=congested,seed=2,ring_ns=1.37,ecc_random   BENCH FAIL 33985.651 ns: egress: no marker of level 3 in 32 ready cycles after its last visit and the level's end
+   FAIL test=reset_core,seed=5,ring_ns=1.37,ecc_random  BENCH FAIL 17649.135 ns: register 00000010 (ECC_INJECT after writing 8080) reads 00000080, expected 00000000
+   FAIL test=restart,seed=7,ring_ns=1.37,ecc_random     BENCH FAIL 9245.287 ns: ingress: the halted tile took flit aa00000000000000, its flit 3 of the next search, before its START
+   bench: 19.2 s in all runs, 4 failed (the other eight pass)
+
+   RTL of 5977189
+   bench: 19.9 s in all runs, 0 failed (12 runs)
+
+The search run's first failure comes after its three older searches had
+passed (the last at 19,907 ns), in the early beats' search, and the other
+three fail in their new checks. Run alone (``+test=early_beat +seed=15``
+and so on) each check also fails on the RTL of ``cc1d844``.
+
+Egress marker. The egress sends its marker of a level once every bank has
+queued all walker markers of the level, which it kept in ``queued_seen`` from
+the level start. With ``net_out_ready`` low and the last visit in the flit
+register, the egress could count the last walker marker while every bank had
+already closed the level, because the network's marker had come early. The
+next ``level_start`` then cleared ``queued_seen`` before the marker was
+loaded, nothing set it again, and the marker was never sent. The condition
+now travels with the pending marker (``marker_queued`` in ``net_port.sv``)
+until the marker is loaded. The marker's parity and expanded bit were
+already captured at the count, and the other level state that a level start
+or a bank close clears is not read by the egress after the count.
+``egress_marker`` holds the egress for 400 cycles from each marker of the
+tile and then the last visit of each level for 1 to 12 cycles, with the
+network's markers early, and runs two more searches with the egress ready
+one cycle in ten. It fails when a marker does not follow within 32 ready
+cycles of the last visit and the level's end. The workload's visit rate
+moved from 0.9383 to 0.9381.
+
+Halted ingress. ``level_control.sv`` set ``ingress_enable`` on a HALT and
+kept it set while halted, and ``net_port.sv`` discarded every head flit
+while halted, so a tile that was still halted took and dropped the next
+search's first flits when a neighbour started first. It lost the network's
+level-0 marker and the search hung. The net port now keeps the halted
+search's tag (``halted_tag``) and drops only flits that carry it. The first
+flit with another tag stays in the head register, one more can enter the
+skid register, ``net_in_ready`` then falls, and both are handled once the
+next search's state clear has ended. ``halted_ingress`` offers flits of the
+halted search before and after TILE is written again, then the next
+search's level-0 visits and marker for 300 cycles before START, and checks
+that the halted flits are taken without a flag, that at most two flits of
+the next search are taken before START, and that the next search's results
+are right with no error flag.
+
+The run's first version failed on any flit of the next search taken before
+START, and so failed on the mended RTL too: a tile sees a flit's tag only
+after it has taken it, so it takes two flits into its head and skid
+registers before it can hold the rest back. The interface said that a
+halted tile accepts only the halted search's flits, which no registered
+ready can do. The interface and the plan now state the two held flits, and
+the run fails on a third.
+
+Early beats. ``axi_reader.sv`` counted a burst outstanding from the grant of
+the address port, before the address reached the pins, so a beat taken for
+a walker before its read's address handshake was used as that read's data.
+The counters now count from the registered address handshake, so
+``axi_arready`` reaches one flop, and a beat taken before or with the
+handshake is dropped and sets STALE_BEAT. READS_OUTSTANDING also counts an
+address that waits in the address or skid register. ``early_beat`` gives the
+memory model a mode that sends random-data beats to a walker whose read has
+had no address handshake, both with no address at the pins and with the
+address waiting while ``axi_arready`` is held low, and checks the search's
+results and STALE_BEAT.
+
+ECC_INJECT bit 7. ``tile_regs.sv`` stored bits 14:0 and read them back, so
+bit 7 was kept. The register is now two 7-bit fields. ``register_bits``
+writes ECC_INJECT with 0x8080 and 0xFFFF (read back 0x0000 and 0x7F7F),
+every other register and the unmapped addresses, and checks that only the
+table's bits are kept. No other register kept an unused bit.
+
+The testbench's memory and network models now hold ``axi_arready``,
+``axi_rvalid``, ``net_out_ready`` and ``net_in_valid`` low for the first
+three core edges of a run, which is the partners' duty at power-up
+(Interface of bfs_tile, section Clocks and resets). The older runs' random
+sequences are unchanged.
+
+Layout
+------
+
+``make clock-finish`` at ``5977189`` in the working build, with an empty
+layout folder, 13 minutes on this machine. Figures from the router's own
+timer (the layout's logs)::
+
+   stage                      func SS setup   func FF hold    shift FF hold
+   placement                  +3.0 ps
+   clock tree, repaired       -16.1 ps        +5.2 ps         +5.2 ps
+   global route, repaired     +0.1 ps        +4.8 ps         +4.8 ps
+   detailed route             -8.7 ps (13)    -1.5 ps (3)     -9.2 ps (7)
+   ECO stage                  +1.2 ps         +10.1 ps        +10.1 ps
+
+Synthesis gave 66,168 cells (66,237 at ``cc1d844``). Global routing left no
+gcell edge over capacity, and detailed routing no violation. The ECO stage
+added 887 repair cells and moved one scan clock pin of the core clock mux to
+the other pin's leaf net, as on release 2.0; its delay-cell pass added
+none.
+
+The same ``make clock-finish`` at ``cc1d844`` on this machine, with an empty
+build folder, rebuilt release 2.0's layout byte for byte (``final.def``
+sha256 ``890e9edeaa202cab``), and that build is the start of the frozen
+check and of ``make check_abstract``.
