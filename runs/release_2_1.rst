@@ -122,3 +122,97 @@ The same ``make clock-finish`` at ``cc1d844`` on this machine, with an empty
 build folder, rebuilt release 2.0's layout byte for byte (``final.def``
 sha256 ``890e9edeaa202cab``), and that build is the start of the frozen
 check and of ``make check_abstract``.
+
+Sign-off
+--------
+
+The first recording run, at ``059cd9d``, stopped at the design check::
+
+   FAIL  design       13 of 14 items passed, 116 s
+           fail bench/runs: 16 runs (at most 12)
+
+Sign-off takes at most twelve bench runs, and the four checks had been added
+as runs of their own. They were moved into existing runs (``d09a201``) and
+the run was started again: ``make signoff SIGNOFF_ARGS=--record
+SIGNOFF_JOBS=12`` in the working build, 57 minutes with the views and their
+checks. The own checks passed before the sign-off run, which ended::
+
+   SIGNOFF OPEN bfs_tile-clock (not signed off): 29 passed; open: goals; not applicable: antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (``c83c372``)
+     - Release 2.1 (``d09a201``)
+   * - Setup, func at SS
+     - +8.8 ps
+     - +4.6 ps
+   * - Hold at FF, every mode
+     - +2.9 ps
+     - +4.8 ps
+   * - Mean core clock arrival, SS and FF
+     - 327.9 ps, 225.4 ps
+     - 341.7 ps, 233.2 ps
+   * - Port-register skew, SS
+     - 13.7 ps
+     - 10.8 ps
+   * - Clock tree power, TT
+     - 25.26 mW
+     - 25.06 mW
+   * - Power at the workload, TT
+     - 93.27 mW
+     - 93.24 mW
+   * - Static drop, VDD and VSS
+     - 1.24%, 1.14%
+     - 1.24%, 1.17%
+   * - Placed cells
+     - 82,074
+     - 81,676
+   * - Wire
+     - 753,823 um
+     - 768,184 um
+   * - Mutants caught, all and control
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20 (the same four survivors)
+
+The frozen check passed against release 2.0's DEF rebuilt at ``cc1d844``
+(ports, pins, pin order and outline unchanged), gate-level runs passed 24
+of 24 (the twelve runs on the synthesized and on the routed netlist, each
+from three random starts and from all ones), and coverage reached 99.9% of
+the lines and 99.7% of the branches. runs/signoff.csv holds the run's
+record figures. Excerpts of its reports are in runs/release_2_1_reports.rst.
+
+After it, ``make views`` wrote the hand-off views from the layout and the
+run's parasitics, and every view check passed: the Liberty views against
+flat timing (20 of 20 arcs, the largest difference 4.66 ps, ``net_in_flit[0]``
+hold at FF), the eight view SDCs, the abstract's check and its comparison
+with release 2.0's abstract. ``make check_clock_targets`` failed::
+
+   check_clock_targets: core_clk max_clock_tree_path cell_rise at 0 ps input transition: 401.78 ps, limit 400 ps, MISSED (build/views/bfs_tile_slow.lib)
+   check_clock_targets: clock tree power 25.063 mW, limit 12.9 mW, MISSED (build/signoff/bfs_tile-clock/report.json)
+
+Open items
+----------
+
+The clock tree power stays at the figure that release 2.0 left, with its
+cause (run record of release 2.0, Open items): every clock gate is a leaf,
+so every buffer above the gates toggles on every cycle. It is a pending row
+of sign-off's goals.
+
+The late clock tree path of the slow Liberty view moved from 387.18 ps to
+401.78 ps, 1.78 ps over the clock tree's target, and the mean arrival from
+327.9 ps to 341.7 ps, still 8.3 ps inside its target. The tree's structure
+is release 2.0's, and the netlist and the placement are new. With sign-off's
+parasitics, ``make clock-tree-report`` gives the latest register at 386.0 ps
+at the end of a far branch, and one near the root reached through five
+balance buffers that bring it to the far branches' arrival::
+
+   clock_tree_report: registers 20507: mean arrival 341.7 ps (early 313.5, late 369.8), earliest 301.4 ps, latest 386.0 ps
+
+No ECO was tried on it, since the mends add no work on the layout. It stands
+as a pending row of the project's own check.
+
+Not run: a release run (``SIGNOFF_ARGS=--release`` in a fresh clone), which
+would fail on the open goal, and the four-state simulator's bench
+(``make bench-poppy``).
