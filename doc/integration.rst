@@ -10,31 +10,33 @@ check it alone. The pins, registers and protocols are specified in the
 interface specification (Interface of bfs_tile), and the floorplan and budgets
 are derived in the plan (Plan of bfs_tile).
 
-Figures from the layout and from sign-off come from release 2.0's layout
-after the scan clock fix and its recording sign-off run in the working build
-at ``c83c372`` (run record "Release 2.0: designed core clock tree", section
-After the release run), unless a figure names another source. Release 2.0 is
-not signed off: its clock tree power misses its target.
-Release 2.0 is a new layout of release 1.0's synthesized netlist on release
-1.2's floorplan, with a designed core clock tree (Plan of bfs_tile, section
-Core clock tree). Its ports, pins, pin order and outline are those of
-release 1.2, and so are the abstract's obstructions, the sensor channel and
-the landing, so a top level built for release 1.2 keeps its floorplan and
-wiring to the tile. It must rebalance its core clock taps, because the
-tile's clock now reaches its registers about 151 ps sooner after the pin
-(see Clock latency at the pins).
+Figures from the layout and from sign-off come from release 2.1's layout
+and its recording sign-off run in the working build at ``d09a201`` (run
+record "Release 2.1: four RTL faults mended, one new layout"), unless a
+figure names another source. Release 2.1 is a new layout of the RTL of this
+commit, made with release 2.0's flow on release 2.0's floorplan, pins and
+outline, so it has the same designed core clock tree (Plan of bfs_tile,
+section Core clock tree). Release 2.1 is not signed off. Its clock tree
+power of 25.06 mW misses the 12.9 mW target, and the late clock tree path
+of ``core_clk`` in the slow Liberty view, 401.78 ps, misses the 400 ps
+target.
 
-Releases 1.0 to 1.2 stay buildable. Release 1.2 is the sensor channel ECO on
-release 1.1's layout, which is the port net ECO on release 1.0's, and
-release 1.0's layout is the one that the flow builds from the RTL of
-``d042574``. Their figures are in the run records of those releases.
+Releases 1.0 to 2.0 are built at commit ``cc1d844``. Release 2.1's ports,
+pins, pin order, outline and abstract equal release 2.0's (the recording
+run's frozen check against release 2.0's DEF, and ``make check_abstract``),
+so a top level built for release 2.0 keeps its floorplan and wiring, and
+keeps its clock balance only once you have rechecked the tile's clock
+latency. The core clock now reaches the registers 341.7 ps after the pin on
+average at SS, against 327.9 ps in release 2.0, and the late clock tree path
+of the slow Liberty view is 401.78 ps, against 387.2 ps (see Clock latency
+at the pins).
 
 Views
 -----
 
 ``make views`` writes every hand-off view of the tile into one folder,
 ``build/views/`` unless you set ``VIEWS_DIR``. Everything comes from the
-release 2.0 layout's routed database (``build/clock/final.odb``), its
+release 2.1 layout's routed database (``build/clock/final.odb``), its
 netlist and bump map. The parasitics and the reports come from the last
 whole sign-off run of its configuration in ``build/signoff/bfs_tile-clock/``
 (``SIGNOFF_DIR``), which extracted that same layout. Each timing session
@@ -128,8 +130,8 @@ each rail (``ir/VDD.voltage.csv``, ``ir/VSS.voltage.csv``) with the
 analysis log (``ir/RAIL.log``), the drop figures (``ir_summary.csv``), and
 the run's verdict and layout checksums (``signoff_run.txt``). The rule
 reads the run folder again whenever its ``report.json`` changes, so it
-follows a repeated sign-off run. From the recording sign-off run (every
-timing item passed; the clock power goal open):
+follows a repeated sign-off run. From the recording sign-off run at
+``d09a201`` (every timing item passed, the clock power goal open):
 
 .. list-table::
    :header-rows: 1
@@ -140,22 +142,20 @@ timing item passed; the clock power goal open):
      - Setup slack FF
      - Hold slack FF
    * - ``func``, ``mbist``
-     - 8.8 ps
-     - 19.7 ps
-     - 150.9 ps
-     - 2.9 ps
+     - 4.6 ps
+     - 23.8 ps
+     - 148.1 ps
+     - 4.8 ps
    * - ``shift``, ``capture``
-     - 1557.9 ps
-     - 19.7 ps
-     - 1767.0 ps
-     - 2.9 ps
+     - 1557.5 ps
+     - 23.8 ps
+     - 1756.6 ps
+     - 4.8 ps
 
-Every mode meets hold. The release run of 2.0 had missed it by 4.0 ps at FF
-in shift and capture on six registers of the AXI reader fed from
-``axi_arready``, because the scan clock reached the core clock mux through
-two leaves 20 ps apart; the ECO now drives both pins from one (Design
-review of bfs_tile, C7). The worst static drop is 8.70 mV (1.24%) on
-``VDD`` and 8.01 mV (1.14%) on ``VSS``.
+Every mode meets hold. As in release 2.0, the ECO stage drives both scan
+clock pins of the core clock mux from one leaf net (Design review of
+bfs_tile, C7). The worst static drop is 8.66 mV (1.24%) on ``VDD`` and
+8.16 mV (1.17%) on ``VSS``.
 
 Three checks cover the views:
 
@@ -211,7 +211,9 @@ M5 on the north and south edges and on M4 on the east and west edges.
      - y 232.4 to 236.4
      - 2, 2.0 um apart
 
-The spans are those that ``flow/pins.tcl`` reported for the layout. You can
+The spans are those that ``flow/pins.tcl`` reported for release 2.1's
+layout (``make clock-finish`` at ``5977189``), and the frozen check of the
+recording run at ``d09a201`` found no pin changed from release 2.0. You can
 place a copy in any orientation, but the bump pattern depends on it (see
 Supply and bumps).
 
@@ -251,10 +253,11 @@ The tile was timed with 20 ps of setup and 8 ps of hold uncertainty on every
 clock (``constraints/*.sdc``). Each clock must be held low while it is not
 selected. ``scan_clk`` stays low in func and mbist, and ``core_clk`` and
 ``ring_clk`` stay low in shift and capture, because each mode was timed with
-the unused clocks held at 0. On the layout, the port-register skew is at
-most 13.7 ps, against the 33.3 ps allowed on ``core_clk``, and the clock
-slew at most 24.3 ps (release sign-off clocks). The core clock reaches the
-registers 327.9 ps after the pin on average at SS and 225.4 ps at FF.
+the unused clocks held at 0. On the layout, the port-register skew of
+``core_clk`` is at most 10.8 ps, against the 33.3 ps allowed, and the clock
+slew at most 25.5 ps (recording run at ``d09a201``, check clocks). The core
+clock reaches the registers 341.7 ps after the pin on average at SS and
+233.2 ps at FF.
 
 Resets
 ------
@@ -388,8 +391,9 @@ outputs: it takes the early arrival for ``-max``, the late one for
 the committed SDC gave output slacks 11 to 41 ps apart from plain delays
 resolved this way, so judge port timing with the sign-off timer.
 
-The reference registers and their arrivals at the functional mode are the
-following (the other modes are listed in the head of each view SDC).
+The reference registers and their arrivals at the functional mode in the
+recording run at ``d09a201`` are the following (the other modes are listed
+in the head of each view SDC).
 
 .. list-table::
    :header-rows: 1
@@ -401,31 +405,31 @@ following (the other modes are listed in the head of each view SDC).
      - Late
    * - slow
      - ``core_clk``
-     - ``g_bank[4].u_bank.access_depth[7]$_DFF_P_``
-     - 302.01 ps
-     - 353.79 ps
+     - ``g_walker[2].u_walker.read_beat[29]$_DFFE_PP_``
+     - 313.70 ps
+     - 369.62 ps
    * - slow
      - ``ring_clk``
-     - ``u_ring_node.ring_out_data[9]$_SDFF_PP0_``
-     - 246.61 ps
-     - 287.07 ps
+     - ``u_ring_node.lost$_SDFFE_PP0P_``
+     - 227.80 ps
+     - 265.59 ps
    * - fast
      - ``core_clk``
-     - ``g_walker[1].u_walker.g_slot[0].data[121]$_DFF_P_``
-     - 207.68 ps
-     - 243.08 ps
+     - ``g_walker[0].u_walker.g_slot[6].data[70]$_DFF_P_``
+     - 214.62 ps
+     - 251.72 ps
    * - fast
      - ``ring_clk``
-     - ``u_ring_node.result_data[5]$_SDFFE_PP0P_``
-     - 146.39 ps
-     - 169.09 ps
+     - ``u_ring_node.request_data[5]$_SDFFE_PP0P_``
+     - 131.57 ps
+     - 152.55 ps
 
-At the slow corner, for example, the AXI inputs get 683.79 ps (330 + 353.79)
-for setup and 302.01 ps for hold, and the AXI outputs -23.79 ps and
--302.01 ps. The midpoint of the slow ``core_clk`` pair, 327.90 ps, is the
-mean arrival that the release sign-off run reports
-(``clock_arrival_core_clk_func_SS_ns``). In release 1.2 the slow pair was
-442.07 and 514.90 ps.
+At the slow corner, for example, the AXI inputs get 699.62 ps (330 + 369.62)
+for setup and 313.70 ps for hold, and the AXI outputs -39.62 ps and
+-313.70 ps. The midpoint of the slow ``core_clk`` pair, 341.66 ps, is the
+mean arrival that the recording run reports
+(``clock_arrival_core_clk_func_SS_ns``). In release 2.0 the slow pair was
+302.01 and 353.79 ps.
 
 Clock latency at the pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -434,26 +438,30 @@ The Liberty views are written from the functional view SDC without
 ``set_driving_cell``, since a driving cell on the clock port would be added
 into every arc. Each clock pin carries its insertion delay as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` tables. With an ideal
-transition at the pin, ``core_clk`` gives 291.0 ps early and
-387.2 ps late (rise) at the slow corner, and 198.9 and
-257.8 ps at the fast corner. Your clock tree must arrive that much
-earlier at the tile's clock pins than at the top's own registers on the same
-ports.
+transition at the pin, ``core_clk`` gives 311.77 ps early and
+401.78 ps late (rise) at the slow corner, and 212.47 and 270.27 ps at the
+fast corner (views of the recording run at ``d09a201``). The late path at
+the slow corner misses the 400 ps target of the core clock tree (Plan of
+bfs_tile, section Core clock tree), and ``make check_clock_targets`` fails
+on it and on the clock tree power, so that run's ``make signoff`` ended with
+its view checks failed. Your clock tree must arrive that much earlier at the
+tile's clock pins than at the top's own registers on the same ports.
 
-Release 2.0's core clock tree is shorter than release 1.2's, whose Liberty
-view gave 439 ps early and 514 ps late at the slow corner (277 and 322 ps at
-the fast corner). If your clock tree was balanced to release 1.2, you must
-rebalance your core clock taps to the figures above when you take release
-2.0. If you do not, every tile's registers take the clock about 151 ps
-earlier than your own registers at the slow corner. Paths from your
-registers into the tile (``axi_rdata``, ``axi_rvalid``, ``axi_arready`` and
-the network inputs) then lose that much setup, more than their 330 and
-270 ps budgets leave, and paths from the tile to your registers lose that
-much hold. Paths between two tiles, such as the network links, keep their
-timing, since both ends move together. The tree builder still builds the
-ring and scan clock trees, so their insertion delays moved only a little
-(``ring_clk`` 266.8 ps mean arrival at SS, against 288.3 ps in release
-1.2), but take their figures from the new views too. The setup and hold arcs hold the tile's
+Release 2.1's core clock tree comes from release 2.0's flow, but it reaches
+the registers later. In release 2.0 the Liberty view gave 291.0 ps early and
+387.2 ps late at the slow corner (198.9 and 257.8 ps at the fast corner),
+and the mean arrival at SS was 327.9 ps, against 341.7 ps now. If your
+clock tree was balanced to release 2.0, recheck your core clock taps against
+the figures above when you take release 2.1. If you do not, every tile's
+registers take the clock about 14 ps later than your own registers at the
+slow corner. Paths from the tile to your registers (the AXI and network
+outputs) then lose that much setup, and paths from your registers into the
+tile lose that much hold. Paths between two tiles, such as the network
+links, keep their timing, since both ends move together. The ring clock
+tree moved the other way (``ring_clk`` 246.7 ps mean arrival at SS, against
+266.8 ps in release 2.0, and 214.69 ps early and 233.62 ps late in the slow
+Liberty view), so take the ring and scan clock figures from the new views
+too. The setup and hold arcs hold the tile's
 derates (0.95 early and 1.05 late, 0.90 and 1.10 on the memories). The
 clock-to-output arcs are underated, so apply the design's
 ``set_timing_derate -cell_delay`` to the tile as to any cell, but no extra
@@ -473,13 +481,13 @@ and the hold value (minus the hold slack), and for an output the arrival
 after the clock edge at the pin. An arc passes when the two lie within 5 ps
 or within 5% of the flat value, whichever is larger.
 
-The table below comes from ``make views`` and ``make views-check``, run in
-the working build at ``c83c372`` after the recording sign-off run, on release
-2.0's layout after the scan clock fix and that run's parasitics. All 20 arcs
-pass, the largest difference 3.98 ps (``ring_in_data[0]`` hold at the slow
-corner). In the same views
-``make views-check-sdc`` passed all eight view SDCs and ``make
-views-check-lef`` passed the abstract.
+The table below comes from ``make views`` and ``make views-check``, run by
+``make signoff`` in the working build at ``d09a201`` after the recording
+sign-off run, on release 2.1's layout and that run's parasitics. All 20 arcs
+pass, the largest difference 4.66 ps (``net_in_flit[0]`` hold at the fast
+corner). In the same views ``make views-check-sdc`` passed all eight view
+SDCs, ``make views-check-lef`` passed the abstract and ``make
+check_abstract`` found it equal to release 2.0's.
 
 .. list-table::
    :header-rows: 1
@@ -491,106 +499,106 @@ views-check-lef`` passed the abstract.
      - Difference (ps)
    * - slow
      - ``axi_rdata[0]`` setup
-     - -75.64
-     - -75.87
-     - -0.23
+     - -81.48
+     - -81.69
+     - -0.21
    * - slow
      - ``axi_rdata[0]`` hold
-     - 204.60
-     - 206.95
-     - 2.35
+     - 211.27
+     - 213.38
+     - 2.11
    * - slow
      - ``axi_arvalid`` clock to output, late
-     - 614.08
-     - 616.15
-     - 2.07
+     - 592.99
+     - 594.59
+     - 1.60
    * - slow
      - ``axi_arvalid`` clock to output, early
-     - 467.05
-     - 467.26
-     - 0.21
+     - 477.44
+     - 477.43
+     - -0.01
    * - slow
      - ``net_out_valid`` clock to output, late
-     - 608.88
-     - 611.26
-     - 2.38
+     - 634.47
+     - 636.51
+     - 2.04
    * - slow
      - ``net_out_valid`` clock to output, early
-     - 501.35
-     - 501.51
-     - 0.16
+     - 510.42
+     - 510.51
+     - 0.08
    * - slow
      - ``net_in_flit[0]`` setup
-     - -26.52
-     - -26.69
-     - -0.17
-   * - slow
-     - ``net_in_flit[0]`` hold
-     - 205.64
-     - 208.07
-     - 2.43
-   * - slow
-     - ``ring_in_data[0]`` setup
-     - 74.65
-     - 74.41
+     - -31.55
+     - -31.79
      - -0.24
    * - slow
+     - ``net_in_flit[0]`` hold
+     - 187.13
+     - 189.51
+     - 2.38
+   * - slow
+     - ``ring_in_data[0]`` setup
+     - 85.34
+     - 84.75
+     - -0.59
+   * - slow
      - ``ring_in_data[0]`` hold
-     - 45.82
-     - 49.80
-     - 3.98
+     - 33.09
+     - 37.36
+     - 4.27
    * - fast
      - ``axi_rdata[0]`` setup
-     - -109.56
-     - -109.63
-     - -0.07
-   * - fast
-     - ``axi_rdata[0]`` hold
-     - 172.19
-     - 173.86
-     - 1.67
-   * - fast
-     - ``axi_arvalid`` clock to output, late
-     - 390.00
-     - 392.33
-     - 2.33
-   * - fast
-     - ``axi_arvalid`` clock to output, early
-     - 293.58
-     - 293.67
-     - 0.09
-   * - fast
-     - ``net_out_valid`` clock to output, late
-     - 391.67
-     - 393.87
-     - 2.21
-   * - fast
-     - ``net_out_valid`` clock to output, early
-     - 315.64
-     - 315.68
-     - 0.04
-   * - fast
-     - ``net_in_flit[0]`` setup
-     - -80.14
-     - -80.22
+     - -113.17
+     - -113.25
      - -0.08
    * - fast
+     - ``axi_rdata[0]`` hold
+     - 176.51
+     - 178.21
+     - 1.70
+   * - fast
+     - ``axi_arvalid`` clock to output, late
+     - 381.72
+     - 383.84
+     - 2.12
+   * - fast
+     - ``axi_arvalid`` clock to output, early
+     - 301.38
+     - 301.42
+     - 0.04
+   * - fast
+     - ``net_out_valid`` clock to output, late
+     - 404.40
+     - 406.71
+     - 2.31
+   * - fast
+     - ``net_out_valid`` clock to output, early
+     - 320.99
+     - 321.06
+     - 0.07
+   * - fast
+     - ``net_in_flit[0]`` setup
+     - -84.92
+     - -85.02
+     - -0.10
+   * - fast
      - ``net_in_flit[0]`` hold
-     - 174.90
-     - 176.73
-     - 1.83
+     - 165.34
+     - 170.00
+     - 4.66
    * - fast
      - ``ring_in_data[0]`` setup
-     - 18.47
-     - 18.36
-     - -0.11
+     - 35.10
+     - 34.89
+     - -0.21
    * - fast
      - ``ring_in_data[0]`` hold
-     - 43.73
-     - 45.82
-     - 2.09
+     - 26.86
+     - 28.86
+     - 2.00
 
-The Liberty asks 1.7 to 4.0 ps more hold than flat timing on every input,
+The Liberty asks 1.7 to 4.7 ps more hold than flat timing on every input,
 which is on the safe side.
 
 In release 1.0 the late arc of ``net_out_valid`` was 294 ps (slow) and
@@ -652,8 +660,9 @@ lies over the straps of its own net, which ``make check_bumps`` holds.
      - x = 25 + 50c, y = 25 + 50r
      - VDD where c + r is even (15 bumps), VSS where it is odd (15 bumps)
 
-The bump map is ``build/pnr/bumps.csv``, written by ``flow/bumps.tcl``, and
-is handed off as ``bfs_tile.bumps.csv`` in the same form. Mirroring a copy
+The bump map is ``build/clock/bumps.csv``, written by ``flow/bumps.tcl``,
+and is handed off as ``bfs_tile.bumps.csv`` with the layer of each bump (M9)
+added. Mirroring a copy
 about its vertical axis keeps the pattern. Mirroring it about its horizontal
 axis, or turning it by 180 degrees, swaps the VDD and VSS positions. The tile
 is six pitches tall, so copies stacked in one orientation continue one
@@ -675,11 +684,11 @@ and orientation.
        0.8 mW per ``fakeregfile_32x46``; 34.4 mW for the 24 macros
      - the specification, in ``signoff/bfs_tile.limits.toml``
    * - tile power at the workload, TT
-     - 80.4 mW, of which 34.7 mW the macros
-     - release sign-off power
+     - 93.2 mW, of which 34.7 mW the macros and 25.1 mW the clock tree
+     - recording run at ``d09a201``, check power
    * - static drop inside the tile, workload power
-     - 1.08% (7.59 mV) on VDD, 1.10% (7.69 mV) on VSS, against 2.4%
-     - release sign-off ir
+     - 1.24% (8.66 mV) on VDD, 1.17% (8.16 mV) on VSS, against 2.4%
+     - recording run at ``d09a201``, check ir
    * - drop allowed inside the tile
      - 2.4% (16.8 mV) at the workload's power, the specification's 3% at
        1.25 times that power
@@ -765,7 +774,7 @@ rule and fails below 64.
 Release 1.1 has neither the landing nor the channel. Its abstract opens only
 the keep-out, on M1 to M4 and the threshold-voltage layers, so the sensor's
 wiring cannot leave the keep-out inside that release. The figures elsewhere
-in these notes are those of release 1.2.
+in these notes are those of release 2.1.
 
 Memory BIST
 -----------
@@ -800,9 +809,10 @@ follows:
 1. Hold ``core_rst_n`` low with ``core_clk`` running, and set ``mbist_en``
    high.
 2. Release ``core_rst_n``. The test starts at once.
-3. Wait for ``mbist_done``. The routed netlist raised the pin 20,547 core
-   cycles (13.7 us at 1.5 GHz) after both resets were released
-   (``make netlist-bist``, CI at ``9cfe713`` and again at ``d042574``).
+3. Wait for ``mbist_done``. Release 2.1's routed netlist raised the pin
+   20,547 core cycles (13.7 us at 1.5 GHz) after both resets were released
+   (``make netlist-bist`` in the recording run's ``make signoff`` at
+   ``d09a201``).
 4. Read ``mbist_fail``. If it is high, read MBIST_FAIL_LOW (0x18) and
    MBIST_FAIL_HIGH (0x19) over the ring. Bit 3b+k names bank b and macro k
    (0 parent and depth, 1 state, 2 queue).
@@ -823,25 +833,31 @@ were stitched by location after placement.
      - Length
      - Inverting
      - Notes
-   * - 0, 2 to 15
+   * - 0, 3, 5, 7, 8, 10, 12, 14
      - 1,286 each
      - no
      - core domain only
    * - 1
      - 1,286
      - no
-     - the 80 flops of the ring domain at positions 970 to 1,049
+     - the 80 flops of the ring domain at positions 616 to 695
+   * - 2, 4, 6, 9, 11, 13, 15
+     - 1,287 each
+     - yes
+     - core domain only
    * - all
-     - 20,576
+     - 20,583
      - 
      - position 0 is next to ``scan_in``
 
-The lengths and parity are those of ``build/pnr/scan_chains_parity.csv``,
-and the order of every chain is in ``build/pnr/scan_chains.csv``. The kit's
+The lengths and parity are those of ``build/clock/scan_chains_parity.csv``
+for release 2.1, and the order of every chain is in
+``build/clock/scan_chains.csv``. The kit's
 scan flop has only an inverted output, so the bit that reaches the flop at
 position p has been inverted p times, and a chain inverts as a whole when its
 length is odd. ``make scan-shift`` shifted a pattern through all 16 chains
-of the routed netlist in 2,870 shift cycles (CI at ``d042574``).
+of the routed netlist in 2,871 shift cycles and saw every chain's length
+and parity (the recording run's ``make signoff`` at ``d09a201``).
 
 .. list-table::
    :header-rows: 1
@@ -920,5 +936,6 @@ depend on the chip and are left to you.
        (see Sensor keep-out)
    * - DRC and LVS
      - the whole die is checked, because the tile's sign-off DRC ran on 150
-       of its 750 windows (release sign-off drc), and the macros entered DRC and LVS
+       of its 750 windows (recording run at ``d09a201``, check drc), and the
+       macros entered DRC and LVS
        only as their LEF abstracts

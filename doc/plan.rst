@@ -601,8 +601,9 @@ The counts are those of release 2.0's routed layout (release run at
 
 The SLVT cells of the tree are the port buffer, the mux, the root, spine,
 branch and fan-out buffers and the clock gates. With them and the
-timing repair's cells the layout has 18.1% SLVT cells, under the
-specification's limit of 25% (``make check_vt_share``).
+timing repair's cells release 2.1's layout has 18.8% SLVT cells, under the
+specification's limit of 25% (``make check_vt_share``, recording run at
+``d09a201``).
 
 The spine and the branches are routed on M6 and M7 with a non-default rule
 of 0.16 um width and 0.072 um spacing. Every other clock net is routed at
@@ -637,7 +638,7 @@ carries their routing blockages, so placement and every route see them. A
 north branch that climbs past the channel's band crosses it on M7, which the
 tile keeps over the channel.
 
-On release 2.0's routed layout the mean core clock arrival at the registers
+On release 2.1's routed layout the mean core clock arrival at the registers
 is the following.
 
 .. list-table::
@@ -646,9 +647,13 @@ is the following.
    * - Corner
      - Mean arrival
    * - SS
-     - 327.9 ps (release run at ``2bc09ee``)
+     - 341.7 ps (recording run at ``d09a201``)
    * - FF
-     - 225.4 ps (release run at ``2bc09ee``)
+     - 233.2 ps (recording run at ``d09a201``)
+
+In the same run the late clock tree path of ``core_clk`` in the slow Liberty
+view is 401.78 ps, over its 400 ps target, and the clock tree power is
+25.06 mW, over its 12.9 mW target.
 
 The budget below was derived before layout from the kit's Liberty at each
 stage's real load and the platform's layer RC, for the far-corner path and
@@ -844,7 +849,7 @@ and none on M1 to M4 in the keep-out, and ``make check_channel`` fails on a
 routed layout that has one.
 
 Release 1.2 is a metal-only change on the routed layout of release 1.1
-(``make sensor-channel``). It places routing blockages on M6 over the channel
+(``make sensor-channel`` at commit ``cc1d844``). It places routing blockages on M6 over the channel
 and on M5 and M6 over the landing, cuts the three M5 straps at the landing,
 removes the wires of every net that has a shape in those regions and routes
 those nets again incrementally with the blockages in place. Cells, fill,

@@ -98,6 +98,23 @@ three core edges of a run, which is the partners' duty at power-up
 (Interface of bfs_tile, section Clocks and resets). The older runs' random
 sequences are unchanged.
 
+The models of ``cc1d844`` offered ``axi_arready`` from the first core edge,
+so on some random start states the tile's undefined ``axi_arvalid`` made an
+AR handshake before its reset synchronizer had closed the port, and the
+memory model then stopped on an empty graph. Sign-off's gate-level build of
+release 2.1's routed netlist was compiled a second time with the testbench
+of ``cc1d844`` and run from the start states of ``+verilator+seed`` 1 to 28
+(``+verilator+rand+reset+2``, as sign-off's gate-level runs do) on
+``test=workload``. Seeds 6, 11, 15, 22 and 24 stopped::
+
+   %Error: .../axi_memory_model.sv:125: Null pointer dereferenced
+
+With seed 6 the old testbench stopped so in all twelve runs, and sign-off's
+own build with the current testbench passed all twelve (``BENCH PASS``), as
+it did on seeds 11, 15, 22 and 24 for ``test=workload``. These runs were
+made by hand from the command lines beside sign-off's logs and are not part
+of any make target.
+
 Layout
 ------
 
