@@ -115,6 +115,21 @@ it did on seeds 11, 15, 22 and 24 for ``test=workload``. These runs were
 made by hand from the command lines beside sign-off's logs and are not part
 of any make target.
 
+Weaknesses found while mending and testing, none of them changed:
+
+- A flit of the halted search that enters the skid register behind a held
+  flit of the next search is judged in the new search, and sets STALE_FLIT
+  there, as in a tile that was idle.
+- If the host writes TILE in a tile that is DONE while that tile's last
+  marker still waits at ``net_out_*``, the marker leaves with the new tag.
+  The other tiles cannot be DONE before that marker has reached them, so a
+  host that waits until every tile is DONE never does this.
+- ``egress_marker`` sees a fault in other level state only where it shows at
+  the pins (a marker's expanded bit or parity, a lost visit, a late marker or
+  wrong results). ``early_beat`` tells a count from the address register
+  apart from a count from the handshake only in its case with the address
+  waiting at the pins.
+
 Layout
 ------
 
@@ -208,6 +223,27 @@ with release 2.0's abstract. ``make check_clock_targets`` failed::
 
    check_clock_targets: core_clk max_clock_tree_path cell_rise at 0 ps input transition: 401.78 ps, limit 400 ps, MISSED (build/views/bfs_tile_slow.lib)
    check_clock_targets: clock tree power 25.063 mW, limit 12.9 mW, MISSED (build/signoff/bfs_tile-clock/report.json)
+
+CI
+--
+
+``bash .ci/run`` with an empty HOME in a fresh clone at ``74a5fbb`` with an
+empty build folder, alone on the machine::
+
+   ci: ci-early passed in 461 s
+   ci: ci-function passed in 629 s
+   ci: ci-layout passed in 72 s
+   ci: clock-finish passed in 713 s
+   ci: equiv-final passed in 24 s
+   ci: all steps in 801 s
+   19 passed, 0 failed
+
+The early sign-off and sign-off's macro and supply checks now read the
+placed database of ``build/clock`` with ``signoff/bfs_tile_clock.toml``.
+CI builds one layout, where it built four, and took 13 minutes against 34
+at ``1cc3903``. The clone's ``final.odb``, ``final.def`` and ``final.v``
+equal the working build's byte for byte; the GDS differs only in the dates
+that the merge writes into its headers.
 
 Open items
 ----------

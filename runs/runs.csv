@@ -111,3 +111,5 @@ eco (release 2.1; 887 repair cells; router's timer),1.2,0,10.1,,0,44131,5977189
 signoff --record (first attempt; design failed: 16 bench runs against at most 12; stopped after it),,,,,,,059cd9d
 signoff --record (release 2.1; SIGNOFF OPEN bfs_tile-clock 29 passed; open: goals clock power 25.06 mW; own checks pass),4.6,0,4.8,,0,13898,d09a201
 views and view checks (release 2.1; 20 of 20 Liberty arcs; 8 view SDCs; abstract equals release 2.0's; Liberty late clock tree path 401.78 ps against 400 missed; clock power missed),,,,,,,d09a201
+ci (bash .ci/run alone in a fresh clone with an empty build folder and HOME; 19 passed 0 failed; 801 s; layout equals the working build's),,,,,,,74a5fbb
+probe (release 2.1 routed netlist with the testbench of cc1d844 from start states 1 to 28: 5 stop on the power-up AR handshake; start state 6 stops all 12 runs and passes all 12 with the current testbench),,,,,,,367a15a
