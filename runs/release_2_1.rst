@@ -245,6 +245,30 @@ at ``1cc3903``. The clone's ``final.odb``, ``final.def`` and ``final.v``
 equal the working build's byte for byte; the GDS differs only in the dates
 that the merge writes into its headers.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=12`` in a fresh clone at
+``155e158`` with an empty build folder and an empty HOME, alone on the
+machine, 76 minutes. It built release 2.1's layout, equal byte for byte to
+the working build's (``final.def``, ``final.odb``), and, through ``make
+previous-release``, release 2.0's from commit ``cc1d844``, equal to release
+2.0's (``final.def`` sha256 ``890e9edeaa202cab``). The own checks passed,
+and the sign-off ended::
+
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail clock_power_mw: 25.063 (at most 12.9) [open: ...]
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL bfs_tile-clock (not signed off): 30 passed; failed: goals; not applicable: antenna, levels, faults
+
+The release bars admit no open item, so the clock power goal, open in the
+recording run, fails here. Every other check passed, and every figure of
+``report.json`` equals the recording run's apart from the simulation time.
+After it the views were written and the view checks gave the recording
+call's results: 20 of 20 Liberty arcs, 8 view SDCs, the abstract equal to
+release 2.0's, and ``make check_clock_targets`` failing on both targets.
+The recipe's last line was ``signoff: failed: signoff view-checks``.
+
 Open items
 ----------
 
@@ -266,6 +290,4 @@ balance buffers that bring it to the far branches' arrival::
 No ECO was tried on it, since the mends add no work on the layout. It stands
 as a pending row of the project's own check.
 
-Not run: a release run (``SIGNOFF_ARGS=--release`` in a fresh clone), which
-would fail on the open goal, and the four-state simulator's bench
-(``make bench-poppy``).
+Not run: the four-state simulator's bench (``make bench-poppy``).

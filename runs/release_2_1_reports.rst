@@ -16,6 +16,10 @@ Verdict
 
    SIGNOFF OPEN bfs_tile-clock (not signed off): 29 passed; open: goals; not applicable: antenna, levels, faults, record
 
+The release run in a fresh clone at ``155e158``, with the same figures::
+
+   SIGNOFF FAIL bfs_tile-clock (not signed off): 30 passed; failed: goals; not applicable: antenna, levels, faults
+
 Slack summary
 -------------
 

@@ -113,3 +113,4 @@ signoff --record (release 2.1; SIGNOFF OPEN bfs_tile-clock 29 passed; open: goal
 views and view checks (release 2.1; 20 of 20 Liberty arcs; 8 view SDCs; abstract equals release 2.0's; Liberty late clock tree path 401.78 ps against 400 missed; clock power missed),,,,,,,d09a201
 ci (bash .ci/run alone in a fresh clone with an empty build folder and HOME; 19 passed 0 failed; 801 s; layout equals the working build's),,,,,,,74a5fbb
 probe (release 2.1 routed netlist with the testbench of cc1d844 from start states 1 to 28: 5 stop on the power-up AR handshake; start state 6 stops all 12 runs and passes all 12 with the current testbench),,,,,,,367a15a
+signoff --release (release 2.1; fresh clone with an empty build folder and HOME; SIGNOFF FAIL bfs_tile-clock 30 passed; failed: goals clock power; record 18 of 18; own checks pass; layouts of 2.1 and 2.0 rebuilt byte for byte; 76 min),4.6,0,4.8,,0,13898,155e158

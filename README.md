@@ -85,11 +85,17 @@ records.
 
 ## Releases
 
-Release 2.1's recording run (above) is its only whole sign-off: the clock
-power goal stays open, so a release run would fail on it, and none was made.
-In the same call the own checks passed, the views were written and every
-view check passed apart from `make check_clock_targets`, which missed both
-the Liberty view's late clock tree path and the clock power.
+Release 2.1's release run (`make signoff SIGNOFF_ARGS=--release` in a
+fresh clone at `155e158` with an empty build folder, run record of release
+2.1, section Release run) rebuilt the layout byte for byte, and release
+2.0's from `cc1d844` for the comparisons, and ended
+`SIGNOFF FAIL bfs_tile-clock (not signed off): 30 passed; failed: goals; not applicable: antenna, levels, faults`.
+The release bars admit no open item, so the clock power goal fails there;
+the record check passed 18 of 18 figures, and every figure equals the
+recording run's. In both calls the own checks passed, the views were
+written and every view check passed apart from `make check_clock_targets`,
+which missed both the Liberty view's late clock tree path and the clock
+power.
 
 Release 1.2 (run record "Release 1.2: sensor channel", `81a1472`) stays the
 last signed-off release, with `SIGNOFF PASS bfs_tile-channel: 31 passed;
