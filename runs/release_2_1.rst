@@ -290,4 +290,4 @@ balance buffers that bring it to the far branches' arrival::
 No ECO was tried on it, since the mends add no work on the layout. It stands
 as a pending row of the project's own check.
 
-Not run: the four-state simulator's bench (``make bench-poppy``).
+Not run: the bench in the four-state simulator.
