@@ -114,3 +114,5 @@ views and view checks (release 2.1; 20 of 20 Liberty arcs; 8 view SDCs; abstract
 ci (bash .ci/run alone in a fresh clone with an empty build folder and HOME; 19 passed 0 failed; 801 s; layout equals the working build's),,,,,,,74a5fbb
 probe (release 2.1 routed netlist with the testbench of cc1d844 from start states 1 to 28: 5 stop on the power-up AR handshake; start state 6 stops all 12 runs and passes all 12 with the current testbench),,,,,,,367a15a
 signoff --release (release 2.1; fresh clone with an empty build folder and HOME; SIGNOFF FAIL bfs_tile-clock 30 passed; failed: goals clock power; record 18 of 18; own checks pass; layouts of 2.1 and 2.0 rebuilt byte for byte; 76 min),4.6,0,4.8,,0,13898,155e158
+bench (first version of the four checks as runs of their own on the mended RTL; 15 of 16 pass; halted_ingress fails on a next-search flit taken while halted; check corrected to allow the two held flits),,,,,,,417f048
+images (routed and unit pictures of release 2.1: make unit_image and route_image from build/clock/final.odb),,,,,,,383af4a
