@@ -32,6 +32,33 @@ if {[annotate_designed_trunk $result_dir/trunk.spef $trunk_signoff_resistance $t
 }
 report_scenes "eco before"
 
+# Give every memory clock buffer its SLVT flavour. The clock tree stage
+# puts an LVT BUFx8 ahead of each memory, in place of a register leaf, and
+# it drives the memory's clock pins of 25 fF each. Into the two pins of a
+# register file it took 66 to 70 ps at SS on release 2.1's first layout,
+# where a register leaf takes about 30, so the memories' clock pins were
+# the latest of the tree and set the late clock tree path of the Liberty
+# view (401.78 ps at g_bank[6].u_bank.u_state). The SLVT cell has the same
+# footprint and pins, so no cell moves and no wire changes.
+set memory_clock_flavour BUFx8_ASAP7_75t_SL
+set memory_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] in $macro_masters} {
+    incr memory_count
+  }
+}
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match macro_clock_buffer* [$inst getName]]} {
+    replace_cell [$inst getName] $memory_clock_flavour
+    incr swapped
+  }
+}
+if {$swapped != $memory_count} {
+  error "eco: $swapped memory clock buffers found for $memory_count memories"
+}
+puts "eco: $swapped memory clock buffers take $memory_clock_flavour"
+
 # Count the failing checks of every kind, hold against its margin
 proc failing_checks {} {
   set count [llength [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]]
