@@ -59,6 +59,131 @@ if {$swapped != $memory_count} {
 }
 puts "eco: $swapped memory clock buffers take $memory_clock_flavour"
 
+# Take back a balance buffer where the clock tree stage's rounds overshot.
+# The rounds pad each fan-out tree towards the latest tree of the placement's
+# estimate, one buffer of about 16 ps at SS a round, and the routed layout
+# ends some trees more than half a buffer after the tree that they were
+# padded to. On release 2.1's first layout, with its sign-off parasitics at
+# SS, six trees ended 8.8 to 12.2 ps after the one tree without balance
+# buffers, among them the tree of the latest register and the two trees that
+# clock the latest memories, and a balance buffer drew about 15 uW of clock
+# power at TT. This stage's own extraction puts four of them over the bar.
+# A tree loses its first balance buffer when the mean arrival of its
+# registers lies more than half a balance buffer's delay after that of the
+# latest tree without balance buffers, which it then ends before by less
+# than half a buffer. The arrivals are each pin's latest over the scenes,
+# so only their differences between trees count.
+proc cell_output_net {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      return [$term getNet]
+    }
+  }
+  return NULL
+}
+proc net_loads {net} {
+  return [lmap term [$net getITerms] {if {![$term isInputSignal]} continue; set term}]
+}
+proc balance_chain {fanout} {
+  set chain {}
+  set net [cell_output_net $fanout]
+  while {1} {
+    set loads [net_loads $net]
+    if {[llength $loads] != 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match clock_balance* [$inst getName]]} {
+      break
+    }
+    lappend chain $inst
+    set net [cell_output_net $inst]
+  }
+  return [list $chain $net]
+}
+proc tree_registers {net} {
+  set found {}
+  foreach term [net_loads $net] {
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^S?DF} $master]} {
+      lappend found "[$inst getName]/[[$term getMTerm] getName]"
+    } elseif {[regexp {^(BUF|ICG)} $master]} {
+      lappend found {*}[tree_registers [cell_output_net $inst]]
+    }
+  }
+  return $found
+}
+proc mean_late_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+set trees {}
+set balance_delays {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match clock_fanout* [$inst getName]]} {
+    continue
+  }
+  lassign [balance_chain $inst] chain top
+  set registers [tree_registers $top]
+  if {![llength $registers]} {
+    error "eco: no register below [$inst getName]"
+  }
+  lappend trees [list $inst $chain [mean_late_arrival $registers]]
+  foreach buffer $chain {
+    lappend balance_delays [expr {[get_property [get_pins [$buffer getName]/Y] arrival_max_rise] \
+      - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
+  }
+}
+set unpadded [lmap tree $trees {expr {[llength [lindex $tree 1]] ? [continue] : [lindex $tree 2]}}]
+if {![llength $unpadded] || ![llength $balance_delays]} {
+  error "eco: no fan-out tree without balance buffers, or no balance buffer"
+}
+set balance_reference [tcl::mathfunc::max {*}$unpadded]
+set balance_delays [lsort -real $balance_delays]
+set balance_delay [lindex $balance_delays [expr {[llength $balance_delays] / 2}]]
+set balance_trims {}
+foreach tree [lsort -index 0 -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $trees] {
+  lassign $tree fanout chain mean
+  if {[llength $chain] && $mean - $balance_reference > $balance_delay / 2} {
+    lappend balance_trims [list $fanout [lindex $chain 0]]
+    puts [format "eco: %s ends %.1f ps after the latest unpadded tree, one of its %d balance buffers goes" \
+      [$fanout getName] [expr {$mean - $balance_reference}] [llength $chain]]
+  }
+}
+puts [format "eco: %d of %d fan-out trees lose a balance buffer, one buffer %.1f ps" \
+  [llength $balance_trims] [llength $trees] $balance_delay]
+
+# Join each trimmed fan-out buffer to the balance buffer after the one that
+# goes, and route both nets again
+proc trim_balance {fanout buffer} {
+  set block [ord::get_db_block]
+  set fanout_net [cell_output_net $fanout]
+  set dropped_net [cell_output_net $buffer]
+  foreach term [net_loads $dropped_net] {
+    set inst [$term getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $term disconnect
+    $term connect $fanout_net
+    $inst setDoNotTouch $kept
+  }
+  $buffer setDoNotTouch 0
+  foreach term [$buffer getITerms] {
+    if {[$term getNet] ne "NULL"} {
+      $term disconnect
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $dropped_net
+  if {[$fanout_net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$fanout_net getWire]
+  }
+}
+
 # Count the failing checks of every kind, hold against its margin
 proc failing_checks {} {
   set count [llength [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]]
@@ -192,13 +317,16 @@ proc join_clock_pins {port_name} {
 set block [ord::get_db_block]
 set failing [failing_checks]
 puts "eco: $failing failing checks"
-if {$failing > 0} {
+if {$failing > 0 || [llength $balance_trims] > 0} {
   # Repair with the fill taken out
   remove_fillers
   set cells_before [llength [$block getInsts]]
   global_route -start_incremental
   if {$join_scan_clock_pins} {
     join_clock_pins scan_clk
+  }
+  foreach trim $balance_trims {
+    trim_balance {*}$trim
   }
 
   # Lift the memory test enable's case analysis as well. Every mode holds
@@ -277,7 +405,7 @@ write_def $result_dir/eco.def
 puts "eco: written to $result_dir"
 
 # Time the result
-if {$failing > 0} {
+if {$failing > 0 || [llength $balance_trims] > 0} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
   annotate_designed_trunk $result_dir/trunk.spef $trunk_signoff_resistance $trunk_signoff_capacitance
   report_scenes eco
