@@ -23,7 +23,7 @@ include tools/pnr.mk
 include tools/equiv.mk
 
 # Sign-off
-# The layout in build/clock is release 2.1, from the RTL of this commit.
+# The layout in build/clock is release 2.2, from the RTL of this commit.
 # Releases 1.0 to 2.0 were laid out from the RTL before its mends and are
 # built by make at commit cc1d844, with the stages and ECO scripts that this
 # layout no longer runs (flow/cts.tcl, flow/port_eco.tcl and

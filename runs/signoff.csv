@@ -34,19 +34,19 @@ bfs_tile-channel,wire_length_um,742423
 bfs_tile-clock,bench_busy_end_ns,4132.73
 bfs_tile-clock,bench_busy_start_ns,1221.94
 bfs_tile-clock,bench_visit_rate,0.9381
-bfs_tile-clock,cell_area_um2,13897.5
+bfs_tile-clock,cell_area_um2,13889.9
 bfs_tile-clock,core_area_um2,73665.3
 bfs_tile-clock,die_area_um2,75000
 bfs_tile-clock,excepted_endpoints,288
 bfs_tile-clock,exceptions,32
-bfs_tile-clock,hold_slack_ns,0.004802
+bfs_tile-clock,hold_slack_ns,0.003327
 bfs_tile-clock,max_delays_ns,0.66667
 bfs_tile-clock,period_ns,0.66667
-bfs_tile-clock,power_mw,93.2396
-bfs_tile-clock,setup_slack_ns,0.004594
+bfs_tile-clock,power_mw,93.2242
+bfs_tile-clock,setup_slack_ns,0.003777
 bfs_tile-clock,synth_cells,66144
 bfs_tile-clock,timed_endpoints,178503
-bfs_tile-clock,wire_length_um,768184
+bfs_tile-clock,wire_length_um,768001
 bfs_tile-eco,bench_busy_end_ns,4132.06
 bfs_tile-eco,bench_busy_start_ns,1221.94
 bfs_tile-eco,bench_visit_rate,0.9383

@@ -1,7 +1,7 @@
 include = ["signoff/bfs_tile.limits.toml", "signoff/power_sources.toml", "signoff/bfs_tile.common.toml"]
 name = "bfs_tile-clock"
 
-# Release 2.1, the layout with the designed core clock tree, which a run can
+# Release 2.2, the layout with the designed core clock tree, which a run can
 # point elsewhere with -D layout=PATH
 [vars]
 layout = "build/clock/final"
@@ -19,7 +19,7 @@ gds = "$layout.gds"
 [frozen]
 start = "build/release-2.0/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.1 lays out the mended RTL again on release 2.0's floorplan, pins and outline"
+reason = "release 2.2 lays out the mended RTL again on release 2.0's floorplan, pins and outline"
 
 # Targets of the designed clock tree
 [[goal]]
