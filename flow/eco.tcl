@@ -35,7 +35,7 @@ report_scenes "eco before"
 # Give every memory clock buffer its SLVT flavour. The clock tree stage
 # puts an LVT BUFx8 ahead of each memory, in place of a register leaf, and
 # it drives the memory's clock pins of 25 fF each. Into the two pins of a
-# register file it took 66 to 70 ps at SS on release 2.1's first layout,
+# register file it took 58 to 70 ps at SS on release 2.1's first layout,
 # where a register leaf takes about 30, so the memories' clock pins were
 # the latest of the tree and set the late clock tree path of the Liberty
 # view (401.78 ps at g_bank[6].u_bank.u_state). The SLVT cell has the same
