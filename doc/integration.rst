@@ -10,25 +10,26 @@ check it alone. The pins, registers and protocols are specified in the
 interface specification (Interface of bfs_tile), and the floorplan and budgets
 are derived in the plan (Plan of bfs_tile).
 
-Figures from the layout and from sign-off come from release 2.1's layout
-and its recording sign-off run in the working build at ``d09a201`` (run
-record "Release 2.1: four RTL faults mended, one new layout"), unless a
-figure names another source. Release 2.1 is a new layout of the RTL of this
-commit, made with release 2.0's flow on release 2.0's floorplan, pins and
-outline, so it has the same designed core clock tree (Plan of bfs_tile,
-section Core clock tree). Release 2.1 is not signed off. Its clock tree
-power of 25.06 mW misses the 12.9 mW target, and the late clock tree path
-of ``core_clk`` in the slow Liberty view, 401.78 ps, misses the 400 ps
-target.
+Figures from the layout and from sign-off come from release 2.2's layout
+and its recording sign-off run in the working build at ``c1378f3`` (run
+record "Release 2.2: the memories' clock and the balance overshoot"),
+unless a figure names another source. Release 2.2 is a layout of the RTL of
+this commit, made with release 2.0's flow on release 2.0's floorplan, pins
+and outline, so it has the same designed core clock tree (Plan of
+bfs_tile, section Core clock tree). Its ECO stage gives the memory clock
+buffers their SLVT flavour and takes four balance buffers out. Release 2.2
+is not signed off: its clock tree power of 25.05 mW misses the 12.9 mW
+target. The late clock tree path of ``core_clk`` in the slow Liberty view,
+383.80 ps, meets the 400 ps target.
 
-Releases 1.0 to 2.0 are built at commit ``cc1d844``. Release 2.1's ports,
+Releases 1.0 to 2.0 are built at commit ``cc1d844``. Release 2.2's ports,
 pins, pin order, outline and abstract equal release 2.0's (the recording
 run's frozen check against release 2.0's DEF, and ``make check_abstract``),
 so a top level built for release 2.0 keeps its floorplan and wiring, and
 keeps its clock balance only once you have rechecked the tile's clock
-latency. The core clock now reaches the registers 341.7 ps after the pin on
+latency. The core clock now reaches the registers 341.0 ps after the pin on
 average at SS, against 327.9 ps in release 2.0, and the late clock tree path
-of the slow Liberty view is 401.78 ps, against 387.2 ps (see Clock latency
+of the slow Liberty view is 383.80 ps, against 387.2 ps (see Clock latency
 at the pins).
 
 Views
@@ -36,7 +37,7 @@ Views
 
 ``make views`` writes every hand-off view of the tile into one folder,
 ``build/views/`` unless you set ``VIEWS_DIR``. Everything comes from the
-release 2.1 layout's routed database (``build/clock/final.odb``), its
+release 2.2 layout's routed database (``build/clock/final.odb``), its
 netlist and bump map. The parasitics and the reports come from the last
 whole sign-off run of its configuration in ``build/signoff/bfs_tile-clock/``
 (``SIGNOFF_DIR``), which extracted that same layout. Each timing session
@@ -131,7 +132,7 @@ analysis log (``ir/RAIL.log``), the drop figures (``ir_summary.csv``), and
 the run's verdict and layout checksums (``signoff_run.txt``). The rule
 reads the run folder again whenever its ``report.json`` changes, so it
 follows a repeated sign-off run. From the recording sign-off run at
-``d09a201`` (every timing item passed, the clock power goal open):
+``c1378f3`` (every timing item passed, the clock power goal open):
 
 .. list-table::
    :header-rows: 1
@@ -142,20 +143,20 @@ follows a repeated sign-off run. From the recording sign-off run at
      - Setup slack FF
      - Hold slack FF
    * - ``func``, ``mbist``
-     - 4.6 ps
+     - 3.8 ps
      - 23.8 ps
-     - 148.1 ps
-     - 4.8 ps
+     - 146.9 ps
+     - 3.3 ps
    * - ``shift``, ``capture``
      - 1557.5 ps
      - 23.8 ps
      - 1756.6 ps
-     - 4.8 ps
+     - 3.3 ps
 
 Every mode meets hold. As in release 2.0, the ECO stage drives both scan
 clock pins of the core clock mux from one leaf net (Design review of
-bfs_tile, C7). The worst static drop is 8.66 mV (1.24%) on ``VDD`` and
-8.16 mV (1.17%) on ``VSS``.
+bfs_tile, C7). The worst static drop is 8.02 mV (1.15%) on ``VDD`` and
+8.24 mV (1.18%) on ``VSS``.
 
 Three checks cover the views:
 
@@ -212,8 +213,9 @@ M5 on the north and south edges and on M4 on the east and west edges.
      - 2, 2.0 um apart
 
 The spans are those that ``flow/pins.tcl`` reported for release 2.1's
-layout (``make clock-finish`` at ``5977189``), and the frozen check of the
-recording run at ``d09a201`` found no pin changed from release 2.0. You can
+layout (``make clock-finish`` at ``5977189``), whose floorplan release 2.2
+keeps, and the frozen check of the recording run at ``c1378f3`` found no
+pin changed from release 2.0. You can
 place a copy in any orientation, but the bump pattern depends on it (see
 Supply and bumps).
 
@@ -254,10 +256,10 @@ clock (``constraints/*.sdc``). Each clock must be held low while it is not
 selected. ``scan_clk`` stays low in func and mbist, and ``core_clk`` and
 ``ring_clk`` stay low in shift and capture, because each mode was timed with
 the unused clocks held at 0. On the layout, the port-register skew of
-``core_clk`` is at most 10.8 ps, against the 33.3 ps allowed, and the clock
-slew at most 25.5 ps (recording run at ``d09a201``, check clocks). The core
-clock reaches the registers 341.7 ps after the pin on average at SS and
-233.2 ps at FF.
+``core_clk`` is at most 11.4 ps, against the 33.3 ps allowed, and the clock
+slew at most 25.5 ps (recording run at ``c1378f3``, check clocks). The core
+clock reaches the registers 341.0 ps after the pin on average at SS and
+232.8 ps at FF.
 
 Resets
 ------
@@ -392,7 +394,7 @@ the committed SDC gave output slacks 11 to 41 ps apart from plain delays
 resolved this way, so judge port timing with the sign-off timer.
 
 The reference registers and their arrivals at the functional mode in the
-recording run at ``d09a201`` are the following (the other modes are listed
+recording run at ``c1378f3`` are the following (the other modes are listed
 in the head of each view SDC).
 
 .. list-table::
@@ -405,28 +407,28 @@ in the head of each view SDC).
      - Late
    * - slow
      - ``core_clk``
-     - ``g_walker[2].u_walker.read_beat[29]$_DFFE_PP_``
-     - 313.70 ps
-     - 369.62 ps
+     - ``u_xbar.g_input[1].u_input.g_entry[13].stored[5]$_DFF_P_``
+     - 311.61 ps
+     - 370.45 ps
    * - slow
      - ``ring_clk``
-     - ``u_ring_node.lost$_SDFFE_PP0P_``
-     - 227.80 ps
-     - 265.59 ps
+     - ``u_ring_node.request_address[0]$_SDFFE_PP0P_``
+     - 227.82 ps
+     - 265.56 ps
    * - fast
      - ``core_clk``
-     - ``g_walker[0].u_walker.g_slot[6].data[70]$_DFF_P_``
-     - 214.62 ps
-     - 251.72 ps
+     - ``u_xbar.g_input[2].u_input.g_entry[8].stored[3]$_DFF_P_``
+     - 214.69 ps
+     - 250.87 ps
    * - fast
      - ``ring_clk``
      - ``u_ring_node.request_data[5]$_SDFFE_PP0P_``
      - 131.57 ps
      - 152.55 ps
 
-At the slow corner, for example, the AXI inputs get 699.62 ps (330 + 369.62)
-for setup and 313.70 ps for hold, and the AXI outputs -39.62 ps and
--313.70 ps. The midpoint of the slow ``core_clk`` pair, 341.66 ps, is the
+At the slow corner, for example, the AXI inputs get 700.45 ps (330 + 370.45)
+for setup and 311.61 ps for hold, and the AXI outputs -40.45 ps and
+-311.61 ps. The midpoint of the slow ``core_clk`` pair, 341.03 ps, is the
 mean arrival that the recording run reports
 (``clock_arrival_core_clk_func_SS_ns``). In release 2.0 the slow pair was
 302.01 and 353.79 ps.
@@ -437,29 +439,33 @@ Clock latency at the pins
 The Liberty views are written from the functional view SDC without
 ``set_driving_cell``, since a driving cell on the clock port would be added
 into every arc. Each clock pin carries its insertion delay as
-``min_clock_tree_path`` and ``max_clock_tree_path`` tables. With an ideal
-transition at the pin, ``core_clk`` gives 311.77 ps early and
-401.78 ps late (rise) at the slow corner, and 212.47 and 270.27 ps at the
-fast corner (views of the recording run at ``d09a201``). The late path at
-the slow corner misses the 400 ps target of the core clock tree (Plan of
-bfs_tile, section Core clock tree), and ``make check_clock_targets`` fails
-on it and on the clock tree power, so that run's ``make signoff`` ended with
-its view checks failed. Your clock tree must arrive that much earlier at the
-tile's clock pins than at the top's own registers on the same ports.
+``min_clock_tree_path`` and ``max_clock_tree_path`` tables, without the
+derates: the sign-off timer's arrivals, which carry them, are 5% later and
+earlier. With an ideal transition at the pin, ``core_clk`` gives 311.77 ps
+early and 383.80 ps late (rise) at the slow corner, and 212.47 and
+258.06 ps at the fast corner (views of the recording run at ``c1378f3``).
+The late path ends at a memory's clock pin, which the clock reaches after
+the registers; the latest register is at 384.7 ps with the timer's derates
+(``make clock-tree-report``). The late path at the slow corner meets the
+400 ps target of the core clock tree (Plan of bfs_tile, section Core clock
+tree). ``make check_clock_targets`` fails on the clock tree power alone, so
+that run's ``make signoff`` ended with its view checks failed. Your clock
+tree must arrive that much earlier at the tile's clock pins than at the
+top's own registers on the same ports.
 
-Release 2.1's core clock tree comes from release 2.0's flow, but it reaches
+Release 2.2's core clock tree comes from release 2.0's flow, but it reaches
 the registers later. In release 2.0 the Liberty view gave 291.0 ps early and
 387.2 ps late at the slow corner (198.9 and 257.8 ps at the fast corner),
-and the mean arrival at SS was 327.9 ps, against 341.7 ps now. If your
+and the mean arrival at SS was 327.9 ps, against 341.0 ps now. If your
 clock tree was balanced to release 2.0, recheck your core clock taps against
-the figures above when you take release 2.1. If you do not, every tile's
-registers take the clock about 14 ps later than your own registers at the
+the figures above when you take release 2.2. If you do not, every tile's
+registers take the clock about 13 ps later than your own registers at the
 slow corner. Paths from the tile to your registers (the AXI and network
 outputs) then lose that much setup, and paths from your registers into the
 tile lose that much hold. Paths between two tiles, such as the network
 links, keep their timing, since both ends move together. The ring clock
 tree moved the other way (``ring_clk`` 246.7 ps mean arrival at SS, against
-266.8 ps in release 2.0, and 214.69 ps early and 233.62 ps late in the slow
+266.8 ps in release 2.0, and 214.68 ps early and 233.62 ps late in the slow
 Liberty view), so take the ring and scan clock figures from the new views
 too. The setup and hold arcs hold the tile's
 derates (0.95 early and 1.05 late, 0.90 and 1.10 on the memories). The
@@ -482,8 +488,8 @@ after the clock edge at the pin. An arc passes when the two lie within 5 ps
 or within 5% of the flat value, whichever is larger.
 
 The table below comes from ``make views`` and ``make views-check``, run by
-``make signoff`` in the working build at ``d09a201`` after the recording
-sign-off run, on release 2.1's layout and that run's parasitics. All 20 arcs
+``make signoff`` in the working build at ``c1378f3`` after the recording
+sign-off run, on release 2.2's layout and that run's parasitics. All 20 arcs
 pass, the largest difference 4.66 ps (``net_in_flit[0]`` hold at the fast
 corner). In the same views ``make views-check-sdc`` passed all eight view
 SDCs, ``make views-check-lef`` passed the abstract and ``make
@@ -539,13 +545,13 @@ check_abstract`` found it equal to release 2.0's.
      - 2.38
    * - slow
      - ``ring_in_data[0]`` setup
-     - 85.34
-     - 84.75
+     - 85.02
+     - 84.43
      - -0.59
    * - slow
      - ``ring_in_data[0]`` hold
-     - 33.09
-     - 37.36
+     - 33.45
+     - 37.72
      - 4.27
    * - fast
      - ``axi_rdata[0]`` setup
@@ -589,13 +595,13 @@ check_abstract`` found it equal to release 2.0's.
      - 4.66
    * - fast
      - ``ring_in_data[0]`` setup
-     - 35.10
-     - 34.89
+     - 34.93
+     - 34.72
      - -0.21
    * - fast
      - ``ring_in_data[0]`` hold
-     - 26.86
-     - 28.86
+     - 27.03
+     - 29.03
      - 2.00
 
 The Liberty asks 1.7 to 4.7 ps more hold than flat timing on every input,
@@ -685,10 +691,10 @@ and orientation.
      - the specification, in ``signoff/bfs_tile.limits.toml``
    * - tile power at the workload, TT
      - 93.2 mW, of which 34.7 mW the macros and 25.1 mW the clock tree
-     - recording run at ``d09a201``, check power
+     - recording run at ``c1378f3``, check power
    * - static drop inside the tile, workload power
-     - 1.24% (8.66 mV) on VDD, 1.17% (8.16 mV) on VSS, against 2.4%
-     - recording run at ``d09a201``, check ir
+     - 1.15% (8.02 mV) on VDD, 1.18% (8.24 mV) on VSS, against 2.4%
+     - recording run at ``c1378f3``, check ir
    * - drop allowed inside the tile
      - 2.4% (16.8 mV) at the workload's power, the specification's 3% at
        1.25 times that power
@@ -774,7 +780,7 @@ rule and fails below 64.
 Release 1.1 has neither the landing nor the channel. Its abstract opens only
 the keep-out, on M1 to M4 and the threshold-voltage layers, so the sensor's
 wiring cannot leave the keep-out inside that release. The figures elsewhere
-in these notes are those of release 2.1.
+in these notes are those of release 2.2.
 
 Memory BIST
 -----------
@@ -809,10 +815,10 @@ follows:
 1. Hold ``core_rst_n`` low with ``core_clk`` running, and set ``mbist_en``
    high.
 2. Release ``core_rst_n``. The test starts at once.
-3. Wait for ``mbist_done``. Release 2.1's routed netlist raised the pin
+3. Wait for ``mbist_done``. Release 2.2's routed netlist raised the pin
    20,547 core cycles (13.7 us at 1.5 GHz) after both resets were released
    (``make netlist-bist`` in the recording run's ``make signoff`` at
-   ``d09a201``).
+   ``c1378f3``).
 4. Read ``mbist_fail``. If it is high, read MBIST_FAIL_LOW (0x18) and
    MBIST_FAIL_HIGH (0x19) over the ring. Bit 3b+k names bank b and macro k
    (0 parent and depth, 1 state, 2 queue).
@@ -851,13 +857,13 @@ were stitched by location after placement.
      - position 0 is next to ``scan_in``
 
 The lengths and parity are those of ``build/clock/scan_chains_parity.csv``
-for release 2.1, and the order of every chain is in
+for release 2.2, and the order of every chain is in
 ``build/clock/scan_chains.csv``. The kit's
 scan flop has only an inverted output, so the bit that reaches the flop at
 position p has been inverted p times, and a chain inverts as a whole when its
 length is odd. ``make scan-shift`` shifted a pattern through all 16 chains
 of the routed netlist in 2,871 shift cycles and saw every chain's length
-and parity (the recording run's ``make signoff`` at ``d09a201``).
+and parity (the recording run's ``make signoff`` at ``c1378f3``).
 
 .. list-table::
    :header-rows: 1
@@ -936,6 +942,6 @@ depend on the chip and are left to you.
        (see Sensor keep-out)
    * - DRC and LVS
      - the whole die is checked, because the tile's sign-off DRC ran on 150
-       of its 750 windows (recording run at ``d09a201``, check drc), and the
+       of its 750 windows (recording run at ``c1378f3``, check drc), and the
        macros entered DRC and LVS
        only as their LEF abstracts

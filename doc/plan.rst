@@ -538,13 +538,25 @@ M4 and M5. Its leaves are leaf buffers and clock gates. The tree builder balance
 a tree of few levels ends early. Balance buffers (LVT ``BUFx12f``) are put
 between a fan-out buffer and its tree where that tree ends more than half a
 buffer's delay before the latest tree, one buffer a round for up to six
-rounds.
+rounds. The rounds work on the placement's estimate, and the routed layout
+can end a padded tree past the tree it was padded to. The ECO stage on the
+routed layout therefore takes the first balance buffer out of every tree
+whose registers' mean arrival lies more than half a balance buffer's delay
+after that of the latest tree without balance buffers.
 
-Each memory has a clock buffer of its own (LVT ``BUFx8``), driven from the
+Each memory has a clock buffer of its own (``BUFx8``), driven from the
 net one level above the nearest ungated register leaf. The buffer then
 stands in for a leaf buffer, and the memory is clocked with the registers.
 Hung from the leaf net itself, it would arrive one buffer late (Design
-review of bfs_tile, section Review of the core clock tree, C3).
+review of bfs_tile, section Review of the core clock tree, C3). A register
+file has two clock pins of 25 fF each, and an LVT ``BUFx8`` took 58 to
+70 ps into them at SS, where a leaf buffer takes about 30 ps, so the
+memories' pins were the latest of the tree and set the late clock tree path
+of the Liberty view. The ECO stage gives the 24 buffers their SLVT flavour,
+which has the same footprint. The memories' clock pins still arrive after
+the registers, up to 23 ps after the latest register at SS in release 2.2,
+and the latest of them ends the Liberty view's late clock tree path (run
+record "Release 2.2: the memories' clock and the balance overshoot").
 
 From the pin to the registers the tree has the following levels.
 
@@ -581,29 +593,29 @@ From the pin to the registers the tree has the following levels.
      - 29
    * - balance buffers
      - ``BUFx12f``, LVT
-     - flow, after a fan-out buffer
-     - 66
+     - flow, after a fan-out buffer; four taken back by the ECO stage
+     - 92
    * - trees below the fan-out buffers
      - ``BUFx4`` to ``BUFx16f``, LVT
      - tree builder
-     - 1,111, the ring and scan clock trees included
+     - 1,055, the ring and scan clock trees included
    * - clock gates, as leaves
      - ``ICGx4``, SLVT
      - placer, copies by the flow at the centre of their registers
-     - 165 gates and 1,730 copies
+     - 165 gates and 1,652 copies
    * - memory clock buffers
-     - ``BUFx8``, LVT
+     - ``BUFx8``, SLVT (LVT until the ECO stage)
      - flow, from the net above the nearest register leaf
      - 24
 
-The counts are those of release 2.0's routed layout (release run at
-``2bc09ee``).
+The counts are those of release 2.2's routed layout (``build/clock/final.def``
+at ``c1378f3``).
 
 The SLVT cells of the tree are the port buffer, the mux, the root, spine,
-branch and fan-out buffers and the clock gates. With them and the
-timing repair's cells release 2.1's layout has 18.8% SLVT cells, under the
-specification's limit of 25% (``make check_vt_share``, recording run at
-``d09a201``).
+branch and fan-out buffers, the clock gates and the memory clock buffers.
+With them and the timing repair's cells release 2.2's layout has 18.9%
+SLVT cells, under the specification's limit of 25% (``make
+check_vt_share``, recording run at ``c1378f3``).
 
 The spine and the branches are routed on M6 and M7 with a non-default rule
 of 0.16 um width and 0.072 um spacing. Every other clock net is routed at
@@ -638,7 +650,7 @@ carries their routing blockages, so placement and every route see them. A
 north branch that climbs past the channel's band crosses it on M7, which the
 tile keeps over the channel.
 
-On release 2.1's routed layout the mean core clock arrival at the registers
+On release 2.2's routed layout the mean core clock arrival at the registers
 is the following.
 
 .. list-table::
@@ -647,13 +659,13 @@ is the following.
    * - Corner
      - Mean arrival
    * - SS
-     - 341.7 ps (recording run at ``d09a201``)
+     - 341.0 ps (recording run at ``c1378f3``)
    * - FF
-     - 233.2 ps (recording run at ``d09a201``)
+     - 232.8 ps (recording run at ``c1378f3``)
 
 In the same run the late clock tree path of ``core_clk`` in the slow Liberty
-view is 401.78 ps, over its 400 ps target, and the clock tree power is
-25.06 mW, over its 12.9 mW target.
+view is 383.80 ps, within its 400 ps target, and the clock tree power is
+25.05 mW, over its 12.9 mW target.
 
 The budget below was derived before layout from the kit's Liberty at each
 stage's real load and the platform's layer RC, for the far-corner path and

@@ -116,3 +116,9 @@ probe (release 2.1 routed netlist with the testbench of cc1d844 from start state
 signoff --release (release 2.1; fresh clone with an empty build folder and HOME; SIGNOFF FAIL bfs_tile-clock 30 passed; failed: goals clock power; record 18 of 18; own checks pass; layouts of 2.1 and 2.0 rebuilt byte for byte; 76 min),4.6,0,4.8,,0,13898,155e158
 bench (first version of the four checks as runs of their own on the mended RTL; 15 of 16 pass; halted_ingress fails on a next-search flit taken while halted; check corrected to allow the two held flits),,,,,,,417f048
 images (routed and unit pictures of release 2.1: make unit_image and route_image from build/clock/final.odb),,,,,,,383af4a
+analysis (release 2.1's late Liberty clock tree path ends at g_bank[6].u_bank.u_state rclk: 421.87 ps derated / 1.05 = 401.78; memory clock BUFx8 LVT 65 to 70 ps into a register file's two clock pins; tree aim 19 ps later than release 2.0's from the four-level tree below clock_fanout13395; six trees 8.8 to 12.2 ps past the unpadded one),,,,,,,c0b61f0
+eco (memory clock buffers to SLVT BUFx8; ECO's own timing setup +1.2 ps SS hold +10.1 ps FF; 769 repair cells; 0 router violations),1.2,0,10.1,,0,,054df91
+signoff --record (attempt 1; SIGNOFF OPEN bfs_tile-clock 29 passed; open: goals; Liberty late clock tree path 389.45 ps met; clock power 25.092 mW above release 2.1's 25.063),3.9,0,3.3,,0,13890,054df91
+eco (attempt 2: memory clock buffers SLVT and the first balance buffer of clock_fanout13370 13372 13379 13380 taken out; ECO's own timing setup +1.2 ps SS hold +10.1 ps FF; 772 repair cells; 0 router violations),1.2,0,10.1,,0,,c1378f3
+signoff --record (release 2.2; SIGNOFF OPEN bfs_tile-clock 29 passed; open: goals clock power 25.051 mW; Liberty late clock tree path 383.80 ps met; own checks and view checks pass but check_clock_targets on the power; 46 min),3.8,0,3.3,,0,13890,c1378f3
+images (routed and unit pictures of release 2.2: make unit_image and route_image from build/clock/final.odb),,,,,,,c1378f3
