@@ -316,6 +316,29 @@ It fails on the clock tree power alone, which stays open against 12.9 mW
 with the cause of release 2.0's run record (every clock gate is a leaf), so
 the recipe's last line was ``signoff: failed: view-checks``.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=12`` in a fresh clone at
+``8e2a963`` with an empty build folder and an empty HOME, 78 minutes, while
+the working build was idle but for a rebuild of the ECO stage. It built
+release 2.2's layout, equal byte for byte to the working build's
+(``final.def`` sha256 ``3cd8355c727e4b4f``, ``final.odb`` ``928931954ff45ce2``,
+``final.v`` ``b90d1fd07170fd53``), and, through ``make previous-release``,
+release 2.0's from commit ``cc1d844`` (``final.def`` ``890e9edeaa202cab``).
+The own checks passed, and the sign-off ended::
+
+   FAIL  goals        3 of 4 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL bfs_tile-clock (not signed off): 30 passed; failed: goals; not applicable: antenna, levels, faults
+
+The release bars admit no open item, so the clock power goal, open in the
+recording run, fails here. Every figure of ``report.json`` equals the
+recording run's apart from the simulation time. The views and view checks
+gave the recording call's results, 383.80 ps for the late path and the
+clock power missed, and the recipe's last line was ``signoff: failed:
+signoff view-checks``.
+
 Not run
 -------
 

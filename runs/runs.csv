@@ -122,3 +122,4 @@ signoff --record (attempt 1; SIGNOFF OPEN bfs_tile-clock 29 passed; open: goals;
 eco (attempt 2: memory clock buffers SLVT and the first balance buffer of clock_fanout13370 13372 13379 13380 taken out; ECO's own timing setup +1.2 ps SS hold +10.1 ps FF; 772 repair cells; 0 router violations),1.2,0,10.1,,0,,c1378f3
 signoff --record (release 2.2; SIGNOFF OPEN bfs_tile-clock 29 passed; open: goals clock power 25.051 mW; Liberty late clock tree path 383.80 ps met; own checks and view checks pass but check_clock_targets on the power; 46 min),3.8,0,3.3,,0,13890,c1378f3
 images (routed and unit pictures of release 2.2: make unit_image and route_image from build/clock/final.odb),,,,,,,c1378f3
+signoff --release (release 2.2; fresh clone with an empty build folder and HOME; SIGNOFF FAIL bfs_tile-clock 30 passed; failed: goals clock power; record 18 of 18; own checks pass; layouts of 2.2 and 2.0 rebuilt byte for byte; 78 min),3.8,0,3.3,,0,13890,8e2a963

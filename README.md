@@ -9,9 +9,9 @@ with the other tiles over a 64-bit network port. Four edge walkers feed a
 configures the tile and reads back results, and a memory BIST tests all 24
 macros at once.
 
-![Placed cells by unit, with the core clock trunk](runs/release_2_1_units.png)
+![Placed cells by unit, with the core clock trunk](runs/release_2_2_units.png)
 
-The routed tile of release 2.1, 250 x 300 um, with its placed cells coloured
+The routed tile of release 2.2, 250 x 300 um, with its placed cells coloured
 by unit and routing left out: walkers (blue) under the AXI pins, the
 crossbar (orange) beside the sensor keep-out (hatched), the banks (green) in
 the channels between the eight parent-and-depth SRAMs (Record n), the state
@@ -22,7 +22,7 @@ on M6. The black lines are the designed core clock trunk, from the root
 buffer beside the west clock pin to the spine above the macro row and the
 branches into each bank channel and column of the north band, with the
 fan-out nets below them. The picture was drawn (`flow/unit_image.py`,
-`make unit_image`) from the layout of the recording run at `d09a201`.
+`make unit_image`) from the layout of the recording run at `c1378f3`.
 
 Release 2.1 mends four faults of the RTL at the pins: the egress's marker of
 a level that the banks closed while its last visit waited at the pins, a
@@ -31,71 +31,92 @@ before its read's address handshake, and bit 7 of ECC_INJECT. Each has a
 check in the testbench that fails on the RTL before the mend. The mended RTL
 is laid out once with release 2.0's flow (Plan of bfs_tile, section Core
 clock tree) on release 2.0's floorplan, pins and outline, and CI builds and
-judges this layout. Releases 1.0 to 2.0 were laid out from the RTL before
+judges its successor, release 2.2. Releases 1.0 to 2.0 were laid out from the RTL before
 the mends, and their stages and ECO scripts run at commit `cc1d844`
 (run record "Release 2.1: four RTL faults mended, one new layout").
 
+Release 2.2 is release 2.1's layout with a longer ECO stage on its routed
+database. Release 2.1's late clock tree path in the slow Liberty view,
+401.78 ps against the 400 ps target, ended at a memory's clock pin: each
+memory's LVT `BUFx8` took 58 to 70 ps into a register file's two clock
+pins, and the whole tree ended about 15 ps later than release 2.0's. The
+ECO stage now gives the 24 memory clock buffers their SLVT flavour, which
+has the same footprint, and takes one balance buffer out of each of the
+four fan-out trees that the clock tree stage had padded more than half a
+buffer past its aim, which brings the clock tree power back under release 2.1's
+(run record "Release 2.2: the memories' clock and the balance overshoot").
+
 ## Targets and results
 
-Release 2.1 is **not signed off**: its clock tree power misses its target,
-and the late clock tree path of its slow Liberty view misses the clock
-tree's own target by 1.8 ps. Figures come from the recording sign-off run
-of release 2.1 (`make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` in the
-working build at `d09a201`, which ended `SIGNOFF OPEN bfs_tile-clock (not
-signed off): 29 passed; open: goals; not applicable: antenna, levels,
-faults, record`), and "recording call" names the own checks, views and view
-checks that the same `make signoff` ran, unless the row names another run.
+Release 2.2 is **not signed off**: its clock tree power misses its target.
+Figures come from the recording sign-off run of release 2.2 (`make signoff
+SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` in the working build at `c1378f3`,
+which ended `SIGNOFF OPEN bfs_tile-clock (not signed off): 29 passed; open:
+goals; not applicable: antenna, levels, faults, record`), and "recording
+call" names the own checks, views and view checks that the same `make
+signoff` ran, unless the row names another run.
 Power and drop rest on the specification's figures for the uncharacterized
 SRAMs and are estimates. The figures of earlier releases are in their run
 records.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Mean core clock arrival at the registers, SS | <= 350 ps | 341.7 ps (release 2.0: 327.9 ps); FF 233.2 ps | recording run goals and clocks, `d09a201` |
-| Late clock tree path of `core_clk` in the slow Liberty view | <= 400 ps | 401.78 ps, **missed** (release 2.0: 387.2 ps) | `make check_clock_targets`, recording call, `d09a201` |
-| Clock tree power at the workload, TT | <= 12.9 mW (estimate) | 25.06 mW, **missed** (release 2.0: 25.26 mW) | recording run goals, `d09a201` |
-| Port-register skew, clock slew | 5% of the period; 60 ps | 10.8 ps; 25.5 ps | recording run clocks, `d09a201` |
-| Core clock setup, SS 0.63 V 100 C | 666.67 ps, slack >= 0 | +4.6 ps (func, mbist) | recording run slack, `d09a201` |
-| Core clock hold, FF | slack >= 0 | +4.8 ps in every mode | recording run slack, `d09a201` |
-| Ring and scan clocks | 10 ns | setup +1,557.5 ps (capture, shift, SS) | recording run slack, `d09a201` |
-| Modes | func, shift, mbist, capture | all four, at SS, TT and FF | recording run slack (72 items), `d09a201` |
-| Uncertainty and port budgets | 20/8 ps; AXI 330, network 270, ring and scan 4,000 ps | as specified | recording run sdc, `d09a201` |
-| Slew, capacitance | Liberty and SDC limits | met | recording run electrical, `d09a201` |
-| Sensor channel and landing | no tile shape on M6 in the channel, on M5 or M6 in the landing, on M1 to M4 in the keep-out | none | `make check_channel`, recording call, `d09a201` |
-| Abstract against release 2.0's | pins, outline and obstructions equal | equal | `make check_abstract`, recording call, `d09a201` |
-| Ports, pins, pin order and outline against release 2.0's layout | unchanged | 4 of 4 kept | recording run frozen, `d09a201` |
-| Output port nets | the port the only load | 155 of 155 | `make check_port_nets`, recording call, `d09a201` |
-| Liberty view against flat timing | within 5 ps or 5%, whichever is larger | 20 of 20 arcs, largest +4.66 ps (`net_in_flit[0]` hold, FF) | `make views-check`, recording call, `d09a201` |
-| Visits per cycle per walker | goal >= 0.75 | 0.938 | recording run bench `test=workload`, `d09a201` |
-| Wait of a ready visit at a crossbar output | <= 135 cycles (interface specification) | at most 16 cycles measured | `make xbar-fairness`, recording call, `d09a201` |
-| Visit to bank queue, no contention | <= 4 cycles | 4 cycles, all 45 source and output pairs | `make xbar-latency`, recording call, `d09a201` |
-| Outline | goal <= 75,000 um2; near square, <= 1.2:1, from 56% | 250 x 300 um = 75,000 um2 (1.2:1), 57.2% at the floorplan | recording run goals; `make check_floorplan`, recording call, `d09a201` |
-| Edges, keep-out | AXI N, network E, ring and test S; 25 x 25 um | as specified, keep-out empty | `make check_floorplan`, recording call, `d09a201` |
-| Signal layers | M1 to M7 | M1 to M7 | recording run routing, `d09a201` |
-| SLVT share | < 25% of cells | 18.8% | `make check_vt_share`, recording call, `d09a201` |
-| Power at the workload, TT | (estimate) | 93.2 mW, of which 34.7 mW the macros at the specification's figures | recording run power, `d09a201` |
-| Static drop at workload power | <= 2.4% per rail (3% at 1.25 x) | 1.24% VDD, 1.17% VSS (estimate) | recording run ir, `d09a201` |
-| Placed cells | about 80,000 | 81,676; synthesized: 66,033 (`logic_cells`, buffers and ties aside), 66,144 in all (`synth_cells`) | recording run placement and size, `d09a201` |
-| DRC, LVS | stock block's classes only | 0 violations on 150 of 750 windows; LVS passes | recording run drc and lvs, `d09a201` |
-| Memory BIST, final netlist | passes | passes on release 2.1's netlist, and fails on an injected fault | `make netlist-bist`, recording call, `d09a201` |
-| Scan | full scan, 16 chains | 20,583 flops, 16 chains of 1,286 or 1,287, all shift on release 2.1's netlist | `make scan-shift`, recording call, `d09a201` |
-| Equivalence | routed netlist = RTL | synthesized netlist proved by `make equiv`; routed netlist proved by `make equiv-final` in two steps (placed netlist against the RTL with `scan_en` at 0, routed against placed register by register with the scan chains); sign-off's equiv and rtl checks pass | `make equiv`, `make equiv-final`, recording call; recording run equiv and rtl, `d09a201` |
-| Testbench | all runs pass, coverage 90%, mutants 85%/70% | 12 runs pass; gate-level runs 24 of 24; lines 99.9%, branches 99.7%; mutants 28/30, 18/20 | recording run bench, gatesim, coverage, mutants, `d09a201` |
-| CI | about 30 minutes | 19 of 19 steps pass in 801 s (13 min), alone, in a fresh clone with an empty build folder and an empty HOME (`bash .ci/run`); its layout database, DEF and netlist equal the working build's byte for byte | run record of release 2.1, section CI, `74a5fbb` |
+| Mean core clock arrival at the registers, SS | <= 350 ps | 341.0 ps (release 2.1: 341.7 ps); FF 232.8 ps | recording run goals and clocks, `c1378f3` |
+| Late clock tree path of `core_clk` in the slow Liberty view | <= 400 ps | 383.80 ps (release 2.1: 401.78 ps) | `make check_clock_targets`, recording call, `c1378f3` |
+| Clock tree power at the workload, TT | <= 12.9 mW (estimate) | 25.05 mW, **missed** (release 2.1: 25.06 mW) | recording run goals, `c1378f3` |
+| Port-register skew, clock slew | 5% of the period; 60 ps | 11.4 ps; 25.5 ps | recording run clocks, `c1378f3` |
+| Core clock setup, SS 0.63 V 100 C | 666.67 ps, slack >= 0 | +3.8 ps (func, mbist) | recording run slack, `c1378f3` |
+| Core clock hold, FF | slack >= 0 | +3.3 ps in every mode | recording run slack, `c1378f3` |
+| Ring and scan clocks | 10 ns | setup +1,557.5 ps (capture, shift, SS) | recording run slack, `c1378f3` |
+| Modes | func, shift, mbist, capture | all four, at SS, TT and FF | recording run slack (72 items), `c1378f3` |
+| Uncertainty and port budgets | 20/8 ps; AXI 330, network 270, ring and scan 4,000 ps | as specified | recording run sdc, `c1378f3` |
+| Slew, capacitance | Liberty and SDC limits | met | recording run electrical, `c1378f3` |
+| Sensor channel and landing | no tile shape on M6 in the channel, on M5 or M6 in the landing, on M1 to M4 in the keep-out | none | `make check_channel`, recording call, `c1378f3` |
+| Abstract against release 2.0's | pins, outline and obstructions equal | equal | `make check_abstract`, recording call, `c1378f3` |
+| Ports, pins, pin order and outline against release 2.0's layout | unchanged | 4 of 4 kept | recording run frozen, `c1378f3` |
+| Output port nets | the port the only load | 155 of 155 | `make check_port_nets`, recording call, `c1378f3` |
+| Liberty view against flat timing | within 5 ps or 5%, whichever is larger | 20 of 20 arcs, largest +4.66 ps (`net_in_flit[0]` hold, FF) | `make views-check`, recording call, `c1378f3` |
+| Visits per cycle per walker | goal >= 0.75 | 0.938 | recording run bench `test=workload`, `c1378f3` |
+| Wait of a ready visit at a crossbar output | <= 135 cycles (interface specification) | at most 16 cycles measured | `make xbar-fairness`, recording call, `c1378f3` |
+| Visit to bank queue, no contention | <= 4 cycles | 4 cycles, all 45 source and output pairs | `make xbar-latency`, recording call, `c1378f3` |
+| Outline | goal <= 75,000 um2; near square, <= 1.2:1, from 56% | 250 x 300 um = 75,000 um2 (1.2:1), 57.2% at the floorplan | recording run goals; `make check_floorplan`, recording call, `c1378f3` |
+| Edges, keep-out | AXI N, network E, ring and test S; 25 x 25 um | as specified, keep-out empty | `make check_floorplan`, recording call, `c1378f3` |
+| Signal layers | M1 to M7 | M1 to M7 | recording run routing, `c1378f3` |
+| SLVT share | < 25% of cells | 18.9% | `make check_vt_share`, recording call, `c1378f3` |
+| Power at the workload, TT | (estimate) | 93.2 mW, of which 34.7 mW the macros at the specification's figures | recording run power, `c1378f3` |
+| Static drop at workload power | <= 2.4% per rail (3% at 1.25 x) | 1.15% VDD, 1.18% VSS (estimate) | recording run ir, `c1378f3` |
+| Placed cells | about 80,000 | 81,561; synthesized: 66,033 (`logic_cells`, buffers and ties aside), 66,144 in all (`synth_cells`) | recording run placement and size, `c1378f3` |
+| DRC, LVS | stock block's classes only | 0 violations on 150 of 750 windows; LVS passes | recording run drc and lvs, `c1378f3` |
+| Memory BIST, final netlist | passes | passes on release 2.2's netlist, and fails on an injected fault | `make netlist-bist`, recording call, `c1378f3` |
+| Scan | full scan, 16 chains | 20,583 flops, 16 chains of 1,286 or 1,287, all shift on release 2.2's netlist | `make scan-shift`, recording call, `c1378f3` |
+| Equivalence | routed netlist = RTL | synthesized netlist proved by `make equiv`; routed netlist proved by `make equiv-final` in two steps (placed netlist against the RTL with `scan_en` at 0, routed against placed register by register with the scan chains); sign-off's equiv and rtl checks pass | `make equiv` at `d09a201` (synthesized netlist unchanged since); `make equiv-final`, recording call; recording run equiv and rtl, `c1378f3` |
+| Testbench | all runs pass, coverage 90%, mutants 85%/70% | 12 runs pass; gate-level runs 24 of 24; lines 99.9%, branches 99.7%; mutants 28/30, 18/20 | recording run bench, gatesim, coverage, mutants, `c1378f3` |
+| CI | about 30 minutes | 19 of 19 steps pass in 801 s (13 min), alone, in a fresh clone with an empty build folder and an empty HOME (`bash .ci/run`); its layout database, DEF and netlist equal the working build's byte for byte | run record of release 2.1, section CI, `74a5fbb` (release 2.1's layout) |
 
 ## Releases
 
-Release 2.1's release run (`make signoff SIGNOFF_ARGS=--release` in a
-fresh clone at `155e158` with an empty build folder, run record of release
-2.1, section Release run) rebuilt the layout byte for byte, and release
-2.0's from `cc1d844` for the comparisons, and ended
+Release 2.2's release run (`make signoff SIGNOFF_ARGS=--release
+SIGNOFF_JOBS=12` in a fresh clone at `8e2a963` with an empty build folder
+and an empty HOME, run record of release 2.2, section Release run, 78
+minutes) rebuilt the layout byte for byte (`final.def` sha256
+`3cd8355c727e4b4f`, `final.odb` and `final.v` equal too), and release 2.0's
+from `cc1d844` for the comparisons, and ended
 `SIGNOFF FAIL bfs_tile-clock (not signed off): 30 passed; failed: goals; not applicable: antenna, levels, faults`.
 The release bars admit no open item, so the clock power goal fails there;
-the record check passed 18 of 18 figures, and every figure equals the
-recording run's. In both calls the own checks passed, the views were
-written and every view check passed apart from `make check_clock_targets`,
-which missed both the Liberty view's late clock tree path and the clock
-power.
+the record check passed 18 of 18 figures, and every figure of its report
+equals the recording run's but the simulation time. In both calls the own
+checks passed, the views were written and every view check passed apart
+from `make check_clock_targets`, which met the Liberty view's late clock
+tree path (383.80 ps) and missed the clock power. Commits after `8e2a963`
+change documents and a comment of the ECO stage; `make clock-finish` at
+`2dc0045` gave the same `final.def`.
+
+Release 2.1 (run record "Release 2.1: four RTL faults mended, one new
+layout") is built by `make clock-finish` at commit `c0b61f0`. Its release
+run in a fresh clone at `155e158` rebuilt its layout byte for byte and
+ended `SIGNOFF FAIL bfs_tile-clock (not signed off): 30 passed; failed:
+goals`, on the clock tree power, and its `make check_clock_targets` missed
+the Liberty view's late clock tree path as well.
 
 Release 1.2 (run record "Release 1.2: sensor channel", `81a1472`) stays the
 last signed-off release, with `SIGNOFF PASS bfs_tile-channel: 31 passed;
@@ -116,21 +137,20 @@ mutant bars, synthesis and its equivalence, the routed netlist's
 equivalence, constraints for all four modes, the floorplan and power grid,
 scan, routing with no router violation, setup and hold in every mode at
 every corner, clocks, slew and capacitance, static drop, DRC, LVS, the
-memory BIST and scan shift on release 2.1's netlist, the testbench models'
+memory BIST and scan shift on release 2.2's netlist, the testbench models'
 power-up hold (run record of release 2.1), output port nets, the
-sensor channel and landing, the mean arrival target, and the ports, pins,
-outline and abstract equal to release 2.0's.
+sensor channel and landing, the mean arrival target, the late clock tree
+path of the slow Liberty view (383.80 ps against 400 ps), and the ports,
+pins, outline and abstract equal to release 2.0's.
 
 Open (each a row in `signoff/pending`):
 
-- The clock tree power, 25.06 mW against 12.9 mW: every clock gate is a
+- The clock tree power, 25.05 mW against 12.9 mW: every clock gate is a
   leaf, so every buffer above the gates toggles on every cycle. A trial with
   smaller tree buffers at the clock tree stage cut the clock group's power
   by 15% on the placement's estimate, for 14 ps of arrival; it was not taken
-  (run record of release 2.0, Open items).
-- The late clock tree path of `core_clk` in the slow Liberty view, 401.78 ps
-  against the clock tree's target of 400 ps (release 2.0: 387.18 ps). The
-  mean arrival meets its target with 8.3 ps to spare.
+  (run record of release 2.0, Open items). `make check_clock_targets` fails
+  on it.
 - Sign-off's parasitics give the 0.16 um trunk the resistance of a
   default-width wire, five times what its width gives; which is right was
   not settled, and the flow follows sign-off.
@@ -199,7 +219,7 @@ It prints `N passed, N failed` as its last line.
 
 ## Hand-off views
 
-`make views` writes them into `build/views/` from release 2.1's layout
+`make views` writes them into `build/views/` from release 2.2's layout
 (Integration notes for bfs_tile, section Views):
 
 | View | File |
