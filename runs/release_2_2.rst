@@ -322,10 +322,10 @@ Release run
 ``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=12`` in a fresh clone at
 ``8e2a963`` with an empty build folder and an empty HOME, 78 minutes, while
 the working build ran one rebuild of the ECO stage and one timing session
-beside it. It built
-release 2.2's layout, equal byte for byte to the working build's
-(``final.def`` sha256 ``3cd8355c727e4b4f``, ``final.odb`` ``928931954ff45ce2``,
-``final.v`` ``b90d1fd07170fd53``), and, through ``make previous-release``,
+beside it. It built release 2.2's layout, equal byte for byte to the
+working build's (``final.def`` sha256 ``3cd8355c727e4b4f``, ``final.odb``
+``928931954ff45ce2``, ``final.v`` ``b90d1fd07170fd53``), and, through ``make
+previous-release``,
 release 2.0's from commit ``cc1d844`` (``final.def`` ``890e9edeaa202cab``).
 The own checks passed, and the sign-off ended::
 
