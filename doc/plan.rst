@@ -546,8 +546,8 @@ after that of the latest tree without balance buffers.
 
 Each memory has a clock buffer of its own (``BUFx8``), driven from the
 net one level above the nearest ungated register leaf. The buffer then
-stands in for a leaf buffer, and the memory is clocked with the registers.
-Hung from the leaf net itself, it would arrive one buffer late (Design
+stands in for a leaf buffer, so that the memory is clocked about when the
+registers are. Hung from the leaf net itself, it would arrive one buffer late (Design
 review of bfs_tile, section Review of the core clock tree, C3). A register
 file has two clock pins of 25 fF each, and an LVT ``BUFx8`` took 58 to
 70 ps into them at SS, where a leaf buffer takes about 30 ps, so the

@@ -151,6 +151,10 @@ Open (each a row in `signoff/pending`):
   by 15% on the placement's estimate, for 14 ps of arrival; it was not taken
   (run record of release 2.0, Open items). `make check_clock_targets` fails
   on it.
+- The memories' clock pins arrive up to 23 ps after the latest register at
+  SS, and the latest of them ends the Liberty view's late clock tree path.
+  No target binds this, and it is not a pending row (run record of release
+  2.2, section Release 2.2).
 - Sign-off's parasitics give the 0.16 um trunk the resistance of a
   default-width wire, five times what its width gives; which is right was
   not settled, and the flow follows sign-off.
