@@ -151,10 +151,6 @@ Open (each a row in `signoff/pending`):
   by 15% on the placement's estimate, for 14 ps of arrival; it was not taken
   (run record of release 2.0, Open items). `make check_clock_targets` fails
   on it.
-- The memories' clock pins arrive up to 23 ps after the latest register at
-  SS, and the latest of them ends the Liberty view's late clock tree path.
-  No target binds this, and it is not a pending row (run record of release
-  2.2, section Release 2.2).
 - Sign-off's parasitics give the 0.16 um trunk the resistance of a
   default-width wire, five times what its width gives; which is right was
   not settled, and the flow follows sign-off.
@@ -180,6 +176,12 @@ Open (each a row in `signoff/pending`):
 - The mbist_en port net's slew repair is in the routed ECO stage only.
 - `make xbar-fairness` runs only in the four-state simulator; Verilator
   stops it at cycle 6 with an order error whose cause was not found.
+
+Weaknesses found that no target binds, so not pending rows: the memories'
+clock pins arrive up to 23 ps after the latest register at SS, and the
+latest of them ends the Liberty view's late clock tree path (run record of
+release 2.2, section Release 2.2); the tree below `clock_fanout13395` keeps
+the four levels that raised the whole tree's aim.
 
 ## Building
 
