@@ -340,6 +340,23 @@ gave the recording call's results, 383.80 ps for the late path and the
 clock power missed, and the recipe's last line was ``signoff: failed:
 signoff view-checks``.
 
+CI
+--
+
+``bash .ci/run`` with an empty HOME in a fresh clone at ``fc2ebd6`` with an
+empty build folder, alone on the machine::
+
+   ci: ci-early passed in 480 s
+   ci: ci-function passed in 677 s
+   ci: ci-layout passed in 78 s
+   ci: clock-finish passed in 749 s
+   ci: equiv-final passed in 27 s
+   ci: all steps in 846 s
+   19 passed, 0 failed
+
+The clone's ``final.odb``, ``final.def`` and ``final.v`` equal the working
+build's byte for byte.
+
 Not run
 -------
 

@@ -123,3 +123,4 @@ eco (attempt 2: memory clock buffers SLVT and the first balance buffer of clock_
 signoff --record (release 2.2; SIGNOFF OPEN bfs_tile-clock 29 passed; open: goals clock power 25.051 mW; Liberty late clock tree path 383.80 ps met; own checks and view checks pass but check_clock_targets on the power; 46 min),3.8,0,3.3,,0,13890,c1378f3
 images (routed and unit pictures of release 2.2: make unit_image and route_image from build/clock/final.odb),,,,,,,c1378f3
 signoff --release (release 2.2; fresh clone with an empty build folder and HOME; SIGNOFF FAIL bfs_tile-clock 30 passed; failed: goals clock power; record 18 of 18; own checks pass; layouts of 2.2 and 2.0 rebuilt byte for byte; 78 min),3.8,0,3.3,,0,13890,8e2a963
+ci (bash .ci/run alone in a fresh clone with an empty build folder and HOME; 19 passed 0 failed; 846 s; layout of release 2.2 equals the working build's byte for byte),,,,,,,fc2ebd6

@@ -91,7 +91,7 @@ records.
 | Scan | full scan, 16 chains | 20,583 flops, 16 chains of 1,286 or 1,287, all shift on release 2.2's netlist | `make scan-shift`, recording call, `c1378f3` |
 | Equivalence | routed netlist = RTL | synthesized netlist proved by `make equiv`; routed netlist proved by `make equiv-final` in two steps (placed netlist against the RTL with `scan_en` at 0, routed against placed register by register with the scan chains); sign-off's equiv and rtl checks pass | `make equiv` at `d09a201` (synthesized netlist unchanged since); `make equiv-final`, recording call; recording run equiv and rtl, `c1378f3` |
 | Testbench | all runs pass, coverage 90%, mutants 85%/70% | 12 runs pass; gate-level runs 24 of 24; lines 99.9%, branches 99.7%; mutants 28/30, 18/20 | recording run bench, gatesim, coverage, mutants, `c1378f3` |
-| CI | about 30 minutes | 19 of 19 steps pass in 801 s (13 min), alone, in a fresh clone with an empty build folder and an empty HOME (`bash .ci/run`); its layout database, DEF and netlist equal the working build's byte for byte | run record of release 2.1, section CI, `74a5fbb` (release 2.1's layout) |
+| CI | about 30 minutes | 19 of 19 steps pass in 846 s (14 min), alone, in a fresh clone with an empty build folder and an empty HOME (`bash .ci/run`); its layout database, DEF and netlist equal the working build's byte for byte | run record of release 2.2, section CI, `fc2ebd6` |
 
 ## Releases
 
