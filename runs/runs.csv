@@ -124,3 +124,6 @@ signoff --record (release 2.2; SIGNOFF OPEN bfs_tile-clock 29 passed; open: goal
 images (routed and unit pictures of release 2.2: make unit_image and route_image from build/clock/final.odb),,,,,,,c1378f3
 signoff --release (release 2.2; fresh clone with an empty build folder and HOME; SIGNOFF FAIL bfs_tile-clock 30 passed; failed: goals clock power; record 18 of 18; own checks pass; layouts of 2.2 and 2.0 rebuilt byte for byte; 78 min),3.8,0,3.3,,0,13890,8e2a963
 ci (bash .ci/run alone in a fresh clone with an empty build folder and HOME; 19 passed 0 failed; 846 s; layout of release 2.2 equals the working build's byte for byte),,,,,,,fc2ebd6
+what-if (release 2.1's routed database with its sign-off parasitics; all 24 memory clock buffers as BUFx8 SLVT / BUFx10 / BUFx12f / BUFx16f / BUFx24 LVT / BUFx12f and BUFx16f SLVT without repair; latest memory pin 428.6 ps LVT to 399.7 ps; BUFx12f SLVT leaves setup into a memory at -1.9 ps; BUFx8 SLVT taken),,,,,,,c0b61f0
+what-if (attempt 1's database with its sign-off parasitics; first balance buffer of six trees taken out without repair; two ends 5.4 ps short of setup at SS and one 0.3 ps short of hold at FF; latest memory pin 409.7 ps),-5.4,-6.1,-0.3,,,,054df91
+clock-finish (comment-only change of the ECO stage; final.def equals c1378f3's byte for byte),,,,,,,2dc0045

@@ -37,7 +37,7 @@ the mends, and their stages and ECO scripts run at commit `cc1d844`
 
 Release 2.2 is release 2.1's layout with a longer ECO stage on its routed
 database. Release 2.1's late clock tree path in the slow Liberty view,
-401.78 ps against the 400 ps target, ended at a memory's clock pin: each
+401.78 ps against the 400 ps target (recording run at `d09a201`), ended at a memory's clock pin: each
 memory's LVT `BUFx8` took 58 to 70 ps into a register file's two clock
 pins, and the whole tree ended about 15 ps later than release 2.0's. The
 ECO stage now gives the 24 memory clock buffers their SLVT flavour, which
